@@ -1,0 +1,794 @@
+Maladeta-UFD interface
+======================
+
+Maladeta-UFD receives eight ultrasonic elements from two analog front ends
+(AFEs), forms one focused beam sample every six core cycles for each of eight
+focal laws, and sends 8-bit A-scans and defect indications to the host over a
+byte-wide port. This document specifies what is seen at the pins and in the
+configuration registers. Every number that a testbench needs is given here
+once.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 115.2 MHz (8.680 ns)
+     - all processing, six cycles per sample period
+   * - ``afe0_clk``, ``afe1_clk``
+     - ``afe0_clk``, ``afe1_clk``
+     - 38.4 MHz (26.04 ns), asynchronous to ``clk``
+     - AFE data, both edges
+   * - ``tck``
+     - ``tck``
+     - up to 10 MHz, asynchronous
+     - TAP and configuration ring
+   * - ``out_clk``
+     - ``out_clk`` (output)
+     - 57.6 MHz, ``clk`` divided by 2
+     - host port
+   * - ``scan_clk``
+     - ``clk``
+     - 25 MHz
+     - scan shift, ``test_mode`` high
+
+The sample rate is 19.2 MSPS per element, one sixth of the core clock. A
+sample period is six core cycles.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Side
+     - Description
+   * - ``clk``
+     - in
+     - south
+     - core clock; scan clock in test mode
+   * - ``rst_n``
+     - in
+     - north
+     - asynchronous reset of the core and AFE domains, low active
+   * - ``trst_n``
+     - in
+     - north
+     - TAP reset, low active
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - north
+     - IEEE 1149.1 test access port
+   * - ``tdo``
+     - out, tri-state
+     - north
+     - driven only in Shift-IR and Shift-DR
+   * - ``test_mode``
+     - in
+     - north
+     - high selects scan test; low in normal operation
+   * - ``scan_en``
+     - in
+     - north
+     - scan shift enable, read only while ``test_mode`` is high
+   * - ``afe0_clk``, ``afe0_frame``, ``afe0_data[11:0]``
+     - in
+     - west
+     - AFE 0, elements 0 to 3
+   * - ``afe1_clk``, ``afe1_frame``, ``afe1_data[11:0]``
+     - in
+     - west
+     - AFE 1, elements 4 to 7
+   * - ``out_clk``
+     - out
+     - east
+     - forwarded host clock
+   * - ``out_valid``, ``out_frame``, ``out_data[7:0]``
+     - out
+     - east
+     - host byte port
+   * - ``enc_a``, ``enc_b``
+     - in
+     - south
+     - quadrature encoder, asynchronous
+   * - ``fire``
+     - out
+     - south
+     - pulser trigger, high for 8 core cycles per firing
+   * - ``law[2:0]``
+     - out
+     - south
+     - focal law of the current or next firing
+   * - ``alarm``
+     - out
+     - south
+     - loss of coupling, level, asynchronous to the host
+   * - ``irq``
+     - out
+     - south
+     - interrupt request, level, timed like the host port
+
+The 56 signal pins and 24 supply pins are listed in board order in the pad
+list.
+
+AFE inputs
+----------
+
+Each AFE sends one frame per sample period: four 12-bit two's-complement
+words, one for each of its elements, in element order. Words are launched on
+both edges of ``afeN_clk``, so a frame takes one full clock period (52.08 ns
+at two clocks of 26.04 ns each, that is 19.2 MSPS). Data and frame change 1.5 to 5.0 ns after each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Launched by
+     - ``afeN_frame``
+     - Content
+   * - 0
+     - rising edge
+     - 1
+     - element 4N
+   * - 1
+     - falling edge
+     - 0
+     - element 4N+1
+   * - 2
+     - rising edge
+     - 0
+     - element 4N+2
+   * - 3
+     - falling edge
+     - 0
+     - element 4N+3
+
+A word with ``afeN_frame`` high starts a frame. A frame bit on a word launched
+by a falling edge, or a frame bit before word 3 of the current frame, is a
+framing error: the partial frame is discarded, the error is counted, and the
+receiver waits for a frame bit on a rising-edge word. A frame is complete when
+its word 3 arrives. Complete frames enter a four-frame asynchronous FIFO into
+the core domain. A complete frame that finds the FIFO full is dropped and
+counted as a pair drop.
+
+Pairing
+~~~~~~~
+
+Frames of the two AFEs are paired by time of arrival. Each frame at the head
+of its FIFO carries the core cycle in which it became visible to the core. Two
+heads form a pair when their stamps differ by 3 core cycles or less.
+Otherwise the older head is dropped alone, and the drop is counted. A formed
+pair is written to the pair register, which is the input of the delay line,
+no sooner than six core cycles after the previous pair.
+
+The pairing accepts an AFE-to-AFE skew of up to 2 core cycles (17 ns) between
+the launch of the two frames' word 3 at the pins. Beyond 3 cycles frames are
+dropped, and between the two the outcome depends on the synchronizer phase.
+
+When a firing starts (``fire`` rises), every head that is visible in that
+cycle is discarded without a count, so that sample 0 of a firing is always a
+newly arrived pair. Sample 0 is the first pair formed after ``fire`` rises.
+Seen from the pins, that is the first pair whose later frame had its word 3
+launched no more than 56.4 ns before ``fire`` rose, give or take one frame,
+depending on the synchronizer phase.
+
+Outside firings, when both FIFOs hold 3 or more frames, one pair is dropped
+and counted. A firing in which any frame or pair was dropped, or a framing
+error was seen, is flagged in its firing record.
+
+The guaranteed minimum crossing time, from the launch of word 3 of the later
+frame at the pins to the core clock edge that loads the pair register, is
+56.4 ns (6.5 core cycles). The testbench subtracts this figure when it
+measures A-scan latency at the pins.
+
+Signal processing
+-----------------
+
+Notation: ``x_e[i]`` is sample ``i`` of element ``e`` after the firing
+started (``i`` = 0 is sample 0). Samples with ``i`` < 0 read as zero.
+Arithmetic is exact integer arithmetic unless a step says otherwise.
+``>>>`` is an arithmetic shift right (rounding toward minus infinity).
+
+Law table
+~~~~~~~~~
+
+The law table holds 64 16-bit words for each law at address ``64*L + offset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Field
+     - Bits
+   * - 0 to 7
+     - delay of element ``e`` = offset
+     - [11:4] integer delay ``D_e`` in samples, [3:0] fraction ``f_e`` in 1/16 sample, [15:12] ignored
+   * - 8 to 15
+     - weight of element ``e`` = offset - 8
+     - [9:0] unsigned weight ``w_e``, [15:10] ignored
+   * - 16 to 63
+     - gain point ``g[i]``, ``i`` = offset - 16
+     - [15:0] unsigned gain in 1/4096
+
+Law load
+~~~~~~~~
+
+Before each firing the law is loaded: integer delays above 254 are taken as
+254, the smallest integer delay ``m`` is found, and ``D'_e = D_e - m`` is used
+for every element, so that every law has a zero smallest delay. The window
+start in samples after ``fire`` is ``W = max(ws, m)``, where ``ws`` is the
+law's configured window start. The acquisition of a firing covers
+``N = 256 * dec`` beam samples, where ``dec`` is 2 or 4.
+
+Beam sample
+~~~~~~~~~~~
+
+Beam sample ``j`` (0 to ``N - 1``) of the window is computed at sample index
+``k = W - m + j``:
+
+.. code-block:: text
+
+   s_e  = x_e[k - D'_e] * (16 - f_e) + x_e[k - D'_e - 1] * f_e
+   sum  = sum over e of (s_e * w_e)
+   y_j  = clamp(sum >>> 13, -32767, 32767)
+
+The newest sample that beam sample ``j`` needs is ``x[k]``, from pair ``k``.
+
+Time-varying gain and detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain of beam sample ``j`` follows the 48-point curve at the time
+``t = W + j`` samples after ``fire``, with points 32 samples apart:
+
+.. code-block:: text
+
+   i    = t >> 5,  r = t & 31
+   G    = g[47]                                  if i >= 47
+   G    = g[i] + (((g[i+1] - g[i]) * r) >>> 5)   otherwise
+   a_j  = min(255, (|y_j| * G) >> 19)
+
+A-scan point ``p`` (0 to 255) is the peak of ``dec`` values:
+``A[p] = max(a_j)`` for ``j`` from ``p*dec`` to ``p*dec + dec - 1``. Point
+``p`` is complete when beam sample ``p*dec + dec - 1`` is, and the newest
+sample that it needs is pair ``W - m + p*dec + dec - 1``.
+
+Gates
+~~~~~
+
+Each law has two gates, surface and foot, with a center ``c``, a half width
+``h`` and a threshold ``thr``. For each A-scan of the law, every gate looks at
+points ``max(c - h, 0)`` to ``min(c + h, 255)``, finds the largest value
+``a_max`` and its first point ``p_max``. If ``a_max >= thr`` the gate has found
+its echo and ``c`` becomes ``p_max`` for the law's next A-scan; otherwise ``c``
+is kept. When a law's enable is applied as 1 after being 0, and after
+``rst_n``, both centers take their configured initial values.
+
+Loss of coupling: for the law ``coupling_law``, each A-scan whose foot gate
+``a_max`` is below ``coupling_threshold`` increments a count (saturating at
+255), and any other A-scan of that law clears it. ``alarm`` is high while the
+count is at least ``coupling_steps`` and ``coupling_steps`` is not 0. The
+sticky status bit ``coupling_lost`` is set when ``alarm`` rises.
+
+Echoes
+~~~~~~
+
+The echo region of an A-scan is from point ``cs + hs + 1`` to point
+``cf - hf - 1``, where ``cs, hs`` and ``cf, hf`` are the surface and foot
+gate centers and half widths used for that A-scan (the values before the
+A-scan updates them). An echo is a longest run of consecutive points inside
+the region with ``A[p] >= echo_threshold``. It is reported when the run ends,
+with its first largest point ``p`` and value ``amp``. Its projected position
+is, for law ``L`` at encoder position ``pos``:
+
+.. code-block:: text
+
+   x = ((pos << 4) + ((p * proj_L) >>> 4)) mod 65536    (1/16 encoder step)
+   z = (p * depth_L) >> 8                               (0 to 254)
+
+with ``proj_L`` a signed and ``depth_L`` an unsigned 8-bit law setting.
+
+Run table and indications
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run table has ``RUN_TABLE_ENTRIES`` entries (32 in this design). Each
+entry is free, open or closed. An open entry holds the ``x`` and ``z`` of its
+last echo, its peak (``amp``, law, point and step of the largest echo, the
+first one on ties), its first step, its smallest and largest law, and a
+hit bit for the current step.
+
+An echo matches an open entry when the signed 16-bit difference of ``x`` and
+the difference of ``z`` are each within ``tol_x`` and ``tol_z``. In the cycle
+that the echo arrives:
+
+* With one or more matches, the lowest-numbered matching entry takes the echo:
+  its ``x`` and ``z`` become the echo's, its hit bit is set, its law range
+  grows to include the echo's law, and its peak becomes the echo if the echo's
+  ``amp`` is larger.
+* With no match, the lowest-numbered free entry opens with the echo as its
+  peak, its first step set to the current step and its hit bit set.
+* With no match and no free entry, the echo is lost. The loss is counted and
+  sets the sticky status bit ``echo_lost``.
+
+When an echo matches several entries, the other matching entries are merged
+into the first in the next cycle: the merged peak is the largest of their
+peaks (the lowest-numbered entry on ties), the first step the earliest, and
+the law range the union. The other entries become free. Echoes reach the
+table at least two points apart, so a merge always ends before the next echo.
+
+At the start of each firing sequence (a step boundary), every open entry whose
+hit bit is clear becomes closed, and every hit bit is cleared. Closed entries
+leave, lowest-numbered first, each as an indication record followed by its
+window record, and then become free. A closed entry cannot match.
+
+History and windows
+~~~~~~~~~~~~~~~~~~~
+
+The history memory keeps, for every law and point, the A-scan value of the
+last eight steps, one byte lane for each step number modulo 8. A disabled law
+leaves its lanes unchanged. For every law and lane the design keeps the step
+number (modulo 256) that last wrote it.
+
+The window of an indication is 16 points of its peak law, starting at point
+``min(max(p - 8, 0), 240)``, where ``p`` is the peak point. Its record labels
+each lane with the step number that the lane held when the window was read,
+and marks, for each point, every lane whose data is from the step in which the
+indication closed or later, or that was never written. A lane that is not
+marked holds the A-scan value of its labelled step.
+
+Host port
+---------
+
+``out_clk`` is ``clk`` divided by 2, toggled on falling edges of ``clk``. All
+of ``out_valid``, ``out_frame``, ``out_data`` and ``irq`` change half a core
+cycle after ``out_clk`` rises, so the host samples them on the rising edge of
+``out_clk``. One byte is transferred in every ``out_clk`` cycle in which
+``out_valid`` is high. During ``rst_n`` and until it ends, ``out_clk`` is low
+and ``out_valid`` is low.
+
+``out_frame`` is high on bytes of the A-scan stream and low on bytes of the
+event stream. The two streams are interleaved byte by byte. An A-scan byte
+takes the next byte slot, so it waits for at most one event byte. Within each
+stream, records are sent whole and in order. The first byte of a record gives
+its type, and the type fixes its length.
+
+The port carries 57.6 Mbyte/s. A-scans use at most 9.6 Mbyte/s (one byte every
+12 core cycles at ``dec`` = 2).
+
+A-scan latency: each A-scan point is on ``out_data`` within 24 core cycles of
+the core clock edge that loads the pair register with the newest sample that
+the point needs.
+
+Multi-byte fields are sent least significant byte first.
+
+A-scan record (``out_frame`` = 1), 262 bytes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0xA0 + L`` (law)
+   * - 1
+     - [0] ``dec`` is 4, [7:1] 0
+   * - 2, 3
+     - step number
+   * - 4, 5
+     - encoder position ``pos`` latched for the sequence
+   * - 6 to 261
+     - ``A[0]`` to ``A[255]``
+
+The six header bytes are sent before the firing starts. Each point is sent as
+soon as it is complete.
+
+Event records (``out_frame`` = 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firing record, 8 bytes, after the last point of every firing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0x10 + L``
+   * - 1
+     - step number, low byte
+   * - 2
+     - surface gate: center used
+   * - 3
+     - surface gate: ``a_max``
+   * - 4
+     - foot gate: center used
+   * - 5
+     - foot gate: ``a_max``
+   * - 6
+     - [0] surface found, [1] foot found, [2] drop or framing error in this
+       firing, [3] window start raised to ``m``, [7:4] 0
+   * - 7
+     - foot gate: ``p_max``
+
+The surface gate's ``p_max`` is its next center when it is found, and is not
+sent separately.
+
+Status record, 12 bytes, at the end of every firing sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0x40``
+   * - 1, 2
+     - step number
+   * - 3, 4
+     - encoder position latched for the sequence
+   * - 5
+     - sticky status bits (see below)
+   * - 6
+     - pair drop count, saturating
+   * - 7
+     - echo lost count, saturating
+   * - 8
+     - encoder overrun count, saturating
+   * - 9
+     - framing error count, saturating
+   * - 10
+     - loss-of-coupling count
+   * - 11
+     - number of open and closed run table entries
+
+Indication record, 16 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0x20``
+   * - 1, 2
+     - ``x`` of the last echo
+   * - 3
+     - ``z`` of the last echo
+   * - 4
+     - peak ``amp``
+   * - 5
+     - [2:0] peak law, [5:3] smallest law, [7:6] 0
+   * - 6
+     - peak point
+   * - 7, 8
+     - peak step
+   * - 9, 10
+     - first step
+   * - 11, 12
+     - closing step (the step whose start closed the entry)
+   * - 13
+     - [2:0] largest law, [7:3] 0
+   * - 14
+     - entry number
+   * - 15
+     - ``0x5A``, end marker
+
+Window record, 155 bytes, right after its indication record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``0x30``
+   * - 1
+     - law
+   * - 2
+     - first point of the window
+   * - 3 to 10
+     - step number (low byte) held by lanes 0 to 7
+   * - 11 to 154
+     - 16 groups of 9 bytes, one for each point: the mark byte (bit ``k``
+       marks lane ``k``), then lanes 0 to 7
+
+Step, encoder and firing sequence
+---------------------------------
+
+``enc_a`` and ``enc_b`` are synchronized and decoded as a quadrature pair. Each
+valid transition counts one step into a signed 16-bit encoder position,
+forward or backward; an invalid transition (both inputs changing) is ignored.
+The position counts every step, also during a sequence.
+
+With ``run`` set, a step in either direction starts one firing sequence when
+none is running. A step during a sequence is held as pending, and the next
+sequence starts as soon as the current one ends. Further steps while one is
+pending are counted as encoder overruns and set the sticky status bit
+``encoder_overrun``. Each sequence gets the next step number (16 bits, from 0
+after ``rst_n``) and latches the encoder position at its start. All records
+of the sequence carry both.
+
+A sequence:
+
+1. closes the run table entries that were not hit in the previous step;
+2. for each law from 0 to 7 that is enabled, in a gap: applies the holding
+   configuration, loads the law, sends the A-scan header, sets ``law``, then
+   drives ``fire`` high for 8 core cycles; acquires the window; sends the
+   firing record;
+3. sends the status record.
+
+``law`` changes at least 4 core cycles before ``fire`` rises and holds until
+the next law is loaded. Configuration changes are applied only in the gap
+before a firing, and the law's own settings are taken at its load.
+
+Sticky status bits and interrupt
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - ``coupling_lost``
+     - ``alarm`` rising
+   * - 1
+     - ``echo_lost``
+     - an echo that found the run table full
+   * - 2
+     - ``encoder_overrun``
+     - a step while one is pending
+   * - 3
+     - ``pair_drop``
+     - any dropped frame or pair
+   * - 4
+     - ``framing_error``
+     - a framing error on either AFE
+   * - 5 to 7
+     - reserved
+     - read as 0
+
+``irq`` is high while any sticky bit is set whose ``irq_mask`` bit is set. A
+sticky bit is cleared by writing 1 to its ``irq_clear`` bit through the
+configuration ring. ``irq_clear`` acts when the core copies the update, not at
+the next gap, and does not stay set in the holding register.
+
+Configuration and TAP
+---------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads ``0001``. After ``trst_n`` or Test-Logic-Reset the instruction is
+IDCODE. TDO changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0010``
+     - IDCODE
+     - 32 bits, ``0x1A1D0001``
+   * - ``1000``
+     - USER_CFG
+     - configuration ring, 704 bits
+   * - ``1001``
+     - USER_LAW
+     - law-table access segment, 26 bits
+   * - ``1010``
+     - USER_STATUS
+     - status, 64 bits, read only
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1 bit, captures 0
+
+Data registers shift from ``tdi`` toward ``tdo``, bit 0 first out. After a
+whole shift of ``n`` bits, the first bit shifted in is bit 0.
+
+USER_CFG
+~~~~~~~~
+
+Capture-DR loads the current update stage, so the ring reads back what was
+last accepted. Update-DR copies the shifted value into the update stage and
+sends it to the core, which copies it into its holding register within 8 core
+cycles. While that handshake is pending, a further Update-DR is refused: the
+update stage keeps its value, the refusal is counted, and ``cfg_refused`` is
+set in USER_STATUS.
+
+Global fields, bits 0 to 63:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``run``
+     - encoder steps start firing sequences
+   * - 1
+     - ``dec4``
+     - decimation by 4 (1) or by 2 (0)
+   * - 4:2
+     - ``coupling_law``
+     - law whose foot gate watches coupling
+   * - 12:5
+     - ``coupling_steps``
+     - A-scans below threshold that raise ``alarm``; 0 disables it
+   * - 20:13
+     - ``coupling_threshold``
+     -
+   * - 28:21
+     - ``echo_threshold``
+     -
+   * - 36:29
+     - ``tol_x``
+     - in 1/16 encoder step
+   * - 44:37
+     - ``tol_z``
+     -
+   * - 52:45
+     - ``irq_mask``
+     -
+   * - 60:53
+     - ``irq_clear``
+     - write 1 to clear a sticky bit
+   * - 63:61
+     - reserved
+     -
+
+Law ``L`` fields, bits ``64 + 80*L`` onward (offsets below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Field
+   * - 0
+     - ``enable``
+   * - 10:1
+     - ``ws``, window start in samples after ``fire``
+   * - 18:11
+     - ``proj``, signed
+   * - 26:19
+     - ``depth``
+   * - 34:27
+     - surface gate initial center
+   * - 42:35
+     - surface gate half width
+   * - 50:43
+     - surface gate threshold
+   * - 58:51
+     - foot gate initial center
+   * - 66:59
+     - foot gate half width
+   * - 74:67
+     - foot gate threshold
+   * - 79:75
+     - reserved
+
+Every field resets to 0 when ``rst_n`` and ``trst_n`` are low together, as at
+power-up, so the chip stays idle with every law disabled until it is
+configured. ``rst_n`` alone or ``trst_n`` alone keeps the configuration.
+
+USER_LAW
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Shifted in
+     - Captured
+   * - 15:0
+     - data
+     - number of words written, modulo 65536
+   * - 24:16
+     - address
+     - [23:16] refused word count, saturating; [24] core in reset
+   * - 25
+     - write (1) or no operation (0)
+     - handshake pending
+
+An Update-DR with the write bit set sends the word to the core. The core
+writes it into the law table in a cycle that no gain read uses and only then
+acknowledges it. The word is refused, counted and flagged with ``law_refused``
+in USER_STATUS when the previous word is still pending, when the core is in
+reset, or when its law is enabled in the applied configuration. The host must
+disable a law, and let that be applied in a gap, before it rewrites the law's
+words. A complete table of 512 words takes about 1.7 ms at 10 MHz.
+
+USER_STATUS
+~~~~~~~~~~~
+
+Capture-DR loads a snapshot that the core refreshes continuously; it may be a
+few microseconds old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - sticky status bits
+   * - 15:8
+     - echo lost count
+   * - 23:16
+     - pair drop count
+   * - 31:24
+     - encoder overrun count
+   * - 47:32
+     - step number
+   * - 63:48
+     - encoder position
+
+Bit 5 of the sticky byte shows ``cfg_refused`` and bit 6 ``law_refused``,
+both kept in the TAP domain and cleared by ``trst_n``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Keeps
+   * - ``rst_n`` low
+     - core and AFE domains: FIFOs, sequencer, encoder position and step
+       number, run table, gates, counters, status, host port (``out_clk`` and
+       ``out_valid`` low)
+     - configuration update stages, TAP state, law-table contents, history
+       contents
+   * - ``trst_n`` low
+     - TAP controller (Test-Logic-Reset), instruction register (IDCODE),
+       TAP-domain refusal flags and counts
+     - configuration, core state
+   * - both low
+     - all of the above and the configuration update stages (all 0)
+     -
+
+After ``rst_n`` ends, the core copies the configuration update stages into
+its holding register once, within 8 core cycles, whatever the state of the
+handshake, and applies it before the first firing. While the core is in reset
+no AFE frame is accepted, no firing starts and law-table words are refused.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - law-table word against a firing of another law
+     - written at once in a free cycle; a firing reads only its own, enabled law
+   * - law-table word for an enabled law
+     - refused and counted, never written
+   * - Update-DR while a handshake is pending
+     - refused and counted; the earlier update stands
+   * - two USER_CFG updates before a gap
+     - the later one is applied; the earlier is never applied partly
+   * - echo matching two or more entries
+     - the first takes the echo, the others merge into it in the next cycle
+   * - echo with the table full
+     - lost, counted, ``echo_lost``
+   * - window read against a lane being rewritten
+     - each point's lanes are marked from the step that they hold when read
+   * - A-scan byte against an event byte
+     - the A-scan byte takes the next slot; an event record is paused and
+       resumes after it
+   * - step during a sequence
+     - held; a second one is counted as an overrun
+   * - ``rst_n`` during a firing
+     - the firing ends at once; no further bytes of its records are sent
