@@ -1,0 +1,15 @@
+module pad_out (
+  input  core,
+  output pad
+);
+
+  sg13g2_IOPadOut16mA u_pad (
+    .iovdd (),
+    .iovss (),
+    .vdd   (),
+    .vss   (),
+    .pad   (pad),
+    .c2p   (core)
+  );
+
+endmodule
