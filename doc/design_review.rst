@@ -1,0 +1,167 @@
+Maladeta-UFD design review
+==========================
+
+The chip plan was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets.
+Each fault below was shown with a failing case, and the plan was fixed.
+Rows R1 to R9 were found in the plan as first written. Rows C1 to C5 are
+further cases that fail in that plan, and Maladeta-UFD interface settles
+each of them in the section named with the fix.
+
+Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``rst_n`` is released between edges of the two AFE clocks. ``afe_rx`` 0
+       catches frame k while ``afe_rx`` 1 first writes frame k+1, and every
+       beam sample then sums elements 4 to 7 one sample (52 ns) late until the
+       next reset, with no sign of it. An AFE stopped for 1 us, a glitch on a
+       frame pin, or a 100 ppm fast AFE that fills its FIFO does the same.
+     - high
+     - FIFO heads are paired by their arrival stamps, within 3 core cycles, and
+       the older head is dropped otherwise. Drops are counted and flag the
+       firing, and the accepted AFE-to-AFE skew is stated (Maladeta-UFD
+       interface, Pairing).
+     - ``+test=afe_skew``, ``+test=afe_rate``
+   * - R2
+     - A law with delays {2,3,4,5,5,4,3,2} needs sample n-2 at the newest,
+       registered 12 cycles before frame n starts the beam sample. The point
+       reaches the pins after 12 + 18 = 30 cycles, over the 24 allowed, and a
+       bench that times from frame n does not see it.
+     - high
+     - The smallest integer delay is subtracted from all eight at the law load,
+       and the acquisition window starts that many samples earlier
+       (Maladeta-UFD interface, Law load).
+     - ``+test=min_delay``
+   * - R3
+     - Loading the law table in 2 ms sends an Update-DR every 3.9 us, while a
+       firing lasts at least 26.7 us. Five or more words are overwritten before
+       the copy in the gap, unreported, and a copy taken during Update-DR can
+       mix the address of one word with the data of another. A law written over
+       several gaps fires with new delays and old weights.
+     - high
+     - Each update is handed over by a request and acknowledge handshake and
+       copied at once into a core-domain holding register. An update while one
+       is pending is refused, counted and shown at Capture-DR. Each law has an
+       enable and is rewritten while disabled (Maladeta-UFD interface, USER_CFG
+       and USER_LAW).
+     - ``+test=law_load``
+   * - R4
+     - With the host-port outputs changing on the falling edge of ``out_clk``,
+       8.68 - 7.5 - 0.25 = 0.93 ns remain before 0.39 ns of pad variation into
+       8 pF and up to 0.6 ns of skew between the ``irq`` register and the
+       divider. ``irq`` fails and the data bytes keep about 0.2 ns.
+     - high
+     - ``out_clk`` is divided on the falling edge of ``core_clk``, so all
+       outputs change half a core cycle after ``out_clk`` rises. That leaves
+       5.52 ns of setup and 3.34 ns of hold margin at the pins, and 4.28 and
+       2.30 ns after uncertainty, pad variation and skew.
+     - sign-off timing in ``func`` at the slow and fast corners, output setup
+       and hold items on ``out_*`` and ``irq``
+   * - R5
+     - 32 runs close at one step boundary. Their indication and window records
+       (32 x 171 bytes) take at least 95 us at 57.6 Mbyte/s, while laws 0 to 2
+       of the next step rewrite the oldest lane of their words. Late windows
+       carry bytes of step s+1 as the run's oldest step.
+     - medium
+     - Each lane of a window record is labelled with its step number, and a
+       lane rewritten since the indication closed is marked (Maladeta-UFD
+       interface, History and windows).
+     - ``+test=windows``
+   * - R6
+     - The configuration after ``rst_n`` depends on the parity of a toggle.
+       After one update ``rst_n`` alone copies the host's values again, after
+       two the core keeps its defaults, and ``trst_n`` alone flips the toggle
+       the other way.
+     - medium
+     - ``trst_n`` resets only the TAP controller and instruction register.
+       After ``rst_n`` the core takes the current update stages once before the
+       first firing, and law-table words are refused while the core is in reset
+       (Maladeta-UFD interface, Resets).
+     - ``+test=rst_core``, ``+test=rst_tap``
+   * - R7
+     - A core width set at 53% of the synthesized area ends at 57 to 58%. Scan
+       flip-flops add about 87,000 um2 (6,000 at 14.5 um2) and the clock tree
+       and repair another 27,000 to 48,000 um2.
+     - medium
+     - The width is taken from the projected final area, 1,152 um, and the
+       outline is fixed only after the first full pass measures the final
+       utilization.
+     - floorplan check in CI on the placed design, first full pass
+   * - R8
+     - The clock trunk cannot climb the centerline through the north band. Each
+       784 um wide history SRAM covers the centerline, blocks Metal1 to Metal3,
+       leaves no free Metal4 column and carries its straps on Metal5.
+     - medium
+     - The trunk ends at the lower edge of the north band, and a branch climbs
+       the west corridor with taps into each history channel. The gap in each
+       delay-line row lies on the centerline and carries the trunk.
+     - clock report by macro type after the first tree, insertion and skew at
+       every SRAM clock pin
+   * - R9
+     - The rule that sets ``RUN_TABLE_ENTRIES`` to reach 32,000 cells picks 40
+       whatever the design, because from a 29,000-cell estimate 32,000 needs
+       about 47 entries.
+     - medium
+     - None. The requirements make the table size the sizing parameter with 16
+       to 40 accepted, and each entry is functional capacity. The count is
+       taken at the first synthesis, logic cells without buffers, and if the
+       design is still off the estimate at the end of the range the planned
+       size in the documents is corrected.
+     - first synthesis, cell count by unit at the chosen size and at 16 and 40
+       entries
+   * - C1
+     - Law-table words sent during a firing were acknowledged and then
+       overwritten before they reached the SRAM.
+     - high
+     - Each accepted word is written to the SRAM in a cycle free of gain reads
+       and acknowledged only then. Words for a law are refused until its
+       disable has been applied, as shown in the USER_LAW capture and
+       USER_STATUS (Maladeta-UFD interface, USER_LAW).
+     - ``+test=law_load``
+   * - C2
+     - No reset initializes the configuration that the core loads at power-up,
+       so the first firing uses undefined laws.
+     - high
+     - The update stages and the TAP side of the handshakes are reset while
+       ``rst_n`` and ``trst_n`` are both low, with all laws disabled. Either
+       reset alone keeps the configuration (Maladeta-UFD interface, USER_CFG
+       and Resets).
+     - ``+test=idcode``, ``+test=rst_core``, ``+test=rst_tap``
+   * - C3
+     - An AFE slightly faster than core/6 leaves a lasting FIFO backlog, which
+       shifts the depth and the latency of every later firing.
+     - high
+     - Every head visible when ``fire`` rises is discarded, so sample 0 is a
+       newly arrived pair (Maladeta-UFD interface, Pairing).
+     - ``+test=afe_rate``
+   * - C4
+     - An encoder step that arrives during a firing sequence has no defined
+       result.
+     - medium
+     - The signed position counts every step. One step is held as pending,
+       further ones are counted as overruns and flagged, and the position is
+       latched for each sequence and used in all its records (Maladeta-UFD
+       interface, Step, encoder and firing sequence).
+     - ``+test=workload``, ``+test=dec4``
+   * - C5
+     - The run table has no rule for an echo that matches two entries, or for
+       an echo that finds the table full.
+     - medium
+     - The lowest-numbered match takes the echo in its cycle, and the other
+       matches merge into it in the next cycle and are freed. With the table
+       full the echo is lost and counted, and it sets ``echo_lost``, which can
+       raise ``irq`` (Maladeta-UFD interface, Run table and indications).
+     - ``+test=run_table``
+
+Each later change of the architecture is reviewed in the same way, and its
+faults are added to this table with their failing case, severity, fix and
+the test or run that covers them.

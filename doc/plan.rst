@@ -1,0 +1,598 @@
+Maladeta-UFD chip plan
+======================
+
+Maladeta-UFD is the B-scan processor of a rail-inspection vehicle, one chip
+for each rail, built as a full chip in IHP SG13G2. It sits behind an
+eight-element phased-array wheel probe and fires eight focal laws at every
+encoder step. Two analog front ends (AFEs) deliver the eight elements at
+19.2 MSPS. The chip forms one focused beam sample every six cycles of its
+115.2 MHz core clock, applies time-varying gain, rectifies and decimates the
+result into 256-point 8-bit A-scans, and sends them to the host over a
+byte-wide port.
+
+For each law, two gates track the rail surface and foot echoes from step to
+step, and the foot gate of one law watches the probe's coupling. Echoes
+between the gates are merged by projected position across laws and steps in
+an open-run table. A run that ends becomes a defect indication, which is sent
+with a window of the last eight steps read from the history memory.
+
+The chip holds about 32,000 cells and nine single-port SRAMs. The die is
+pad-limited. Its height (3,360 um) is set by the west row of 34 pads and its
+width (1,872 um) by 53% utilization of the core. Data enters on the west,
+crosses the die through the delay lines and the beamformer, and leaves on the
+east. The core clock enters at the middle of the south side and climbs a
+designed trunk up the centerline.
+
+Pins, arithmetic, records and registers are specified in Maladeta-UFD
+interface. Module names and the signals between units are in Maladeta-UFD
+units and their connections. Timing figures below are for the slow corner
+(1.08 V, 125 C) unless another corner is named.
+
+Level and names
+---------------
+
+The chip is implemented flat, as one level. The top module holds the pad
+ring, the scan multiplexers on ``out_data[3:0]`` and one instance of the
+core, which holds all logic and the nine SRAMs. No partition is hardened. A
+partition boundary would split the 3.5 ns clock insertion budget and the AFE
+input windows between two levels, and the flat layout of this size runs in
+minutes.
+
+================  ====================================================
+Item              Name
+================  ====================================================
+level             ``maladeta``, also its sign-off configuration
+top module        ``maladeta``, pad ring and scan multiplexers
+core              ``ufd_core``, instance ``u_core``
+modes             ``func``, ``shift``
+sizing parameter  ``RUN_TABLE_ENTRIES``, 32 planned, 16 to 40 accepted
+================  ====================================================
+
+Pins use the prefixes ``afe0_``, ``afe1_``, ``out_`` and ``enc_`` by
+interface, the TAP's standard names, and plain names for clock, reset and
+test pins.
+
+Modes and clocks
+----------------
+
+==========================  =======  =====================  ===========  ========================
+Clock                       Mode     Pin                    Period (ns)  Domain
+==========================  =======  =====================  ===========  ========================
+``core_clk``                func     ``clk``, south         8.680        processing, nine SRAMs
+``afe0_clk``, ``afe1_clk``  func     same names, west       26.04        AFE capture, FIFO write
+``tck``                     func     ``tck``, north         100          TAP, ring, update stages
+``out_clk``                 func     ``out_clk``, east      17.36        host port
+``scan_clk``                shift    ``clk``, south         40           all flip-flops
+==========================  =======  =====================  ===========  ========================
+
+``out_clk`` is generated from ``core_clk``, divided by 2 on its falling
+edge. The AFE clocks are used on both edges.
+
+In ``func`` the AFE clocks and ``tck`` are asynchronous to ``core_clk``. In
+``shift`` (``test_mode`` high) the test clock muxes drive the AFE and
+``tck`` domains from ``clk``, so the mode has one clock. Uncertainty is
+0.25 ns for setup and 0.05 ns for hold on all clocks.
+
+================================  ==================================
+Crossing                          Scheme
+================================  ==================================
+``afeN_clk`` to ``core_clk``      four-frame FIFO, Gray pointers
+``tck`` to ``core_clk`` and back  request and acknowledge handshakes
+``enc_a``, ``enc_b``              ``sync_2ff``
+``rst_n``, ``trst_n``             ``reset_sync`` in each domain
+``core_clk`` to ``out_clk``       none, timed as a generated clock
+================================  ==================================
+
+``alarm``, ``fire`` and ``law[2:0]`` are registered in ``core_clk`` and are
+asynchronous to the host.
+
+Data flow and units
+-------------------
+
+Each ``afe_rx`` captures its 12 data pins on both edges of its clock,
+assembles four-word frames and passes them to the core through its FIFO.
+``delay_line`` pairs the heads of the two FIFOs by arrival time and writes
+each pair into four 256x32 SRAMs, two elements to a word. ``beamformer``
+reads two samples of each element, interpolates, weights and sums them.
+``tvg`` multiplies by the interpolated gain, rectifies and keeps the peak of
+2 or 4 beam samples. Each A-scan point then goes to ``gate_tracker``,
+``echo_detector``, ``history`` and ``out_port`` at once. Echoes go on to
+``run_table``, whose closed entries return through ``history`` as an
+indication and its window. ``law_table`` supplies delays and weights at the
+law load and gain points during the acquisition. ``sequencer`` runs the
+firings, and ``tap`` with ``config_ring`` holds the configuration.
+
+==========================  ===================================  ======  ====================
+Unit                        Function                             Cells   Band
+==========================  ===================================  ======  ====================
+``afe_rx`` (2)              DDR capture, framing, FIFO, stamp    1,800   west edge
+``delay_line``              pairing, slot schedule, 4 SRAMs      1,200   beamformer
+``beamformer``              interpolation, weight, sum of eight  6,000   beamformer
+``law_table``               1 SRAM, law load, gain reads         600     beamformer
+``tvg``                     gain, rectification, peak hold       2,500   beamformer
+``gate_tracker``            gates, loss of coupling              2,000   south
+``echo_detector``           runs, projected position             1,500   south
+``run_table``               open runs, match, merge, closing     6,500   south
+``history``                 4 SRAMs, lane tags, windows          1,500   north
+``out_port``                queue, arbitration, byte output      800     beamformer, east end
+``sequencer``               encoder, firings, status             1,200   south
+``tap``, ``config_ring``    TAP, USER registers, handshakes      3,000   north, west corridor
+clocking, reset, test       clock muxes, synchronizers           400     at the pads
+==========================  ===================================  ======  ====================
+
+Cell counts are planned figures. ``afe_rx`` 0 sits in the north band and
+``afe_rx`` 1 in the beamformer band, each opposite its pad group.
+
+The units sum to about 29,000 cells before scan insertion and repair. The
+first synthesis counts them, and ``RUN_TABLE_ENTRIES`` is then set within 16
+to 40 to come nearest the planned 32,000 cells. At about 200 cells an entry,
+32,000 would need about 47 entries, so the planned total is expected to fall
+short. In that case the count stands and the planned size in this document is
+corrected, because each entry is functional capacity and the requirements
+make the table size the design's sizing parameter.
+
+Memories
+--------
+
+Each SRAM is a single-port macro of the kit's ``sg13g2_sram`` library,
+held in a wrapper (``sram_256x32``, ``sram_512x16``, ``sram_512x64``) with
+its BIST port tied off and ``A_DLY`` tied high. Sizes are from the macros'
+LEF. Read is the ``A_CLK`` to ``A_DOUT`` delay and hold the largest input
+hold, each the worst entry of its table in the slow Liberty.
+
+==========  =======================================  ===============  =====  ==========  =========
+Use         Macro                                    Size (um)        Count  Read (ns)   Hold (ns)
+==========  =======================================  ===============  =====  ==========  =========
+delay line  ``RM_IHPSG13_1P_256x32_c2_bm_bist``      416.64 x 118.78  4      5.44        1.38
+law table   ``RM_IHPSG13_1P_512x16_c2_bm_bist``      236.80 x 191.34  1      6.56        1.38
+history     ``RM_IHPSG13_1P_512x64_c2_bm_bist``      784.48 x 191.34  4      6.73        1.38
+==========  =======================================  ===============  =====  ==========  =========
+
+The worst hold is on ``A_ADDR`` in all three types. The data inputs need up
+to 1.08, 0.90 and 1.22 ns, and the worst setup is 0.97 ns on ``A_MEN``. At
+the planned operating point (0.11 ns clock slew, an output register next to
+the macro) the reads take 5.18, 6.30 and 6.47 ns.
+
+A read leaves 8.68 - 0.25 - 6.73 = 1.70 ns at the 512x64 type's worst entry
+(1.87 ns for 512x16, 2.99 ns for 256x32) for the wire and the capturing
+flip-flop's setup. Each SRAM output is therefore captured by a register with
+no logic in between. The macros' clock pins are tapped early (see Clock
+plan), which adds to this margin and takes from the hold margin of the input
+pins, so hold repair on the SRAM inputs is planned. The nine macros have 904
+functional input pins. About one delay cell on each (16.3 um2 for
+``sg13g2_dlygate4sd3_1``) comes to about 15,000 um2, 2% of the cell area
+against the 8% allowed for hold buffers.
+
+The macros' signal pins are all on one long edge, at the bottom in R0. Their
+obstructions cover Metal1 to Metal4, and their supply pins (``VDD``,
+``VDDARRAY``, ``VSS``) are Metal4 stripes, so only Metal5 crosses a macro.
+
+The kit's fast SRAM views are characterized at 1.32 V and -55 C. They stand
+for the fast corner (1.32 V, -40 C) as they are. The flow's platform directory
+carries neither the 256x32 nor the 512x16 macro, so their LEF, Liberty and GDS
+are read from the PDK's ``sg13g2_sram`` library.
+
+Delay-line schedule
+-------------------
+
+SRAM ``s`` of the delay line holds elements 2s and 2s+1, one 12-bit sample of
+each in a 32-bit word, at address ``k mod 256`` for sample ``k``. The beam
+sample at index ``k`` needs ``x_e[k - D'_e]`` and ``x_e[k - D'_e - 1]`` of both
+elements in the word, so each SRAM serves four reads and the write of the new
+pair in each six-cycle sample period. The schedule starts in the cycle after
+the pair register is loaded with pair ``k``.
+
+====  ================================================
+Slot  Access
+====  ================================================
+0     read, element 2s, sample ``k - D'``
+1     read, element 2s, sample ``k - D' - 1``
+2     read, element 2s+1, sample ``k - D'``
+3     read, element 2s+1, sample ``k - D' - 1``
+4     write of pair ``k`` (both elements' new samples)
+5     free
+====  ================================================
+
+Reads come before the write so that the beam sample can start at once. A
+delay of zero therefore takes the newest sample from the pair register, not
+from the SRAM. Integer delays are clamped to 254, so the oldest sample read
+is ``k - 255``, and the write of sample ``k`` replaces ``k - 256``, which no
+beam sample needs. A pair is loaded no sooner than six cycles after the
+previous one, so the schedule of one pair ends before the next begins.
+
+A-scan latency
+--------------
+
+A point must be on ``out_data`` within 24 core cycles of the edge that loads
+the pair register with the newest sample it needs. Because each law is
+loaded with a zero smallest delay, that sample belongs to the pair that
+starts the point's last beam sample.
+
+============================================================  ======
+Stage                                                         Cycles
+============================================================  ======
+``beamformer``, read slots to the sum of eight                10
+``tvg``, gain multiply                                        3
+``tvg``, rectification and peak hold                          1
+``out_port``, queue, wait for a byte slot, output register    4
+total                                                         18
+limit                                                         24
+============================================================  ======
+
+The beamformer's 10 cycles hold the four read slots with their output
+registers, the interpolation, the weighting and the sum of eight. In
+``out_port`` a point spends one cycle in the queue register, up to two
+waiting for the next byte slot on the ``out_clk`` phase (behind at most one
+event byte), and one in the output register.
+
+The 6 cycles left cover the way the testbench measures. It sees only pins,
+so it times from the launch of the AFE word and subtracts the guaranteed
+minimum crossing of 56.4 ns. Its figure exceeds the true latency by the
+crossing's spread above that minimum, which comes from the synchronizer phase
+and the six-cycle pair spacing.
+
+Host-port timing
+----------------
+
+``out_clk`` is toggled by a flip-flop on the falling edge of ``core_clk``.
+``out_data``, ``out_valid``, ``out_frame`` and ``irq`` are launched by the
+rising edge of ``core_clk`` half a core cycle (4.34 ns) after ``out_clk``
+rises. The host captures them at the next rising edge of ``out_clk``,
+17.36 ns after the first, so 17.36 - 4.34 = 13.02 ns pass from change to
+capture. The change comes 4.34 ns after the previous capture edge.
+
+=====================================================  ==========  =========
+Item                                                   Setup (ns)  Hold (ns)
+=====================================================  ==========  =========
+change to capture, and capture to change               13.02       4.34
+host requirement                                       7.50        1.00
+margin at the pins                                     5.52        3.34
+clock uncertainty                                      0.25        0.05
+pad variation, 5% of about 3.9 ns on each of two pads  0.39        0.39
+skew between the divider and an output register        0.60        0.60
+left for wire and registers                            4.28        2.30
+=====================================================  ==========  =========
+
+The pad delay is that of ``sg13g2_IOPadOut16mA`` into 8 pF, 3.73 to 3.93 ns at
+the slow corner. The ``out_clk`` pad and the data pads are of the same type
+and load, so only their variation enters the budget. ``irq`` leaves on the
+south side. Its register belongs to ``out_port`` but is placed next to its
+pad, and its clock leaf is then the farthest from the divider's, within the
+0.6 ns already counted.
+
+With the outputs changing on the falling edge of ``out_clk`` instead, the
+margin would be 8.68 - 7.5 - 0.25 = 0.93 ns before pad variation and skew,
+and 0.93 - 0.39 - 0.6 = -0.06 ns for ``irq``.
+
+The pad Liberty limits the pad pin of ``sg13g2_IOPadOut16mA`` to 2.10 pF at
+the slow corner and 6.50 pF at the fast corner, although its delay tables
+reach 15 pF. The 8 pF board load is above both limits, and the 30 mA type
+(2.63 pF) does not remove the excess. The capacitance check at the output
+pads will report it.
+
+AFE input window
+----------------
+
+Each AFE word is launched by one edge of ``afeN_clk`` and captured inside the
+chip by the opposite edge, half a period (13.02 ns) later. Data and frame
+change 1.5 to 5.0 ns after the launching edge. At the capturing edge the word
+has been stable for at least 13.02 - 5.0 = 8.02 ns, and it stays stable for
+1.5 ns after it, because that edge launches the next word. Setup has room to
+spare, and hold is the side to plan for.
+
+Clock and data pass through the same input pad (``sg13g2_IOPadIn``), but the
+pad is not symmetric. With a 0.12 ns input slew and a light load it takes
+0.13 ns on a rising edge and 0.68 ns on a falling edge (0.05 and 0.30 ns at
+the fast corner). The worst hold case is a falling capture edge against
+rising data, which leaves 1.5 + 0.13 - 0.68 - 0.05 = 0.90 ns for the clock's
+path from its pad to the capture flip-flops beyond the data's path. The
+capture flip-flops are placed next to their pads, the test clock mux and the
+local tree stay under that figure, and hold repair delays a data pin where
+needed. Setup allows it, with 8.02 - 0.25 - (0.68 - 0.13) = 7.22 ns before
+the tree and the wire.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the south side, on the core's
+centerline. A designed trunk carries it north on Metal4 with double width and
+double spacing, through the south band, the gap of each delay-line row and
+the logic band between them. The trunk ends at the lower edge of the north
+band, because the history SRAMs cover the centerline there. A branch runs
+west on Metal5 along that edge and climbs the west corridor on Metal4, and
+taps leave it eastward into each of the two history channels. Local trees
+are built from taps on the trunk and the branch, and clock gates
+(``clock_gate``) sit at the roots of the local trees that they gate.
+
+===========================================  ===============
+Segment of the longest path                  Allocation (ns)
+===========================================  ===============
+``clk`` input pad, rising edge               0.4
+trunk to the north band (about 1.7 mm)       1.2
+west branch and history taps (about 1.4 mm)  0.6
+local tree                                   1.0
+reserve                                      0.3
+insertion limit                              3.5
+===========================================  ===============
+
+Skew must stay within 0.6 ns over all core flip-flops and SRAM clock pins,
+with each SRAM's internal latency added to its pin arrival. The SRAM Liberty
+has no clock-tree path group (no ``max_clock_tree_path``), so the latency is
+found only inside the timing tables. It shows as the negative setup of the
+address and data pins and the positive hold of all input pins, in the
+``setup_rising`` and ``hold_rising`` groups related to ``A_CLK``, and inside
+the ``rising_edge`` arc from ``A_CLK`` to ``A_DOUT``. The clock report takes
+the latency of each type as the ``hold_rising`` constraint of ``A_DIN`` at
+0.107 ns clock and data slew.
+
+======  ==================  ==================
+Type    Latency, slow (ns)  Latency, fast (ns)
+======  ==================  ==================
+256x32  0.85                0.32
+512x16  0.68                0.25
+512x64  0.99                0.37
+======  ==================  ==================
+
+Each SRAM clock pin is therefore fed from a tap that arrives earlier than the
+flip-flops' leaves by about its latency. The delay-line macros are tapped from
+the trunk in their row's gap, the law-table macro from the trunk in the logic
+band, and the history macros from the branch at the west end of their
+channel. The clock report lists insertion, skew and hold by macro type at the
+slow and fast corners. Hold must be met at the fast corner with 5% OCV,
+with hold buffers under 8% of the cell area.
+
+The AFE clocks have short local trees at the west edge, bounded by the input
+window above. ``tck`` has a small tree in the west corridor, and ``out_clk``
+goes from the divider straight to its pad.
+
+Configuration and test
+----------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, BYPASS,
+IDCODE and three USER instructions (Maladeta-UFD interface, Configuration and
+TAP). The configuration ring (USER_CFG, 704 bits) and the law-table access
+segment (USER_LAW, 26 bits) are separate data registers, so a law-table
+word shifts without the rest of the ring. Their shift and update stages are in
+the ``tck`` domain.
+
+Each Update-DR starts a request and acknowledge handshake into ``core_clk``.
+The core copies the update stage into its holding register at once, and the
+holding register is applied in the gap before a firing. Two Update-DRs are at
+least 4 TCK cycles (400 ns) apart. The request takes two core cycles to
+synchronize and the acknowledge two TCK edges, about 0.3 us in all, so at
+10 MHz the handshake returns first. An update that finds it pending is refused
+and counted. Law-table words use a second handshake. The core writes a word in
+a cycle that no gain read uses and only then acknowledges it, and it refuses a
+word for a law that is enabled in the applied configuration. The status
+snapshot crosses the other way by a third handshake.
+
+A word takes at least 30 TCK cycles through the TAP controller (26 in
+Shift-DR and 4 more to leave Exit1, Update, Select and Capture). The 512
+words of the table thus take 512 x 30 x 100 ns = 1.54 ms, inside the 2 ms
+that a bench run can spend.
+
+``tdo`` changes on the falling edge of ``tck``, 50 ns before the host samples
+it. The host takes 40% of the period (40 ns), which leaves 10 ns for the
+``tck`` tree, the flip-flop and the tri-state pad into 8 pF (about 3.9 ns).
+``tms`` and ``tdi`` arrive up to 40 ns after the rising edge and are captured
+at the next one, 60 ns later.
+
+Full scan uses four balanced chains over all flip-flops, about 1,500 each,
+so a load takes 1,500 x 40 ns = 60 us. No pads are free for dedicated scan
+pins. The chains enter on ``afe0_data[1:0]`` and ``afe1_data[1:0]`` on the
+west and leave on ``out_data[3:0]`` on the east, where the top module selects
+``scan_out`` while ``test_mode`` is high. The chains are stitched after
+placement, west to east. In test mode the test clock muxes drive the AFE and
+``tck`` domains from ``clk``, the reset synchronizers are bypassed and the
+clock gates take their test enable. The falling-edge flip-flops (AFE capture,
+``out_clk`` divider, TDO) are placed ahead of the rising-edge ones in their
+chain or separated from them by lockup latches. The tester takes 40% of the
+40 ns period at each port, which leaves 24 ns inside the chip for the path
+from a west pad to the first flip-flop and from the last flip-flop across
+the die to an east pad.
+
+Resets
+------
+
+``rst_n`` resets the core and both AFE domains through a ``reset_sync`` in
+each. ``trst_n`` resets the TAP controller, the instruction register and the
+TAP-domain refusal flags. The configuration update stages and the TAP side of
+the handshakes are reset only while both pins are low, as at power-up. Their
+reset is released through a ``reset_sync`` on ``tck``. The outcome of each
+reset is specified in Maladeta-UFD interface, section Resets.
+
+When ``rst_n`` ends, the core copies the update stages into its holding
+register once, whatever the handshake's state, and applies them before the
+first firing. No port accepts a transfer while the logic behind it is in
+reset. AFE frames are not accepted, law-table words are refused, and
+``out_clk`` and ``out_valid`` stay low.
+
+Power
+-----
+
+The core supply is 1.2 V and the I/O supply 3.3 V. The grid uses these
+layers:
+
+* Metal1 follow-pin rails in each row,
+* Metal5 horizontal straps, which also cross the SRAMs' Metal4 supply pins
+  (``VDDARRAY`` joins ``VDD``),
+* TopMetal1 vertical and TopMetal2 horizontal stripes over the whole core,
+* a core ring on TopMetal1 and TopMetal2 in the 40 um between pads and core,
+  joined to the six ``VDD`` and six ``VSS`` pads.
+
+``IOVDD`` and ``IOVSS`` run through the pad ring by abutment. Static IR drop
+must stay within 3% of 1.2 V, 36 mV, on each of ``VDD`` and ``VSS``,
+computed with the chip fed only from its supply pads and the workload's
+activity. The chip is one level, so the whole 3% belongs to it. The GDS gets a
+seal ring and metal fill and must pass the density rules.
+
+Floorplan
+---------
+
+Pads
+~~~~
+
+=====  =================================================  =====  =====  ===========
+Side   Signal pads                                        Power  Count  Length (um)
+=====  =================================================  =====  =====  ===========
+west   ``afe0_*`` (14), ``afe1_*`` (14)                   6      34     2,720
+east   ``out_clk``, ``out_valid``, ``out_frame``,         10     21     1,680
+       ``out_data[7:0]``
+north  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,    4      12     960
+       ``rst_n``, ``test_mode``, ``scan_en``
+south  ``clk`` (middle), ``enc_a``, ``enc_b``, ``fire``,  4      13     1,040
+       ``law[2:0]``, ``alarm``, ``irq``
+=====  =================================================  =====  =====  ===========
+
+The west side has 2 VDD, 2 VSS, 1 IOVDD and 1 IOVSS, the east side 2 VDD,
+2 VSS, 3 IOVDD and 3 IOVSS, and the north and south sides one of each.
+
+The 56 signal pads and 24 supply pads are the 80 balls of the package, in the
+board's order. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``
+and ``tdo`` ``sg13g2_IOPadTriOut16mA``.
+
+Die and core
+~~~~~~~~~~~~
+
+A pad cell is 80 um wide and 180 um deep, and a corner cell is 180 um square.
+Outside the pads there are a 70 um bond pad and a 70 um seal-ring margin. The
+west row is full, so the die height is 34 x 80 + 2 x (180 + 70 + 70) =
+3,360 um. A 40 um space between the pads and the core holds the core ring,
+so the core starts 70 + 70 + 180 + 40 = 360 um inside each die edge and is
+3,360 - 720 = 2,640 um tall (698 rows of 3.78 um).
+
+The width follows from 53% utilization of cells and macros in the final
+layout, not in the first synthesis, because scan, the clock tree and repair
+add 15 to 20% to the synthesized cell area.
+
+==========================================================  ======================
+Item                                                        Area (um2)
+==========================================================  ======================
+4 x 256x32                                                  197,954
+1 x 512x16                                                  45,309
+4 x 512x64                                                  600,410
+macros                                                      843,673
+synthesized cells (estimate)                                632,000
+scan flip-flops, 6,000 x 14.5 um2                           87,000
+clock tree and repair                                       27,000 to 48,000
+cells and macros, final                                     1,589,700 to 1,610,700
+==========================================================  ======================
+
+The synthesized area assumes about 6,000 flip-flops of 49.0 um2
+(``sg13g2_dfrbpq_1``) and 26,000 other cells at a mean of about 13 um2. A
+scan flip-flop (``sg13g2_sdfrbpq_1``) is 14.5 um2 larger.
+
+At 53% the core needs 2,999,000 to 3,039,000 um2, a width of 1,136 to
+1,151 um at 2,640 um height. The core is 1,152 um wide (2,400 sites of
+0.48 um), which gives 52.3 to 53.0%. The die is then 1,152 + 720 = 1,872 um
+wide, and the north and south rows leave 1,872 - 2 x 320 = 1,232 um for
+pads. Cells fill about 40% of the area that the macros and their halos leave
+free. When the first synthesis gives the real cell area, the width is derived
+again in the same way.
+
+Bands
+~~~~~
+
+Core coordinates are in um from the core's south-west corner. The centerline
+is at x = 576.
+
+==========  ==============  =======================================================
+Band        y (um)          Content
+==========  ==============  =======================================================
+south       0 to 674        ``run_table``, ``echo_detector``, ``gate_tracker``,
+                            ``sequencer``, clock entry at mid-side
+beamformer  674 to 1,674    delay-line row 1, logic band, delay-line row 0,
+                            ``out_port`` at the east end, ``afe_rx`` 1 at the west
+north       1,674 to 2,640  four history SRAMs against the east edge, west corridor
+                            with ``afe_rx`` 0, ``tap``, ``config_ring`` and routes
+==========  ==============  =======================================================
+
+The south band holds about 11,200 of the planned cells, the logic of the
+beamformer band about 12,000 and the north band about 5,400. These are in
+proportion to the free area of each band, so cell density is about even
+across the three.
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+SRAMs are placed in R0 or MX only, with 20 um halos and at least 60 um
+between macro edges where pins face.
+
+===============  ===========  ====================  ====================
+Macros           Orientation  x (um)                y (um)
+===============  ===========  ====================  ====================
+delay line 2, 3  MX           119.36 to 536.00,     694.00 to 812.78
+                              616.00 to 1,032.64
+delay line 0, 1  R0           as above              1,535.22 to 1,654.00
+history 0        MX           347.52 to 1,132.00    1,694.00 to 1,885.34
+history 1        R0           as above              1,945.34 to 2,136.68
+history 2        MX           as above              2,176.68 to 2,368.02
+history 3        R0           as above              2,428.02 to 2,619.36
+===============  ===========  ====================  ====================
+
+In R0 a macro's pins are on its lower edge and in MX on its upper edge.
+Delay-line SRAMs 0 and 1 serve AFE0, and 2 and 3 serve AFE1.
+
+The two delay-line rows face the logic band between them, which is
+1,000 - 2 x (20 + 118.78 + 20) = 682 um tall and holds ``beamformer``,
+``tvg``, the ``delay_line`` logic and the law-table SRAM. In each row the
+macros leave an 80 um gap centered on the centerline, 40 um between halos,
+for the trunk. The law-table SRAM (R0) is placed in the logic band east of
+the trunk's corridor, next to ``tvg``. ``out_port`` sits at the east end of
+the logic band, opposite the output pads, and ``afe_rx`` 1 at the west edge
+of the beamformer band, opposite the middle of its pad group.
+
+The history macros form two facing pairs, each with a 60 um channel for their
+pins, and meet back to back with 40 um between them. The north band is
+20 + 4 x 191.34 + 2 x 60 + 40 + 20 = 965 um tall. The macros' east edges are
+20 um inside the core edge, so the west corridor is 347.52 - 20 = 327 um wide.
+The history macros cover the centerline, which is why the trunk stops below
+them.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
+TopMetal2.
+
+Figures to be measured
+----------------------
+
+The figures below are not measured yet. The first synthesis fills the first
+table and the first full pass the second. The outline above stands until
+then.
+
+.. table:: First synthesis
+
+   ==================================  =======  ========  ===============
+   Figure                              Planned  Measured  Run
+   ==================================  =======  ========  ===============
+   cells, ``afe_rx`` (2)               1,800              first synthesis
+   cells, ``delay_line``               1,200              first synthesis
+   cells, ``beamformer``               6,000              first synthesis
+   cells, ``law_table``                600                first synthesis
+   cells, ``tvg``                      2,500              first synthesis
+   cells, ``gate_tracker``             2,000              first synthesis
+   cells, ``echo_detector``            1,500              first synthesis
+   cells, ``run_table`` at 32 entries  6,500              first synthesis
+   cells, ``history``                  1,500              first synthesis
+   cells, ``out_port``                 800                first synthesis
+   cells, ``sequencer``                1,200              first synthesis
+   cells, ``tap`` and ``config_ring``  3,000              first synthesis
+   cells, clocking, reset and test     400                first synthesis
+   cells, total at 16 entries          25,800             first synthesis
+   cells, total at 32 entries          29,000             first synthesis
+   cells, total at 40 entries          30,600             first synthesis
+   synthesized cell area (um2)         632,000            first synthesis
+   ``RUN_TABLE_ENTRIES`` chosen        32                 first synthesis
+   ==================================  =======  ========  ===============
+
+.. table:: First full pass
+
+   ================================  ==================  ========  ===============
+   Figure                            Planned             Measured  Run
+   ================================  ==================  ========  ===============
+   final cell area (um2)             746,000 to 767,000            first full pass
+   clock tree and repair area (um2)  27,000 to 48,000              first full pass
+   hold buffer area (% of cells)     under 8                       first full pass
+   final utilization (%)             52.3 to 53.0                  first full pass
+   core outline (um)                 1,152 x 2,640                 first full pass
+   die outline (um)                  1,872 x 3,360                 first full pass
+   ================================  ==================  ========  ===============
