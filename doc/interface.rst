@@ -154,9 +154,11 @@ at two clocks of 26.04 ns each, that is 19.2 MSPS). Data and frame change 1.5 to
 
 A word with ``afeN_frame`` high starts a frame. A frame bit on a word launched
 by a falling edge, or a frame bit before word 3 of the current frame, is a
-framing error: the partial frame is discarded, the error is counted, and the
-receiver waits for a frame bit on a rising-edge word. A frame is complete when
-its word 3 arrives. Complete frames enter a four-frame asynchronous FIFO into
+framing error: the partial frame is discarded, the error is counted once, and
+the receiver waits for the next frame bit on a rising-edge word. The word
+that carried the wrong frame bit does not start a frame. A frame is complete
+when its word 3 arrives. While the core is in reset the receivers accept no
+frame and count nothing. Complete frames enter a four-frame asynchronous FIFO into
 the core domain. A complete frame that finds the FIFO full is dropped and
 counted as a pair drop.
 
@@ -176,14 +178,18 @@ dropped, and between the two the outcome depends on the synchronizer phase.
 
 When a firing starts (``fire`` rises), every head that is visible in that
 cycle is discarded without a count, so that sample 0 of a firing is always a
-newly arrived pair. Sample 0 is the first pair formed after ``fire`` rises.
+newly arrived pair. A head of the other AFE that arrives within the 3-cycle
+pairing window of a discarded head is discarded too, without a count. Sample 0 is the first pair formed after ``fire`` rises.
 Seen from the pins, that is the first pair whose later frame had its word 3
 launched no more than 56.4 ns before ``fire`` rose, give or take one frame,
 depending on the synchronizer phase.
 
 Outside firings, when both FIFOs hold 3 or more frames, one pair is dropped
 and counted. A firing in which any frame or pair was dropped, or a framing
-error was seen, is flagged in its firing record.
+error was seen, between ``fire`` rising and the last point of the window, is
+flagged in its firing record. Drops in the gap flag no firing. If an AFE stops
+for good during a firing, the firing does not end until it restarts or
+``rst_n`` is asserted.
 
 The guaranteed minimum crossing time, from the launch of word 3 of the later
 frame at the pins to the core clock edge that loads the pair register, is
@@ -319,15 +325,23 @@ that the echo arrives:
   sets the sticky status bit ``echo_lost``.
 
 When an echo matches several entries, the other matching entries are merged
-into the first in the next cycle: the merged peak is the largest of their
-peaks (the lowest-numbered entry on ties), the first step the earliest, and
-the law range the union. The other entries become free. Echoes reach the
-table at least two points apart, so a merge always ends before the next echo.
+into the first before the next echo is matched: the merged peak is the largest
+of their peaks (the lowest-numbered entry on ties), the first step the
+earliest (by signed 16-bit difference), and the law range the union. The
+other entries become free. A merge of ``k`` entries takes ``k + 1`` cycles,
+and the next echo waits for it. Echoes reach the table at least two points
+(24 core cycles) apart, so no echo waits for longer than one merge.
+
+The ``x`` difference is taken modulo 65536 as a signed number. The ``z``
+difference is the exact difference of the two 8-bit values.
 
 At the start of each firing sequence (a step boundary), every open entry whose
 hit bit is clear becomes closed, and every hit bit is cleared. Closed entries
 leave, lowest-numbered first, each as an indication record followed by its
-window record, and then become free. A closed entry cannot match.
+window record, and then become free. A closed entry cannot match. Entries of
+at most two step boundaries can wait to leave at once: when entries of two
+boundaries are still waiting, the closing at a third boundary, and so the
+sequence, waits until the older ones have left.
 
 History and windows
 ~~~~~~~~~~~~~~~~~~~
@@ -344,6 +358,13 @@ and marks, for each point, every lane whose data is from the step in which the
 indication closed or later, or that was never written. A lane that is not
 marked holds the A-scan value of its labelled step.
 
+A lane's step label changes when point 255 of a new A-scan has been written
+into it. While a lane is being rewritten it keeps its old label, and its
+points below the write position, which already hold the new step, are
+marked. Marks compare the label with the closing step as a signed 8-bit
+difference. A lane never written since ``rst_n`` is labelled 0 and always
+marked. Each point's marks are taken when that point is read.
+
 Host port
 ---------
 
@@ -358,7 +379,9 @@ and ``out_valid`` is low.
 event stream. The two streams are interleaved byte by byte. An A-scan byte
 takes the next byte slot, so it waits for at most one event byte. Within each
 stream, records are sent whole and in order. The first byte of a record gives
-its type, and the type fixes its length.
+its type, and the type fixes its length. When several event records wait, a
+firing record goes first, then a status record, then an indication with its
+window.
 
 The port carries 57.6 Mbyte/s. A-scans use at most 9.6 Mbyte/s (one byte every
 12 core cycles at ``dec`` = 2).
@@ -505,9 +528,11 @@ Step, encoder and firing sequence
 ---------------------------------
 
 ``enc_a`` and ``enc_b`` are synchronized and decoded as a quadrature pair. Each
-valid transition counts one step into a signed 16-bit encoder position,
-forward or backward; an invalid transition (both inputs changing) is ignored.
-The position counts every step, also during a sequence.
+valid transition counts one step into a signed 16-bit encoder position, up
+when ``enc_a`` leads ``enc_b`` and down otherwise. A transition in which both
+inputs change is ignored. The position counts every step, also during a
+sequence. Steps in the first 3 core cycles after ``rst_n`` ends are ignored
+while the synchronizers settle.
 
 With ``run`` set, a step in either direction starts one firing sequence when
 none is running. A step during a sequence is held as pending, and the next
@@ -527,8 +552,12 @@ A sequence:
 3. sends the status record.
 
 ``law`` changes at least 4 core cycles before ``fire`` rises and holds until
-the next law is loaded. Configuration changes are applied only in the gap
-before a firing, and the law's own settings are taken at its load.
+the next law is loaded. ``fire`` rises at least 16 core cycles after the law
+is loaded, so the six A-scan header bytes have left by then. Configuration
+changes are applied only in a gap before a firing, or while no sequence
+runs, and the law's own settings are taken at its load. A sequence ends once
+its status record is queued. A pending step is dropped when ``run`` has been
+cleared by the time the sequence ends.
 
 Sticky status bits and interrupt
 --------------------------------
@@ -568,7 +597,9 @@ Configuration and TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads ``0001``. After ``trst_n`` or Test-Logic-Reset the instruction is
-IDCODE. TDO changes on the falling edge of ``tck``.
+IDCODE. TDO changes on the falling edge of ``tck``. ``trst_n`` is released
+through a synchronizer on ``tck``, so ``tms`` must stay high for the first two
+rising edges of ``tck`` after ``trst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +711,11 @@ Law ``L`` fields, bits ``64 + 80*L`` onward (offsets below):
 Every field resets to 0 when ``rst_n`` and ``trst_n`` are low together, as at
 power-up, so the chip stays idle with every law disabled until it is
 configured. ``rst_n`` alone or ``trst_n`` alone keeps the configuration.
+
+Reserved bits are not stored. In the law fields they read back as 0. Bits
+63:61 of the global fields capture the number of refused USER_CFG updates
+(saturating at 7), which ``trst_n`` clears. A USER_CFG update while the core is
+in reset is accepted, and the last one is taken when ``rst_n`` ends.
 
 USER_LAW
 ~~~~~~~~
