@@ -343,196 +343,76 @@ module maladeta (
 
   // supply pads
   (* keep *)
-  sg13g2_IOPadVdd u_pad_west_vdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_west_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_west_vdd_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_west_vdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_west_vss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_west_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_west_vss_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_west_vss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_west_iovdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_west_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_west_iovss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_west_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_east_vdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_east_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_east_vdd_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_east_vdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_east_vss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_east_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_east_vss_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_east_vss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_east_iovdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_east_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_east_iovdd_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_east_iovdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_east_iovdd_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_east_iovdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_east_iovss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_east_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_east_iovss_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_east_iovss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_east_iovss_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_east_iovss_2 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_north_vdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_north_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_north_vss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_north_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_north_iovdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_north_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_north_iovss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_north_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_south_vdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad_south_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_south_vss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVss u_pad_south_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_south_iovdd_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVdd u_pad_south_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_south_iovss_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadIOVss u_pad_south_iovss_0 ();
 
   ufd_core u_core (
     .clk        (clk_core),

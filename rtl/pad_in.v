@@ -4,10 +4,6 @@ module pad_in (
 );
 
   sg13g2_IOPadIn u_pad (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .p2c   (core)
   );

@@ -4,10 +4,6 @@ module pad_out (
 );
 
   sg13g2_IOPadOut16mA u_pad (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );

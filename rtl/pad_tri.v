@@ -5,10 +5,6 @@ module pad_tri (
 );
 
   sg13g2_IOPadTriOut16mA u_pad (
-    .iovdd  (),
-    .iovss  (),
-    .vdd    (),
-    .vss    (),
     .pad    (pad),
     .c2p    (core),
     .c2p_en (enable)
