@@ -1,0 +1,16 @@
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH := gatesyn $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(shell gatesyn --version)
+
+# place and route: the flow runs it in place of openroad
+PNR_EXE := $(shell command -v laypnr)
+PNR_VERSION = $(shell laypnr -version 2>&1 | tail -1)
+
+# equivalence of a netlist against the RTL
+EQUIV := tools/equivalence.sh
+EQUIV_JOB_TEMPLATE := tools/equivalence.yaml
+EQUIV_FILES := $(EQUIV) $(EQUIV_JOB_TEMPLATE) tools/pad_models.v tools/pad_boxes.v
+
+# simulation
+SIM := poppy sim
