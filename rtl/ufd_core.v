@@ -1,5 +1,5 @@
 module ufd_core #(
-  parameter RUN_TABLE_ENTRIES = 32
+  parameter RUN_TABLE_ENTRIES = 27
 ) (
   input         clk,
   input         rst_n,

@@ -1,0 +1,56 @@
+# synthesis: 27 open-run entries bring the core nearest 32,000 logic cells
+RUN_TABLE_ENTRIES ?= 27
+
+# design
+export DESIGN_NAME = maladeta
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# macros and corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Pads are never buffers, and the board drives the pad pins directly.
+export DONT_USE_CELLS += sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Placement drops the synthesis buffers anyway, and repair before it would
+# work on ideal wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# Die height: 34 west pads of 80 um, two 180 um corners and a 140 um bond pad
+# and seal ring inset on each side give 3360 um. The core keeps 40 um from the
+# pads' inner edge for the core ring and holds 697 rows, 2634.66 um. Its width
+# is set by 53% utilization of the projected final area: 648,380 um2 of
+# synthesized cells plus 20% for scan, clock tree and repair, and 843,673 um2
+# of SRAMs, give 1,621,729 um2 and 1161.60 um (2420 sites).
+CORE_WIDTH ?= 1161.60
+DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 720" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) 3360
+export CORE_AREA = 360 360 $(shell echo "$(CORE_WIDTH) + 360" | bc) 3000
+
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pads.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
