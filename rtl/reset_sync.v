@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n : sync;
+  // Scan controls the reset straight from the pin. A kit mux keeps the
+  // bypass one cell, so that case analysis on test_mode cuts the pin path.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (sync),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
