@@ -53,6 +53,8 @@ set_keep_registers
 
 # instantiated gates stay, also those that are always open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# test clock muxes and reset bypasses, for case analysis on test_mode
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2"]
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 set_layout_estimate -no_port_buffers
 
