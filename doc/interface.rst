@@ -305,7 +305,7 @@ with ``proj_L`` a signed and ``depth_L`` an unsigned 8-bit law setting.
 Run table and indications
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run table has ``RUN_TABLE_ENTRIES`` entries (32 in this design). Each
+The run table has ``RUN_TABLE_ENTRIES`` entries (27 in this design). Each
 entry is free, open or closed. An open entry holds the ``x`` and ``z`` of its
 last echo, its peak (``amp``, law, point and step of the largest echo, the
 first one on ties), its first step, its smallest and largest law, and a

@@ -45,7 +45,7 @@ level             ``maladeta``, also its sign-off configuration
 top module        ``maladeta``, pad ring and scan multiplexers
 core              ``ufd_core``, instance ``u_core``
 modes             ``func``, ``shift``
-sizing parameter  ``RUN_TABLE_ENTRIES``, 32 planned, 16 to 40 accepted
+sizing parameter  ``RUN_TABLE_ENTRIES``, set to 27 (16 to 40 accepted)
 ================  ====================================================
 
 Pins use the prefixes ``afe0_``, ``afe1_``, ``out_`` and ``enc_`` by
@@ -552,37 +552,52 @@ them.
 Signals route on Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
 TopMetal2.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
-The figures below are not measured yet. The first synthesis fills the first
-table and the first full pass the second. The outline above stands until
-then.
+The first synthesis counts logic cells (buffers aside) by unit. It ran at
+27 run-table entries, the setting that comes nearest the planned 32,000
+cells, on the RTL at the commit that made the reset bypass a single cell.
+The counts at 16, 32 and 40 entries come from the same synthesis script at
+the commit that added the flow.
 
 .. table:: First synthesis
 
-   ==================================  =======  ========  ===============
-   Figure                              Planned  Measured  Run
-   ==================================  =======  ========  ===============
-   cells, ``afe_rx`` (2)               1,800              first synthesis
-   cells, ``delay_line``               1,200              first synthesis
-   cells, ``beamformer``               6,000              first synthesis
-   cells, ``law_table``                600                first synthesis
-   cells, ``tvg``                      2,500              first synthesis
-   cells, ``gate_tracker``             2,000              first synthesis
-   cells, ``echo_detector``            1,500              first synthesis
-   cells, ``run_table`` at 32 entries  6,500              first synthesis
-   cells, ``history``                  1,500              first synthesis
-   cells, ``out_port``                 800                first synthesis
-   cells, ``sequencer``                1,200              first synthesis
-   cells, ``tap`` and ``config_ring``  3,000              first synthesis
-   cells, clocking, reset and test     400                first synthesis
-   cells, total at 16 entries          25,800             first synthesis
-   cells, total at 32 entries          29,000             first synthesis
-   cells, total at 40 entries          30,600             first synthesis
-   synthesized cell area (um2)         632,000            first synthesis
-   ``RUN_TABLE_ENTRIES`` chosen        32                 first synthesis
-   ==================================  =======  ========  ===============
+   ==================================  =======  ========
+   Figure                              Planned  Measured
+   ==================================  =======  ========
+   cells, ``afe_rx`` (2)               1,800    2,162
+   cells, ``delay_line``               1,200    909
+   cells, ``beamformer``               6,000    2,965
+   cells, ``law_table``                600      678
+   cells, ``tvg``                      2,500    1,688
+   cells, ``gate_tracker``             2,000    1,381
+   cells, ``echo_detector``            1,500    1,112
+   cells, ``run_table``                6,500    12,625
+   cells, ``history``                  1,500    2,492
+   cells, ``out_port``                 800      184
+   cells, ``sequencer``                1,200    1,550
+   cells, ``tap`` and ``config_ring``  3,000    4,566
+   cells, clocking, reset and test     400      30
+   cells, total at 16 entries          25,800   27,746
+   cells, total at 27 entries                   32,346
+   cells, total at 32 entries          29,000   34,550
+   cells, total at 40 entries          30,600   37,914
+   flip-flops at 27 entries                     8,238
+   synthesized cell area (um2)         632,000  647,156
+   ``RUN_TABLE_ENTRIES`` chosen        32       27
+   ==================================  =======  ========
+
+The run table is about twice its planned size, because each entry holds an
+81-bit word behind its own clock gate and a flat comparator, and the planned
+figure assumed about 200 cells an entry where the design needs about 420.
+The configuration ring holds its 704-bit shift stage, update stage, core
+holding register and applied fields, which the planned 3,000 cells did not
+allow for. The beamformer shares two weight multipliers over the six cycles
+of a sample period, and is half its planned size. With every unit counted,
+27 entries give 32,346 cells, so the planned size of 32,000 stands and the
+table size is 27 rather than the 32 first planned. The corrected planned
+counts by unit are the measured ones above.
 
 .. table:: First full pass
 
