@@ -75,15 +75,10 @@
     "plusargs": [
       "+test=workload",
       "+test=dec4",
-      "+test=rst_core",
-      "+test=rst_tap",
+      "+test=resets",
       "+test=idcode",
-      "+test=afe_skew",
-      "+test=afe_rate",
-      "+test=min_delay",
-      "+test=law_load",
-      "+test=windows",
-      "+test=run_table"
+      "+test=afe",
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",
