@@ -1685,7 +1685,7 @@ module maladeta_tb;
     core_release_at.push_back($realtime);
   end
 
-  // helpers for the runs
+  // shared tasks of the runs
 
   bit bench_done = 0;
 
