@@ -30,7 +30,7 @@ Bench runs are named by their ``+test=`` argument.
        the older head is dropped otherwise. Drops are counted and flag the
        firing, and the accepted AFE-to-AFE skew is stated (Maladeta-UFD
        interface, Pairing).
-     - ``+test=afe_skew``, ``+test=afe_rate``
+     - ``+test=afe``
    * - R2
      - A law with delays {2,3,4,5,5,4,3,2} needs sample n-2 at the newest,
        registered 12 cycles before frame n starts the beam sample. The point
@@ -40,7 +40,7 @@ Bench runs are named by their ``+test=`` argument.
      - The smallest integer delay is subtracted from all eight at the law load,
        and the acquisition window starts that many samples earlier
        (Maladeta-UFD interface, Law load).
-     - ``+test=min_delay``
+     - ``+test=dec4``
    * - R3
      - Loading the law table in 2 ms sends an Update-DR every 3.9 us, while a
        firing lasts at least 26.7 us. Five or more words are overwritten before
@@ -53,7 +53,7 @@ Bench runs are named by their ``+test=`` argument.
        is pending is refused, counted and shown at Capture-DR. Each law has an
        enable and is rewritten while disabled (Maladeta-UFD interface, USER_CFG
        and USER_LAW).
-     - ``+test=law_load``
+     - ``+test=workload``
    * - R4
      - With the host-port outputs changing on the falling edge of ``out_clk``,
        8.68 - 7.5 - 0.25 = 0.93 ns remain before 0.39 ns of pad variation into
@@ -75,7 +75,7 @@ Bench runs are named by their ``+test=`` argument.
      - Each lane of a window record is labelled with its step number, and a
        lane rewritten since the indication closed is marked (Maladeta-UFD
        interface, History and windows).
-     - ``+test=windows``
+     - ``+test=tables``
    * - R6
      - The configuration after ``rst_n`` depends on the parity of a toggle.
        After one update ``rst_n`` alone copies the host's values again, after
@@ -86,7 +86,7 @@ Bench runs are named by their ``+test=`` argument.
        After ``rst_n`` the core takes the current update stages once before the
        first firing, and law-table words are refused while the core is in reset
        (Maladeta-UFD interface, Resets).
-     - ``+test=rst_core``, ``+test=rst_tap``
+     - ``+test=resets``
    * - R7
      - A core width set at 53% of the synthesized area ends at 57 to 58%. Scan
        flip-flops add about 87,000 um2 (6,000 at 14.5 um2) and the clock tree
@@ -126,7 +126,7 @@ Bench runs are named by their ``+test=`` argument.
        and acknowledged only then. Words for a law are refused until its
        disable has been applied, as shown in the USER_LAW capture and
        USER_STATUS (Maladeta-UFD interface, USER_LAW).
-     - ``+test=law_load``
+     - ``+test=workload``
    * - C2
      - No reset initializes the configuration that the core loads at power-up,
        so the first firing uses undefined laws.
@@ -135,14 +135,14 @@ Bench runs are named by their ``+test=`` argument.
        ``rst_n`` and ``trst_n`` are both low, with all laws disabled. Either
        reset alone keeps the configuration (Maladeta-UFD interface, USER_CFG
        and Resets).
-     - ``+test=idcode``, ``+test=rst_core``, ``+test=rst_tap``
+     - ``+test=idcode``, ``+test=resets``
    * - C3
      - An AFE slightly faster than core/6 leaves a lasting FIFO backlog, which
        shifts the depth and the latency of every later firing.
      - high
      - Every head visible when ``fire`` rises is discarded, so sample 0 is a
        newly arrived pair (Maladeta-UFD interface, Pairing).
-     - ``+test=afe_rate``
+     - ``+test=afe``
    * - C4
      - An encoder step that arrives during a firing sequence has no defined
        result.
@@ -151,16 +151,16 @@ Bench runs are named by their ``+test=`` argument.
        further ones are counted as overruns and flagged, and the position is
        latched for each sequence and used in all its records (Maladeta-UFD
        interface, Step, encoder and firing sequence).
-     - ``+test=workload``, ``+test=dec4``
+     - ``+test=tables``
    * - C5
      - The run table has no rule for an echo that matches two entries, or for
        an echo that finds the table full.
      - medium
      - The lowest-numbered match takes the echo in its cycle, and the other
-       matches merge into it in the next cycle and are freed. With the table
+       matches merge into it before the next echo is matched and are freed. With the table
        full the echo is lost and counted, and it sets ``echo_lost``, which can
        raise ``irq`` (Maladeta-UFD interface, Run table and indications).
-     - ``+test=run_table``
+     - ``+test=tables``
 
 Each later change of the architecture is reviewed in the same way, and its
 faults are added to this table with their failing case, severity, fix and
