@@ -122,6 +122,7 @@ module gate_tracker (
   wire surface_found = surface_max >= surface_threshold;
   wire foot_found = foot_max >= foot_threshold;
   reg  [7:0] record_flags;
+  integer    index;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,9 +133,13 @@ module gate_tracker (
       alarm <= 1'b0;
     end else begin
       alarm <= coupling_steps != 8'd0 && coupling_count >= coupling_steps;
+      for (index = 0; index < 8; index = index + 1) begin
+        if (acq_done && law == index) begin
+          surface_track[8*index +: 8] <= surface_found ? surface_point : gate_surface_center;
+          foot_track[8*index +: 8] <= foot_found ? foot_point : gate_foot_center;
+        end
+      end
       if (acq_done) begin
-        surface_track[8*law +: 8] <= surface_found ? surface_point : gate_surface_center;
-        foot_track[8*law +: 8] <= foot_found ? foot_point : gate_foot_center;
         record_flags <= {4'd0, ws_raised, firing_error, foot_found, surface_found};
         if (law == coupling_law && foot_max < coupling_threshold)
           coupling_count <= coupling_count == 8'd255 ? 8'd255 : coupling_count + 8'd1;
