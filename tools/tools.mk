@@ -14,3 +14,6 @@ EQUIV_FILES := $(EQUIV) $(EQUIV_JOB_TEMPLATE) tools/pad_models.v tools/pad_boxes
 
 # simulation
 SIM := poppy sim
+
+# a bench top in the simulator, with the kit's cell models run without timing
+GATE_SIM = $(SIM) -nospecify --top $(1)
