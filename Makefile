@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad image ci clean FORCE
+.PHONY: all synth floorplan place cts route eco gds layout equivalence early check-floorplan check-floorplan-bad image ci clean FORCE
 all: place
 
 # synthesis, at the size that the flow settings give or at another for a count
@@ -67,7 +67,7 @@ CORE_WIDTH ?= $(shell sed -n 's/^CORE_WIDTH ?= *//p' flow/config.mk)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) PROJECT_DIR=$(CURDIR) SYNTH_NETLIST=$(CURDIR)/$(NETLIST) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -100,6 +100,104 @@ $(PLACED)/timing.rpt: $(RESULTS)/3_3_place_gp.odb flow/report_timing.tcl constra
 	mkdir -p $(PLACED)
 	PLACED_DB=$< REPORT=$@ LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_EXE) -exit flow/report_timing.tcl 2>&1 | tee $(PLACED)/timing.log
+
+# clock tree from the trunk, levelling and repair after it
+cts: $(RESULTS)/4_cts.odb $(BUILD)/cts/$(TOP).def $(BUILD)/cts/clock_slow.rpt $(BUILD)/cts/clock_fast.rpt
+
+$(STAMPS)/cts: $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/4_*
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# DEF and netlist of a stage for the open tools
+$(BUILD)/cts/$(TOP).def: $(RESULTS)/4_cts.odb flow/export.tcl
+$(BUILD)/route/$(TOP).def: $(RESULTS)/5_route.odb flow/export.tcl
+$(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def:
+	mkdir -p $(@D)
+	PLACED_DB=$< PLACED_DEF=$@ PLACED_NETLIST=$(@:.def=.v) $(PNR_EXE) -exit flow/export.tcl 2>&1 | tee $(@D)/export.log
+
+# insertion and skew by sink type, one corner at a time
+$(BUILD)/cts/clock_%.rpt: $(RESULTS)/4_cts.odb flow/clock_report.tcl constraints/func.sdc
+	mkdir -p $(@D)
+	LAYOUT_DB=$< REPORT=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*)" SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_EXE) -exit flow/clock_report.tcl 2>&1 | tee $(@:.rpt=.log)
+	cat $@
+
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib $(PLATFORM_DIR)/lib/sg13g2_io_$(IO_CORNER_$(1)).lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
+CORNER_slow := slow_1p08V_125C
+CORNER_fast := fast_1p32V_m40C
+IO_CORNER_slow := slow_1p08V_3p0V_125C
+IO_CORNER_fast := fast_1p32V_3p6V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# global and detailed routing with antenna repair and fill cells
+route: $(RESULTS)/5_route.odb $(BUILD)/route/$(TOP).def
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	rm -f $(RESULTS)/5_*
+	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# last repairs on the routed database, in a flow variant of its own
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+
+eco: $(ECO_RESULTS)/5_route.odb
+
+# hold in the shift mode first, which pads the tester inputs, then in the
+# functional mode at the fast corner
+ECO = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_SHIFT_MARGIN := 0.15
+ECO_FUNC_MARGIN := 0.12
+ECO_SCAN_BOUND := 19.45
+
+$(STAMPS)/eco: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_SCAN_BOUND))
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SCAN_BOUND=$(ECO_SCAN_BOUND) \
+	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb RUN_LOG_NAME_STEM=5_4_eco_shift run
+	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_5_eco_func run
+
+# final report, GDS merge, then seal ring and metal fill in the top cell
+FINAL := $(BUILD)/final
+
+gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).odb
+
+# the final database for the open tools, which read no database of the router
+$(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).gds flow/final_odb.tcl
+	FINAL_DEF=$(FINAL)/$(TOP).def FINAL_ODB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	openroad -exit -no_splash flow/final_odb.tcl 2>&1 | tee $(FINAL)/final_odb.log
+
+$(STAMPS)/gds: $(ECO_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS))
+
+KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds
+	rm -f $(ECO_RESULTS)/6_* && mkdir -p $(FINAL)
+	$(FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	@# the seal ring's cell takes the die's height as its width
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd input=$(ECO_RESULTS)/6_final.gds \
+	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(FINAL)/sealed.gds 2>&1 | tee $(FINAL)/sealring.log
+	klayout -zz -r flow/fill_activ.py -rd input=$(FINAL)/sealed.gds -rd output=$(FINAL)/activ.gds 2>&1 | tee $(FINAL)/fill_activ.log
+	test -s $(FINAL)/activ.gds
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FINAL)/filled.gds $(FINAL)/activ.gds 2>&1 | tee $(FINAL)/filler.log
+	test -s $(FINAL)/filled.gds
+	mv $(FINAL)/filled.gds $@
+	rm $(FINAL)/activ.gds
+
+layout: cts route eco gds
 
 # placement picture, drawn by the open tools from the DEF
 image: runs/placement.png
@@ -146,3 +244,123 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# project checks beside the sign-off command: clock report, hold buffer area,
+# utilization, scan shift, four-state reset and latency; each prints one PASS
+# or FAIL line and fails when an input is missing
+SCRIPTS_OUT := build/scripts
+CHECK_TIMEOUT := 1800
+
+# the latest layout stage that exists, the placed one if none does
+LAYOUT_DEF ?= $(lastword $(PLACED_DEF) $(wildcard $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def))
+LAYOUT_NETLIST ?= $(lastword $(PLACED_NETLIST) $(wildcard $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/final/$(TOP).v))
+LAYOUT_SPEF ?=
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_CORNERS := slow typical fast
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
+LAYOUT_NAME = $(basename $(notdir $(LAYOUT_DEF)))
+LAYOUT_ENV = LAYOUT_DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(LAYOUT_SPEF)
+
+# an OpenROAD check with its log kept and the tool's own messages left out;
+# a crash or a time-out prints its own FAIL line
+define layout_check
+	@mkdir -p $(SCRIPTS_OUT)
+	@status=0; $(LAYOUT_ENV) $(2) timeout $(CHECK_TIMEOUT) openroad -exit -no_splash $(1) > $(SCRIPTS_OUT)/$(3).log 2>&1 || status=$$?; \
+	  grep -v '^\[' $(SCRIPTS_OUT)/$(3).log || true; \
+	  if [ $$status != 0 ] && ! grep -q '^FAIL' $(SCRIPTS_OUT)/$(3).log; then \
+	    echo "FAIL $(3): OpenROAD ended with exit $$status (124 is the time-out)"; fi; \
+	  exit $$status
+endef
+
+.PHONY: clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
+  scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad latency latency-bad project-checks project-checks-bad
+
+# each corner in an OpenROAD session of its own
+clock-report:
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  $(MAKE) --no-print-directory clock-corner CORNER=$$corner || failed=1; \
+	done; exit $$failed
+
+clock-corner:
+	$(call layout_check,scripts/clock_report.tcl,CORNER=$(CORNER) SDC_FILE=$(CLOCK_SDC) \
+	  EXTRACTED_SPEF=$(SCRIPTS_OUT)/$(LAYOUT_NAME)_$(CORNER).spef,clock_$(LAYOUT_NAME)_$(CORNER))
+
+clock-report-bad:
+	if $(MAKE) --no-print-directory clock-corner CORNER=slow LAYOUT_DEF=tests/cases/clock_bad.def \
+	  CLOCK_SDC=tests/cases/clock_bad.sdc LAYOUT_SPEF=; then \
+	  echo "the clock report passed a bad tree"; exit 1; fi
+	@echo "the clock report failed on tests/cases/clock_bad.def, as it must"
+
+hold-area:
+	$(call layout_check,scripts/hold_area.tcl,,hold_area_$(LAYOUT_NAME))
+
+hold-area-bad:
+	if $(MAKE) --no-print-directory hold-area LAYOUT_DEF=tests/cases/area_bad.def; then \
+	  echo "the hold buffer check passed a bad layout"; exit 1; fi
+	@echo "the hold buffer check failed on tests/cases/area_bad.def, as it must"
+
+utilization:
+	$(call layout_check,scripts/utilization.tcl,,utilization_$(LAYOUT_NAME))
+
+utilization-bad:
+	if $(MAKE) --no-print-directory utilization LAYOUT_DEF=tests/cases/area_bad.def; then \
+	  echo "the utilization check passed a bad layout"; exit 1; fi
+	@echo "the utilization check failed on tests/cases/area_bad.def, as it must"
+
+# gate-level models
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS := $(SCRIPTS_OUT)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# Flop and latch outputs get 0.1 ns in a run-time copy of the cell models.
+# Without timing, a flop behind more buffers of the clock tree takes its
+# clock a time step late and would shift its neighbour's new value.
+$(SCRIPTS_OUT)/sg13g2_stdcell.v: $(CELL_MODELS)/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -E 's/buf \((Q|Q_N), int_fwire_(IQ|IQN)\);/buf #(0.1) (\1, int_fwire_\2);/' $< > $@.new
+	grep -q 'buf #(0.1) (Q, int_fwire_IQ)' $@.new
+	mv $@.new $@
+
+scan-shift: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	SIMULATE="$(call GATE_SIM,scan_shift)" scripts/scan_shift.py $(LAYOUT_NETLIST) $(SCRIPTS_OUT)/scan_shift $(GATE_MODELS)
+
+scan-shift-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	if SIMULATE="$(call GATE_SIM,scan_shift)" scripts/scan_shift.py tests/cases/scan_bad.v $(SCRIPTS_OUT)/scan_shift_bad $(GATE_MODELS); then \
+	  echo "the scan shift check passed a broken chain"; exit 1; fi
+	@echo "the scan shift check failed on tests/cases/scan_bad.v, as it must"
+
+# the netlist and the RTL, both run
+reset-xcheck: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	@status=0; \
+	SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py netlist $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) $(LAYOUT_NETLIST) || status=1; \
+	SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py rtl $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) $(RTL) || status=1; \
+	exit $$status
+
+reset-xcheck-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	if SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py bad $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) tests/cases/reset_bad.v; then \
+	  echo "the reset check passed an output without reset"; exit 1; fi
+	@echo "the reset check failed on tests/cases/reset_bad.v, as it must"
+
+latency:
+	scripts/latency.py $(SIGNOFF_REPORT)
+
+latency-bad:
+	if scripts/latency.py tests/cases/latency_bad.json; then \
+	  echo "the latency check passed a late A-scan"; exit 1; fi
+	@echo "the latency check failed on tests/cases/latency_bad.json, as it must"
+
+# every check runs, and the target fails if any failed
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck latency
+
+project-checks:
+	@failed=; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks pass"
+
+project-checks-bad:
+	$(MAKE) --no-print-directory $(addsuffix -bad,$(PROJECT_CHECKS))

@@ -12,6 +12,12 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The reset synchronizers are bypassed in test mode, so rst_n and trst_n
+# reach the reset pins directly, and the tester holds both inactive while it
+# shifts. Timed as tester inputs, they failed removal by up to 1.3 ns against
+# the clock tree's insertion, a case that a shift never meets.
+set_case_analysis 1 [get_ports {rst_n trst_n}]
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 8.0 [all_outputs]

@@ -29,14 +29,16 @@ export REMOVE_ABC_BUFFERS = 1
 # Die height: 34 west pads of 80 um, two 180 um corners and a 140 um bond pad
 # and seal ring inset on each side give 3360 um. The core keeps 40 um from the
 # pads' inner edge for the core ring and holds 697 rows, 2634.66 um. Its width
-# is set by 53% utilization of the projected final area: 648,380 um2 of
-# synthesized cells plus 20% for scan, clock tree and repair, and 843,673 um2
-# of SRAMs, give 1,621,729 um2 and 1161.60 um (2420 sites).
-CORE_WIDTH ?= 1161.60
+# is set by 53% utilization of the final layout. The first full pass, in a
+# 1231.20 um core, ended with 868,403 um2 of cells and 843,673 um2 of SRAMs
+# at 52.8%, and the second, at 1226.40 um, with 865,266 um2 at 52.9%. At 53%
+# the second takes 3,224,410 um2, so 1224.00 um (2550 sites).
+CORE_WIDTH ?= 1224.00
 DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 720" | bc)
 export DIE_AREA = 0 0 $(DIE_WIDTH) 3360
 export CORE_AREA = 360 360 $(shell echo "$(CORE_WIDTH) + 360" | bc) 3000
 
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pads.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
@@ -51,6 +53,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -2,10 +2,13 @@ include = "signoff/maladeta.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/maladeta.v"
-def = "build/flow/final/maladeta.def"
-gds = "build/flow/final/maladeta.gds"
+synth = "$layout/synth/maladeta.v"
+odb = "$layout/final/maladeta.odb"
+gds = "$layout/final/maladeta.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +38,23 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# The board's 8 pF load lies above the output pads' Liberty limits, whose
+# delay tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_*.u_pad/pad"]
+reason = "the 8 pF board load of the specification is above the pad cells' capacitance and slew limits, inside their delay tables"
+
+[decks]
+extra_rules = false

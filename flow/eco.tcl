@@ -1,0 +1,163 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc extracted_slack {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+proc locations {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [list [$inst getLocation] [$inst getMaster]]
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A first scan flop that needs more padding than the bound leaves takes its
+# clock from higher in its tree, at the same polarity, where the net has
+# room for one more load.
+proc clock_early {inst} {
+  set iterm [$inst findITerm CLK]
+  set inverted 0
+  for {set level 0} {$level < 6} {incr level} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set iterm [[$driver getInst] findITerm A]
+    set net [$iterm getNet]
+    if {$level >= 1 && !$inverted && [llength [$net getITerms]] <= 6} {
+      set clock_pin [$inst findITerm CLK]
+      lappend ::eco_nets [$clock_pin getNet] $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      utl::info FLW 854 "[$inst getName] clocked from [$net getName], [expr {$level + 1}] levels up"
+      return
+    }
+  }
+}
+
+# hold repair on extracted wires, the routes of changed nets redone
+remove_fillers
+set before [locations]
+set ::eco_nets {}
+global_route -start_incremental
+
+# The incremental session drops the extracted parasitics, and the repair
+# estimates the wires from the placement, hence its margin.
+extracted_slack
+
+# first scan flops behind each input pad
+proc scan_heads {} {
+  set heads {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set p2c [[$iterm getInst] findITerm p2c]
+      if {[[$iterm getMTerm] getName] ne "pad" || $p2c eq "NULL" || [$p2c getNet] eq "NULL"} {
+        continue
+      }
+      set queue [list [$p2c getNet]]
+      while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          if {[[$load getMTerm] getName] eq "SCD"} {
+            lappend heads [list [$bterm getName] [$p2c getNet] [$load getInst]]
+          } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]} {
+            foreach output [[$load getInst] getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return $heads
+}
+
+# The scan inputs share their pads with AFE data, and in normal operation
+# the path from such a pad to the first scan flop of a chain crosses into
+# another clock and keeps the 8.68 ns bound from a 5.0 ns input delay. In
+# the shift mode, where the tester's input delay is 16 ns, the same bound
+# less 0.23 ns for the other mode's wires is given to these paths, so that
+# hold repair does not pad them past it.
+if {[info exists ::env(ECO_SCAN_BOUND)]} {
+  foreach item [scan_heads] {
+    lassign $item port pad_net head
+    set pin [string map {[ \\[ ] \\]} "[$head getName]/SCD"]
+    if {[get_property [get_pins $pin] slack_min] < 0.5} {
+      clock_early $head
+    }
+    set_max_delay $::env(ECO_SCAN_BOUND) -ignore_clock_latency -from [get_ports $port] -to [get_pins $pin]
+    utl::info FLW 852 "scan input $port to [$head getName] bounded to $::env(ECO_SCAN_BOUND) ns"
+  }
+}
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [$inst getMaster]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net $::eco_nets {
+  dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 851 "[dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted_slack
+write_db $::env(ECO_OUTPUT)
+write_sdc [file rootname $::env(ECO_OUTPUT)].sdc

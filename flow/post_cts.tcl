@@ -1,0 +1,318 @@
+# Internal clock latency of each SRAM type at the slow corner: the hold
+# constraint of A_DIN at 0.107 ns clock and data slew, as the plan derives it.
+set ::sram_latency {256x32 0.85 512x16 0.68 512x64 0.99}
+
+# delay cells for levelling, with their delay at the slow corner into one
+# clock pin
+set ::delay_cells {
+  sg13g2_dlygate4sd3_1 0.62
+  sg13g2_dlygate4sd2_1 0.34
+  sg13g2_dlygate4sd1_1 0.26
+  sg13g2_buf_2 0.15
+}
+
+proc sta_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# latency of a clock pin at the slow corner, whichever edge it takes
+proc latency_of {iterm half_period} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  expr {fmod($arrival, $half_period)}
+}
+
+# latest register behind a net, through buffers, inverters and clock gates
+proc latest_behind {net half_period} {
+  set latest 0.0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        set latest [expr {max($latest, [latency_of $iterm $half_period])}]
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] ne "A1"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+# the clock gates, inverters and muxes at the ends of a gate tap's tree
+proc gated_pins {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] ne "A1"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# A chain of delay cells ahead of one pin, or behind the driver of a net.
+# Behind a driver a copy of the driver comes first and later cells go in
+# ahead of it, so that the weak delay cells never drive the tree below.
+proc add_delay {target delay name} {
+  global delay_cells
+  set count 0
+  if {[dict get $target kind] eq "net" && $delay > 0.1} {
+    set net [[ord::get_db_block] findNet [get_full_name [dict get $target net]]]
+    set head [[[[driver_of $net] getInst] getMaster] getName]
+    set delay [expr {$delay - [place_delay target $head $name]}]
+    incr count
+  }
+  while {$delay > 0.05} {
+    set chosen {}
+    foreach {cell value} $delay_cells {
+      if {$value <= $delay + 0.04} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set delay [expr {$delay - [place_delay target $chosen $name]}]
+    incr count
+  }
+  return $count
+}
+
+# The new cell goes between the driver and the net, which keeps its loads,
+# so the next one goes on the net that now leaves the driver.
+proc place_delay {target_name cell name} {
+  global delay_cells
+  upvar $target_name target
+  incr ::level_count
+  set suffix ${name}_$::level_count
+  if {[dict get $target kind] eq "pin"} {
+    set iterm [dict get $target iterm]
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -location [center_of [$iterm getInst]] \
+      -buffer_name clock_level_$suffix -net_name clock_level_$suffix
+  } else {
+    set net [[ord::get_db_block] findNet [get_full_name [dict get $target net]]]
+    set inst [insert_buffer -buffer_cell $cell -net [dict get $target net] -location [center_of [[driver_of $net] getInst]] \
+      -buffer_name clock_level_$suffix -net_name clock_level_$suffix]
+    set inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    dict set target net [get_nets [[[$inst findITerm A] getNet] getName]]
+  }
+  if {[dict exists $delay_cells $cell]} {
+    return [dict get $delay_cells $cell]
+  }
+  return 0.15
+}
+
+# Bring every gated branch of a tap level with the tap's latest one, then
+# every tap of a clock level with the latest tap.
+proc level_clock {taps half_period share} {
+  set added 0
+  set tap_latency {}
+  foreach tap $taps {
+    set gate_targets {}
+    set latest_gated 0.0
+    if {[dict get $tap gates] eq "NULL"} {
+      set gated_ends {}
+    } else {
+      set gated_ends [gated_pins [dict get $tap gates]]
+    }
+    foreach iterm $gated_ends {
+      set behind [expr {[latest_behind [[lindex [lmap o [[$iterm getInst] getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0] getNet] $half_period]}]
+      lappend gate_targets [list $iterm $behind]
+      set latest_gated [expr {max($latest_gated, $behind)}]
+    }
+    foreach item $gate_targets {
+      lassign $item iterm behind
+      incr added [add_delay [dict create kind pin iterm $iterm] [expr {$share * ($latest_gated - $behind)}] gate]
+    }
+    set registers 0.0
+    if {[dict get $tap registers] ne "NULL"} {
+      set registers [latest_behind [dict get $tap registers] $half_period]
+    }
+    lappend tap_latency [list $tap $registers $latest_gated]
+  }
+  set latest 0.0
+  foreach item $tap_latency {
+    lassign $item tap registers gated
+    set latest [expr {max($latest, $registers, $gated)}]
+  }
+  foreach item $tap_latency {
+    lassign $item tap registers gated
+    if {$registers > 0} {
+      incr added [add_delay [dict create kind net net [get_nets [[dict get $tap registers] getName]]] [expr {$share * ($latest - $registers)}] tap]
+    }
+    if {$gated > 0} {
+      incr added [add_delay [dict create kind net net [get_nets [[dict get $tap gates] getName]]] [expr {$share * ($latest - $gated)}] tap]
+    }
+  }
+  return [list $latest $added]
+}
+
+# The flow copies clock inverters next to their registers after the taps
+# are wired, and a tap can then drive more than the 8 pins that the
+# libraries allow. Such loads are split among buffers, nearest together.
+proc split_fanout {net limit} {
+  set loads [lsort -real -index 1 [lsort -real -index 2 [lmap iterm [loads_of $net] {
+    list $iterm {*}[center_of [$iterm getInst]]
+  }]]]
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set master [[[[driver_of $net] getInst] getMaster] getName]
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+    set group [lrange $loads $first [expr {$first + $limit - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    incr ::level_count
+    insert_buffer -buffer_cell $master -load_pins [lmap item $group {sta_pin [lindex $item 0]}] -location [list $x $y] \
+      -buffer_name clock_split_$::level_count -net_name clock_split_$::level_count
+    incr count
+  }
+  incr count [split_fanout $net $limit]
+  return $count
+}
+
+set ::level_count 0
+set split 0
+foreach tap $::clock_taps {
+  foreach kind {registers gates} {
+    if {[dict get $tap $kind] ne "NULL"} {
+      incr split [split_fanout [dict get $tap $kind] 8]
+    }
+  }
+}
+utl::info FLW 849 "$split buffers for taps over 8 loads"
+
+# The delay cells run slower than their nominal delay behind a slow edge,
+# so each round asks for a share of what is missing and the last the rest.
+estimate_parasitics -placement
+set core_taps {}
+set port_taps {}
+foreach tap $::clock_taps {
+  if {[dict get $tap name] in {clock_afe0_clk clock_afe1_clk clock_tck}} {
+    lappend port_taps $tap
+  } else {
+    lappend core_taps $tap
+  }
+}
+foreach share {0.6 0.8 1.0} {
+  lassign [level_clock $core_taps 4.34 $share] core_latency added
+  utl::info FLW 845 "core_clk at [format %.3f $core_latency] ns, $added delay cells for [format %.0f [expr {100 * $share}]]%"
+  foreach tap $port_taps half {13.02 13.02 50.0} {
+    lassign [level_clock [list $tap] $half $share] latency added
+    utl::info FLW 846 "[dict get $tap name] at [format %.3f $latency] ns, $added delay cells"
+  }
+  estimate_parasitics -placement
+}
+
+# In the shift mode each test clock mux takes the core clock on A1, and its
+# registers must then arrive with the core's, or every path between the
+# domains needs hold padding. A1 is delayed by what the core's registers
+# lead by.
+foreach share {0.7 1.0} {
+  foreach tap $port_taps half {13.02 13.02 50.0} {
+    set port [string range [dict get $tap name] 6 end]
+    set mux [[lindex [loads_of [[[pad_of $port] findITerm p2c] getNet]] 0] getInst]
+    set behind 0.0
+    foreach kind {registers gates} {
+      if {[dict get $tap $kind] ne "NULL"} {
+        set behind [expr {max($behind, [latest_behind [dict get $tap $kind] $half])}]
+      }
+    }
+    set shift [expr {[latency_of [$mux findITerm A1] 4.34] + $behind - [latency_of [$mux findITerm A0] $half]}]
+    set added [add_delay [dict create kind pin iterm [$mux findITerm A1]] [expr {$share * ($core_latency - $shift)}] shift]
+    utl::info FLW 850 "[$mux getName]: registers at [format %.3f $shift] ns in the shift mode, $added delay cells"
+  }
+  estimate_parasitics -placement
+}
+
+# Registers behind nested clock gates can still come early. Each last
+# driver of such registers gets a delay ahead of its input.
+proc level_leaves {taps half_period target} {
+  set drivers {}
+  set queue {}
+  foreach tap $taps {
+    foreach kind {registers gates} {
+      if {[dict get $tap $kind] ne "NULL"} {
+        lappend queue [dict get $tap $kind]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict lappend drivers [[[driver_of $net] getInst] getName] [latency_of $iterm $half_period]
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] ne "A1"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set added 0
+  dict for {name latencies} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set output [[lindex [lmap o [$inst getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0] getNet]
+    if {[llength [loads_of $output]] != [llength $latencies]} {
+      continue
+    }
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set missing [expr {$target - [tcl::mathfunc::max {*}$latencies]}]
+    if {$input ne "NULL" && $missing > 0.08} {
+      incr added [add_delay [dict create kind pin iterm $input] $missing leaf]
+    }
+  }
+  return $added
+}
+
+foreach share {0.8 1.0} {
+  set added [level_leaves $core_taps 4.34 [expr {$core_latency - (1.0 - $share) * 0.5}]]
+  utl::info FLW 848 "core_clk last drivers: $added delay cells"
+  estimate_parasitics -placement
+}
+
+# SRAM clock pins ahead of the registers by their internal latency
+foreach share {0.7 1.0} {
+  foreach tap $::sram_taps {
+    set pin [lindex [loads_of [dict get $tap net]] 0]
+    set early [expr {$core_latency - [dict get $::sram_latency [dict get $tap type]] - [latency_of $pin 4.34]}]
+    set added [add_delay [dict create kind net net [get_nets [[dict get $tap net] getName]]] [expr {$share * $early}] sram]
+    utl::info FLW 847 "[dict get $tap name] [format %.3f $early] ns early, $added delay cells"
+  }
+  estimate_parasitics -placement
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree once it is built, so the constraints are read
+# again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

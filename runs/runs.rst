@@ -1,0 +1,41 @@
+Runs
+====
+
+Timing is the worst slack at the slow corner for setup and at the fast
+corner for hold, in the functional mode, as the flow estimated it after
+placement and the tree and as sign-off read it after routing. Area is the
+cell area without fill cells, and utilization counts cells and SRAMs over
+the core. Each record gives the details.
+
+===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
+Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Util.  Cells (um2)  Record
+===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
+1    32       1,152.00   placement       -1.00     -7.53                                                   ``place_repair.rst``
+2    32       1,152.00   placement       +0.23     0.00                                                    ``place_repair.rst``
+3    27       1,157.28   placement       -0.59     -0.59                                                   ``place_repair.rst``
+4    27       1,157.28   placement       +0.46     0.00                                                    ``place_repair.rst``
+5    27       1,161.60   placement       -0.15     -1.60                                                   ``place_repair.rst``
+6    27       1,161.60   placement       +0.48     0.00                                54.1%  811,077      ``place_repair.rst``
+7    27       1,161.60   tree (trial)    -1.52     -13.30    -0.03                                         ``clock_tree.rst``
+8    27       1,161.60   tree (trial)    0.00      0.00      -0.91                                         ``clock_tree.rst``
+9    27       1,161.60   tree (trial)    +0.35     0.00      +0.10                                         ``clock_tree.rst``
+10   27       1,231.20   detailed route                                 646       0                        ``route_overflow.rst``
+11   27       1,231.20   detailed route                                 646       0                        ``route_overflow.rst``
+12   27       1,231.20   detailed route                                 494       0                        ``route_overflow.rst``
+13   27       1,231.20   detailed route                                 4         0                        ``route_overflow.rst``
+14   27       1,231.20   detailed route                                 2         0                        ``route_overflow.rst``
+15   27       1,231.20   GDS             +0.96     0.00      -0.041     2         0    52.8%  868,403      ``first_full_pass.rst``
+16   27       1,226.40   ECO             -0.56     -0.85     (flow)     2         0                        ``eco.rst``
+17   27       1,226.40   GDS             -0.31     -0.31     -0.001     2         0                        ``eco.rst``
+18   27       1,226.40   GDS             met       0.00      -0.015     2         0    52.9%  865,266      ``eco.rst``
+19   27       1,224.00   GDS             -0.27     -0.27     met        0         0                        ``eco.rst``
+20   27       1,224.00   ECO             -0.34     -0.34     (flow)     0         0                        ``eco.rst``
+21   27       1,224.00   GDS             -0.14     -0.14     met        0         0                        ``eco.rst``
+22   27       1,224.00   GDS             met       0.00      met        0         0    53.5%  880,481      ``eco.rst``
+===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
+
+Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
+estimated wires before the repair after the tree (7, 8) and after it (9).
+Runs 15 on are timed by sign-off's ``slack`` check on the final DEF, except
+16 and 20, which only the flow's own extraction read. DRC is the router's
+count after detailed routing.

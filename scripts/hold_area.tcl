@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] layout.tcl]
+
+set limit 8.0
+
+# The repair names each hold buffer it inserts hold<N>, and no other step
+# uses that prefix, so the buffers are found by name.
+proc check {} {
+  global limit
+  set block [read_layout]
+
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [physical_only $master]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + [area $master]}]
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + [area $master]}]
+      incr hold_count
+    }
+  }
+  if {$cell_area <= 0} {
+    error "no cells in $::env(LAYOUT_DEF)"
+  }
+
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
+  puts [format "%s hold buffer area: %.2f%% of cell area (limit %.0f%%), %d buffers, %.0f of %.0f um2" \
+    $verdict $share $limit $hold_count $hold_area $cell_area]
+  return [expr {$verdict eq "PASS"}]
+}
+
+if {[catch check pass]} {
+  puts "FAIL hold buffer area: $pass"
+  exit 1
+}
+exit [expr {!$pass}]
