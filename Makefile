@@ -237,7 +237,7 @@ $(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
 # each landing: the sign-off's quick checks, then the flow through global
 # placement with its equivalence, early sign-off and floorplan check
 ci:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
 
 clean:
