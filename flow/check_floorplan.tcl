@@ -108,7 +108,8 @@ proc check {} {
   # clock tree and repair, and the macros.
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set synthesized [synthesized_area $::env(SYNTH_UNITS)]
-  set projected [expr {100.0 * (1.2 * $synthesized + $macro_area) / $core_area}]
+  # final cell area over synthesized: 880,481 over 647,156 um2 in the first full pass (run 22)
+  set projected [expr {100.0 * (1.36 * $synthesized + $macro_area) / $core_area}]
   set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   verdict utilization [expr {$projected >= 52.0 && $projected <= 54.0}] \
     [format "projected %.1f%% (52 to 54), placed %.1f%%, core %.2f x %.2f um" \
