@@ -75,7 +75,8 @@ Pins
    * - ``test_mode``
      - in
      - north
-     - high selects scan test; low in normal operation
+     - high selects scan test; low in normal operation. While it is high,
+       ``out_clk`` is held low and ``tdo`` is not driven
    * - ``scan_en``
      - in
      - north

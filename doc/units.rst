@@ -27,7 +27,9 @@ Core ports
 
 ``maladeta`` connects ``scan_in[1:0]`` to ``afe0_data[1:0]``,
 ``scan_in[3:2]`` to ``afe1_data[1:0]``, and drives ``out_data[3:0]`` from
-``scan_out`` while ``test_mode`` is high.
+``scan_out`` while ``test_mode`` is high. It holds ``out_clk`` low and
+``tdo`` off while ``test_mode`` is high, since both launch on a falling
+edge and serve no scan test.
 
 Modules
 -------

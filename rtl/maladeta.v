@@ -45,6 +45,9 @@ module maladeta (
   wire        tdo_core;
   wire        tdo_en;
   wire        out_clk_core;
+  wire        out_clk_pad;
+  wire        tdo_pad;
+  wire        tdo_pad_en;
   wire        out_valid_core;
   wire        out_frame_core;
   wire [7:0]  out_data_core;
@@ -249,9 +252,17 @@ module maladeta (
   // scan chains leave on the low output bits in test mode
   assign out_data_pad = {out_data_core[7:4], test_mode_core ? scan_out : out_data_core[3:0]};
 
+  // In test mode the forwarded clock and tdo are held low and off. Both
+  // launch on a falling edge, which leaves the tester's strobe too little
+  // time in a shift, and neither serves a scan test: the TAP runs on clk
+  // there and the host is absent.
+  assign out_clk_pad = out_clk_core & !test_mode_core;
+  assign tdo_pad = tdo_core & !test_mode_core;
+  assign tdo_pad_en = tdo_en & !test_mode_core;
+
   // output pads
   pad_out u_pad_out_clk (
-    .core (out_clk_core),
+    .core (out_clk_pad),
     .pad  (out_clk)
   );
 
@@ -336,8 +347,8 @@ module maladeta (
   );
 
   pad_tri u_pad_tdo (
-    .core   (tdo_core),
-    .enable (tdo_en),
+    .core   (tdo_pad),
+    .enable (tdo_pad_en),
     .pad    (tdo)
   );
 
