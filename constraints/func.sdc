@@ -44,7 +44,9 @@ set_output_delay -clock out_clk -min -1.0 $host_outputs
 
 # Host outputs load on the clk rising edge after out_clk rises, and the host
 # samples on the next out_clk rise, 13.02 ns later. Setup is checked against
-# that edge and hold against the out_clk rise before the launch.
+# that edge and hold against the out_clk rise before the launch. The bench
+# asserts in every run that each host output changes only on a clk rising
+# edge half a core cycle after out_clk rises.
 set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks out_clk]
 set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks out_clk]
 

@@ -45,6 +45,56 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["enc_a", "enc_b"]
+to = ["u_core.u_sequencer.u_sync_encoder.meta"]
+reason = "the encoder has no clock on the board"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted at once and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_afe_rx0.running", "u_core.u_afe_rx1.running", "u_core.u_clock_reset.u_reset_core.sync"]
+modes = ["func"]
+reason = "the core's reset and its start of an AFE stream clear the synchronizers that cross back, so no stale flag survives a restart"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_afe_rx0.write_gray", "u_core.u_afe_rx0.read_gray", "u_core.u_afe_rx1.write_gray", "u_core.u_afe_rx1.read_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_afe_rx0.drop_toggle", "u_core.u_afe_rx0.error_toggle", "u_core.u_afe_rx1.drop_toggle", "u_core.u_afe_rx1.error_toggle"]
+reason = "event toggles, one change per AFE frame at most"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config_ring.cfg_req", "u_core.u_config_ring.cfg_ack", "u_core.u_config_ring.law_req", "u_core.u_config_ring.law_ack", "u_core.u_config_ring.snap_req", "u_core.u_config_ring.snap_ack", "u_core.u_config_ring.hold_ready"]
+reason = "four-phase handshakes between the TAP and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_afe_rx0.frames", "u_core.u_afe_rx1.frames"]
+to = ["u_core.u_delay_line.pair_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config_ring.update_law", "u_core.u_config_ring.update_global", "u_core.u_config_ring.law_addr", "u_core.u_config_ring.law_data"]
+reason = "held by the TAP from its request until the core's acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config_ring.snap_hold", "u_core.u_config_ring.law_refused_core"]
+reason = "held by the core from its request until the TAP's acknowledge"
+
 [power]
 mode = "func"
 from_ns = "power_from_ns"
