@@ -154,14 +154,15 @@ eco: $(ECO_RESULTS)/5_route.odb
 ECO = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_SHIFT_MARGIN := 0.15
 ECO_FUNC_MARGIN := 0.12
+ECO_INPUT_MARGIN := 0.2
 ECO_SCAN_BOUND := 19.45
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_SCAN_BOUND))
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_SCAN_BOUND))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SCAN_BOUND=$(ECO_SCAN_BOUND) \
+	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SCAN_BOUND=$(ECO_SCAN_BOUND) ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_5_eco_func run
@@ -176,7 +177,7 @@ $(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).gds flow/final_odb.tcl
 	FINAL_DEF=$(FINAL)/$(TOP).def FINAL_ODB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	openroad -exit -no_splash flow/final_odb.tcl 2>&1 | tee $(FINAL)/final_odb.log
 
-$(STAMPS)/gds: $(ECO_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py FORCE
+$(STAMPS)/gds: $(ECO_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py flow/fill_metal.py FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS))
 
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -192,12 +193,32 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds
 	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(FINAL)/sealed.gds 2>&1 | tee $(FINAL)/sealring.log
 	klayout -zz -r flow/fill_activ.py -rd input=$(FINAL)/sealed.gds -rd output=$(FINAL)/activ.gds 2>&1 | tee $(FINAL)/fill_activ.log
 	test -s $(FINAL)/activ.gds
-	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FINAL)/filled.gds $(FINAL)/activ.gds 2>&1 | tee $(FINAL)/filler.log
+	klayout -zz -r flow/fill_metal.py -rd input=$(FINAL)/activ.gds -rd output=$(FINAL)/metal.gds 2>&1 | tee $(FINAL)/fill_metal.log
+	test -s $(FINAL)/metal.gds
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FINAL)/filled.gds $(FINAL)/metal.gds 2>&1 | tee $(FINAL)/filler.log
 	test -s $(FINAL)/filled.gds
 	mv $(FINAL)/filled.gds $@
-	rm $(FINAL)/activ.gds
+	rm $(FINAL)/activ.gds $(FINAL)/metal.gds
 
 layout: cts route eco gds
+
+# every stage, the whole sign-off on the final layout, then the project's
+# checks; both always run, and the target fails if either failed
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff final-image
+signoff: layout
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	exit $$status
+
+# picture of the final layout
+final-image: $(FINAL)/$(TOP).def flow/image.tcl
+	PLACED_DEF=$< IMAGE=$(FINAL)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/final.png
 
 # placement picture, drawn by the open tools from the DEF
 image: runs/placement.png

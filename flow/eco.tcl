@@ -123,6 +123,14 @@ if {[info exists ::env(ECO_SCAN_BOUND)]} {
   }
 }
 
+# This session's extraction read the tester inputs' hold at the fast corner
+# up to 0.18 ns better than sign-off did, so those paths get more margin
+# than the rest.
+if {[info exists ::env(ECO_INPUT_MARGIN)]} {
+  set tester_inputs [all_inputs -no_clocks]
+  set_input_delay -clock [get_clocks scan_clk] -min [expr {-$::env(ECO_INPUT_MARGIN)}] $tester_inputs
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 set touched {}

@@ -1,0 +1,77 @@
+import sys
+
+import klayout.db as db
+
+# Metal1 to Metal5 fill, denser than the kit's.
+# The kit's fill sets 1 um squares 1.5 to 2 um apart in the gaps between
+# routes, which left 800 um windows over the rows at 16 to 24% (MnFil.h wants
+# 25%). Here the gaps take 3 um squares first and then 1 um squares 0.5 um
+# apart, each aligned to its pocket. The keep-outs are the kit's: 0.42 um from drawn metal and 1 um from
+# TRANS, with the nofill, slit and NoMetFiller layers left empty.
+SPACE_TO_METAL = 0.42
+EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+NO_METAL_FILLER = (160, 0)
+METALS = {1: 8, 2: 10, 3: 30, 4: 50, 5: 67}
+FILLER, PIN, NOFILL, SLIT = 22, 2, 23, 24
+
+layout = db.Layout()
+layout.read(input)  # noqa: F821 (given by -rd)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def microns(value):
+    return int(round(value / dbu))
+
+
+def shapes(layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    region = db.Region(top.begin_shapes_rec(index))
+    region.merged_semantics = True
+    return region
+
+
+seal = shapes(*EDGE_SEAL).merged()
+frame = seal.holes()
+if frame.is_empty():
+    sys.exit("fill_metal: no seal ring in the top cell")
+common = shapes(*TRANS).sized(microns(1.0)) + shapes(*NO_METAL_FILLER)
+
+
+def tile_cell(name, layer, size):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, FILLER)).insert(db.Box(0, 0, microns(size), microns(size)))
+    return cell
+
+
+# tiles on a grid of their own in each pocket, the rest of the pocket kept
+# for the next size
+def fill(free, cell, size, step):
+    left = db.Region()
+    top.fill_region(free, cell.cell_index(), db.Box(0, 0, microns(size), microns(size)),
+                    db.Vector(microns(step), 0), db.Vector(0, microns(step)), None,
+                    left, db.Vector(microns(step - size), microns(step - size)), None)
+    return left
+
+
+for number, layer in METALS.items():
+    drawn = shapes(layer, 0) + shapes(layer, PIN)
+    keep_out = drawn.sized(microns(SPACE_TO_METAL)) + shapes(layer, NOFILL) + shapes(layer, SLIT) + common
+    free = (frame - keep_out).merged()
+    large = tile_cell(f"metal{number}_fill_large", layer, 3.0)
+    small = tile_cell(f"metal{number}_fill_small", layer, 1.0)
+    left = fill(free, large, 3.0, 4.0)
+    left = fill(left, small, 1.0, 1.5)
+    fill(left, small, 1.0, 1.5)
+    area = 0.0
+    for cell, size in ((large, 3.0), (small, 1.0)):
+        count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+        area += count * size * size
+    print(f"fill_metal: Metal{number} {area / 1e6:.3f} mm2 of fill")
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)  # noqa: F821 (given by -rd)
