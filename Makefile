@@ -296,7 +296,8 @@ define layout_check
 endef
 
 .PHONY: clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
-  scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad latency latency-bad project-checks project-checks-bad
+  scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad signal-layers signal-layers-bad latency latency-bad \
+  project-checks project-checks-bad
 
 # each corner in an OpenROAD session of its own
 clock-report:
@@ -365,6 +366,16 @@ reset-xcheck-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	  echo "the reset check passed an output without reset"; exit 1; fi
 	@echo "the reset check failed on tests/cases/reset_bad.v, as it must"
 
+# stands in for the sign-off routing check's top layer, which counts the
+# bond pads' pins as signal routing
+signal-layers:
+	scripts/signal_layers.py $(LAYOUT_DEF)
+
+signal-layers-bad:
+	if scripts/signal_layers.py tests/cases/layers_bad.def; then \
+	  echo "the signal layer check passed a wire on TopMetal1"; exit 1; fi
+	@echo "the signal layer check failed on tests/cases/layers_bad.def, as it must"
+
 latency:
 	scripts/latency.py $(SIGNOFF_REPORT)
 
@@ -374,7 +385,7 @@ latency-bad:
 	@echo "the latency check failed on tests/cases/latency_bad.json, as it must"
 
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck latency
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \
