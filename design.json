@@ -78,7 +78,9 @@
       "+test=resets",
       "+test=idcode",
       "+test=afe",
-      "+test=tables"
+      "+test=tables",
+      "+test=entries",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

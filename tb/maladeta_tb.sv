@@ -138,6 +138,8 @@ module maladeta_tb;
   real afe_launch = 4.34;
   bit afe_framing[2] = '{1'b1, 1'b1};
   bit afe_glitch[2] = '{1'b0, 1'b0};
+  int afe_glitch_word[2] = '{1, 1};
+  bit afe_hold[2] = '{1'b0, 1'b0};
   real afe_pause[2] = '{0.0, 0.0};
   real afe_shift[2] = '{0.0, 0.0};
   int afe_noise = 60;
@@ -220,8 +222,9 @@ module maladeta_tb;
         for (int e = 0; e < 4; e++) value[e] = afe_value(a, e, n);
       end
       #(afe_launch);
-      set_afe_word(a, framing && (word == 0 || (glitch && word == 1)), framing ? value[word] : 0);
-      if (word == 1 && framing && glitch) framing_errors.push_back(edge_at);
+      if (!afe_hold[a])
+        set_afe_word(a, framing && (word == 0 || (glitch && word == afe_glitch_word[a])), framing ? value[word] : 0);
+      if (word == afe_glitch_word[a] && framing && glitch) framing_errors.push_back(edge_at);
       if (word == 3 && framing && !glitch) begin
         frame.t3 = edge_at;
         frame.value = value;
@@ -1204,6 +1207,41 @@ module maladeta_tb;
     scene_pulses.push_back(p);
   endfunction
 
+  // entries run, law 0 with proj 0 and law 1 with proj 4, both with depth
+  // 255, so that z is p - 1 for both and law 1 is p / 4 further in x
+  function automatic void entries_scene(int law_index, int r);
+    int points[21] = '{22, 29, 36, 41, 48, 55, 62, 69, 76, 83, 90, 97, 104, 111, 118, 125, 130, 137, 144, 151, 158};
+    int amp;
+    // 21 entries at step 4096, with merges into entries 2 and 15
+    if (r == 0 && law_index == 0)
+      foreach (points[i]) begin
+        amp = 400;
+        if (i == 2 || i == 16) amp = 700;
+        if (i == 3 || i == 15) amp = 350;
+        add_pulse(points[i], points[i], amp);
+      end
+    // law 1 peaks one point after its pulse
+    if (r == 0 && law_index == 1) begin
+      add_pulse(38, 38, 550);
+      add_pulse(68, 68, 400);
+    end
+    if (r == 1 && law_index == 0) add_pulse(127, 127, 350);
+    // saturated echoes that tie, x just beyond tol_x, and a rising x within one firing
+    if ((r == 4 || r == 5) && law_index == 0) add_pulse(100, 100, 2000);
+    if (r == 4 && law_index == 1) begin
+      add_pulse(100, 100, 400);
+      add_pulse(200, 200, 400);
+    end
+    if (r == 5 && law_index == 1) begin
+      add_pulse(22, 22, 400);
+      add_pulse(200, 200, 400);
+    end
+    // saturated echoes that fill 26 entries, every other one tying in the next step
+    if ((r == 6 || r == 7) && law_index == 0)
+      for (int i = 0; i < 25; i++)
+        if (r == 6 || i % 2 == 0) add_pulse(22 + 7 * i, 22 + 7 * i, 2000);
+  endfunction
+
   // the run decides the echoes that a law sees at a step
   int scene_phase = 0;
   int scene_base = 0;
@@ -1233,6 +1271,9 @@ module maladeta_tb;
         if (r >= 2) add_pulse(208, 208, 305);
         if (r == 3) add_pulse(214, 214, 315);
       end
+    end else if (test_name == "entries") begin
+      add_pulse(229, 233, 900);
+      entries_scene(law_index, r);
     end else begin
       add_pulse(229, 233, 900);
       if (step % 2 == 0) add_pulse(90 + 4 * law_index, 93 + 4 * law_index, 750);
@@ -1573,8 +1614,10 @@ module maladeta_tb;
     if (!rst_n && out_clk && power_good) fail("out_clk high during rst_n");
   end
 
+  bit scan_window = 0;
+
   always @(out_valid or out_frame or out_data or irq) begin
-    if (rst_n && power_good && last_out_clk_rise > 0.0) begin
+    if (rst_n && power_good && last_out_clk_rise > 0.0 && !scan_window) begin
       if (core_phase($realtime, clock_low) > 0.01 || core_phase($realtime, clock_low) < -0.01)
         fail("host port output changes away from a rising edge of clk");
       else if (!out_clk || ($realtime - last_out_clk_rise) > period / 2.0 + 0.01)
@@ -1622,8 +1665,16 @@ module maladeta_tb;
   always @(law) if (fire === 1'b1 && rst_n && power_good) fail("law changed while fire is high");
 
   always @(tdo) begin
-    if (trst_n && power_good && tck !== 1'b0) fail("tdo changes other than on a falling edge of tck");
+    if (trst_n && power_good && tck !== 1'b0 && !scan_window) fail("tdo changes other than on a falling edge of tck");
   end
+
+  // test mode holds out_clk low
+  always @(posedge test_mode) begin
+    #0.5;
+    if (test_mode === 1'b1) check(out_clk === 1'b0, "out_clk not low after test_mode rose");
+  end
+
+  always @(posedge out_clk) if (test_mode !== 1'b0) fail("out_clk rises while test_mode is high");
 
   // resets
 
@@ -2042,6 +2093,10 @@ module maladeta_tb;
   task automatic run_afe();
     config_t c;
     int used[$] = '{2};
+    logic [63:0] status_before;
+    logic [63:0] status_after;
+    int silent_frames;
+    int counted;
     c = default_config();
     c.law[2].enable = 1;
     make_law(2, 1, 3, 4);
@@ -2062,6 +2117,17 @@ module maladeta_tb;
     run_steps(1, 400.0);
     check(drops.size() == 1, $sformatf("afe: %0d drops when AFE1 started one frame late, expected 1", drops.size()));
 
+    // AFE1 silent for 3 us in the gap, so every AFE0 frame of that time is
+    // dropped and counted, most of them at a full FIFO
+    read_status(status_before);
+    silent_frames = 56;
+    afe_pause[1] = silent_frames * 4.0 * AFE_HALF;
+    #(9000.0);
+    read_status(status_after);
+    counted = int'(status_after[23:16]) - int'(status_before[23:16]);
+    check(counted >= silent_frames && counted <= silent_frames + 4,
+          $sformatf("afe: %0d drops counted while AFE1 was silent for %0d frames", counted, silent_frames));
+
     // AFE1 stopped for 1 us in the middle of a firing
     encoder_step(1);
     wait (fire === 1'b1);
@@ -2074,6 +2140,14 @@ module maladeta_tb;
     wait (fire === 1'b1);
     #(9000.0);
     afe_glitch[0] = 1;
+    wait_idle(400.0);
+
+    // a frame bit on word 2 of AFE1 ends its frame and starts none
+    encoder_step(1);
+    wait (fire === 1'b1);
+    #(9000.0);
+    afe_glitch_word[1] = 2;
+    afe_glitch[1] = 1;
     wait_idle(400.0);
 
     // both 50 ppm fast, then 2% fast for 8 us so that both FIFOs hold a
@@ -2153,6 +2227,159 @@ module maladeta_tb;
     check(irq === 1'b0, "irq still high after irq_clear");
     check_status_register("after irq_clear");
     run_steps(1, 400.0);
+
+    // the update stage still holds the clear bits, which act only once
+    encoder_step(1);
+    wait (fire === 1'b1);
+    #(2000.0);
+    encoder_step(1);
+    #(1500.0);
+    encoder_step(1);
+    wait_idle(600.0);
+    check(irq === 1'b1, "irq low after an overrun that followed irq_clear");
+    check_status_register("overrun after irq_clear");
+  endtask
+
+  // 4096 sequences with every law disabled bring the step number to bit 12,
+  // then laws 0 and 1 open 21 entries and merge twice, fill the table with
+  // saturated echoes that tie in the next step, and match just beyond tol_x
+  task automatic run_entries();
+    config_t c;
+    int used[$] = '{0, 1};
+    int seen;
+    c = default_config();
+    c.global.echo_threshold = 60;
+    c.global.tol_x = 20;
+    c.global.tol_z = 3;
+    for (int l = 0; l < 2; l++) begin
+      c.law[l].proj = 4 * l;
+      c.law[l].depth = 255;
+      make_law(l, 1, 3, l);
+      for (int i = 0; i < 48; i++) law_word[64*l+16+i] = 16'd40000;
+    end
+    power_up();
+    write_config(c);
+    #(2000.0);
+
+    // empty sequences, while the two laws are written; the position stays
+    // near 100 so that x neither wraps nor leaves its 1024 block
+    fork
+      foreach (used[i]) send_law(used[i], c.law[used[i]].window_start, 0);
+      for (int n = 0; n < 4096; n++) begin
+        seen = status_records_seen;
+        encoder_step(n < 100 || n % 2 == 1 ? 1 : -1);
+        wait (status_records_seen > seen);
+      end
+    join
+    check(sequence_next_step == 4096, $sformatf("entries: next step %0d after the empty sequences", sequence_next_step));
+    c.law[0].enable = 1;
+    c.law[1].enable = 1;
+    write_config(c);
+    #(2000.0);
+
+    scene_base = 4096;
+    for (int r = 0; r < 10; r++) begin
+      encoder_step(r % 2 == 0 ? 1 : -1);
+      wait_idle(600.0);
+    end
+    check(table_model.merges == 2, $sformatf("entries: %0d merges in the model, expected 2", table_model.merges));
+    check(table_model.lost == 0, $sformatf("entries: %0d echoes lost in the model", table_model.lost));
+    check(indications_seen == 46, $sformatf("entries: %0d indications, expected 46", indications_seen));
+    check_status_register("entries end");
+  endtask
+
+  // test_mode high with scan_en low: the AFE and tck domains run on clk and
+  // the clock gates follow their own enables, so a frame bit that spans a
+  // clk period is a framing error and no update stage is written
+  task automatic test_mode_window(int afe_index);
+    scan_window = 1;
+    @(negedge clk);
+    test_mode = 1;
+    repeat (20) @(posedge clk);
+    #(2.0);
+    set_afe_word(afe_index, 1, 'h5a5);
+    @(posedge clk);
+    #(2.0);
+    set_afe_word(afe_index, 0, 0);
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    test_mode = 0;
+    #(50.0);
+    scan_window = 0;
+    #(5000.0);
+  endtask
+
+  // test mode: framing errors from AFE words on clk, an unchanged USER_CFG,
+  // out_clk held low and tdo released
+  task automatic run_test_mode();
+    config_t c;
+    logic [CONFIG_BITS-1:0] out;
+    logic [63:0] value;
+    bit bit_out;
+    c = default_config();
+    c.global.run = 0;
+    c.global.tol_x = 77;
+    c.law[6].window_start = 345;
+    power_up();
+    write_config(c);
+    read_status(value);
+    check(value[4] == 1'b0, "test_mode: framing error before test mode");
+
+    // AFEs quiet, then held
+    afe_framing[0] = 0;
+    afe_framing[1] = 0;
+    #(300.0);
+    afe_hold[0] = 1;
+    afe_hold[1] = 1;
+    @(posedge clk);
+    #(2.0);
+    set_afe_word(0, 0, 0);
+    set_afe_word(1, 0, 0);
+
+    // one AFE at a time, with the sticky bit cleared between them
+    for (int a = 0; a < 2; a++) begin
+      test_mode_window(a);
+      read_status(value);
+      check(value[4] == 1'b1, $sformatf("test_mode: no framing error on AFE%0d from a frame bit held over a clk period", a));
+      read_config(out);
+      check(out == cfg_capture(), "test_mode: USER_CFG changed in test mode with scan_en low");
+      c.global.irq_clear = 8'h10;
+      write_config(c);
+      c.global.irq_clear = 0;
+      #(3000.0);
+      read_status(value);
+      check(value[4] == 1'b0, "test_mode: framing error still set after irq_clear");
+    end
+
+    // tdo driven low in Shift-DR of BYPASS, then released in test mode, where
+    // the pullup makes it read 1
+    tap_lock();
+    select_ir(IR_BYPASS);
+    tap_clock(1, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    check(tdo === 1'b0, $sformatf("test_mode: tdo %b in Shift-DR of BYPASS with tdi low", tdo));
+    scan_window = 1;
+    @(negedge clk);
+    test_mode = 1;
+    repeat (40) begin
+      @(clk);
+      #(1.0);
+      check(tdo === 1'b1, $sformatf("test_mode: tdo %b, driven while test_mode is high", tdo));
+    end
+    @(negedge clk);
+    test_mode = 0;
+    #(50.0);
+    scan_window = 0;
+    tap_clock(0, 0, bit_out);
+    check(tdo === 1'b0, $sformatf("test_mode: tdo %b in Shift-DR after test mode", tdo));
+    tap_clock(1, 0, bit_out);
+    tap_clock(1, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    tap_unlock();
+    #(2000.0);
+    check_status_register("test_mode end");
   endtask
 
   // main
@@ -2175,6 +2402,8 @@ module maladeta_tb;
       "idcode": run_idcode();
       "afe": run_afe();
       "tables": run_tables();
+      "entries": run_entries();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_done = 1;
@@ -2186,6 +2415,7 @@ module maladeta_tb;
     #0.002;
     case (test_name)
       "workload": watchdog_us = 4000.0;
+      "entries": watchdog_us = 4000.0;
       default: watchdog_us = 2000.0;
     endcase
     #(watchdog_us * 1000.0);
