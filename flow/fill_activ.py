@@ -11,7 +11,7 @@ import klayout.db as db
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
-MARGIN = 1.1
+MARGIN = 1.2
 
 layout = db.Layout()
 layout.read(input)  # noqa: F821 (given by -rd)
@@ -24,8 +24,10 @@ def microns(value):
 
 
 # inside the seal ring, away from every cell
+# the seal ring's Activ and pSD lie on its inner edge, so GatPoly fill keeps
+# the margin from that edge too (GFil.d)
 seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL))).merged()
-frame = seal.holes()
+frame = seal.holes().sized(-microns(MARGIN))
 if frame.is_empty():
     sys.exit("fill_activ: no seal ring in the top cell")
 outlines = db.Region()

@@ -9,6 +9,7 @@ import klayout.db as db
 # apart, each aligned to its pocket. The keep-outs are the kit's: 0.42 um from drawn metal and 1 um from
 # TRANS, with the nofill, slit and NoMetFiller layers left empty.
 SPACE_TO_METAL = 0.42
+GRID = 0.005
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
 NO_METAL_FILLER = (160, 0)
@@ -59,17 +60,26 @@ def fill(free, cell, size, step):
 
 for number, layer in METALS.items():
     drawn = shapes(layer, 0) + shapes(layer, PIN)
-    keep_out = drawn.sized(microns(SPACE_TO_METAL)) + shapes(layer, NOFILL) + shapes(layer, SLIT) + common
+    keep_out = drawn.sized(microns(SPACE_TO_METAL + GRID)) + shapes(layer, NOFILL) + shapes(layer, SLIT) + common
     free = (frame - keep_out).merged()
     large = tile_cell(f"metal{number}_fill_large", layer, 3.0)
     small = tile_cell(f"metal{number}_fill_small", layer, 1.0)
     left = fill(free, large, 3.0, 4.0)
     left = fill(left, small, 1.0, 1.5)
     fill(left, small, 1.0, 1.5)
+    # Each pocket's grid starts where the pocket does, off the 5 nm drawing
+    # grid. The tiles move onto it, by less than the extra 5 nm kept from
+    # the metal.
     area = 0.0
+    grid = microns(GRID)
     for cell, size in ((large, 3.0), (small, 1.0)):
-        count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-        area += count * size * size
+        tiles = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+        for instance in tiles:
+            origin = instance.cell_inst.trans.disp
+            snapped = db.Vector(round(origin.x / grid) * grid, round(origin.y / grid) * grid)
+            if snapped != origin:
+                instance.transform(db.Trans(snapped - origin))
+        area += sum(instance.cell_inst.size() for instance in tiles) * size * size
     print(f"fill_metal: Metal{number} {area / 1e6:.3f} mm2 of fill")
 
 options = db.SaveLayoutOptions()
