@@ -11,6 +11,8 @@ proc check {} {
   set cell_area 0.0
   set hold_area 0.0
   set hold_count 0
+  set tree_area 0.0
+  set repair_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [physical_only $master]} {
@@ -20,6 +22,10 @@ proc check {} {
     if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
       set hold_area [expr {$hold_area + [area $master]}]
       incr hold_count
+    } elseif {[regexp {(^|/)(clkbuf_|clkload|clock_)} [$inst getName]]} {
+      set tree_area [expr {$tree_area + [area $master]}]
+    } elseif {[regexp {(^|/)(rebuffer|split|wire|max_cap|max_length|input|output|load_slew|fanout)[0-9]+$} [$inst getName]]} {
+      set repair_area [expr {$repair_area + [area $master]}]
     }
   }
   if {$cell_area <= 0} {
@@ -30,6 +36,8 @@ proc check {} {
   set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
   puts [format "%s hold buffer area: %.2f%% of cell area (limit %.0f%%), %d buffers, %.0f of %.0f um2" \
     $verdict $share $limit $hold_count $hold_area $cell_area]
+  puts [format "added by the layout: clock tree %.0f um2, timing and slew repair %.0f um2, hold %.0f um2" \
+    $tree_area $repair_area $hold_area]
   return [expr {$verdict eq "PASS"}]
 }
 
