@@ -2,7 +2,7 @@ Maladeta-UFD integration notes
 ==============================
 
 Maladeta-UFD is handed over as a finished die for an 80-ball wire-bond BGA,
-one chip for each rail on the vehicle board. The die is 1,872 um by
+one chip for each rail on the vehicle board. The die is 1,960.32 um by
 3,360 um, with seal ring, bond pads and metal fill, in IHP SG13G2. The
 Makefile builds every view below from the routed database of the level
 ``maladeta``.

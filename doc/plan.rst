@@ -18,7 +18,7 @@ with a window of the last eight steps read from the history memory.
 
 The chip holds about 32,000 cells and nine single-port SRAMs. The die is
 pad-limited. Its height (3,360 um) is set by the west row of 34 pads and its
-width (1,872 um) by 53% utilization of the core. Data enters on the west,
+width (1,960.32 um) by 53% utilization of the core. Data enters on the west,
 crosses the die through the delay lines and the beamformer, and leaves on the
 east. The core clock enters at the middle of the south side and climbs a
 designed trunk up the centerline.
@@ -490,6 +490,11 @@ pads. Cells fill about 40% of the area that the macros and their halos leave
 free. When the first synthesis gives the real cell area, the width is derived
 again in the same way.
 
+The first full passes measured the final area. Scan, the tree and hold
+repair in both modes brought the cells to about 892,000 um2, so at 53% the
+core needs about 3,267,000 um2. The core is 1,240.32 um wide (2,584 sites)
+and 2,634.66 um tall (697 rows), and the die is 1,960.32 um by 3,360 um.
+
 Bands
 ~~~~~
 
@@ -601,13 +606,30 @@ counts by unit are the measured ones above.
 
 .. table:: First full pass
 
-   ================================  ==================  ========  ===============
-   Figure                            Planned             Measured  Run
-   ================================  ==================  ========  ===============
-   final cell area (um2)             746,000 to 767,000            first full pass
-   clock tree and repair area (um2)  27,000 to 48,000              first full pass
-   hold buffer area (% of cells)     under 8                       first full pass
-   final utilization (%)             52.3 to 53.0                  first full pass
-   core outline (um)                 1,152 x 2,640                 first full pass
-   die outline (um)                  1,872 x 3,360                 first full pass
-   ================================  ==================  ========  ===============
+   ================================  ==================  ===================  ===
+   Figure                            Planned             Measured             Run
+   ================================  ==================  ===================  ===
+   final cell area (um2)             746,000 to 767,000  891,984              25
+   clock tree and repair area (um2)  27,000 to 48,000    135,359              25
+   hold buffer area (% of cells)     under 8             2.47                 25
+   final utilization (%)             52.3 to 53.0        53.1                 25
+   core outline (um)                 1,152 x 2,640       1,240.32 x 2,634.66  25
+   die outline (um)                  1,872 x 3,360       1,960.32 x 3,360     25
+   ================================  ==================  ===================  ===
+
+Run numbers are those of the run table in ``runs/``. The tree and repair
+area is the sum that the hold buffer check prints for the final layout:
+the clock tree's buffers (56,549 um2), the buffers of timing and slew repair
+(56,758 um2) and the hold cells of both modes (22,052 um2). Both the tree
+and the repair are larger than planned. The split by cause within each was
+not analysed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that held ``out_clk`` and ``tdo`` off in
+test mode. That change was the last one that the reports of the first full
+pass called for: the shift mode's output setup at those two pins. The
+outline above is fixed with it. A later change to the RTL needs a reason
+from a sign-off report, a review item or a failing test, and is recorded
+in ``runs/`` with that reason.

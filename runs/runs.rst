@@ -32,10 +32,16 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 20   27       1,224.00   ECO             -0.34     -0.34     (flow)     0         0                        ``eco.rst``
 21   27       1,224.00   GDS             -0.14     -0.14     met        0         0                        ``eco.rst``
 22   27       1,224.00   GDS             met       0.00      met        0         0    53.5%  880,481      ``eco.rst``
+23   27       1,224.00   GDS             +1.50     0.00      met                       53.7%  887,784      ``first_signoff.rst``
+24   27       1,240.32   GDS             +0.55     0.00      met        20        0    53.1%  891,984      ``first_signoff.rst``
+25   27       1,240.32   GDS             +0.55     0.00      met        20        0    53.1%  891,984      ``first_signoff.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
 estimated wires before the repair after the tree (7, 8) and after it (9).
 Runs 15 on are timed by sign-off's ``slack`` check on the final DEF, except
 16 and 20, which only the flow's own extraction read. DRC is the router's
-count after detailed routing.
+count after detailed routing. From run 23 on, the overflow is that of the
+global route's final congestion report (not kept for run 23). Run 24 is the
+first whole sign-off run on the final layout, and run 25 the first
+``make signoff`` from a clean checkout, recorded in ``signoff.csv``.
