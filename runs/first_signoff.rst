@@ -151,5 +151,14 @@ Still open
   routing. ``make signal-layers`` stands in.
 * The kit's extra DRC rules, which sign-off leaves out of a run of over
   10,000 cells unless asked.
+* Four mutants survive: the delay-line RAM's read register loading on a
+  write, two branches of ``echo_detector`` (a run ending at point 255, and
+  the run cleared on a law load) and ``boot_apply`` one core cycle late.
+  Each was reasoned to be redundant or unreachable from the pins, not
+  proved.
+* After ``rst_n`` the position counts a step from about 3 core cycles, while
+  no sequence can start before the configuration is applied, at about 5. The
+  specification's 8-cycle allowance covers this, but it does not say what
+  becomes of a step in that gap, and no test covers it.
 
 .. image:: final.png
