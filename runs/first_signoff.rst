@@ -20,7 +20,7 @@ a falling-edge launch leaves 4 ns, while the pad alone takes 4.3 ns into
 
 Neither pin serves a scan test, since the TAP runs on ``clk`` in test mode
 and the host is absent. The top now holds ``out_clk`` low and ``tdo`` off
-while ``test_mode`` is high (``doc/interface.rst``, pin table). The output
+while ``test_mode`` is high (Maladeta-UFD interface, Pins). The output
 setup misses were gone in run 23.
 
 Tester input hold
@@ -36,7 +36,8 @@ corner, after an ECO whose own extraction had read +0.15 ns there:
 The shift ECO now lowers the tester inputs' minimum input delay by 0.2 ns
 for its own repair (``ECO_INPUT_MARGIN``), which pads only the paths from
 the pins. In run 24 the shift mode holds by 0.058 ns at the fast corner, and
-the chain 1 conflict with the functional bound (``runs/eco.rst``) no longer
+the chain 1 conflict with the functional bound (run record ECO on the
+routed database) no longer
 shows.
 
 Metal density
