@@ -111,7 +111,14 @@ netlist and timing equal run 24's. Its sign-off report:
    SIGNOFF FAIL maladeta (not signed off): 27 passed; failed: drc; open: routing; ...
 
 The DRC row of ``signoff/pending`` was removed after the run, since
-nothing failed under it. The project's checks in the same run:
+nothing failed under it. A whole run on the same layout at commit "Cite
+documents by title in the README and the run record" then ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1597 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN maladeta (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults The project's checks in the same run:
 
 .. code-block:: text
 
