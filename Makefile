@@ -366,8 +366,9 @@ reset-xcheck-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	  echo "the reset check passed an output without reset"; exit 1; fi
 	@echo "the reset check failed on tests/cases/reset_bad.v, as it must"
 
-# stands in for the sign-off routing check's top layer, which counts the
-# bond pads' pins as signal routing
+# the specification's signal layers, Metal1 to Metal5, on every signal wire
+# of the final DEF; the sign-off routing check counts the ports, which are
+# the bond pads on TopMetal2, as nets on their layer
 signal-layers:
 	scripts/signal_layers.py $(LAYOUT_DEF)
 

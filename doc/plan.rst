@@ -555,7 +555,10 @@ The history macros cover the centerline, which is why the trunk stops below
 them.
 
 Signals route on Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
-TopMetal2.
+TopMetal2. The chip's ports are the kit's bond pads on TopMetal2, which the
+sign-off routing check counts as nets on their layer, so the signal layers
+are held by the project's own check on the final DEF (``make
+signal-layers``), one of the project checks that sign-off needs.
 
 Measured figures
 ----------------

@@ -154,9 +154,13 @@ mutant and coverage figures come from the bench tests added before run 25.
 Still open
 ----------
 
-* ``top_layer`` of the routing check, a fault of the command: it counts
-  the kit's bond pads on TopMetal2, which are the chip's ports, as signal
-  routing. ``make signal-layers`` stands in.
+* ``top_layer`` of the routing check, held open at this run with a
+  ``tool:`` reason. The check counts ports as nets on their layer, and the
+  chip's ports are the kit's bond pads on TopMetal2, so the item could not
+  hold a pad-ring chip's signal wires to Metal5. It is not a fault of the
+  command. The item left the limits at their revision after this run, and
+  the specification's Metal1 to Metal5 signal layers are held by the
+  project check ``make signal-layers`` on the final DEF.
 * The kit's extra DRC rules, which sign-off leaves out of a run of over
   10,000 cells unless asked.
 * Four mutants survive: the delay-line RAM's read register loading on a

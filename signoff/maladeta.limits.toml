@@ -132,8 +132,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 8000
 
+# The chip's ports are the kit's bond pads on TopMetal2, and the routing
+# check counts ports as nets on their layer, so it cannot hold signals to
+# Metal5 on this chip. The signal wires' layers are checked on the final DEF
+# by the project's own script instead.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -147,3 +150,8 @@ max = 6.0
 [[goal]]
 figure = "bench_max_ascan_latency_cycles"
 max = 24
+
+# outline at 53% core utilization, from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 6600000
