@@ -67,7 +67,10 @@ CORE_WIDTH ?= $(shell sed -n 's/^CORE_WIDTH ?= *//p' flow/config.mk)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) PROJECT_DIR=$(CURDIR) SYNTH_NETLIST=$(CURDIR)/$(NETLIST) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl
+# the router's layer settings are kept in the floorplan's database, and
+# placement reads them
+FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl \
+  flow/fastroute.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -295,7 +298,7 @@ define layout_check
 	  exit $$status
 endef
 
-.PHONY: clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
+.PHONY: buffer-causes buffer-causes-bad clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
   scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad signal-layers signal-layers-bad latency latency-bad \
   project-checks project-checks-bad
 
@@ -314,6 +317,17 @@ clock-report-bad:
 	  CLOCK_SDC=tests/cases/clock_bad.sdc LAYOUT_SPEF=; then \
 	  echo "the clock report passed a bad tree"; exit 1; fi
 	@echo "the clock report failed on tests/cases/clock_bad.def, as it must"
+
+# clock tree, repair and hold cells of the final layout by cause, and the
+# stage at which each came in
+buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(FINAL)/$(TOP).def
+	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(FINAL)/$(TOP).def \
+	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def
+
+buffer-causes-bad:
+	if scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/layers_bad.def; then \
+	  echo "the buffer split passed a layout without cells"; exit 1; fi
+	@echo "the buffer split failed on tests/cases/layers_bad.def, as it must"
 
 hold-area:
 	$(call layout_check,scripts/hold_area.tcl,,hold_area_$(LAYOUT_NAME))

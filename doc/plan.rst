@@ -528,7 +528,7 @@ Macros           Orientation  x (um)                y (um)
 ===============  ===========  ====================  ====================
 delay line 2, 3  MX           119.36 to 536.00,     694.00 to 812.78
                               616.00 to 1,032.64
-delay line 0, 1  R0           as above              1,535.22 to 1,654.00
+delay line 0, 1  R0           as above              1,515.22 to 1,634.00
 history 0        MX           347.52 to 1,132.00    1,694.00 to 1,885.34
 history 1        R0           as above              1,945.34 to 2,136.68
 history 2        MX           as above              2,176.68 to 2,368.02
@@ -539,7 +539,7 @@ In R0 a macro's pins are on its lower edge and in MX on its upper edge.
 Delay-line SRAMs 0 and 1 serve AFE0, and 2 and 3 serve AFE1.
 
 The two delay-line rows face the logic band between them, which is
-1,000 - 2 x (20 + 118.78 + 20) = 682 um tall and holds ``beamformer``,
+1,000 - 2 x (20 + 118.78) - 20 - 60 = 662 um tall and holds ``beamformer``,
 ``tvg``, the ``delay_line`` logic and the law-table SRAM. In each row the
 macros leave an 80 um gap centered on the centerline, 40 um between halos,
 for the trunk. The law-table SRAM (R0) is placed in the logic band east of
@@ -559,6 +559,47 @@ TopMetal2. The chip's ports are the kit's bond pads on TopMetal2, which the
 sign-off routing check counts as nets on their layer, so the signal layers
 are held by the project's own check on the final DEF (``make
 signal-layers``), one of the project checks that sign-off needs.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Metal2 and Metal4 run vertically at a 0.48 um pitch, and Metal3 and Metal5
+horizontally at 0.42 um. The global router is told, layer by layer, the
+share of tracks that the grid and the cells' pins take, as below.
+
+* The grid joins each Metal1 rail to TopMetal1 by a via stack under every
+  TopMetal1 strap, which is 2.2 um wide at a 75.6 um pitch. On a vertical
+  layer the stacks of one strap fill a column of 2.2 + 2 x 0.21 = 2.62 um,
+  which closes 6 of the 157.5 tracks of a strap pitch (3.8%). On a
+  horizontal layer a stack closes 2 of the 9 tracks of a row, over one gcell
+  column in 10.5, which is 2.1% of the tracks across a gcell edge.
+* Metal2 also carries the access vias of the cells' pins. The layout has
+  159,586 cell pins on 2,139,000 um2 of rows, 0.075 pins per um2. At about
+  1 um of one Metal2 track per pin, against 2.08 um of track per um2, that
+  is 3.6% on average, and 5.4% where the placer packs cells to its target
+  density of 0.6, one and a half times the mean.
+* Metal5 carries the SRAM grid's straps, 2.0 um wide at a 20 um pitch, over
+  the macros: (2.0 + 2 x 0.21) / 20 = 12% of its tracks there, and the
+  macros cover 25.8% of the core, 3.1% of Metal5 on average.
+
+=======  ======================================  ==========
+Layer    Tracks taken                            Adjustment
+=======  ======================================  ==========
+Metal2   3.8% stacks + 5.4% pin access           0.09
+Metal3   2.1% stacks                             0.02
+Metal4   3.8% stacks                             0.04
+Metal5   2.1% stacks + 3.1% SRAM straps          0.05
+=======  ======================================  ==========
+
+The wires between the trunk gap of the AFE0 row and the west corridor pass
+through the strip between that row and the first history SRAM. The macros
+on both sides block every layer below Metal5, so these wires have only the
+strip's own width on Metal3 and share Metal5 with the wires above the
+macros. With halos of 20 um on both sides the
+strip was 40 um tall, and in run 25 its horizontal gcell edges were filled
+to 121%. The AFE0 row therefore sits 20 um lower, and a placement blockage
+keeps the rows between the halos empty, so that the strip is 60 um of
+routing.
 
 Measured figures
 ----------------

@@ -50,6 +50,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement would keep the buffers of its own repair passes,
+# made while the cells are still heaped; the repair after placement buffers
+# on the final places instead.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

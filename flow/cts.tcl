@@ -264,4 +264,10 @@ while {[llength $queue]} {
 utl::info FLW 844 "clock trunk with [llength $::clock_taps] tap pairs and [llength $::sram_taps] SRAM taps, [llength $tree_nets] nets for the tree builder"
 
 # The flow's own call then builds the local trees below the taps alone.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets]
+# The leaves aim at 150 ps of slew at the slow corner, about 90 ps at the
+# typical one, against the 150 ps limit there. The builder's own aim, 84 ps
+# at the slow corner, sized most leaves at 8 and 16. A leaf drives 8 pins at
+# most, and the trunk's buffers are placed here, so no cell of the local
+# trees needs the 16 size.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -repair_clock_nets -max_slew 0.15 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}]

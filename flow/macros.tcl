@@ -45,13 +45,14 @@ set beamformer_band 1000
 set pin_channel 60
 set back_gap 40
 set trunk_gap 80
+set north_strip 60
 
 # beamformer band: AFE1 row pins up, AFE0 row pins down, the gap of each row
 # on the centerline for the clock trunk
 set west_x [expr {$centerline - $trunk_gap / 2.0 - $delay_width}]
 set east_x [expr {$centerline + $trunk_gap / 2.0}]
 set afe1_y [expr {$y0 + $south_band + $halo}]
-set afe0_y [expr {$y0 + $south_band + $beamformer_band - $halo - $delay_height}]
+set afe0_y [expr {$y0 + $south_band + $beamformer_band + $halo - $north_strip - $delay_height}]
 place [lindex $delay_lines 2] $west_x $afe1_y MX
 place [lindex $delay_lines 3] $east_x $afe1_y MX
 place [lindex $delay_lines 0] $west_x $afe0_y R0
@@ -72,6 +73,15 @@ set y [expr {$y + $history_height + $back_gap}]
 place [lindex $history 2] $x $y MX
 set y [expr {$y + $history_height + $pin_channel}]
 place [lindex $history 3] $x $y R0
+
+# The strip between the AFE0 row and the first history SRAM carries the
+# wires from the trunk gap to the west corridor on four layers alone. Its
+# rows between the halos stay empty, so that it is all routing.
+set strip_bottom [expr {$afe0_y + $delay_height + $halo}]
+set strip_top [expr {$y0 + $south_band + $beamformer_band}]
+odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west_x - $halo}]] [ord::microns_to_dbu $strip_bottom] \
+  [ord::microns_to_dbu $x1] [ord::microns_to_dbu $strip_top]
+
 if {$y + $history_height > $y1} {
   utl::error FLW 812 "the history column ends [format %.1f [expr {$y + $history_height - $y1}]] um above the core"
 }
