@@ -38,20 +38,24 @@ for instance in top.each_inst():
 free = frame - outlines.sized(microns(MARGIN))
 
 
-def tile(name, layer, shape, step_x, step_y):
-    cell = layout.create_cell(name)
-    cell.shapes(layout.layer(*layer)).insert(db.Box(0, 0, microns(shape[0]), microns(shape[1])))
-    footprint = db.Box(microns(-(step_x - shape[0]) / 2), microns(-(step_y - shape[1]) / 2),
-                       microns(shape[0] + (step_x - shape[0]) / 2), microns(shape[1] + (step_y - shape[1]) / 2))
-    top.fill_region(free, cell.cell_index(), footprint, None)
-    count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    print(f"fill_activ: {count} tiles of {name}, {count * shape[0] * shape[1] / 1e6:.3f} mm2")
-
-
-# squares of 3.4 um with 1.6 um between them, strips of 5.0 by 1.4 um with
-# 1.0 um between them
-tile("activ_fill", ACTIV_FILL, (3.4, 3.4), 5.0, 5.0)
-tile("gatpoly_fill", GATPOLY_FILL, (5.0, 1.4), 6.0, 2.4)
+# Activ squares of 3.4 um, 1.6 um apart, each under a GatPoly square that
+# covers it by 0.2 um. GatPoly fill that crosses an Activ tile's edge would
+# break the 0.18 um end cap of GFil.j, and 3.8 um squares 1.2 um apart meet
+# its width and spacing rules.
+ACTIV_SIZE = 3.4
+GATPOLY_COVER = 0.2
+STEP = 5.0
+cell = layout.create_cell("activ_fill")
+cell.shapes(layout.layer(*ACTIV_FILL)).insert(db.Box(0, 0, microns(ACTIV_SIZE), microns(ACTIV_SIZE)))
+cell.shapes(layout.layer(*GATPOLY_FILL)).insert(
+    db.Box(-microns(GATPOLY_COVER), -microns(GATPOLY_COVER),
+           microns(ACTIV_SIZE + GATPOLY_COVER), microns(ACTIV_SIZE + GATPOLY_COVER)))
+border = microns((STEP - ACTIV_SIZE) / 2)
+footprint = db.Box(-border, -border, microns(ACTIV_SIZE) + border, microns(ACTIV_SIZE) + border)
+top.fill_region(free, cell.cell_index(), footprint, None)
+count = sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+print(f"fill_activ: {count} tiles, {count * ACTIV_SIZE ** 2 / 1e6:.3f} mm2 of Activ, "
+      f"{count * (ACTIV_SIZE + 2 * GATPOLY_COVER) ** 2 / 1e6:.3f} mm2 of GatPoly")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False

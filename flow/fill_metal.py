@@ -9,6 +9,7 @@ import klayout.db as db
 # apart, each aligned to its pocket. The keep-outs are the kit's: 0.42 um from drawn metal and 1 um from
 # TRANS, with the nofill, slit and NoMetFiller layers left empty.
 SPACE_TO_METAL = 0.42
+FILL_SPACE = 0.42
 GRID = 0.005
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
@@ -79,8 +80,34 @@ for number, layer in METALS.items():
             snapped = db.Vector(round(origin.x / grid) * grid, round(origin.y / grid) * grid)
             if snapped != origin:
                 instance.transform(db.Trans(snapped - origin))
-        area += sum(instance.cell_inst.size() for instance in tiles) * size * size
-    print(f"fill_metal: Metal{number} {area / 1e6:.3f} mm2 of fill")
+    # The filler of one pocket can come closer than 0.42 um (MnFil.b) to the
+    # filler of the next, where a pocket wraps round the end of a wire. Such
+    # tiles go, the small ones first.
+    kept = {}
+    removed = 0
+    space = microns(FILL_SPACE)
+    bucket = microns(4.0)
+    for cell in (large, small):
+        for instance in [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]:
+            if instance.is_regular_array():
+                instance.explode()
+    tiles = [(instance, instance.bbox()) for cell in (large, small)
+             for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
+    for instance, box in tiles:
+        near = [kept_box
+                for bx in range(box.left // bucket - 1, box.right // bucket + 2)
+                for by in range(box.bottom // bucket - 1, box.top // bucket + 2)
+                for kept_box in kept.get((bx, by), ())]
+        if any(max(other.left - box.right, box.left - other.right, 0) ** 2
+               + max(other.bottom - box.top, box.bottom - other.top, 0) ** 2 < space * space
+               for other in near):
+            instance.delete()
+            removed += 1
+            continue
+        kept.setdefault((box.left // bucket, box.bottom // bucket), []).append(box)
+    for cell, size in ((large, 3.0), (small, 1.0)):
+        area += sum(1 for instance in top.each_inst() if instance.cell_index == cell.cell_index()) * size * size
+    print(f"fill_metal: Metal{number} {area / 1e6:.3f} mm2 of fill, {removed} tiles too close to others taken out")
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
