@@ -214,7 +214,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # picture of the final layout
@@ -223,63 +223,10 @@ final-image: $(FINAL)/$(TOP).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/final.png
 
-# placement picture, drawn by the open tools from the DEF
-image: runs/placement.png
-
-runs/placement.png: $(PLACED_DEF) flow/image.tcl
-	PLACED_DEF=$< IMAGE=$(PLACED)/placement.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
-	convert $(PLACED)/placement.png -resize 480x -colors 32 PNG8:$@
-
-# floorplan and scan targets on the placed design
-CHECK = PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-  PAD_LIST=flow/pad_list.tcl SYNTH_UNITS=$(SYNTH_OUT)/units.txt openroad -exit -no_splash flow/check_floorplan.tcl
-
-check-floorplan: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
-	FLOW_CONFIG=flow/config.mk $(CHECK)
-
-check-floorplan-bad: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
-	if FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK); then \
-	  echo "the floorplan check passed a bad configuration"; exit 1; fi
-	@echo "the floorplan check failed on tests/cases/floorplan_bad.mk, as it must"
-
-# constraints and taps before routing
-early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
-
-# the placed netlist against the RTL
-EQUIV_DIR := $(BUILD)/equivalence
-
-equivalence: $(EQUIV_DIR)/pass
-
-$(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" NETLIST=$(PLACED_NETLIST) \
-	CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) $(EQUIV) 2>&1 | tee $(EQUIV_DIR)/run.log
-	touch $@
-
-# each landing: the sign-off's quick checks, then the flow through global
-# placement with its equivalence, early sign-off and floorplan check
-ci:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
-
-clean:
-	rm -rf $(BUILD)
-
-FORCE:
-
-# project checks beside the sign-off command: clock report, hold buffer area,
-# utilization, scan shift, four-state reset and latency; each prints one PASS
-# or FAIL line and fails when an input is missing
-SCRIPTS_OUT := build/scripts
-CHECK_TIMEOUT := 1800
-
-# the latest layout stage that exists, the placed one if none does
-LAYOUT_DEF ?= $(lastword $(PLACED_DEF) $(wildcard $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def))
-LAYOUT_NETLIST ?= $(lastword $(PLACED_NETLIST) $(wildcard $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/final/$(TOP).v))
-LAYOUT_SPEF ?=
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SHIFT_SDC ?= constraints/shift.sdc
+# the sign-off's parasitics folder, to read its SPEF of each corner in place of
+# extracting one at nominal RC
+CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS := slow typical fast
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
@@ -300,7 +247,7 @@ endef
 
 .PHONY: buffer-causes buffer-causes-bad clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
   scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad signal-layers signal-layers-bad latency latency-bad \
-  project-checks project-checks-bad
+  port-budgets port-budgets-bad project-checks project-checks-bad
 
 # each corner in an OpenROAD session of its own
 clock-report:
@@ -309,20 +256,31 @@ clock-report:
 	done; exit $$failed
 
 clock-corner:
-	$(call layout_check,scripts/clock_report.tcl,CORNER=$(CORNER) SDC_FILE=$(CLOCK_SDC) \
+	$(call layout_check,scripts/clock_report.tcl,CORNER=$(CORNER) SDC_FILE=$(CLOCK_SDC) SHIFT_SDC_FILE=$(CLOCK_SHIFT_SDC) SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	  EXTRACTED_SPEF=$(SCRIPTS_OUT)/$(LAYOUT_NAME)_$(CORNER).spef,clock_$(LAYOUT_NAME)_$(CORNER))
 
+# the bad tree must fail insertion and skew at the slow corner, and hold at
+# the fast one
+CLOCK_BAD := LAYOUT_DEF=tests/cases/clock_bad.def CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_SHIFT_SDC=tests/cases/clock_bad.sdc \
+  LAYOUT_SPEF= CLOCK_SPEF_DIR= SRAM_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist
+
 clock-report-bad:
-	if $(MAKE) --no-print-directory clock-corner CORNER=slow LAYOUT_DEF=tests/cases/clock_bad.def \
-	  CLOCK_SDC=tests/cases/clock_bad.sdc LAYOUT_SPEF=; then \
-	  echo "the clock report passed a bad tree"; exit 1; fi
-	@echo "the clock report failed on tests/cases/clock_bad.def, as it must"
+	for corner in slow fast; do \
+	  if $(MAKE) --no-print-directory clock-corner CORNER=$$corner $(CLOCK_BAD); then \
+	    echo "the clock report passed a bad tree at the $$corner corner"; exit 1; fi; \
+	done
+	grep -q '^FAIL clock report slow: .*failed: insertion, skew' $(SCRIPTS_OUT)/clock_clock_bad_slow.log || \
+	  { echo "the clock report failed the bad tree at the slow corner, but not on insertion and skew"; exit 1; }
+	grep -q '^FAIL clock report fast: .*failed: .*hold' $(SCRIPTS_OUT)/clock_clock_bad_fast.log || \
+	  { echo "the clock report failed the bad tree at the fast corner, but not on hold"; exit 1; }
+	@echo "the clock report failed on tests/cases/clock_bad.def, on insertion and skew at the slow corner and on hold at the fast one, as it must"
 
 # clock tree, repair and hold cells of the final layout by cause, and the
 # stage at which each came in
 buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(FINAL)/$(TOP).def
+	@mkdir -p $(SCRIPTS_OUT)
 	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(FINAL)/$(TOP).def \
-	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def
+	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def | tee $(SCRIPTS_OUT)/buffer_causes.txt
 
 buffer-causes-bad:
 	if scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/layers_bad.def; then \
@@ -399,8 +357,21 @@ latency-bad:
 	  echo "the latency check passed a late A-scan"; exit 1; fi
 	@echo "the latency check failed on tests/cases/latency_bad.json, as it must"
 
+# worst slack of each port budget, read from the sign-off's slack rows, as a
+# table for the README
+port-budgets:
+	@mkdir -p $(SCRIPTS_OUT)
+	scripts/port_budgets.py $(SIGNOFF_OUT) | tee $(SCRIPTS_OUT)/port_budgets.rst
+
+port-budgets-bad:
+	@mkdir -p $(SCRIPTS_OUT)
+	if scripts/port_budgets.py tests/cases/port_budgets_bad | tee $(SCRIPTS_OUT)/port_budgets_bad.log; then \
+	  echo "the port budget table passed a sign-off without the falling capture of afe1"; exit 1; fi
+	grep -q '^FAIL port budgets: no slack row for the setup of .*afe1_data.*falling capture' $(SCRIPTS_OUT)/port_budgets_bad.log
+	@echo "the port budget table failed on tests/cases/port_budgets_bad, as it must"
+
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] layout.tcl]
 
 set insertion_limit 3.5
 set skew_limit 0.6
+set hold_limit 0.0
 
 # clock and data slew at which an SRAM's internal latency is read
 set sram_slew 0.107
@@ -11,6 +12,9 @@ set corner_libraries {
   typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast    {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
+
+# path checks by corner: setup at the slow one, hold at the fast one
+set corner_paths {slow max typical {} fast min}
 
 # position of a value on a table axis: the lower grid index and the fraction
 # of the step above it
@@ -28,7 +32,8 @@ proc locate {axis value} {
 # The SRAM Liberty has no clock-tree path group, so the internal latency is
 # taken as the largest hold_rising constraint of A_DIN against A_CLK,
 # interpolated at sram_slew on both axes, since a data input's hold stands
-# for the delay from A_CLK to the internal latches.
+# for the delay from A_CLK to the internal latches. Returns the latency and
+# the table that gave it.
 proc sram_latency {file slew} {
   set channel [open $file]
   set text [read $channel]
@@ -46,12 +51,15 @@ proc sram_latency {file slew} {
     if {![regexp {timing_type\s*:\s*hold_rising\s*;} $group]} {
       continue
     }
+    if {![regexp {related_pin\s*:\s*"?A_CLK"?\s*;} $group]} {
+      error "a hold_rising group of A_DIN not related to A_CLK in $file"
+    }
     set tables [regexp -all -inline \
-      {(?:rise|fall)_constraint\s*\([^)]*\)\s*\{\s*index_1\s*\(\s*"([^"]*)"\s*\)\s*;\s*index_2\s*\(\s*"([^"]*)"\s*\)\s*;\s*values\s*\(([^;]*)\)\s*;} $group]
+      {((?:rise|fall)_constraint)\s*\([^)]*\)\s*\{\s*index_1\s*\(\s*"([^"]*)"\s*\)\s*;\s*index_2\s*\(\s*"([^"]*)"\s*\)\s*;\s*values\s*\(([^;]*)\)\s*;} $group]
     if {![llength $tables]} {
       error "a hold_rising group of A_DIN without tables in $file"
     }
-    foreach {whole index_1 index_2 values} $tables {
+    foreach {whole table index_1 index_2 values} $tables {
       set index_1 [split [string map {" " ""} $index_1] ,]
       set index_2 [split [string map {" " ""} $index_2] ,]
       set values [split [string map {\" "" \\ "" \n "" " " "" \t ""} $values] ,]
@@ -72,13 +80,14 @@ proc sram_latency {file slew} {
       set value [expr {$lower + $row_fraction * ($upper - $lower)}]
       if {$latency eq "" || $value > $latency} {
         set latency $value
+        set source $table
       }
     }
   }
   if {$latency eq ""} {
     error "no hold_rising group on A_DIN in $file"
   }
-  return $latency
+  list $latency $source
 }
 
 proc routed {block} {
@@ -90,66 +99,138 @@ proc routed {block} {
   return 0
 }
 
-proc check {} {
-  global corner_libraries sram_slew insertion_limit skew_limit
-  foreach name {CORNER SDC_FILE} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      error "$name is not given"
-    }
+# The layout is flat, and its net names keep the hierarchy's slashes. Read
+# with a slash as divider, those names are not found and most nets stay
+# unannotated, so a SPEF that divides by slashes is rewritten to divide by
+# bars, in place of the extracted one.
+proc read_flat_spef {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $text line divider]} {
+    error "no *DIVIDER line in $file"
   }
-  set corner $::env(CORNER)
-  if {![dict exists $corner_libraries $corner]} {
-    error "unknown corner $corner"
+  if {$divider eq "/"} {
+    set file $::env(EXTRACTED_SPEF)
+    set channel [open $file w]
+    puts -nonewline $channel [regsub -line {^\*DIVIDER\s+/\s*$} $text {*DIVIDER |}]
+    close $channel
+    set divider |
   }
+  sta::set_path_divider $divider
+  read_spef $file
+  sta::set_path_divider /
+}
 
-  # libraries of the corner
-  lassign [dict get $corner_libraries $corner] cells pads suffix
-  set libraries [list $::env(PLATFORM_DIR)/lib/$cells.lib $::env(PLATFORM_DIR)/lib/$pads.lib]
-  foreach macro $::env(SRAM_MACROS) {
-    lappend libraries $::env(SRAM_DIR)/lib/${macro}_$suffix.lib
+# parasitics for the constraints just read, extracted once a session
+proc parasitics {block} {
+  global spef
+  if {[info exists spef]} {
+    read_flat_spef $spef
+    return
   }
-  foreach file [concat $libraries [list $::env(SDC_FILE)]] {
-    if {![file readable $file]} {
-      error "missing input $file"
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    set spef $::env(SPEF_DIR)/$::spef_corner.spef
+  } elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set spef $::env(SPEF)
+  }
+  if {[info exists spef]} {
+    if {![file readable $spef]} {
+      error "missing input $spef"
     }
-  }
-  set latency {}
-  foreach macro $::env(SRAM_MACROS) {
-    dict set latency $macro [sram_latency $::env(SRAM_DIR)/lib/${macro}_$suffix.lib $sram_slew]
-  }
-  foreach file $libraries {
-    read_liberty $file
-  }
-  set block [read_layout]
-  read_sdc $::env(SDC_FILE)
-
-  # Insertion and skew are figures of the tree itself, so the derates that
-  # the constraints set for on-chip variation are taken off.
-  unset_timing_derate
-  set_propagated_clock [all_clocks]
-
-  # parasitics
-  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file readable $::env(SPEF)]} {
-      error "missing input $::env(SPEF)"
-    }
-    read_spef $::env(SPEF)
-    set parasitics "read from $::env(SPEF)"
+    set ::parasitics "read from $spef"
   } elseif {[routed $block]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(EXTRACTED_SPEF)
-    read_spef $::env(EXTRACTED_SPEF)
-    set parasitics "extracted from the routing"
+    set spef $::env(EXTRACTED_SPEF)
+    set ::parasitics "extracted from the routing"
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set ::parasitics "estimated from placement"
+    return
   }
+  read_flat_spef $spef
 
-  # Sinks by clock and by cell type. A sink clocked on the falling edge of
-  # its clock sees its rising edge after its falling one, and half a period
-  # is taken off its arrival.
+  # Only nets without wires (ports, pads to their bond pads, unused SRAM
+  # outputs) may be left without parasitics.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+      incr unwired
+    }
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation line unannotated]} {
+    error "no count of unannotated drivers after reading $spef"
+  }
+  if {$unannotated > $unwired} {
+    error "$unannotated drivers without parasitics from $spef, and only $unwired nets without wires"
+  }
+}
+
+proc constrain {sdc block} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  parasitics $block
+}
+
+proc short_name {type} {
+  if {![regexp {_(\d+x\d+)_} $type whole size]} {
+    return $type
+  }
+  return $size
+}
+
+# worst path to each endpoint of one group, its hold cells counted on those
+# paths
+proc summarize {label role ends} {
+  set endpoints {}
+  set cells {}
+  set worst ""
+  foreach end $ends {
+    if {[$end check_role] ne $role} {
+      continue
+    }
+    dict set endpoints [get_full_name [$end pin]] 1
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set path [list [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+    }
+    foreach point [get_property $end points] {
+      if {[regexp {(?:^|/)(hold[0-9]+)/[^/]+$} [get_full_name [get_property $point pin]] whole cell]} {
+        dict set cells $cell 1
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $role path in the group $label"
+  }
+  list $label [dict size $endpoints] $worst [dict size $cells] {*}$path
+}
+
+proc path_groups {side} {
+  global sram_cells flops
+  set role [expr {$side eq "min" ? "hold" : "setup"}]
+  set search [list find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
+  set rows {}
+  dict for {type cells} $sram_cells {
+    set name [short_name $type]
+    lappend rows [summarize "launched by $name" $role [{*}$search -from $cells]]
+    lappend rows [summarize "captured by $name" $role [{*}$search -to $cells]]
+  }
+  lappend rows [summarize "flip-flop to flip-flop" $role [{*}$search -from $flops -to $flops]]
+  return $rows
+}
+
+# Sinks by clock and by cell type. A sink clocked on the falling edge of its
+# clock sees its rising edge after its falling one, and half a period is
+# taken off its arrival.
+proc clock_sinks {latency} {
   set groups {}
   foreach pin [all_registers -clock_pins] {
     set type [get_property [get_cells -of_objects $pin] ref_name]
@@ -171,9 +252,132 @@ proc check {} {
   if {![dict exists $groups core_clk]} {
     error "no sink of core_clk"
   }
+  return $groups
+}
 
-  puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $parasitics"
-  puts "SRAM internal latency: hold_rising of A_DIN at $sram_slew ns clock and data slew"
+# a forwarded clock's edges at its output port, after the edges of its
+# waveform
+proc forwarded_clocks {} {
+  set rows {}
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} {
+      continue
+    }
+    foreach pin [$clock sources] {
+      if {![$pin is_top_level_port]} {
+        continue
+      }
+      set rise [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      lassign [$clock waveform] rise_edge fall_edge
+      foreach value [list $rise_edge $fall_edge $rise $fall] {
+        if {![string is double -strict $value]} {
+          error "no arrival of [get_full_name $clock] at its port"
+        }
+      }
+      lappend rows [list [get_full_name $clock] [get_full_name $pin] \
+        [expr {$rise - $rise_edge * 1e9}] [expr {$fall - $fall_edge * 1e9}]]
+    }
+  }
+  return $rows
+}
+
+proc print_paths {title rows} {
+  puts ""
+  puts $title
+  puts [format "%-24s %9s %9s %10s  %s" group endpoints "slack" "hold cells" "worst path"]
+  foreach row $rows {
+    lassign $row label endpoints slack cells start end
+    puts [format "%-24s %9d %9.3f %10d  %s to %s" $label $endpoints $slack $cells $start $end]
+  }
+}
+
+proc check {} {
+  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops
+  foreach name {CORNER SDC_FILE SHIFT_SDC_FILE EXTRACTED_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not given"
+    }
+  }
+  set corner $::env(CORNER)
+  if {![dict exists $corner_libraries $corner]} {
+    error "unknown corner $corner"
+  }
+  set side [dict get $corner_paths $corner]
+  set constraints [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
+
+  # libraries of the corner
+  lassign [dict get $corner_libraries $corner] cells pads suffix
+  set ::spef_corner [regsub {^sg13g2_stdcell_} $cells {}]
+  set libraries [list $::env(PLATFORM_DIR)/lib/$cells.lib $::env(PLATFORM_DIR)/lib/$pads.lib]
+  foreach macro $::env(SRAM_MACROS) {
+    lappend libraries $::env(SRAM_DIR)/lib/${macro}_$suffix.lib
+  }
+  foreach file [concat $libraries [dict values $constraints]] {
+    if {![file readable $file]} {
+      error "missing input $file"
+    }
+  }
+  set latency {}
+  set sources {}
+  foreach macro $::env(SRAM_MACROS) {
+    set file $::env(SRAM_DIR)/lib/${macro}_$suffix.lib
+    lassign [sram_latency $file $sram_slew] value table
+    dict set latency $macro $value
+    dict set sources $macro "$table of the hold_rising group of A_DIN against A_CLK in [file tail $file]"
+  }
+  foreach file $libraries {
+    read_liberty $file
+  }
+  set block [read_layout]
+
+  # SRAMs by type and the other registers
+  set sram_cells {}
+  set flops {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    set type [get_property $cell ref_name]
+    if {[dict exists $latency $type]} {
+      dict lappend sram_cells $type $cell
+    } else {
+      lappend flops $cell
+    }
+  }
+  foreach macro $::env(SRAM_MACROS) {
+    if {![dict exists $sram_cells $macro]} {
+      error "no instance of $macro in $::env(LAYOUT_DEF)"
+    }
+  }
+
+  # functional mode: path groups with the derates and uncertainty that the
+  # constraints set
+  constrain [dict get $constraints func] $block
+  set modes {}
+  if {$side ne ""} {
+    dict set modes func [path_groups $side]
+  }
+
+  # Insertion and skew are figures of the tree itself, so the derates that
+  # the constraints set for on-chip variation are taken off.
+  unset_timing_derate
+  set groups [clock_sinks $latency]
+  set forwarded [forwarded_clocks]
+
+  # The timer cannot drop one mode's constraints, so it is cleared and the
+  # shift mode read afresh, with the parasitics again.
+  if {$side ne ""} {
+    sta::clear_sta
+    constrain [dict get $constraints shift] $block
+    dict set modes shift [path_groups $side]
+  }
+
+  puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $::parasitics"
+  puts ""
+  puts "SRAM internal latency, at $sram_slew ns clock and data slew:"
+  foreach macro [lsort [dict keys $latency]] {
+    puts [format "  %-34s %6.3f ns, %s" $macro [dict get $latency $macro] [dict get $sources $macro]]
+  }
+  puts ""
+  puts "clock arrival from the clock pad, without derates:"
   puts [format "%-10s %-34s %6s %9s %9s %9s %9s %9s" clock sinks count "pin min" "pin max" internal min max]
   set all_min ""
   set all_max ""
@@ -197,17 +401,55 @@ proc check {} {
       }
     }
   }
-  puts "the afe0_clk, afe1_clk and tck rows are for information"
+  foreach row $forwarded {
+    lassign $row name port rise fall
+    puts [format "%-10s %-34s rises %.3f ns and falls %.3f ns after the edges of its waveform" $name "at the port $port" $rise $fall]
+  }
+  puts "the rows of clocks other than core_clk are for information"
 
+  set failed {}
   set skew [expr {$all_max - $all_min}]
-  set pass [expr {$all_max <= $insertion_limit && $skew <= $skew_limit}]
-  puts [format "%s clock report %s: core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over flip-flops and SRAM clock pins" \
-    [expr {$pass ? "PASS" : "FAIL"}] $corner $all_max $insertion_limit $skew $skew_limit]
-  return $pass
+  if {$all_max > $insertion_limit} {
+    lappend failed insertion
+  }
+  if {$skew > $skew_limit} {
+    lappend failed skew
+  }
+  set summary [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over flip-flops and SRAM clock pins" \
+    $all_max $insertion_limit $skew $skew_limit]
+
+  if {$side ne ""} {
+    set check [expr {$side eq "min" ? "hold" : "setup"}]
+    set worst ""
+    dict for {mode rows} $modes {
+      set sdc [file tail [dict get $constraints $mode]]
+      print_paths "$check, mode $mode, worst path to each endpoint with the derates and uncertainty of $sdc (ns); hold cells are counted on these paths:" $rows
+      foreach row $rows {
+        set slack [lindex $row 2]
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      }
+    }
+    puts ""
+    if {$check eq "hold"} {
+      if {$worst < $hold_limit} {
+        lappend failed hold
+      }
+      append summary [format ", worst hold %.3f ns (limit %.1f) in modes func and shift" $worst $hold_limit]
+    } else {
+      puts [format "worst setup of these groups %.3f ns, for information" $worst]
+    }
+  }
+
+  if {[llength $failed]} {
+    puts "FAIL clock report $corner: $summary; failed: [join $failed {, }]"
+    return 0
+  }
+  puts "PASS clock report $corner: $summary"
+  return 1
 }
 
 if {[catch check pass]} {
-  puts "FAIL clock report: $pass"
+  puts "FAIL clock report [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {}}]: $pass"
   exit 1
 }
 exit [expr {!$pass}]

@@ -1,0 +1,5 @@
+create_clock -name scan_clk -period 40.000000 [get_ports {clk}]
+set_input_delay 0.000000 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {afe0_data[0]}]
+set_input_delay 16.000000 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {afe0_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {out_data[0]}]
+set_output_delay 16.000000 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {out_data[0]}]
