@@ -223,6 +223,141 @@ final-image: $(FINAL)/$(TOP).def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/final.png
 
+# hand-off views of the final layout and the sign-off's parasitics, each read
+# back once by a tool that uses it
+HANDOFF ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_CLOCK_LOGS ?= $(wildcard $(SCRIPTS_OUT)/clock_$(TOP)_*.log)
+HANDOFF_IO_slow_1p08V_125C := slow_1p08V_3p0V_125C
+HANDOFF_IO_typ_1p20V_25C := typ_1p2V_3p3V_25C
+HANDOFF_IO_fast_1p32V_m40C := fast_1p32V_3p6V_m40C
+HANDOFF_SRAM_slow_1p08V_125C := slow_1p08V_125C
+HANDOFF_SRAM_typ_1p20V_25C := typ_1p20V_25C
+HANDOFF_SRAM_fast_1p32V_m40C := fast_1p32V_m55C
+HANDOFF_TIMING = sta -no_splash -threads $(THREADS) -exit scripts/handoff_timing.tcl
+
+# the sign-off's libraries of a corner, with the kit's I/O views
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(HANDOFF_IO_$(1)).lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_$(1)).lib)
+
+# a tool run with its log in the read-back folder, whose end shows on a failure
+handoff_log = > $(HANDOFF)/readback/$(1).log 2>&1 || { tail -20 $(HANDOFF)/readback/$(1).log; exit 1; }
+
+.PHONY: handoff handoff-bad
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/readback $(HANDOFF)/work
+	cp $(FINAL)/$(TOP).gds doc/pads.rst $(HANDOFF_CLOCK_LOGS) $(HANDOFF)/
+	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(mode).sdc $(HANDOFF)/source_$(mode).sdc;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
+	FINAL_ODB=$(FINAL)/$(TOP).odb HANDOFF=$(HANDOFF) \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/handoff_layout.tcl $(call handoff_log,layout)
+	$(foreach mode,$(HANDOFF_MODES),\
+	  LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" FINAL_ODB=$(FINAL)/$(TOP).odb SDC_FILE=constraints/$(mode).sdc \
+	  SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc openroad -no_splash -exit scripts/handoff_sdc.tcl $(call handoff_log,sdc_$(mode));)
+	@# The model leaves out the drivers, which write_timing_model would count
+	@# into every arc, and the forwarded clock, whose arcs it would hang on
+	@# out_clk itself. out_clk then gets its arcs from clk, and the hand-off
+	@# SDC creates the generated clock on that pin of the model.
+	grep -v -e '^set_driving_cell' -e 'out_clk' constraints/func.sdc > $(HANDOFF)/work/func_model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  LIB_FILES="$(call handoff_libs,$(corner))" FINAL_ODB=$(FINAL)/$(TOP).odb SDC_FILE=$(HANDOFF)/work/func_model.sdc \
+	  SPEF=$(HANDOFF)/$(TOP)_$(corner).spef LIBRARY=$(TOP)_$(corner) TOP=$(TOP) MODEL=$(HANDOFF)/$(TOP)_$(corner).lib \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/handoff_model.tcl $(call handoff_log,model_$(corner));)
+	@# read-back: flat slack from the netlist, SPEF and SDC of the hand-off
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  LIB_FILES="$(call handoff_libs,$(corner))" NETLIST=$(HANDOFF)/$(TOP).v TOP=$(TOP) MODEL= \
+	  SDC_FILE=$(HANDOFF)/$(TOP)_$(mode).sdc SPEF=$(HANDOFF)/$(TOP)_$(corner).spef \
+	  PORT_SLACK=$(HANDOFF)/readback/ports_$(mode)_$(corner).tsv \
+	  $(HANDOFF_TIMING) $(call handoff_log,timing_$(mode)_$(corner));))
+	@# The model's constraints are scalars taken at an ideal input edge, so
+	@# both sides of the port comparison leave the board drivers out.
+	grep -v '^set_driving_cell' $(HANDOFF)/$(TOP)_func.sdc > $(HANDOFF)/work/func_nodrive.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  LIB_FILES="$(call handoff_libs,$(corner))" NETLIST=$(HANDOFF)/$(TOP).v TOP=$(TOP) MODEL= \
+	  SDC_FILE=$(HANDOFF)/work/func_nodrive.sdc SPEF=$(HANDOFF)/$(TOP)_$(corner).spef \
+	  PORT_SLACK=$(HANDOFF)/readback/ports_flat_$(corner).tsv $(HANDOFF_TIMING) $(call handoff_log,ports_flat_$(corner));\
+	  LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib" NETLIST=$(HANDOFF)/$(TOP).v TOP=$(TOP) \
+	  MODEL=$(HANDOFF)/$(TOP)_$(corner).lib SDC_FILE=$(HANDOFF)/work/func_nodrive.sdc SPEF= \
+	  PORT_SLACK=$(HANDOFF)/readback/ports_model_$(corner).tsv $(HANDOFF_TIMING) $(call handoff_log,ports_model_$(corner));)
+	@# read-back: abstract, supply netlist and GDS
+	FINAL_ODB=$(FINAL)/$(TOP).odb LEF=$(HANDOFF)/$(TOP).lef TOP=$(TOP) \
+	  openroad -no_splash -exit scripts/handoff_lef.tcl $(call handoff_log,lef)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" NETLIST=$(HANDOFF)/$(TOP).pg.v TOP=$(TOP) \
+	  openroad -no_splash -exit scripts/handoff_netlist.tcl $(call handoff_log,netlist_pg)
+	klayout -b -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/$(TOP).gds -rd top=$(TOP) -rd lef=$(HANDOFF)/$(TOP).lef \
+	  $(call handoff_log,gds)
+	scripts/handoff_compare.py --report $(SIGNOFF_OUT)/report.json --readback $(HANDOFF)/readback \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --pads $(HANDOFF)/pads.csv --pad-list flow/pad_list.tcl \
+	  | tee $(HANDOFF)/readback/summary.txt
+	scripts/handoff_manifest.py --handoff $(HANDOFF) --final $(FINAL) --signoff $(SIGNOFF_OUT) --top $(TOP) --run "$(HANDOFF_RUN)"
+
+handoff-bad:
+	if scripts/handoff_compare.py --report tests/cases/handoff_bad/report.json --readback tests/cases/handoff_bad \
+	  --modes func --corners slow_1p08V_125C --checks slack; then \
+	  echo "the hand-off read-back passed a slack that sign-off did not see"; exit 1; fi
+	@echo "the hand-off read-back failed on tests/cases/handoff_bad, as it must"
+
+# placement picture, drawn by the open tools from the DEF
+image: runs/placement.png
+
+runs/placement.png: $(PLACED_DEF) flow/image.tcl
+	PLACED_DEF=$< IMAGE=$(PLACED)/placement.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	convert $(PLACED)/placement.png -resize 480x -colors 32 PNG8:$@
+
+# floorplan and scan targets on the placed design
+CHECK = PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+  PAD_LIST=flow/pad_list.tcl SYNTH_UNITS=$(SYNTH_OUT)/units.txt openroad -exit -no_splash flow/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
+	FLOW_CONFIG=flow/config.mk $(CHECK)
+
+check-floorplan-bad: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
+	if FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK); then \
+	  echo "the floorplan check passed a bad configuration"; exit 1; fi
+	@echo "the floorplan check failed on tests/cases/floorplan_bad.mk, as it must"
+
+# constraints and taps before routing
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/early
+
+# the placed netlist against the RTL
+EQUIV_DIR := $(BUILD)/equivalence
+
+equivalence: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" NETLIST=$(PLACED_NETLIST) \
+	CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) $(EQUIV) 2>&1 | tee $(EQUIV_DIR)/run.log
+	touch $@
+
+# each landing: the sign-off's quick checks, then the flow through global
+# placement with its equivalence, early sign-off and floorplan check
+ci:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# project checks beside the sign-off command: clock report, hold buffer area,
+# utilization, scan shift, four-state reset, signal layers and latency, each
+# with one PASS or FAIL line; the port budget table and the split of the
+# buffers by cause are reports; every one fails when an input is missing
+SCRIPTS_OUT := build/scripts
+CHECK_TIMEOUT := 1800
+
+# the latest layout stage that exists, the placed one if none does
+LAYOUT_DEF ?= $(lastword $(PLACED_DEF) $(wildcard $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(BUILD)/final/$(TOP).def))
+LAYOUT_NETLIST ?= $(lastword $(PLACED_NETLIST) $(wildcard $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/final/$(TOP).v))
+LAYOUT_SPEF ?=
+CLOCK_SDC ?= constraints/func.sdc
 CLOCK_SHIFT_SDC ?= constraints/shift.sdc
 # the sign-off's parasitics folder, to read its SPEF of each corner in place of
 # extracting one at nominal RC
