@@ -45,7 +45,7 @@ proc readers {net pin depth} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq $pin} {
           lappend found $iterm
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]
                   || ($level < $depth && [[$inst getMaster] isCore] && [[$inst getMaster] findMTerm CLK] eq "NULL")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -238,7 +238,7 @@ proc check {} {
     "$pads pads[expr {[llength $wrong] ? ", out of board order: [join $wrong {; }]" : ", every side in board order"}]"
 
   # scan chains, from the scan inputs' pads along SCD and Q, through the
-  # buffers that placement adds
+  # buffers and hold delay cells that placement adds
   set flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
