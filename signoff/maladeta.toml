@@ -106,5 +106,6 @@ to_ns = "power_to_ns"
 name = ["u_pad_*.u_pad/pad"]
 reason = "the 8 pF board load of the specification is above the pad cells' capacitance and slew limits, inside their delay tables"
 
+# the kit's extra rules too, which a run of this size leaves out unasked
 [decks]
-extra_rules = false
+extra_rules = true
