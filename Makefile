@@ -348,8 +348,9 @@ FORCE:
 
 # project checks beside the sign-off command: clock report, hold buffer area,
 # utilization, scan shift, four-state reset, signal layers and latency, each
-# with one PASS or FAIL line; the port budget table and the split of the
-# buffers by cause are reports; every one fails when an input is missing
+# with one PASS or FAIL line, and the proofs of the mutants that no bench
+# can catch; the port budget table and the split of the buffers by cause
+# are reports; every one fails when an input is missing
 SCRIPTS_OUT := build/scripts
 CHECK_TIMEOUT := 1800
 
@@ -505,8 +506,23 @@ port-budgets-bad:
 	grep -q '^FAIL port budgets: no slack row for the setup of .*afe1_data.*falling capture' $(SCRIPTS_OUT)/port_budgets_bad.log
 	@echo "the port budget table failed on tests/cases/port_budgets_bad, as it must"
 
+# surviving mutants that no bench can tell from the RTL, proved equal to it
+MUTANT_PROOFS := build/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	tests/mutants/prove.py tests/mutants/mutants.tsv $(MUTANT_PROOFS)
+
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_PROOFS)_bad
+	if tests/mutants/prove.py tests/cases/mutants_bad.tsv $(MUTANT_PROOFS)_bad > $(MUTANT_PROOFS)_bad/result.txt; then \
+	  cat $(MUTANT_PROOFS)_bad/result.txt; echo "the mutant proofs passed a mutant that changes the outputs"; exit 1; fi
+	cat $(MUTANT_PROOFS)_bad/result.txt
+	grep -q ' FAIL$$' $(MUTANT_PROOFS)_bad/result.txt
+	@echo "the mutant proofs failed on tests/cases/mutants_bad.tsv, as they must"
+
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \

@@ -532,8 +532,8 @@ Step, encoder and firing sequence
 valid transition counts one step into a signed 16-bit encoder position, up
 when ``enc_a`` leads ``enc_b`` and down otherwise. A transition in which both
 inputs change is ignored. The position counts every step, also during a
-sequence. Steps in the first 3 core cycles after ``rst_n`` ends are ignored
-while the synchronizers settle.
+sequence. Steps in the first core cycles after ``rst_n`` ends are handled as
+given in section Resets.
 
 With ``run`` set, a step in either direction starts one firing sequence when
 none is running. A step during a sequence is held as pending, and the next
@@ -741,7 +741,8 @@ An Update-DR with the write bit set sends the word to the core. The core
 writes it into the law table in a cycle that no gain read uses and only then
 acknowledges it. The word is refused, counted and flagged with ``law_refused``
 in USER_STATUS when the previous word is still pending, when the core is in
-reset, or when its law is enabled in the applied configuration. The host must
+reset (which for USER_LAW lasts a little beyond the end of ``rst_n``, see
+Resets), or when its law is enabled in the applied configuration. The host must
 disable a law, and let that be applied in a gap, before it rewrites the law's
 words. A complete table of 512 words takes about 1.7 ms at 10 MHz.
 
@@ -795,10 +796,41 @@ Resets
      - all of the above and the configuration update stages (all 0)
      -
 
+While the core is in reset no AFE frame is accepted, no firing starts and
+law-table words are refused.
+
 After ``rst_n`` ends, the core copies the configuration update stages into
-its holding register once, within 8 core cycles, whatever the state of the
-handshake, and applies it before the first firing. While the core is in reset
-no AFE frame is accepted, no firing starts and law-table words are refused.
+its holding register once, whatever the state of the handshake, and applies
+the copy in a fixed cycle. Below, the rising edges of ``clk`` are counted
+from the first one that samples ``rst_n`` high (edge 1). The holding register
+is applied at edge 8. An encoder transition is handled by the edge that
+first samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Encoder transition first sampled at
+     - Outcome
+   * - edge 1 to 3
+     - ignored while the synchronizers settle
+   * - edge 4 or 5
+     - counted in the encoder position, but starts no sequence, is not held
+       as pending and is no overrun, because ``run`` is not applied yet
+   * - edge 6 or later
+     - a normal step; at edge 6 it starts a sequence if the kept
+       configuration has ``run`` set
+
+A step counted at edge 4 or 5 is part of the position that the next sequence
+latches.
+
+For USER_LAW the core stays in reset until the applied configuration has
+crossed into the ``tck`` domain. A word is taken only if the ``tck`` edge that
+acts on its Update-DR is the third rising edge of ``tck`` after edge 8, or a
+later one. An earlier word, such as one updated in the first core cycle after
+``rst_n`` ends, is refused. The refused-word count goes up by one and
+``law_refused`` is set, while the written count and the law table are
+unchanged. Captured bit 24 of USER_LAW reads 1 until a word would be taken.
+At 10 MHz on ``tck`` this lasts less than 400 ns after ``rst_n`` rises.
 
 Requests that meet
 ------------------
@@ -829,3 +861,8 @@ Requests that meet
      - held; a second one is counted as an overrun
    * - ``rst_n`` during a firing
      - the firing ends at once; no further bytes of its records are sent
+   * - USER_LAW word in the first core cycle after ``rst_n``
+     - refused and counted, never written
+   * - encoder step first sampled at the 4th or 5th ``clk`` edge after
+       ``rst_n``
+     - counted in the position, starts no sequence

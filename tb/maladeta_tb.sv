@@ -437,7 +437,8 @@ module maladeta_tb;
   endtask
 
   // a law-table word through USER_LAW, expected to be written or refused
-  task automatic write_law_word(int address, logic [15:0] value, bit expect_written);
+  // by_model leaves the outcome to the core's state at the tck edge in Update-DR
+  task automatic write_law_word(int address, logic [15:0] value, bit expect_written, bit by_model = 0);
     logic [CONFIG_BITS-1:0] data_in;
     logic [CONFIG_BITS-1:0] discarded;
     tap_lock();
@@ -447,6 +448,7 @@ module maladeta_tb;
     data_in[24:16] = 9'(address);
     data_in[25] = 1'b1;
     dr_scan(26, data_in, discarded);
+    if (by_model) expect_written = core_takes_word($realtime);
     if (expect_written) begin
       law_word[address] = value;
       law_known[address] = 1;
@@ -624,15 +626,21 @@ module maladeta_tb;
 
   task automatic encoder_step(int direction);
     logic [1:0] gray[4] = '{2'b00, 2'b10, 2'b11, 2'b01};
+    step_effect_t effect;
     encoder_phase = (encoder_phase + direction) & 3;
     {enc_a, enc_b} = gray[encoder_phase];
     if (!rst_n) return;
-    if (core_release_at.size() > 0 && $realtime - core_release_at[$] < 3.0 * period) begin
-      note("encoder step in the first 3 core cycles after rst_n, ignored");
+    effect = step_effect(edges_since_release($realtime) + 1);
+    if (effect == STEP_IGNORED) begin
+      note("encoder step before the synchronizers settle after rst_n, ignored");
       return;
     end
     position = (position + direction) & 16'hffff;
     if (!cfg_now.global.run) return;
+    if (effect == STEP_POSITION) begin
+      note("encoder step before the configuration is applied after rst_n, counted without a sequence");
+      return;
+    end
     if (sequence_active || sequence_owed > 0 || sequence_pending) begin
       if (!sequence_pending) sequence_pending = 1;
       else overrun_event();
@@ -676,6 +684,30 @@ module maladeta_tb;
   endfunction
 
   real core_release_at[$];
+
+  // rising edges of clk and tck up to t
+  function automatic int clk_rises(real t);
+    return $rtoi($floor((t - clock_low) / period + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic int tck_rises(real t);
+    return $rtoi($floor((t - TCK_HALF) / (2.0 * TCK_HALF) + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic int edges_since_release(real t);
+    if (core_release_at.size() == 0) return 1 << 20;
+    return clk_rises(t) - clk_rises(core_release_at[$]);
+  endfunction
+
+  // a USER_LAW word whose Update-DR acts on the tck edge at t
+  function automatic bit core_takes_word(real t);
+    int edges;
+    real applied_at;
+    if (!rst_n) return 0;
+    edges = edges_since_release(t);
+    applied_at = clock_low + (clk_rises(core_release_at[$]) - 1 + CONFIG_APPLY_EDGE) * period;
+    return law_word_taken(edges, edges < CONFIG_APPLY_EDGE ? 0 : tck_rises(t) - tck_rises(applied_at));
+  endfunction
 
   function automatic bit in_core_reset(real t);
     real asserted;
@@ -1953,6 +1985,38 @@ module maladeta_tb;
     #(3000.0);
     run_steps(1, 400.0);
 
+    // steps sampled on the 5th and 6th clk edges after rst_n: the first is
+    // counted before the configuration is applied, the second starts a sequence
+    wait_idle(400.0);
+    @(posedge clk);
+    #(1.0);
+    rst_n = 0;
+    #(500.0);
+    @(posedge clk);
+    #(1.0);
+    rst_n = 1;
+    repeat (4) @(posedge clk);
+    #(period / 2.0);
+    encoder_step(1);
+    @(posedge clk);
+    #(period / 2.0);
+    encoder_step(1);
+    check(position == 2 && sequence_owed == 1, $sformatf("model after the steps at edges 5 and 6: position %0d, %0d sequences",
+                                                          position, sequence_owed));
+    fork
+      begin
+        fork
+          wait (fire === 1'b1);
+          #(20000.0);
+        join_any
+        disable fork;
+      end
+    join
+    check(fire === 1'b1, "no firing after the step sampled on the 6th clk edge after rst_n");
+    wait_idle(400.0);
+    check(sequence_next_step == 1, $sformatf("%0d sequences after the steps at edges 5 and 6, expected 1", sequence_next_step));
+    check_status_register("steps at edges 5 and 6 after rst_n");
+
     // rst_n after two updates, with a USER_LAW update in its first cycle
     b = a;
     b.law[7].window_start = 30;
@@ -1973,18 +2037,13 @@ module maladeta_tb;
       end
     join_none
     rst_n = 0;
-    write_law_word(64 * 2 + 1, 16'h2345, 1);
+    write_law_word(64 * 2 + 1, 16'h2345, 0, 1);
+    check(law_refused == refused_before + 1, "the USER_LAW word in the first cycle after rst_n is not refused by the model");
     #(3000.0);
     read_law_capture(law_capture);
-    if (int'(law_capture[23:16]) == refused_before + 1) begin
-      note("the USER_LAW word in the first cycle after rst_n was refused");
-      law_written = written_before;
-      law_refused = refused_before + 1;
-      tap_law_refused = 1;
-    end
-    check(int'(law_capture[15:0]) == law_written && int'(law_capture[23:16]) == law_refused,
+    check(int'(law_capture[15:0]) == written_before && int'(law_capture[23:16]) == refused_before + 1,
           $sformatf("USER_LAW counts %0d written %0d refused after rst_n, expected %0d and %0d",
-                    law_capture[15:0], law_capture[23:16], law_written, law_refused));
+                    law_capture[15:0], law_capture[23:16], written_before, refused_before + 1));
     wait_idle(400.0);
     run_steps(1, 400.0);
 

@@ -96,6 +96,29 @@ package ufd_model;
     return c;
   endfunction
 
+  // after rst_n, counted in rising edges of clk from the first one that
+  // samples rst_n high
+
+  localparam int STEP_SETTLE_EDGES = 3;
+  localparam int STEP_DECODE_EDGES = 2;
+  localparam int CONFIG_APPLY_EDGE = 8;
+  localparam int LAW_READY_TCK_EDGES = 3;
+
+  typedef enum int {STEP_IGNORED, STEP_POSITION, STEP_SEQUENCE} step_effect_t;
+
+  // an encoder change by the edge that first samples it
+  function automatic step_effect_t step_effect(int sampled_at);
+    if (sampled_at <= STEP_SETTLE_EDGES) return STEP_IGNORED;
+    if (sampled_at + STEP_DECODE_EDGES < CONFIG_APPLY_EDGE) return STEP_POSITION;
+    return STEP_SEQUENCE;
+  endfunction
+
+  // a USER_LAW word by the clk edges from rst_n and the rising tck edges
+  // from the configuration copy to the tck edge in Update-DR
+  function automatic bit law_word_taken(int clk_edges, int tck_edges);
+    return clk_edges >= CONFIG_APPLY_EDGE && tck_edges >= LAW_READY_TCK_EDGES;
+  endfunction
+
   // law table words
 
   function automatic logic [15:0] delay_word(int integer_delay, int fraction, int junk);
