@@ -474,18 +474,34 @@ Item                                                        Area (um2)
 macros                                                      843,673
 synthesized cells (estimate)                                632,000
 scan flip-flops, 6,000 x 14.5 um2                           87,000
-clock tree and repair                                       27,000 to 48,000
-cells and macros, final                                     1,589,700 to 1,610,700
+clock tree                                                  43,000
+repair of fanout, slew and setup                            53,000
+hold cells of both modes                                    27,000
+cells and macros, final                                     1,685,700
 ==========================================================  ======================
+
+The tree, repair and hold rows are the measured ones of run 31, as ``make
+buffer-causes`` splits them, and replace a planned 27,000 to 48,000 um2
+for all three. The tree holds 31,600 um2 of the tree builder's cells
+under the trunk's 11 tap pairs, 10,700 um2 of delay cells that level the
+taps, the gated branches and the SRAM taps, and 900 um2 of trunk and taps.
+The repair is set by the fanout limit of 8 in the cell library: 579 nets
+drive more than 8 loads, and their buffer trees take 43,700 um2, of which
+about 29,000 um2 is the least that the limit needs. Slew and capacitance
+on nets over 400 um take 3,100 um2, and setup 5,900 um2. Of the hold
+cells, 21,800 um2 come from the shift-mode ECO, where the scan paths and
+the paths into the TCK domain, whose registers the core clock reaches
+late through the test clock mux, are padded.
 
 The synthesized area assumes about 6,000 flip-flops of 49.0 um2
 (``sg13g2_dfrbpq_1``) and 26,000 other cells at a mean of about 13 um2. A
 scan flip-flop (``sg13g2_sdfrbpq_1``) is 14.5 um2 larger.
 
-At 53% the core needs 2,999,000 to 3,039,000 um2, a width of 1,136 to
-1,151 um at 2,640 um height. The core is 1,152 um wide (2,400 sites of
-0.48 um), which gives 52.3 to 53.0%. The die is then 1,152 + 720 = 1,872 um
-wide, and the north and south rows leave 1,872 - 2 x 320 = 1,232 um for
+With the 27,000 to 48,000 um2 first planned for the tree and all repair,
+the core needed 2,999,000 to 3,039,000 um2 at 53%, a width of 1,136 to
+1,151 um at 2,640 um height. The core was first 1,152 um wide (2,400 sites
+of 0.48 um), which gave 52.3 to 53.0%, and the die 1,152 + 720 = 1,872 um
+wide, where the north and south rows leave 1,872 - 2 x 320 = 1,232 um for
 pads. Cells fill about 40% of the area that the macros and their halos leave
 free. When the first synthesis gives the real cell area, the width is derived
 again in the same way.
@@ -493,7 +509,9 @@ again in the same way.
 The first full passes measured the final area. Scan, the tree and hold
 repair in both modes brought the cells to about 892,000 um2, so at 53% the
 core needs about 3,267,000 um2. The core is 1,240.32 um wide (2,584 sites)
-and 2,634.66 um tall (697 rows), and the die is 1,960.32 um by 3,360 um.
+and 2,634.66 um tall (697 rows), and the die is 1,960.32 um by 3,360 um,
+6,586,675 um2 against the specification's 6,600,000 um2 at most. With the
+smaller tree of run 31 the cells take 880,071 um2, which gives 52.7%.
 
 Bands
 ~~~~~
@@ -648,25 +666,26 @@ of a sample period, and is half its planned size. With every unit counted,
 table size is 27 rather than the 32 first planned. The corrected planned
 counts by unit are the measured ones above.
 
-.. table:: First full pass
+.. table:: Final layout
 
-   ================================  ==================  ===================  ===
-   Figure                            Planned             Measured             Run
-   ================================  ==================  ===================  ===
-   final cell area (um2)             746,000 to 767,000  891,984              25
-   clock tree and repair area (um2)  27,000 to 48,000    135,359              25
-   hold buffer area (% of cells)     under 8             2.47                 25
-   final utilization (%)             52.3 to 53.0        53.1                 25
-   core outline (um)                 1,152 x 2,640       1,240.32 x 2,634.66  25
-   die outline (um)                  1,872 x 3,360       1,960.32 x 3,360     25
-   ================================  ==================  ===================  ===
+   =============================  ==================  ===================  ===================
+   Figure                         Planned             Run 25               Run 31
+   =============================  ==================  ===================  ===================
+   final cell area (um2)          746,000 to 767,000  891,984              880,071
+   clock tree (um2)               27,000 to 48,000    56,549               43,219
+   repair (um2)                   (with the tree)     56,758               52,676
+   hold cells (um2)               (with the tree)     22,052               26,866
+   hold buffer area (% of cells)  under 8             2.47                 3.05
+   final utilization (%)          52.3 to 53.0        53.1                 52.7
+   core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66
+   die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360
+   =============================  ==================  ===================  ===================
 
-Run numbers are those of the run table in ``runs/``. The tree and repair
-area is the sum that the hold buffer check prints for the final layout:
-the clock tree's buffers (56,549 um2), the buffers of timing and slew repair
-(56,758 um2) and the hold cells of both modes (22,052 um2). Both the tree
-and the repair are larger than planned. The split by cause within each was
-not analysed.
+Run numbers are those of the run table in ``runs/``. The tree, repair and
+hold areas are those that ``make buffer-causes`` gives for the final
+layout. Its split by cause and the changes between runs 25 and 31 are in
+the run record Closure, and the corrected budget in the table of section
+Die and core.
 
 RTL freeze
 ~~~~~~~~~~

@@ -35,6 +35,12 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 23   27       1,224.00   GDS             +1.50     0.00      met                       53.7%  887,784      ``first_signoff.rst``
 24   27       1,240.32   GDS             +0.55     0.00      met        20        0    53.1%  891,984      ``first_signoff.rst``
 25   27       1,240.32   GDS             +0.55     0.00      met        20        0    53.1%  891,984      ``first_signoff.rst``
+26   27       1,240.32   detailed route  +0.91     0.00      +0.10      0         0                        ``closure.rst``
+27   27       1,240.32   detailed route  +1.09     0.00      +0.10      0         0                        ``closure.rst``
+28   27       1,240.32   detailed route  +1.09     0.00      +0.10      0         0                        ``closure.rst``
+29   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
+30   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
+31   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -44,4 +50,8 @@ Runs 15 on are timed by sign-off's ``slack`` check on the final DEF, except
 count after detailed routing. From run 23 on, the overflow is that of the
 global route's final congestion report (not kept for run 23). Run 24 is the
 first whole sign-off run on the final layout, and run 25 the first
-``make signoff`` from a clean checkout, recorded in ``signoff.csv``.
+``make signoff`` from a clean checkout, recorded in ``signoff.csv``. Runs 26
+to 28 are timed by the flow after the tree, 29 and 30 by sign-off's
+``slack`` check; 30 differs from 29 in its fill alone. Run 31 is the
+``make signoff`` from a clean checkout that ended ``SIGNOFF PASS``, recorded
+in ``signoff.csv``.
