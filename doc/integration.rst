@@ -8,9 +8,9 @@ flat level, ``maladeta``, so every view below describes the whole chip.
 
 The views are built by ``make handoff`` from the final database of the flow
 and the parasitics of the sign-off run on it. All figures in this document
-come from run 25 of the run table, whose sign-off passed every check but
-the routing check's ``top_layer`` item, which has since left the
-specification's limits (Maladeta-UFD README, section Signal layers).
+come from run 31 of the run table, the ``make signoff`` of release 1.0
+from a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README,
+section Release 1.0), and from the hand-off built on it.
 
 Views
 -----
@@ -21,7 +21,7 @@ or run it comes from, and names the git commit of the checkout. The inputs
 are Makefile variables, so the views of another run are built with, for
 example::
 
-   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 25"
+   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 31"
 
 The target fails when the final database is not the one that the sign-off
 report judged (its GDS and database hashes are compared with the report's
@@ -152,16 +152,16 @@ Clocks
      - 40
      - ``shift``
 
-The clock report of run 25 gives the insertion of ``core_clk`` from the
+The clock report of run 31 gives the insertion of ``core_clk`` from the
 ``clk`` pad and its skew over flip-flops and SRAM clock pins, each SRAM's
 internal latency included, against limits of 3.5 ns and 0.6 ns:
 
 ==========  ==============  =========
 Corner      Insertion (ns)  Skew (ns)
 ==========  ==============  =========
-slow        2.473           0.372
-typical     1.717           0.394
-fast        1.274           0.387
+slow        2.699           0.317
+typical     1.762           0.267
+fast        1.212           0.221
 ==========  ==============  =========
 
 Port budgets
@@ -174,18 +174,18 @@ cycle after ``out_clk`` rises, so the host sees 13.02 ns from change to
 capture. The derivation of both budgets is in Maladeta-UFD chip plan,
 sections Host-port timing and AFE input window.
 
-The worst slack at the pins in run 25, from the read-back of the hand-off
+The worst slack at the pins in run 31, from the read-back of the hand-off
 netlist, SPEF and SDC:
 
 ===========================  ==========  ==========  ==========
 Pins, ``func`` mode          Check       Slow (ns)   Fast (ns)
 ===========================  ==========  ==========  ==========
-``afe0_*``, ``afe1_*``       setup       +4.266      +6.318
-``afe0_*``, ``afe1_*``       hold        +0.510      +0.988
-``out_*``, ``irq``           setup       +5.212      +5.095
-``out_*``, ``irq``           hold        +1.016      +2.195
-``tms``, ``tdi``             hold        +1.731      +0.508
-``tdo``                      setup       +2.512      +6.615
+``afe0_*``, ``afe1_*``       setup       +4.002      +6.273
+``afe0_*``, ``afe1_*``       hold        +0.550      +1.033
+``out_*``, ``irq``           setup       +5.354      +5.229
+``out_*``, ``irq``           hold        +1.080      +2.160
+``tms``, ``tdi``             hold        +1.731      +0.595
+``tdo``                      setup       +2.098      +6.531
 ===========================  ==========  ==========  ==========
 
 ``enc_a``, ``enc_b``, ``rst_n`` and ``trst_n`` are synchronized inside the
@@ -225,7 +225,7 @@ and both AFE domains and keeps the configuration, the TAP state, the law
 table and the history. While it is low, ``out_clk`` and ``out_valid`` are
 low, no AFE frame is accepted and no firing starts. ``trst_n`` alone resets
 the TAP controller, the instruction register and the TAP's refusal flags,
-and keeps the configuration and the core state. In run 25 the bench's reset
+and keeps the configuration and the core state. In run 31 the bench's reset
 test and the four-state reset check on the final netlist passed (no control
 output unknown over 400 core cycles after reset).
 
@@ -279,10 +279,10 @@ The core supply pads feed a core ring on TopMetal1 and TopMetal2, and the
 I/O supplies run through the pad ring by abutment. Each supply is one pin
 of the abstract with a shape on each of its six bond pads.
 
-The static IR drop of run 25, with the chip fed only at the core supply
-pads and the activity of the bench's workload, was 0.37% on ``VDD``
-(4.41 mV) and 0.28% on ``VSS`` (3.36 mV), against a limit of 3% for each
-rail. The chip took 41.8 mW in that workload at the typical corner, of
+The static IR drop of run 31, with the chip fed only at the core supply
+pads and the activity of the bench's workload, was 0.36% on ``VDD``
+(4.28 mV) and 0.27% on ``VSS`` (3.27 mV), against a limit of 3% for each
+rail. The chip took 41.7 mW in that workload at the typical corner, of
 which 8.6 mW in the pads.
 
 Read-back
@@ -290,7 +290,7 @@ Read-back
 
 ``make handoff`` reads every view once with a tool that uses it. A
 read-back that fails, and a log with an error, an unknown name or no result
-line, fails the target. On run 25's views:
+line, fails the target. On the views of run 31:
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ line, fails the target. On run 25's views:
 
    * - View
      - Read-back
-     - Run 25
+     - Run 31
    * - netlist, SPEF, SDC
      - OpenSTA links ``maladeta.v`` against the corner's Liberty, reads the
        written SDC and the SPEF, and reports the worst setup and hold slack
@@ -314,8 +314,8 @@ line, fails the target. On run 25's views:
        netlist and SPEF with the same SDC does the same, and each pin must
        agree within 2% of the period of its own clock.
      - 80 pin checks at each corner; largest differences at the slow
-       corner +0.282 ns on the AFE pins (0.521 allowed), +0.073 ns on the
-       host port (0.347 allowed), +1.878 ns on ``tdo`` hold (2.000 allowed)
+       corner +0.301 ns on the AFE pins (0.521 allowed), +0.073 ns on the
+       host port (0.347 allowed), +1.863 ns on ``tdo`` hold (2.000 allowed)
    * - LEF
      - OpenROAD reads the abstract into the final database and compares
        its size with the die and each pin, shape by shape, with the ports
@@ -326,13 +326,13 @@ line, fails the target. On run 25's views:
      - KLayout reads it and checks one top cell named ``maladeta``, an
        outline equal to the abstract's size, shapes on the seal ring layer
        and on the fill datatype
-     - 57 layers, 400 cells, 24 seal ring shapes
+     - 57 layers, 397 cells, 24 seal ring shapes
    * - netlists
      - ``maladeta.v`` is linked in every timing session above.
        ``maladeta.pg.v`` is linked by OpenROAD against the LEF views, and
        its instance count must equal the database's logic instances with
        no supply pin left open.
-     - 46,834 instances, 60 ports, 0 open supply pins
+     - 46,563 instances, 60 ports, 0 open supply pins
    * - pad table
      - compared side by side with the board order of the floorplan
      - 80 pads in the board order
@@ -342,7 +342,7 @@ and hold constraints are single values taken at an ideal input edge and
 would not follow the driver's slew. Its differences come from two known
 gaps. ``write_timing_model`` leaves the 5% OCV derate out of the setup and
 hold constraints (it reaches the clock-to-output arcs only through the
-board's own derate), so the AFE and TAP inputs read up to 0.28 ns better
+board's own derate), so the AFE and TAP inputs read up to 0.30 ns better
 than flat. The model has no three-state arcs, so the hold of ``tdo``, whose
 worst flat path runs through the pad's output enable, reads 1.9 ns better.
 The pins bounded without a clock (``enc_a``, ``enc_b``, ``rst_n``,

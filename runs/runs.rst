@@ -41,6 +41,7 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 29   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 30   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 31   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
+32   27       1,240.32   release         +1.35     0.00      +0.087     0         0    52.7%  880,071      ``release_1_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -54,4 +55,4 @@ first whole sign-off run on the final layout, and run 25 the first
 to 28 are timed by the flow after the tree, 29 and 30 by sign-off's
 ``slack`` check; 30 differs from 29 in its fill alone. Run 31 is the
 ``make signoff`` from a clean checkout that ended ``SIGNOFF PASS``, recorded
-in ``signoff.csv``.
+in ``signoff.csv``, and run 32 the release run on its build.
