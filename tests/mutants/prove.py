@@ -47,7 +47,7 @@ def prove(case, out):
     folder.mkdir(parents=True, exist_ok=True)
     mutate(case, folder)
     harness = HERE / f"{case['harness']}.sv"
-    files = ["gold.v", "mutant.v", str(HERE / "reset_start.sv"), str(harness)]
+    files = ["gold.v", "mutant.v", str(HERE / "reset_start.sv"), str(HERE / "echo_pair.svh"), str(harness)]
     defines = " ".join(f"-D {name}" for name in case["defines"].split())
     job = JOB.format(sources=f"gold.v mutant.v reset_start.sv {harness.name}", harness=case["harness"],
                      defines=defines, files="\n".join(files))
