@@ -165,3 +165,98 @@ Bench runs are named by their ``+test=`` argument.
 Each later change of the architecture is reviewed in the same way, and its
 faults are added to this table with their failing case, severity, fix and
 the test or run that covers them.
+
+Release 1.1 changed the test clocks and added clock gates in the RTL. The
+plan's subsections Test clocks and Clock gating were reviewed against the
+requirements alone, as first written, and rows T1 to T11 are what that
+review showed. Runs are those of Maladeta-UFD run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A ``tck`` mux that follows a trunk buffer adds one stage to the core's
+       path, so the ``tck`` registers capture late on every core-to-``tck``
+       shift path, and a delay on the test input only makes them later.
+     - high
+     - The ``tck`` mux takes the input of the trunk buffer that it stands
+       beside, so it replaces that buffer. A late domain is reported, not
+       trimmed. Lockup latches at domain hops were not added: each chain
+       keeps its domains in blocks, and the shift-mode hold of every hop is
+       timed.
+     - clock report, shift-mode domains; sign-off ``slack``, shift hold
+   * - T2
+     - The test inputs are trimmed at the slow corner on estimated wires,
+       and a bare wire of millimetres scales unlike the cell-built tree, so
+       a match there can miss by tenths of a ns at the fast corner.
+     - high
+     - Each AFE test clock runs as a chain of buffers beside the trunk's,
+       with a leg of at most about 1 mm, and the trim starts with a buffer
+       at the mux so that its delay cells see a sharp edge. The trim stays
+       at the slow corner; the fast corner is judged on the extracted
+       layout.
+     - clock report, fast corner
+   * - T3
+     - A bound of 0.15 ns per domain says nothing of one hop from the
+       core's earliest flip-flop into a domain.
+     - medium
+     - The bound stays as the release's target. Hold of every path in the
+       shift mode, each hop included, is checked at the fast corner.
+     - sign-off ``slack``; clock report hold groups
+   * - T4
+     - The AFE test wires toggle in the functional mode.
+     - low
+     - An AND with ``test_mode`` at the root stops them.
+     - sign-off ``power``
+   * - T5
+     - One buffer drives the ``tck`` pad's clock half across the die, and
+       ``tdo``'s 10 ns holds only for a falling-edge launch.
+     - low
+     - A repeater halfway. ``tdo`` launches on the falling edge (Maladeta-UFD
+       chip plan, Configuration and test).
+     - sign-off ``slack``, ``tdo`` in the functional mode
+   * - T6
+     - The library's gate samples its enable while the clock is low, so a
+       falling-edge bank behind it would miss writes.
+     - medium
+     - Falling-edge banks are not gated.
+     - equivalence of the placed netlist with the ungated RTL
+   * - T7
+     - A gate opened only on the bank's main load misses a synchronous
+       clear, such as the TAP's Test-Logic-Reset, and an enable that is X
+       after reset makes an X clock.
+     - medium
+     - Each enable covers every condition that can change the bank.
+     - ``+test=idcode``, ``+test=resets``; ``make reset-xcheck``
+   * - T8
+     - The equivalence of the new RTL with its own netlist passes an enable
+       that differs from the old load condition.
+     - medium
+     - The placed netlist of the gated RTL is also proved equal to the
+       ungated RTL of release 1.0.
+     - that proof (EQUIVALENT)
+   * - T9
+     - A gate upstream in the tree takes from the run table's one-cycle
+       match path.
+     - medium
+     - The run table's gates come from release 1.0 and are not changed.
+     - sign-off ``slack``, functional setup at the slow corner
+   * - T10
+     - The plan said that whole units take their full clock, and then gated
+       banks inside them.
+     - low
+     - It now says which registers take the full clock.
+     - the plan's text
+   * - T11
+     - Toggles saved at the flip-flops leave out the gate's own clock pin,
+       and a window with reset or configuration inflates the saving.
+     - low
+     - A bank qualifies by a stated threshold on the workload's window, and
+       the power of that window is compared before and after.
+     - sign-off ``power``; ``make gating-report``

@@ -342,8 +342,77 @@ slow and fast corners. Hold must be met at the fast corner with 5% OCV,
 with hold buffers under 8% of the cell area.
 
 The AFE clocks have short local trees at the west edge, bounded by the input
-window above. ``tck`` has a small tree in the west corridor, and ``out_clk``
-goes from the divider straight to its pad.
+window above, and ``out_clk`` goes from the divider straight to its pad.
+
+Test clocks
+~~~~~~~~~~~
+
+In the shift mode ``clk`` clocks every register through the three test clock
+muxes, and each path between two domains is then timed as one clock. A
+domain whose registers capture later than the core's needs hold cells on
+every path into it, so each domain's registers must arrive with the core's
+flip-flops, within 0.15 ns at the fast corner.
+
+* ``tck``'s mux stands beside the trunk buffer nearest to the centre of the
+  ``tck`` registers, and its test input is the net that feeds that buffer.
+  The mux thus stands in for one trunk buffer, and the shift-mode path is the
+  core's own trunk followed by one tap and local trees. The pad reaches the
+  mux over a wire with one repeater. In the functional mode this lengthens
+  the ``tck`` tree by that wire, against a 100 ns period and the 10 ns that
+  ``tdo``, launched on the falling edge, leaves for the tree.
+* The AFE muxes stay beside their pads, which the input window needs. Each
+  takes its test clock over a chain of its own that follows the trunk: a
+  buffer at the root, one beside each trunk buffer that it passes, and one
+  halfway along its last leg. An AND with ``test_mode`` at the root keeps
+  the chains still in the functional mode.
+* After the tree is built, a domain that arrives early in the shift mode is
+  delayed at its mux's test input, at the slow corner, behind a buffer that
+  restores the edge. Delay is added only there, so no functional path
+  changes. A domain that arrives late is left so: levelling the core up to
+  it raised the core's insertion, and the scan heads behind the AFE data
+  pads then missed hold.
+
+Within each chain, every run of flip-flops in one domain and on one edge is
+ordered again after the tree is built, leaf by leaf, so that most links
+join flip-flops of one leaf. Stitched by location alone, two links in three
+joined different leaves, and each such link in the shift mode saw the skew
+between the leaves and the derates of the clock paths below their common
+buffer.
+
+The clock report gives each domain's arrival in the shift mode, from the
+``clk`` pad, against the core's flip-flops at each corner, and fails the
+fast corner beyond 0.15 ns. Its shift-mode hold groups cover every path
+between the domains at the fast corner.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis gates register banks of 4 to 8 bits behind a common enable, which
+covers the data banks without a reset. Control registers with an
+asynchronous reset are not gated by it, and in ``afe_rx``, ``sequencer``,
+``gate_tracker``, ``delay_line``, ``beamformer``, ``echo_detector``,
+``tvg``, ``tap`` and ``out_port`` those registers take the full clock on
+every edge. Rising-edge banks that hold their value in most cycles of the
+workload are gated in the RTL through ``clock_gate``:
+
+* state written once per sample period, A-scan, step or sequence,
+* copies of the configuration, written only when it is applied,
+* the FIFO words of each ``afe_rx``, each written once per AFE frame,
+* the TAP's registers outside a TAP operation.
+
+A bank is gated only where the gate's enable covers every condition under
+which its next value can differ from its present one (loads, counts and
+synchronous clears), so that each register takes exactly the value it took
+before in every cycle. Falling-edge banks are not gated, since the
+library's gate samples its enable while the clock is low. The gate's test enable is ``cg_test`` (``test_mode`` and
+``scan_en``), as for every other gate, so that the bank shifts in the shift
+mode. Which banks qualify follows from a report of the workload's window: for
+each unit, the flip-flops behind a gate, and the share of their clock-pin
+toggles that the gates save. A bank of at least 4 bits whose busiest bit
+changes in under 10% of its clock's cycles qualifies, and the power of the
+same window is compared before and after. The placed netlist of the gated RTL is
+proved equal to the ungated RTL as well as to its own, and the bench,
+coverage and mutants are run again. The interface is unchanged.
 
 Configuration and test
 ----------------------
