@@ -522,7 +522,8 @@ mutant-proofs-bad:
 	@echo "the mutant proofs failed on tests/cases/mutants_bad.tsv, as they must"
 
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs \
+  gating-report
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \
@@ -533,3 +534,6 @@ project-checks:
 
 project-checks-bad:
 	$(MAKE) --no-print-directory $(addsuffix -bad,$(PROJECT_CHECKS))
+
+# clock gating report
+include scripts/gating.mk

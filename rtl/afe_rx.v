@@ -5,6 +5,7 @@ module afe_rx (
   input      [11:0] afe_data,
   input             clk,
   input             rst_n,
+  input             cg_test,
   input             pop,
   output            head_valid,
   output     [47:0] head_data,
@@ -71,7 +72,10 @@ module afe_rx (
   reg  [2:0] write_gray;
   reg        error_toggle;
   reg        drop_toggle;
+  // Each word is written by a gated block of its own below.
+  /* verilator lint_off MULTIDRIVEN */
   reg [47:0] frames [0:3];
+  /* verilator lint_on MULTIDRIVEN */
 
   wire [2:0] read_bin_afe = {read_sync[2], read_sync[2] ^ read_sync[1], read_sync[2] ^ read_sync[1] ^ read_sync[0]};
   wire       full = (write_bin ^ read_bin_afe) == 3'b100;
@@ -86,11 +90,24 @@ module afe_rx (
     .q     ({running_sync, read_sync})
   );
 
-  always @(posedge afe_clk) begin
-    if (write) begin
-      frames[write_bin[1:0]] <= {fall_sample, rise_sample, first_half};
+  // one gated word for each slot
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : frame_word
+      wire word_clk;
+
+      clock_gate u_word_gate (
+        .clk         (afe_clk),
+        .enable      (write && write_bin[1:0] == word),
+        .test_enable (cg_test),
+        .gated_clk   (word_clk)
+      );
+
+      always @(posedge word_clk) begin
+        frames[word] <= {fall_sample, rise_sample, first_half};
+      end
     end
-  end
+  endgenerate
 
   always @(posedge afe_clk or negedge afe_rst_n) begin
     if (!afe_rst_n) begin

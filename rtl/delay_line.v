@@ -1,6 +1,7 @@
 module delay_line (
   input              clk,
   input              rst_n,
+  input              cg_test,
   input              fire_start,
   input              acq_done,
   input              head0_valid,
@@ -107,10 +108,17 @@ module delay_line (
     end
   end
 
-  always @(posedge clk) begin
-    if (pair_take) begin
-      pair_data <= {head1_data, head0_data};
-    end
+  wire pair_clk;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_take),
+    .test_enable (cg_test),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    pair_data <= {head1_data, head0_data};
   end
 
   // six-slot schedule, rams 1 and 3 one cycle behind rams 0 and 2

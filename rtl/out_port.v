@@ -1,6 +1,7 @@
 module out_port (
   input            clk,
   input            rst_n,
+  input            cg_test,
   input  [63:0]    cfg_global,
   input  [15:0]    step,
   input  [15:0]    pos,
@@ -86,12 +87,10 @@ module out_port (
     if (!rst_n) begin
       header_count <= 3'd0;
       point_pending <= 1'b0;
-      point_value <= 8'd0;
       locked <= 1'b0;
       owner <= FIRE;
       out_valid <= 1'b0;
       out_frame <= 1'b0;
-      out_data <= 8'd0;
       irq <= 1'b0;
     end else begin
       if (law_load)
@@ -101,7 +100,6 @@ module out_port (
 
       if (pt_valid) begin
         point_pending <= 1'b1;
-        point_value <= pt_value;
       end else if (send_point) begin
         point_pending <= 1'b0;
       end
@@ -115,14 +113,44 @@ module out_port (
         irq <= irq_level;
         out_valid <= send_header || send_point || send_event;
         out_frame <= send_header || send_point;
-        if (send_header)
-          out_data <= header_byte;
-        else if (send_point)
-          out_data <= point_value;
-        else if (send_event)
-          out_data <= choice_byte;
       end
     end
+  end
+
+  // the point and the data byte are clocked only when loaded
+  wire point_clk;
+  wire data_clk;
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (pt_valid),
+    .test_enable (cg_test),
+    .gated_clk   (point_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (send_header || send_point || send_event),
+    .test_enable (cg_test),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n)
+      point_value <= 8'd0;
+    else
+      point_value <= pt_value;
+  end
+
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n)
+      out_data <= 8'd0;
+    else if (send_header)
+      out_data <= header_byte;
+    else if (send_point)
+      out_data <= point_value;
+    else
+      out_data <= choice_byte;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module sequencer (
   input              clk,
   input              rst_n,
+  input              cg_test,
   input              enc_a,
   input              enc_b,
 
@@ -113,10 +114,19 @@ module sequencer (
 
   wire [15:0] position_next = step_forward ? position + 16'd1 : position - 16'd1;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (step_seen),
+    .test_enable (cg_test),
+    .gated_clk   (position_clk)
+  );
+
+  always @(posedge position_clk or negedge rst_n) begin
     if (!rst_n)
       position <= 16'd0;
-    else if (step_seen)
+    else
       position <= position_next;
   end
 
@@ -138,15 +148,10 @@ module sequencer (
       state       <= IDLE;
       cfg_apply   <= 1'b0;
       seq_start   <= 1'b0;
-      step        <= 16'd0;
-      pos         <= 16'd0;
       started     <= 1'b0;
       pending     <= 1'b0;
       cur_slot    <= 3'd0;
       law_load    <= 1'b0;
-      cur_law     <= 3'd0;
-      cur_cfg     <= 80'd0;
-      cur_fresh   <= 1'b0;
       load_count  <= 5'd0;
       loaded      <= 1'b0;
       fire        <= 1'b0;
@@ -170,9 +175,6 @@ module sequencer (
       if (start) begin
         seq_start <= 1'b1;
         started   <= 1'b1;
-        pos       <= step_seen ? position_next : position;
-        if (started)
-          step <= step + 16'd1;
       end
 
       case (state)
@@ -196,9 +198,6 @@ module sequencer (
           if (slot_enabled) begin
             state      <= LOAD;
             law_load   <= 1'b1;
-            cur_law    <= cur_slot;
-            cur_cfg    <= cfg_law_hold[80*cur_slot +: 80];
-            cur_fresh  <= fresh[cur_slot] | ~law_enable[cur_slot];
             load_count <= 5'd0;
             loaded     <= 1'b0;
           end else if (last_slot) begin
@@ -266,6 +265,60 @@ module sequencer (
 
   assign law = cur_law;
 
+  // position and count of the sequence, taken at its start
+  wire start_clk;
+  wire count_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (cg_test),
+    .gated_clk   (start_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start & started),
+    .test_enable (cg_test),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n)
+      pos <= 16'd0;
+    else
+      pos <= step_seen ? position_next : position;
+  end
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      step <= 16'd0;
+    else
+      step <= step + 16'd1;
+  end
+
+  // settings of the law, taken when its slot is applied
+  wire law_clk;
+
+  clock_gate u_law_gate (
+    .clk         (clk),
+    .enable      ((state == APPLY) & slot_enabled),
+    .test_enable (cg_test),
+    .gated_clk   (law_clk)
+  );
+
+  always @(posedge law_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_law   <= 3'd0;
+      cur_cfg   <= 80'd0;
+      cur_fresh <= 1'b0;
+    end else begin
+      cur_law   <= cur_slot;
+      cur_cfg   <= cfg_law_hold[80*cur_slot +: 80];
+      cur_fresh <= fresh[cur_slot] | ~law_enable[cur_slot];
+    end
+  end
+
   // gates restart after reset and whenever a law was applied disabled
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -279,49 +332,115 @@ module sequencer (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alarm_prev      <= 1'b0;
-      sticky          <= 5'd0;
-      irq_level       <= 1'b0;
-      overrun_count   <= 8'd0;
-      pair_drop_count <= 8'd0;
-      echo_lost_count <= 8'd0;
-      framing_count   <= 8'd0;
+      alarm_prev <= 1'b0;
+      sticky     <= 5'd0;
+      irq_level  <= 1'b0;
     end else begin
       alarm_prev <= alarm;
       sticky     <= sticky_set | (sticky & ~irq_clear[4:0]);
       irq_level  <= |(sticky & irq_mask[4:0]);
-      if (overrun & (overrun_count != 8'hFF))
-        overrun_count <= overrun_count + 8'd1;
-      if (pair_drop & (pair_drop_count != 8'hFF))
-        pair_drop_count <= pair_drop_count + 8'd1;
-      if (echo_lost & (echo_lost_count != 8'hFF))
-        echo_lost_count <= echo_lost_count + 8'd1;
-      if (framing_error & (framing_count != 8'hFF))
-        framing_count <= framing_count + 8'd1;
     end
+  end
+
+  // event counts, each stopping at 255
+  wire overrun_clk;
+  wire pair_drop_clk;
+  wire echo_lost_clk;
+  wire framing_clk;
+
+  clock_gate u_overrun_gate (
+    .clk         (clk),
+    .enable      (overrun & (overrun_count != 8'hFF)),
+    .test_enable (cg_test),
+    .gated_clk   (overrun_clk)
+  );
+
+  clock_gate u_pair_drop_gate (
+    .clk         (clk),
+    .enable      (pair_drop & (pair_drop_count != 8'hFF)),
+    .test_enable (cg_test),
+    .gated_clk   (pair_drop_clk)
+  );
+
+  clock_gate u_echo_lost_gate (
+    .clk         (clk),
+    .enable      (echo_lost & (echo_lost_count != 8'hFF)),
+    .test_enable (cg_test),
+    .gated_clk   (echo_lost_clk)
+  );
+
+  clock_gate u_framing_gate (
+    .clk         (clk),
+    .enable      (framing_error & (framing_count != 8'hFF)),
+    .test_enable (cg_test),
+    .gated_clk   (framing_clk)
+  );
+
+  always @(posedge overrun_clk or negedge rst_n) begin
+    if (!rst_n)
+      overrun_count <= 8'd0;
+    else
+      overrun_count <= overrun_count + 8'd1;
+  end
+
+  always @(posedge pair_drop_clk or negedge rst_n) begin
+    if (!rst_n)
+      pair_drop_count <= 8'd0;
+    else
+      pair_drop_count <= pair_drop_count + 8'd1;
+  end
+
+  always @(posedge echo_lost_clk or negedge rst_n) begin
+    if (!rst_n)
+      echo_lost_count <= 8'd0;
+    else
+      echo_lost_count <= echo_lost_count + 8'd1;
+  end
+
+  always @(posedge framing_clk or negedge rst_n) begin
+    if (!rst_n)
+      framing_count <= 8'd0;
+    else
+      framing_count <= framing_count + 8'd1;
   end
 
   assign status_snapshot = {position, step, overrun_count, pair_drop_count, echo_lost_count, 3'd0, sticky};
 
   // status record, sent as a snapshot taken at the end of the sequence
+  wire stat_clk;
+
+  clock_gate u_stat_gate (
+    .clk         (clk),
+    .enable      (status_done | (stat_rec_valid & stat_rec_ready)),
+    .test_enable (cg_test),
+    .gated_clk   (stat_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_rec_valid <= 1'b0;
-      stat_rec_last  <= 1'b0;
-      stat_index     <= 4'd0;
-      stat_shift     <= 96'd0;
     end else if (status_done) begin
       stat_rec_valid <= 1'b1;
-      stat_rec_last  <= 1'b0;
-      stat_index     <= 4'd0;
-      stat_shift     <= {table_used, coupling_count, framing_count, overrun_count, echo_lost_count,
-                         pair_drop_count, 3'd0, sticky, pos, step, 8'h40};
     end else if (stat_rec_valid & stat_rec_ready) begin
-      stat_shift     <= {8'd0, stat_shift[95:8]};
-      stat_index     <= stat_index + 4'd1;
-      stat_rec_last  <= (stat_index == 4'd10);
       if (stat_rec_last)
         stat_rec_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge stat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_rec_last <= 1'b0;
+      stat_index    <= 4'd0;
+      stat_shift    <= 96'd0;
+    end else if (status_done) begin
+      stat_rec_last <= 1'b0;
+      stat_index    <= 4'd0;
+      stat_shift    <= {table_used, coupling_count, framing_count, overrun_count, echo_lost_count,
+                        pair_drop_count, 3'd0, sticky, pos, step, 8'h40};
+    end else begin
+      stat_shift    <= {8'd0, stat_shift[95:8]};
+      stat_index    <= stat_index + 4'd1;
+      stat_rec_last <= (stat_index == 4'd10);
     end
   end
 

@@ -1,6 +1,7 @@
 module tap (
   input      tck,
   input      rst_n,
+  input      cg_test,
   input      tms,
   input      tdi,
   input      ring_tdo,
@@ -74,21 +75,40 @@ module tap (
       state <= state_next;
   end
 
-  // instruction register
-  always @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  // instruction register, clocked only in its own states
+  wire ir_shift_clk;
+  wire ir_clk;
+
+  clock_gate u_ir_shift_gate (
+    .clk         (tck),
+    .enable      ((state == CAPTURE_IR) | (state == SHIFT_IR)),
+    .test_enable (cg_test),
+    .gated_clk   (ir_shift_clk)
+  );
+
+  clock_gate u_ir_gate (
+    .clk         (tck),
+    .enable      ((state == TEST_LOGIC_RESET) | (state == UPDATE_IR)),
+    .test_enable (cg_test),
+    .gated_clk   (ir_clk)
+  );
+
+  always @(posedge ir_shift_clk or negedge rst_n) begin
+    if (!rst_n)
       ir_shift <= 4'b0001;
-      ir       <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR)
-        ir_shift <= 4'b0001;
-      else if (state == SHIFT_IR)
-        ir_shift <= {tdi, ir_shift[3:1]};
-      if (state == TEST_LOGIC_RESET)
-        ir <= IR_IDCODE;
-      else if (state == UPDATE_IR)
-        ir <= ir_shift;
-    end
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  always @(posedge ir_clk or negedge rst_n) begin
+    if (!rst_n)
+      ir <= IR_IDCODE;
+    else if (state == TEST_LOGIC_RESET)
+      ir <= IR_IDCODE;
+    else
+      ir <= ir_shift;
   end
 
   assign select_cfg    = (ir == IR_USER_CFG);
@@ -103,15 +123,28 @@ module tap (
   assign dr_update  = (state == UPDATE_DR);
 
   // idcode and bypass
+  wire idcode_clk;
+
+  clock_gate u_idcode_gate (
+    .clk         (tck),
+    .enable      (dr_capture | dr_shift),
+    .test_enable (cg_test),
+    .gated_clk   (idcode_clk)
+  );
+
+  always @(posedge idcode_clk or negedge rst_n) begin
+    if (!rst_n)
+      idcode_shift <= IDCODE;
+    else if (dr_capture)
+      idcode_shift <= IDCODE;
+    else
+      idcode_shift <= {tdi, idcode_shift[31:1]};
+  end
+
   always @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      idcode_shift <= IDCODE;
-      bypass       <= 1'b0;
+      bypass <= 1'b0;
     end else begin
-      if (dr_capture)
-        idcode_shift <= IDCODE;
-      else if (dr_shift)
-        idcode_shift <= {tdi, idcode_shift[31:1]};
       if (dr_capture)
         bypass <= 1'b0;
       else if (dr_shift)

@@ -1,6 +1,7 @@
 module tvg (
   input             clk,
   input             rst_n,
+  input             cg_test,
   input             fire_start,
   /* verilator lint_off UNUSEDSIGNAL */
   input      [63:0] cfg_global,
@@ -35,33 +36,62 @@ module tvg (
     if (!rst_n) begin
       collecting <= 1'b0;
       dec4 <= 1'b0;
-      lead <= 10'd0;
       phase <= 5'd0;
       group <= 2'd0;
-      points_taken <= 8'd0;
       gain_step <= 1'b0;
     end else begin
       gain_step <= take & in_window & (phase == 5'd31);
       if (fire_start) begin
         collecting <= 1'b1;
         dec4 <= cfg_global[1];
-        lead <= window_lead;
         phase <= gain_phase;
         group <= 2'd0;
-        points_taken <= 8'd0;
       end else if (take) begin
         phase <= phase + 5'd1;
-        if (!in_window) begin
-          lead <= lead - 10'd1;
-        end else begin
+        if (in_window) begin
           group <= last ? 2'd0 : group + 2'd1;
           if (last) begin
-            points_taken <= points_taken + 8'd1;
             collecting <= points_taken != 8'd255;
           end
         end
       end
     end
+  end
+
+  // window lead and point count, clocked only when they change
+  wire lead_clk;
+  wire taken_clk;
+
+  clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (fire_start | (take & !in_window)),
+    .test_enable (cg_test),
+    .gated_clk   (lead_clk)
+  );
+
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (fire_start | (take & in_window & last)),
+    .test_enable (cg_test),
+    .gated_clk   (taken_clk)
+  );
+
+  always @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n)
+      lead <= 10'd0;
+    else if (fire_start)
+      lead <= window_lead;
+    else
+      lead <= lead - 10'd1;
+  end
+
+  always @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n)
+      points_taken <= 8'd0;
+    else if (fire_start)
+      points_taken <= 8'd0;
+    else
+      points_taken <= points_taken + 8'd1;
   end
 
   // gain curve and rectification
@@ -122,28 +152,53 @@ module tvg (
     end
   end
 
+  wire index_clk;
+  wire value_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (fire_start | (valid3 & last3)),
+    .test_enable (cg_test),
+    .gated_clk   (index_clk)
+  );
+
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (!fire_start & valid3 & last3),
+    .test_enable (cg_test),
+    .gated_clk   (value_clk)
+  );
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       pt_valid <= 1'b0;
-      pt_index <= 8'd255;
-      pt_value <= 8'd0;
       acq_done <= 1'b0;
     end else begin
       valid1 <= take & in_window;
       valid2 <= valid1;
       valid3 <= valid2;
       pt_valid <= valid3 & last3;
-      if (fire_start) begin
-        pt_index <= 8'd255;
-      end else if (valid3 & last3) begin
-        pt_index <= pt_index + 8'd1;
-        pt_value <= highest;
-      end
       acq_done <= pt_valid & (pt_index == 8'd255);
     end
+  end
+
+  always @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n)
+      pt_index <= 8'd255;
+    else if (fire_start)
+      pt_index <= 8'd255;
+    else
+      pt_index <= pt_index + 8'd1;
+  end
+
+  always @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n)
+      pt_value <= 8'd0;
+    else
+      pt_value <= highest;
   end
 
 endmodule

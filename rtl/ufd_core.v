@@ -89,6 +89,7 @@ module ufd_core #(
   tap u_tap (
     .tck           (tck_tree),
     .rst_n         (tck_rst_n),
+    .cg_test       (cg_test),
     .tms           (tms),
     .tdi           (tdi),
     .ring_tdo      (ring_tdo),
@@ -159,6 +160,7 @@ module ufd_core #(
   sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .cg_test         (cg_test),
     .enc_a           (enc_a),
     .enc_b           (enc_b),
     .cfg_global      (cfg_global),
@@ -217,6 +219,7 @@ module ufd_core #(
     .afe_data      (afe0_data),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .cg_test       (cg_test),
     .pop           (pop0),
     .head_valid    (head0_valid),
     .head_data     (head0_data),
@@ -233,6 +236,7 @@ module ufd_core #(
     .afe_data      (afe1_data),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .cg_test       (cg_test),
     .pop           (pop1),
     .head_valid    (head1_valid),
     .head_data     (head1_data),
@@ -257,6 +261,7 @@ module ufd_core #(
   delay_line u_delay_line (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .cg_test       (cg_test),
     .fire_start    (fire_start),
     .acq_done      (acq_done),
     .head0_valid   (head0_valid),
@@ -335,6 +340,7 @@ module ufd_core #(
   tvg u_tvg (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .cg_test     (cg_test),
     .fire_start  (fire_start),
     .cfg_global  (cfg_global),
     .beam_valid  (beam_valid),
@@ -380,6 +386,7 @@ module ufd_core #(
   gate_tracker u_gate_tracker (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .cg_test             (cg_test),
     .cfg_global          (cfg_global),
     .step                (step),
     .law_load            (law_load),
@@ -481,6 +488,7 @@ module ufd_core #(
   out_port u_out_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .cg_test        (cg_test),
     .cfg_global     (cfg_global),
     .step           (step),
     .pos            (pos),

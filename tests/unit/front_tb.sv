@@ -82,7 +82,8 @@ module front_tb;
     .head_age      (head0_age),
     .fill          (fill0),
     .full_drop     (afe0_drop),
-    .framing_error (afe0_error)
+    .framing_error (afe0_error),
+    .cg_test (1'b0)
   );
 
   afe_rx u_afe_rx1 (
@@ -98,7 +99,8 @@ module front_tb;
     .head_age      (head1_age),
     .fill          (fill1),
     .full_drop     (afe1_drop),
-    .framing_error (afe1_error)
+    .framing_error (afe1_error),
+    .cg_test (1'b0)
   );
 
   delay_line u_delay_line (
@@ -128,7 +130,8 @@ module front_tb;
     .tap_newest    (tap_newest),
     .pair_drop     (pair_drop),
     .framing_error (framing_error),
-    .firing_error  (firing_error)
+    .firing_error  (firing_error),
+    .cg_test (1'b0)
   );
 
   law_table u_law_table (
@@ -184,7 +187,8 @@ module front_tb;
     .pt_valid    (pt_valid),
     .pt_index    (pt_index),
     .pt_value    (pt_value),
-    .acq_done    (acq_done)
+    .acq_done    (acq_done),
+    .cg_test (1'b0)
   );
 
   // bookkeeping

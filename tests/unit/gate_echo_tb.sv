@@ -62,7 +62,8 @@ module gate_echo_tb;
     .fire_rec_ready      (fire_rec_ready),
     .record_done         (record_done),
     .alarm               (alarm),
-    .coupling_count      (coupling_count)
+    .coupling_count      (coupling_count),
+    .cg_test (1'b0)
   );
 
   echo_detector u_echo_detector (

@@ -51,7 +51,8 @@ module out_port_tb;
     .out_valid      (out_valid),
     .out_frame      (out_frame),
     .out_data       (out_data),
-    .irq            (irq)
+    .irq            (irq),
+    .cg_test (1'b0)
   );
 
   always #4.34 clk = !clk;

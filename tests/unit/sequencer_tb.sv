@@ -48,7 +48,8 @@ module sequencer_tb;
     .table_used (table_used), .alarm (alarm), .coupling_count (coupling_count),
     .irq_level (irq_level), .status_snapshot (status_snapshot),
     .stat_rec_valid (stat_rec_valid), .stat_rec_byte (stat_rec_byte),
-    .stat_rec_last (stat_rec_last), .stat_rec_ready (stat_rec_ready));
+    .stat_rec_last (stat_rec_last), .stat_rec_ready (stat_rec_ready),
+    .cg_test (1'b0));
 
   int errors = 0;
 

@@ -44,7 +44,8 @@ module tap_tb;
     .tck (tck), .rst_n (tck_rst_n), .tms (tms), .tdi (tdi), .ring_tdo (ring_tdo),
     .tdo (tdo), .tdo_en (tdo_en), .dr_capture (dr_capture), .dr_shift (dr_shift),
     .dr_update (dr_update), .select_cfg (select_cfg), .select_law (select_law),
-    .select_status (select_status));
+    .select_status (select_status),
+    .cg_test (cg_test));
 
   config_ring u_config_ring (
     .tck (tck), .tck_rst_n (tck_rst_n), .tck_config_rst_n (tck_config_rst_n), .tdi (tdi),
