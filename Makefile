@@ -535,5 +535,6 @@ project-checks:
 project-checks-bad:
 	$(MAKE) --no-print-directory $(addsuffix -bad,$(PROJECT_CHECKS))
 
-# clock gating report
+# clock gating report and the extra bench's own runs
 include scripts/gating.mk
+include tests/bench/bench.mk

@@ -110,6 +110,15 @@ Wrappers hold every kit cell and every structure that the flow must keep:
    * - ``pad_in``, ``pad_out``, ``pad_tri``
      - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadTriOut16mA``
 
+The four SRAMs of ``delay_line`` (``u_ram0`` to ``u_ram3``) are accessed only
+in the sample periods of a firing. Such a period starts in the cycle in which
+``pair_new`` is high, slot 0, and lasts six cycles. SRAMs 0 and 2 are read in
+slots 0 to 3 and written in slot 4, and SRAMs 1 and 3 follow one cycle later,
+read in slots 1 to 4 and written in slot 5 (Maladeta-UFD chip plan, section
+Delay-line schedule). Every SRAM is accessed in each slot of its schedule and
+in no other cycle, and ``A_REN`` and ``A_WEN`` are never both high while
+``A_MEN`` is high. A pair loaded outside a firing leaves the SRAMs idle.
+
 Signals between units
 ---------------------
 
@@ -215,6 +224,12 @@ Firing
      - ``gate_tracker``
      - ``sequencer``
      - pulse when the firing record has been queued
+
+The sequencer raises ``law_load`` only between A-scans. It is low in every
+cycle in which ``pt_valid`` is high, and from a point below 255 until point
+255 of the same A-scan has passed, so the echo detector and the other units
+that take ``law_load`` never see a law change inside an A-scan. A core reset
+ends an A-scan.
 
 Status
 ~~~~~~

@@ -109,3 +109,9 @@ reason = "the 8 pF board load of the specification is above the pad cells' capac
 # the kit's extra rules too, which a run of this size leaves out unasked
 [decks]
 extra_rules = true
+
+# RAM enables and law loads
+[[extra_bench]]
+top = "maladeta_checks_tb"
+files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
+plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode"]
