@@ -2,5 +2,184 @@
 # Timing-driven placement sizes for slack only and leaves weak drivers on
 # long wires.
 estimate_parasitics -placement
+
+proc sta_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc sta_pin {iterm} {
+  get_pins [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_repair_buffer {inst} {
+  expr {[regexp {^(load_slew|max_cap|fanout|max_length|wire|split)\d} [lindex [split [$inst getName] /] end]]
+    && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
+# repair buffers behind a net, down to the loads of the original net
+proc tree_buffers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repair_buffer $inst]} {
+        lappend found $inst
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# remove_buffers with an empty or unmatched list strips every buffer, so
+# the list is counted first
+proc drop_buffers {buffers} {
+  if {![llength $buffers]} {
+    return
+  }
+  set cells [get_cells [lmap inst $buffers {sta_name [$inst getName]}]]
+  if {[llength $cells] != [llength $buffers]} {
+    utl::error FLW 862 "[llength $cells] of [llength $buffers] repair buffers found by name"
+  }
+  remove_buffers $cells
+}
+
+# groups of 8 loads, split along the longer side of their box
+proc bisect {items groups} {
+  if {$groups == 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {$groups / 2}]
+  set cut [expr {$half * $::fanout_limit}]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+    [bisect [lrange $sorted $cut end] [expr {$groups - $half}]]
+}
+
+# A tree of the smallest buffer with every net at the fanout limit, which
+# is the least count. In each round the loads nearest the driver stay on
+# it, and the others go to buffers 8 at a time.
+proc pack_fanout {driver} {
+  lassign [$driver getAvgXY] - x0 y0
+  set items {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend items [list [sta_pin $iterm] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]]
+    }
+  }
+  set limit $::fanout_limit
+  while {[llength $items] > $limit} {
+    set count [llength $items]
+    set groups [expr {min($count / $limit, ($count - 2) / ($limit - 1))}]
+    set keep [expr {$count - $groups * $limit}]
+    set sorted [lsort -real -index 3 $items]
+    set items [lrange $sorted 0 [expr {$keep - 1}]]
+    foreach group [bisect [lrange $sorted $keep end] $groups] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list $x $y] -buffer_name split -net_name split_net]
+      set distance [expr {abs($x - [ord::dbu_to_microns $x0]) + abs($y - [ord::dbu_to_microns $y0])}]
+      lappend items [list [get_pins [sta_name [get_full_name $buffer]]/A] $x $y $distance]
+    }
+  }
+}
+
+# The repair buffers nets into set and reset pins and into the SRAMs
+# against noise from switching neighbours, so their trees stay its own.
+proc into_resets_or_blocks {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock]
+        || [string match *SET_B [[$iterm getMTerm] getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# nets over the fanout limit, other than clocks, before any repair
+set ::fanout_limit 8
+set fanout_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set clock 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$loads > $::fanout_limit && !$clock && $driver ne "NULL" && ![into_resets_or_blocks $net]} {
+    lappend fanout_drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  }
+}
+
+repair_design
+
+# The repair splits the nets that it buffers far inside the Liberty limits,
+# by an aim of its own that its margins do not move. Where the loads are
+# spread a buffer then takes 5 or 6 of them, and the trees hold some 40%
+# more buffers than the fanout limit needs. Each tree is built again
+# packed. Setup repair cannot buffer a packed tree later, so one that
+# leaves its driver under 1 ns of slack, an eighth of the core period,
+# goes back to the repair's own tree.
+set packed {}
+foreach item $fanout_drivers {
+  set inst [[ord::get_db_block] findInst [lindex $item 0]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set driver [$inst findITerm [lindex $item 1]]
+  drop_buffers [tree_buffers [$driver getNet]]
+  pack_fanout $driver
+  lappend packed $driver
+}
+estimate_parasitics -placement
+set kept 0
+foreach driver $packed {
+  set slack [get_property [sta_pin $driver] slack_max]
+  if {$slack ne "INF" && $slack < 1.0} {
+    drop_buffers [tree_buffers [$driver getNet]]
+  } else {
+    incr kept
+  }
+}
+
+# Every later repair, setup repair as well, splits packed nets again, so
+# the short nets of packed trees are kept as they are to the end of the
+# flow. Their buffers can still be sized, but no buffer can go on them,
+# hold buffers included. Long nets stay open to the repair for the slew and
+# load limits.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^split\d} [lindex [split [$inst getName] /] end]]} {
+    set net [[$inst findITerm X] getNet]
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] < 400} {
+      set_dont_touch [get_nets [sta_name [$net getName]]]
+      incr held
+    }
+  }
+}
+utl::info FLW 861 "packed fanout trees on $kept of [llength $packed] nets, $held short nets held"
+
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
