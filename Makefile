@@ -107,7 +107,7 @@ $(PLACED)/timing.rpt: $(RESULTS)/3_3_place_gp.odb flow/report_timing.tcl constra
 # clock tree from the trunk, levelling and repair after it
 cts: $(RESULTS)/4_cts.odb $(BUILD)/cts/$(TOP).def $(BUILD)/cts/clock_slow.rpt $(BUILD)/cts/clock_fast.rpt
 
-$(STAMPS)/cts: $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts: $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts

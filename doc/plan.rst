@@ -356,7 +356,7 @@ flip-flops, within 0.15 ns at the fast corner.
 * ``tck``'s mux stands beside the trunk buffer nearest to the centre of the
   ``tck`` registers, and its test input is the net that feeds that buffer.
   The mux thus stands in for one trunk buffer, and the shift-mode path is the
-  core's own trunk followed by one tap and local trees. The pad reaches the
+  core's own trunk followed by a buffer, a tap and local trees. The pad reaches the
   mux over a wire with one repeater. In the functional mode this lengthens
   the ``tck`` tree by that wire, against a 100 ns period and the 10 ns that
   ``tdo``, launched on the falling edge, leaves for the tree.

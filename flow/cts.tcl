@@ -127,11 +127,45 @@ set trunk_north [clock_buffer clock_repeater sg13g2_buf_16 $centerline [expr {($
 set branch [clock_buffer clock_branch sg13g2_buf_16 $centerline [expr {$row0_top - 8}] $trunk_north]
 lappend ::trunk_nets $root_net $trunk_south $trunk_north $branch
 
-# In the shift mode the test clock muxes take the clock from the pad by a
-# buffer of their own. Their trees run later than a core tap's, and this
-# early start lets them be brought level with the core's registers.
-set test_clock [clock_buffer clock_test sg13g2_buf_16 [expr {$centerline + 12}] [expr {$y0 + 2}] $root_net]
-lappend ::trunk_nets $test_clock
+# In the shift mode each AFE test clock mux takes the clock from the pad
+# over a chain of its own: a buffer at the root, one beside each trunk
+# buffer that it passes, and one halfway along its last leg, so that no leg
+# is a bare wire of millimetres whose delay the placement can only guess.
+# An AND with test_mode ahead of the chains keeps their wires still in the
+# functional mode.
+set test_enable [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] clock_test_enable]
+move_to $test_enable [expr {$centerline + 36}] [expr {$y0 + 2}]
+[$test_enable findITerm A] connect $root_net
+[$test_enable findITerm B] connect [[[pad_of test_mode] findITerm p2c] getNet]
+set test_enabled [odb::dbNet_create $block clock_test_enabled]
+$test_enabled setSigType CLOCK
+[$test_enable findITerm X] connect $test_enabled
+proc test_chain {port points input} {
+  set net $input
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set net [clock_buffer clock_test_${port}_$index sg13g2_buf_16 $x $y $net]
+    lappend ::trunk_nets $net
+    incr index
+  }
+  return $net
+}
+lassign [center_of [[driver_of $trunk_north] getInst]] repeater_x repeater_y
+lassign [center_of [[driver_of $branch] getInst]] branch_x branch_y
+set test_clocks {}
+foreach port {afe0_clk afe1_clk} k {1 2} {
+  lassign [center_of [pad_of $port]] pad_x pad_y
+  set mux_x [expr {min(max($pad_x, $x0 + 10), $x1 - 30)}]
+  set mux_y [expr {min(max($pad_y, $y0 + 10), $y1 - 10)}]
+  set points [list [list [expr {$centerline + 12 * $k}] [expr {$y0 + 2}]] [list [expr {$repeater_x + 12 * $k}] $repeater_y]]
+  if {$mux_y > $branch_y} {
+    lappend points [list [expr {$branch_x + 12 * $k}] $branch_y]
+  }
+  lassign [lindex $points end] last_x last_y
+  lappend points [list [expr {($last_x + $mux_x) / 2.0}] [expr {($last_y + $mux_y) / 2.0}]]
+  dict set test_clocks $port [test_chain $port $points $test_enabled]
+}
 
 # south band, logic band and west corridor
 set south_top [expr {$row1_bottom - 20}]
@@ -198,9 +232,9 @@ proc drop_empty_taps {} {
   set ::clock_taps $kept
 }
 
-# AFE and TCK trees: each test clock mux sits at the core's edge opposite
-# its pad, which drives no long wire, and feeds a pair of taps of its own
-foreach port {afe0_clk afe1_clk tck} {
+# AFE trees: each test clock mux sits at the core's edge opposite its pad,
+# which drives no long wire, and feeds a pair of taps of its own
+foreach port {afe0_clk afe1_clk} {
   set pad [pad_of $port]
   set mux [[lindex [loads_of [[$pad findITerm p2c] getNet]] 0] getInst]
   set output [[$mux findITerm X] getNet]
@@ -211,13 +245,84 @@ foreach port {afe0_clk afe1_clk tck} {
   move_to $mux $x $y
   set mux_test [$mux findITerm A1]
   $mux_test disconnect
-  $mux_test connect $test_clock
+  $mux_test connect [dict get $test_clocks $port]
   clock_tap clock_$port $output [expr {$x + 8}] $y
   set tap [lindex $::clock_taps end]
   foreach iterm $loads {
     attach $iterm $tap
   }
 }
+
+# The TCK tree is rooted beside the trunk buffer nearest to the centre of
+# its registers, and its mux takes the test clock from that buffer's input,
+# so that in the shift mode it stands in for the buffer. With its mux at the
+# pad, the north-west corner, its registers came 0.27 to 0.38 ns after the
+# core's at the fast corner. The pad reaches the mux over a wire with one
+# repeater, which only the functional tck tree, with its 100 ns period,
+# sees.
+set pad [pad_of tck]
+set pad_net [[$pad findITerm p2c] getNet]
+set mux [[lindex [loads_of $pad_net] 0] getInst]
+set output [[$mux findITerm X] getNet]
+set loads [loads_of $output]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $loads {
+  lassign [center_of [$iterm getInst]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set x [expr {$sum_x / [llength $loads]}]
+set y [expr {$sum_y / [llength $loads]}]
+set nearest {}
+foreach net [list $trunk_south $trunk_north $branch] {
+  set buffer [[driver_of $net] getInst]
+  lassign [center_of $buffer] bx by
+  set distance [expr {abs($x - $bx) + abs($y - $by)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest $buffer
+    set test_input [[$buffer findITerm A] getNet]
+    set nearest_distance $distance
+    set mux_x [expr {$bx + 16}]
+    set mux_y $by
+  }
+}
+utl::info FLW 855 "tck registers centred at [format %.0f,%.0f $x $y], mux beside [$nearest getName]"
+set x $mux_x
+set y $mux_y
+move_to $mux $x $y
+set mux_test [$mux findITerm A1]
+$mux_test disconnect
+$mux_test connect $test_input
+lassign [center_of $pad] px py
+set px [expr {min(max($px, $x0 + 10), $x1 - 30)}]
+set py [expr {min(max($py, $y0 + 10), $y1 - 10)}]
+set pad_wire [clock_buffer clock_tck_pad sg13g2_buf_8 $px $py $pad_net]
+set pad_wire [clock_buffer clock_tck_repeater sg13g2_buf_8 [expr {($px + $x) / 2.0}] [expr {($py + $y) / 2.0}] $pad_wire]
+set mux_func [$mux findITerm A0]
+$mux_func disconnect
+$mux_func connect $pad_wire
+# The mux drives a buffer, and behind it one tap for each 512 of the mux's
+# loads, where a clock gate counts as one, on bands of equal count from
+# south to north. Most tck registers sit behind the configuration ring's
+# four gates, so this is one tap today.
+set tck_trunk [clock_buffer clock_tck_root sg13g2_buf_16 [expr {$x + 8}] $y $output]
+set count [expr {max(1, round([llength $loads] / 512.0))}]
+set sorted [lsort -real -index 2 [lmap iterm $loads {list $iterm {*}[center_of [$iterm getInst]]}]]
+set size [expr {int(ceil([llength $sorted] / double($count)))}]
+set tck_taps {}
+for {set k 0} {$k < $count} {incr k} {
+  set band [lrange $sorted [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+  set band_x [expr {[tcl::mathop::+ {*}[lmap item $band {lindex $item 1}]] / [llength $band]}]
+  set band_y [expr {[tcl::mathop::+ {*}[lmap item $band {lindex $item 2}]] / [llength $band]}]
+  clock_tap clock_tck$k $tck_trunk $band_x $band_y
+  lappend tck_taps [lindex $::clock_taps end]
+}
+lappend ::trunk_nets $tck_trunk
+foreach iterm $loads {
+  attach $iterm [nearest_tap [$iterm getInst] $tck_taps]
+}
+utl::info FLW 857 "tck registers on $count taps"
 
 drop_empty_taps
 

@@ -33,15 +33,17 @@ proc driver_of {net} {
 }
 
 # A first scan flop that needs more padding than the bound leaves takes its
-# clock from higher in its tree, at the same polarity, where the net has
-# room for one more load.
+# clock from as high in its tree as it can, at the same polarity, where the
+# net has room for one more load. Three levels up left such a flop 0.13 ns
+# short of hold at the fast corner once the chains followed the tree.
 proc clock_early {inst} {
   set iterm [$inst findITerm CLK]
   set inverted 0
-  for {set level 0} {$level < 6} {incr level} {
+  set chosen NULL
+  for {set level 0} {$level < 8} {incr level} {
     set driver [driver_of [$iterm getNet]]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-      return
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      break
     }
     if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
       set inverted [expr {!$inverted}]
@@ -49,14 +51,18 @@ proc clock_early {inst} {
     set iterm [[$driver getInst] findITerm A]
     set net [$iterm getNet]
     if {$level >= 1 && !$inverted && [llength [$net getITerms]] <= 6} {
-      set clock_pin [$inst findITerm CLK]
-      lappend ::eco_nets [$clock_pin getNet] $net
-      $clock_pin disconnect
-      $clock_pin connect $net
-      utl::info FLW 854 "[$inst getName] clocked from [$net getName], [expr {$level + 1}] levels up"
-      return
+      set chosen $net
+      set chosen_level $level
     }
   }
+  if {$chosen eq "NULL"} {
+    return
+  }
+  set clock_pin [$inst findITerm CLK]
+  lappend ::eco_nets [$clock_pin getNet] $chosen
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  utl::info FLW 854 "[$inst getName] clocked from [$chosen getName], [expr {$chosen_level + 1}] levels up"
 }
 
 # hold repair on extracted wires, the routes of changed nets redone

@@ -69,6 +69,15 @@ proc gated_pins {net} {
 proc add_delay {target delay name} {
   global delay_cells
   set count 0
+  # a pin at the end of a long wire takes a buffer first, so that the delay
+  # cells ahead of it see a sharp edge and give their nominal delay
+  if {[dict exists $target head] && $delay > 0.1} {
+    set driver [[[driver_of [[dict get $target iterm] getNet]] getInst] getName]
+    if {![string match *clock_level_${name}_* $driver]} {
+      set delay [expr {$delay - [place_delay target [dict get $target head] $name]}]
+      incr count
+    }
+  }
   if {[dict get $target kind] eq "net" && $delay > 0.1} {
     set net [[ord::get_db_block] findNet [get_full_name [dict get $target net]]]
     set head [[[[driver_of $net] getInst] getMaster] getName]
@@ -202,43 +211,83 @@ utl::info FLW 849 "$split buffers for taps over 8 loads"
 estimate_parasitics -placement
 set core_taps {}
 set port_taps {}
+set port_groups {}
 foreach tap $::clock_taps {
-  if {[dict get $tap name] in {clock_afe0_clk clock_afe1_clk clock_tck}} {
+  set name [dict get $tap name]
+  if {[regexp {^clock_(afe[01]_clk|tck)} $name whole port]} {
     lappend port_taps $tap
+    dict lappend port_groups $port $tap
   } else {
     lappend core_taps $tap
   }
 }
+set port_halves {afe0_clk 13.02 afe1_clk 13.02 tck 50.0}
 foreach share {0.6 0.8 1.0} {
-  lassign [level_clock $core_taps 4.34 $share] core_latency added
-  utl::info FLW 845 "core_clk at [format %.3f $core_latency] ns, $added delay cells for [format %.0f [expr {100 * $share}]]%"
-  foreach tap $port_taps half {13.02 13.02 50.0} {
-    lassign [level_clock [list $tap] $half $share] latency added
-    utl::info FLW 846 "[dict get $tap name] at [format %.3f $latency] ns, $added delay cells"
+  dict for {port taps} $port_groups {
+    lassign [level_clock $taps [dict get $port_halves $port] $share] latency added
+    utl::info FLW 846 "$port at [format %.3f $latency] ns, $added delay cells"
   }
   estimate_parasitics -placement
 }
 
 # In the shift mode each test clock mux takes the core clock on A1, and its
 # registers must then arrive with the core's, or every path between the
-# domains needs hold padding. A1 is delayed by what the core's registers
-# lead by.
-foreach share {0.7 1.0} {
-  foreach tap $port_taps half {13.02 13.02 50.0} {
-    set port [string range [dict get $tap name] 6 end]
-    set mux [[lindex [loads_of [[[pad_of $port] findITerm p2c] getNet]] 0] getInst]
-    set behind 0.0
-    foreach kind {registers gates} {
-      if {[dict get $tap $kind] ne "NULL"} {
-        set behind [expr {max($behind, [latest_behind [dict get $tap $kind] $half])}]
-      }
+# domains needs hold padding. With test_mode at 1 for the while, the core
+# clock reaches them through A1, past the AND that stills the AFE test wire
+# in the functional mode.
+proc shift_latency {tap} {
+  set latest 0.0
+  foreach kind {registers gates} {
+    if {[dict get $tap $kind] ne "NULL"} {
+      set latest [expr {max($latest, [latest_behind [dict get $tap $kind] 4.34])}]
     }
-    set shift [expr {[latency_of [$mux findITerm A1] 4.34] + $behind - [latency_of [$mux findITerm A0] $half]}]
-    set added [add_delay [dict create kind pin iterm [$mux findITerm A1]] [expr {$share * ($core_latency - $shift)}] shift]
+  }
+  return $latest
+}
+
+# back from a tap through its levelling cells to its mux
+proc tap_mux {tap} {
+  set mux [[driver_of [dict get $tap registers]] getInst]
+  while {[$mux findITerm A1] eq "NULL"} {
+    set mux [[driver_of [[$mux findITerm A] getNet]] getInst]
+  }
+  return $mux
+}
+
+# A domain that comes later than the core's registers in the shift mode
+# cannot be trimmed at its mux. Levelling the core up to it raised the
+# core's insertion by 0.3 ns, and the scan heads behind the AFE data pads
+# then missed hold by that much, since their padding is bounded by the
+# functional mode, so the core is not levelled to it.
+set_case_analysis 1 [get_ports test_mode]
+set latest_domain 0.0
+foreach tap $port_taps {
+  set latest_domain [expr {max($latest_domain, [shift_latency $tap])}]
+}
+set_case_analysis 0 [get_ports test_mode]
+utl::info FLW 856 "test clock domains at [format %.3f $latest_domain] ns at most in the shift mode"
+
+foreach share {0.6 0.8 1.0} {
+  lassign [level_clock $core_taps 4.34 $share] core_latency added
+  utl::info FLW 845 "core_clk at [format %.3f $core_latency] ns, $added delay cells for [format %.0f [expr {100 * $share}]]%"
+  estimate_parasitics -placement
+}
+
+# the domains that come early are delayed at their mux's test input
+set_case_analysis 1 [get_ports test_mode]
+foreach share {0.7 1.0} {
+  dict for {port taps} $port_groups {
+    set mux [tap_mux [lindex $taps 0]]
+    set shift 0.0
+    foreach tap $taps {
+      set shift [expr {max($shift, [shift_latency $tap])}]
+    }
+    set added [add_delay [dict create kind pin iterm [$mux findITerm A1] head sg13g2_buf_4] [expr {$share * ($core_latency - $shift)}] shift]
     utl::info FLW 850 "[$mux getName]: registers at [format %.3f $shift] ns in the shift mode, $added delay cells"
   }
   estimate_parasitics -placement
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # Registers behind nested clock gates can still come early. Each last
 # driver of such registers gets a delay ahead of its input.
@@ -300,6 +349,9 @@ foreach share {0.7 1.0} {
   }
   estimate_parasitics -placement
 }
+
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains 40.0
 
 detailed_placement
 estimate_parasitics -placement

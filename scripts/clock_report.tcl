@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] layout.tcl]
 set insertion_limit 3.5
 set skew_limit 0.6
 set hold_limit 0.0
+# shift mode: every domain's registers within this of the core's, at the
+# fast corner
+set domain_limit 0.15
 
 # clock and data slew at which an SRAM's internal latency is read
 set sram_slew 0.107
@@ -255,6 +258,45 @@ proc clock_sinks {latency} {
   return $groups
 }
 
+# functional clock of each register clock pin, SRAMs left out
+proc pin_domains {latency} {
+  set domains {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $latency [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      dict set domains [get_full_name $pin] [get_property $clock full_name]
+    }
+  }
+  return $domains
+}
+
+# In the shift mode one clock reaches every register. Arrivals are grouped
+# by each pin's functional clock; a falling-edge sink is taken as for
+# clock_sinks.
+proc shift_arrivals {domains} {
+  set arrivals {}
+  set half [expr {[get_property [lindex [all_clocks] 0] period] / 2.0}]
+  dict for {name domain} $domains {
+    set pin [get_pins $name]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "no shift-mode clock arrival at $name"
+    }
+    set arrival $rise
+    if {$rise > $fall} {
+      set arrival [expr {$rise - $half}]
+    }
+    dict lappend arrivals $domain $arrival
+  }
+  if {![dict exists $arrivals core_clk]} {
+    error "no core_clk register in the shift mode"
+  }
+  return $arrivals
+}
+
 # a forwarded clock's edges at its output port, after the edges of its
 # waveform
 proc forwarded_clocks {} {
@@ -293,7 +335,7 @@ proc print_paths {title rows} {
 }
 
 proc check {} {
-  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops
+  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops domain_limit
   foreach name {CORNER SDC_FILE SHIFT_SDC_FILE EXTRACTED_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not given"
@@ -360,15 +402,18 @@ proc check {} {
   # the constraints set for on-chip variation are taken off.
   unset_timing_derate
   set groups [clock_sinks $latency]
+  set domains [pin_domains $latency]
   set forwarded [forwarded_clocks]
 
   # The timer cannot drop one mode's constraints, so it is cleared and the
   # shift mode read afresh, with the parasitics again.
+  sta::clear_sta
+  constrain [dict get $constraints shift] $block
   if {$side ne ""} {
-    sta::clear_sta
-    constrain [dict get $constraints shift] $block
     dict set modes shift [path_groups $side]
   }
+  unset_timing_derate
+  set shift [shift_arrivals $domains]
 
   puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $::parasitics"
   puts ""
@@ -407,6 +452,22 @@ proc check {} {
   }
   puts "the rows of clocks other than core_clk are for information"
 
+  # each domain against the core's flip-flops in the shift mode
+  puts ""
+  puts "shift mode, register clock arrival from the clk pad by functional domain, without derates:"
+  puts [format "%-10s %6s %9s %9s %12s %12s" domain count min max "min - core" "max - core"]
+  set core_low [tcl::mathfunc::min {*}[dict get $shift core_clk]]
+  set core_high [tcl::mathfunc::max {*}[dict get $shift core_clk]]
+  set domain_worst 0.0
+  foreach name [lsort [dict keys $shift]] {
+    set values [dict get $shift $name]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "%-10s %6d %9.3f %9.3f %+12.3f %+12.3f" $name [llength $values] $low $high \
+      [expr {$low - $core_low}] [expr {$high - $core_high}]]
+    set domain_worst [expr {max($domain_worst, $core_low - $low, $high - $core_high)}]
+  }
+
   set failed {}
   set skew [expr {$all_max - $all_min}]
   if {$all_max > $insertion_limit} {
@@ -415,8 +476,16 @@ proc check {} {
   if {$skew > $skew_limit} {
     lappend failed skew
   }
+  if {$corner eq "fast" && $domain_worst > $domain_limit} {
+    lappend failed "shift-mode domains"
+  }
   set summary [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over flip-flops and SRAM clock pins" \
     $all_max $insertion_limit $skew $skew_limit]
+
+  append summary [format ", shift-mode domains within %.3f ns of the core's registers" $domain_worst]
+  if {$corner eq "fast"} {
+    append summary [format " (limit %.2f)" $domain_limit]
+  }
 
   if {$side ne ""} {
     set check [expr {$side eq "min" ? "hold" : "setup"}]
