@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] layout.tcl]
 
 set limit 8.0
+# release 1.1 target for all hold cells together
+set area_limit 16000.0
 
 # The repair names each hold buffer it inserts hold<N>, and no other step
 # uses that prefix, so the buffers are found by name.
 proc check {} {
-  global limit
+  global limit area_limit
   set block [read_layout]
 
   set cell_area 0.0
@@ -33,9 +35,9 @@ proc check {} {
   }
 
   set share [expr {100.0 * $hold_area / $cell_area}]
-  set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
-  puts [format "%s hold buffer area: %.2f%% of cell area (limit %.0f%%), %d buffers, %.0f of %.0f um2" \
-    $verdict $share $limit $hold_count $hold_area $cell_area]
+  set verdict [expr {$share < $limit && $hold_area <= $area_limit ? "PASS" : "FAIL"}]
+  puts [format "%s hold buffer area: %.2f%% of cell area (limit %.0f%%), %d buffers, %.0f um2 (limit %.0f) of %.0f um2" \
+    $verdict $share $limit $hold_count $hold_area $area_limit $cell_area]
   puts [format "added by the layout: clock tree %.0f um2, timing and slew repair %.0f um2, hold %.0f um2" \
     $tree_area $repair_area $hold_area]
   return [expr {$verdict eq "PASS"}]

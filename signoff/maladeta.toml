@@ -115,3 +115,20 @@ extra_rules = true
 top = "maladeta_checks_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
 plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode"]
+
+# release 1.1: cells, workload power, outline and shift-mode hold
+[[goal]]
+figure = "cell_area_um2"
+max = 860000
+
+[[goal]]
+figure = "power_mw"
+max = 39.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 6586674
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.05
