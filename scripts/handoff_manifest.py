@@ -73,6 +73,13 @@ changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"
 if not commit:
     failures.append("no git commit")
 
+# the layout's commit: the last one that changed a file the layout is built from
+layout_inputs = ["rtl", "flow", "constraints", "tools/synth.tcl", "tools/tools.mk", "Makefile"]
+layout_commit = subprocess.run(["git", "log", "-1", "--format=%H", "--", *layout_inputs],
+                               capture_output=True, text=True).stdout.strip()
+if not layout_commit:
+    failures.append("no commit of the layout's inputs")
+
 for failure in failures:
     print(f"FAIL manifest: {failure}")
 if failures:
@@ -80,7 +87,8 @@ if failures:
 
 with open(handoff / "MANIFEST", "w") as manifest:
     manifest.write(f"# {arguments.top} hand-off views\n")
-    manifest.write(f"# commit {commit}{', with local changes' if changed else ''}\n")
+    manifest.write(f"# checkout at commit {commit}{', with local changes' if changed else ''}\n")
+    manifest.write(f"# layout of commit {layout_commit}, the last to change {', '.join(layout_inputs)}\n")
     if arguments.run:
         manifest.write(f"# layout of {arguments.run}\n")
     manifest.write(f"# final database {final}, the one judged by {signoff}/report.json"
