@@ -33,10 +33,34 @@ proc driver_of {net} {
 }
 
 # A first scan flop that needs more padding than the bound leaves takes its
-# clock from as high in its tree as it can, at the same polarity, where the
-# net has room for one more load. Three levels up left such a flop 0.13 ns
-# short of hold at the fast corner once the chains followed the tree.
-proc clock_early {inst} {
+# clock from higher in its tree, at the same polarity, where the net has
+# room for one more load: from as high as it can, but no more than 0.15 ns
+# before the earliest flip-flop of the design, which keeps the skew over
+# the flip-flops (0.37 ns at the slow corner) under its 0.6 ns limit. Three
+# levels up left such a flop 0.13 ns short of hold at the fast corner once
+# the chains followed the tree; from a tap's net, a head came 1.2 ns before
+# every other flip-flop; no earlier than the earliest, it was 0.03 ns
+# short, and 0.15 ns before it, 0.04 ns over. Allowing 0.2 ns, or nets of
+# up to seven loads, chose the same net.
+proc earliest_flop {} {
+  set earliest ""
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+proc sta_iterm {iterm} {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_early {inst earliest} {
   set iterm [$inst findITerm CLK]
   set inverted 0
   set chosen NULL
@@ -50,6 +74,10 @@ proc clock_early {inst} {
     }
     set iterm [[$driver getInst] findITerm A]
     set net [$iterm getNet]
+    set source [driver_of $net]
+    if {$source eq "NULL" || [get_property [sta_iterm $source] arrival_max_rise] < $earliest - 0.15} {
+      break
+    }
     if {$level >= 1 && !$inverted && [llength [$net getITerms]] <= 6} {
       set chosen $net
       set chosen_level $level
@@ -118,11 +146,12 @@ proc scan_heads {} {
 # less 0.23 ns for the other mode's wires is given to these paths, so that
 # hold repair does not pad them past it.
 if {[info exists ::env(ECO_SCAN_BOUND)]} {
+  set earliest [earliest_flop]
   foreach item [scan_heads] {
     lassign $item port pad_net head
     set pin [string map {[ \\[ ] \\]} "[$head getName]/SCD"]
     if {[get_property [get_pins $pin] slack_min] < 0.5} {
-      clock_early $head
+      clock_early $head $earliest
     }
     set_max_delay $::env(ECO_SCAN_BOUND) -ignore_clock_latency -from [get_ports $port] -to [get_pins $pin]
     utl::info FLW 852 "scan input $port to [$head getName] bounded to $::env(ECO_SCAN_BOUND) ns"

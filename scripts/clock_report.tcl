@@ -413,6 +413,12 @@ proc check {} {
     dict set modes shift [path_groups $side]
   }
   unset_timing_derate
+  # the timing graph is built anew before arrivals are read from it; at the
+  # typical corner, where no path group is reported, the timer crashed on
+  # the first arrival otherwise
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
   set shift [shift_arrivals $domains]
 
   puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $::parasitics"
