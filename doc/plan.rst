@@ -582,6 +582,15 @@ and 2,634.66 um tall (697 rows), and the die is 1,960.32 um by 3,360 um,
 6,586,675 um2 against the specification's 6,600,000 um2 at most. With the
 smaller tree of run 31 the cells take 880,071 um2, which gives 52.7%.
 
+Release 1.1 derives the width again. The RTL's clock gates took the
+synthesized cells from 647,391 to 631,543 um2, the packed fanout trees took
+the repair from 52,676 to about 47,000 um2, and the chains in clock-tree
+order took the hold cells from 26,866 to about 11,000 um2. Estimated at
+851,000 um2 of cells before the layout, the core needs (851,000 + 843,673)
+/ 0.53 = 3,197,000 um2 at 53%, or 1,213.6 um at 2,634.66 um height, and it
+was set at 1,216.32 um (2,534 sites). Run 36 then ended with 844,451 um2 of
+cells at 52.7%. The die is 1,936.32 um by 3,360 um, 6,506,035 um2.
+
 Bands
 ~~~~~
 
