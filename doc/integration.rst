@@ -366,6 +366,8 @@ Not checked
   feed no logic cell or macro, and the pads' own current was left out of
   the drop on ``VDD`` and ``VSS``.
 * Supply sequencing, ESD and latch-up were not analysed.
-* The kit's extra DRC rules were not run, since the sign-off leaves them
-  out above 10,000 cells, and the SRAMs, pad cells, bond pads and fillers
-  were checked as black boxes by DRC and LVS.
+* The kit's extra DRC rules run in every whole ``make signoff``, which asks
+  for them (``[decks] extra_rules``), and run 31 passed them. Only the
+  release run leaves them out, as the sign-off command does above 10,000
+  cells unasked. The SRAMs, pad cells, bond pads and fillers were checked
+  as black boxes by DRC and LVS.
