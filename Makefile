@@ -158,7 +158,7 @@ ECO = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_SHIFT_MARGIN := 0.15
 ECO_FUNC_MARGIN := 0.12
 ECO_INPUT_MARGIN := 0.2
-ECO_SCAN_BOUND := 19.45
+ECO_SCAN_BOUND := 19.55
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_SCAN_BOUND))

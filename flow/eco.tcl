@@ -143,8 +143,10 @@ proc scan_heads {} {
 # the path from such a pad to the first scan flop of a chain crosses into
 # another clock and keeps the 8.68 ns bound from a 5.0 ns input delay. In
 # the shift mode, where the tester's input delay is 16 ns, the same bound
-# less 0.23 ns for the other mode's wires is given to these paths, so that
-# hold repair does not pad them past it.
+# less 0.13 ns for the other mode's wires (ECO_SCAN_BOUND) is given to these
+# paths, so that hold repair does not pad them past it. With 0.23 ns, the
+# first flop of chain 1 kept 0.18 ns of functional setup and only 0.04 ns
+# of shift-mode hold at the fast corner.
 if {[info exists ::env(ECO_SCAN_BOUND)]} {
   set earliest [earliest_flop]
   foreach item [scan_heads] {
