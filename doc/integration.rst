@@ -2,26 +2,28 @@ Maladeta-UFD integration notes
 ==============================
 
 Maladeta-UFD is handed over as a finished die for an 80-ball wire-bond BGA,
-one chip for each rail on the vehicle board. The die is 1,960.32 um by
+one chip for each rail on the vehicle board. The die is 1,936.32 um by
 3,360 um in IHP SG13G2, with bond pads, seal ring and metal fill. It is one
 flat level, ``maladeta``, so every view below describes the whole chip.
 
 The views are built by ``make handoff`` from the final database of the flow
 and the parasitics of the sign-off run on it. All figures in this document
-come from run 31 of the run table, the ``make signoff`` of release 1.0
+come from run 38 of the run table, the ``make signoff`` of release 1.1
 from a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README,
-section Release 1.0), and from the hand-off built on it.
+section Release 1.1), and from the hand-off built on it.
 
 Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff`` together with a
 ``MANIFEST``, which lists each file with its size, its SHA-256 and the stage
-or run it comes from, and names the git commit of the checkout. The inputs
+or run it comes from, and names the git commit of the checkout and that of
+the layout, the last commit that changed a file the layout is built from.
+The inputs
 are Makefile variables, so the views of another run are built with, for
 example::
 
-   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 31"
+   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 38"
 
 The target fails when the final database is not the one that the sign-off
 report judged (its GDS and database hashes are compared with the report's
@@ -152,17 +154,24 @@ Clocks
      - 40
      - ``shift``
 
-The clock report of run 31 gives the insertion of ``core_clk`` from the
+The clock report of run 38 gives the insertion of ``core_clk`` from the
 ``clk`` pad and its skew over flip-flops and SRAM clock pins, each SRAM's
 internal latency included, against limits of 3.5 ns and 0.6 ns:
 
 ==========  ==============  =========
 Corner      Insertion (ns)  Skew (ns)
 ==========  ==============  =========
-slow        2.699           0.317
-typical     1.762           0.267
-fast        1.212           0.221
+slow        2.624           0.857
+typical     1.706           0.516
+fast        1.184           0.341
 ==========  ==============  =========
+
+The skew misses its limit at the slow corner at one flip-flop, the first
+flop of scan chain 1, whose clock the hold repair takes from high in its
+tree (Maladeta-UFD README, section Release 1.1). Without it the core's
+flip-flops arrive from 2.221 ns at that corner. In the functional mode
+that flop is an ordinary register of ``history``, captured 0.45 ns early;
+its setup and hold are met as the sign-off reports them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -174,18 +183,18 @@ cycle after ``out_clk`` rises, so the host sees 13.02 ns from change to
 capture. The derivation of both budgets is in Maladeta-UFD chip plan,
 sections Host-port timing and AFE input window.
 
-The worst slack at the pins in run 31, from the read-back of the hand-off
+The worst slack at the pins in run 38, from the read-back of the hand-off
 netlist, SPEF and SDC:
 
 ===========================  ==========  ==========  ==========
 Pins, ``func`` mode          Check       Slow (ns)   Fast (ns)
 ===========================  ==========  ==========  ==========
-``afe0_*``, ``afe1_*``       setup       +4.002      +6.273
-``afe0_*``, ``afe1_*``       hold        +0.550      +1.033
-``out_*``, ``irq``           setup       +5.354      +5.229
-``out_*``, ``irq``           hold        +1.080      +2.160
-``tms``, ``tdi``             hold        +1.731      +0.595
-``tdo``                      setup       +2.098      +6.531
+``afe0_*``, ``afe1_*``       setup       +0.065      +2.226
+``afe0_*``, ``afe1_*``       hold        +0.500      +1.013
+``out_*``, ``irq``           setup       +5.061      +5.166
+``out_*``, ``irq``           hold        +1.132      +2.259
+``tms``, ``tdi``             hold        +1.818      +0.677
+``tdo``                      setup       +1.478      +6.193
 ===========================  ==========  ==========  ==========
 
 ``enc_a``, ``enc_b``, ``rst_n`` and ``trst_n`` are synchronized inside the
@@ -225,7 +234,7 @@ and both AFE domains and keeps the configuration, the TAP state, the law
 table and the history. While it is low, ``out_clk`` and ``out_valid`` are
 low, no AFE frame is accepted and no firing starts. ``trst_n`` alone resets
 the TAP controller, the instruction register and the TAP's refusal flags,
-and keeps the configuration and the core state. In run 31 the bench's reset
+and keeps the configuration and the core state. In run 38 the bench's reset
 test and the four-state reset check on the final netlist passed (no control
 output unknown over 400 core cycles after reset).
 
@@ -239,10 +248,10 @@ data outputs:
 =====  ==================  ==================  ===========  =====================
 Chain  Scan in             Scan out            Flip-flops   On the falling edge
 =====  ==================  ==================  ===========  =====================
-0      ``afe0_data[0]``    ``out_data[0]``     2,048        12
-1      ``afe0_data[1]``    ``out_data[1]``     2,048        4
-2      ``afe1_data[0]``    ``out_data[2]``     2,047        10
-3      ``afe1_data[1]``    ``out_data[3]``     2,048        3
+0      ``afe0_data[0]``    ``out_data[0]``     2,048        16
+1      ``afe0_data[1]``    ``out_data[1]``     2,048        0
+2      ``afe1_data[0]``    ``out_data[2]``     2,047        11
+3      ``afe1_data[1]``    ``out_data[3]``     2,048        2
 =====  ==================  ==================  ===========  =====================
 
 ``test_mode`` high selects scan. The top module then routes the chain
@@ -255,10 +264,12 @@ while ``test_mode`` is high.
 The shift clock is ``scan_clk`` on ``clk`` at 25 MHz. The tester drives and
 samples every pin within 40% of the 40 ns period and holds ``rst_n`` and
 ``trst_n`` high while it shifts, because the bypassed synchronizers bring
-them straight to the reset pins. A load of 2,048 bits takes 81.9 us. In run
-25 the ``shift`` mode met setup by +3.576 ns (slow) and hold by +0.058 ns
-(fast), and the scan shift simulation of the final netlist flushed all four
-chains with no wrong bit.
+them straight to the reset pins. A load of 2,048 bits takes 81.9 us. The
+order of the flip-flops in each chain follows the clock tree, leaf by leaf,
+within each run of one domain and one edge. In run 38 the ``shift`` mode
+met setup by +0.875 ns (slow) and hold by +0.060 ns (fast), and the scan
+shift simulation of the final netlist flushed all four chains with no
+wrong bit.
 
 The SRAMs have no test access. Their BIST ports are tied off inside the
 chip and ``A_DLY`` is tied high, so scan covers the logic only.
@@ -279,18 +290,17 @@ The core supply pads feed a core ring on TopMetal1 and TopMetal2, and the
 I/O supplies run through the pad ring by abutment. Each supply is one pin
 of the abstract with a shape on each of its six bond pads.
 
-The static IR drop of run 31, with the chip fed only at the core supply
-pads and the activity of the bench's workload, was 0.36% on ``VDD``
-(4.28 mV) and 0.27% on ``VSS`` (3.27 mV), against a limit of 3% for each
-rail. The chip took 41.7 mW in that workload at the typical corner, of
-which 8.6 mW in the pads.
+The static IR drop of run 38, with the chip fed only at the core supply
+pads and the activity of the bench's workload, was 0.33% on the worse rail
+(4.0 mV), against a limit of 3% for each rail. The chip took 37.6 mW in
+that workload at the typical corner, of which 8.6 mW in the pads.
 
 Read-back
 ---------
 
 ``make handoff`` reads every view once with a tool that uses it. A
 read-back that fails, and a log with an error, an unknown name or no result
-line, fails the target. On the views of run 31:
+line, fails the target. On the views of run 38:
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +308,7 @@ line, fails the target. On the views of run 31:
 
    * - View
      - Read-back
-     - Run 31
+     - Run 38
    * - netlist, SPEF, SDC
      - OpenSTA links ``maladeta.v`` against the corner's Liberty, reads the
        written SDC and the SPEF, and reports the worst setup and hold slack
@@ -314,25 +324,24 @@ line, fails the target. On the views of run 31:
        netlist and SPEF with the same SDC does the same, and each pin must
        agree within 2% of the period of its own clock.
      - 80 pin checks at each corner; largest differences at the slow
-       corner +0.301 ns on the AFE pins (0.521 allowed), +0.073 ns on the
-       host port (0.347 allowed), +1.863 ns on ``tdo`` hold (2.000 allowed)
+       corner +0.330 ns on the AFE pins (0.521 allowed), +0.092 ns on the
+       host port (0.347 allowed), +1.878 ns on ``tdo`` hold (2.000 allowed)
    * - LEF
      - OpenROAD reads the abstract into the final database and compares
        its size with the die and each pin, shape by shape, with the ports
        of the layout
-     - 1,960.32 by 3,360 um, 60 pins on 80 bond pad shapes, obstructions
-       on 7 layers
+     - 1,936.32 by 3,360 um, 60 pins on 80 bond pad shapes
    * - GDS
      - KLayout reads it and checks one top cell named ``maladeta``, an
        outline equal to the abstract's size, shapes on the seal ring layer
        and on the fill datatype
-     - 57 layers, 397 cells, 24 seal ring shapes
+     - 57 layers, 24 seal ring shapes
    * - netlists
      - ``maladeta.v`` is linked in every timing session above.
        ``maladeta.pg.v`` is linked by OpenROAD against the LEF views, and
        its instance count must equal the database's logic instances with
        no supply pin left open.
-     - 46,563 instances, 60 ports, 0 open supply pins
+     - 41,776 instances, 60 ports, 0 open supply pins
    * - pad table
      - compared side by side with the board order of the floorplan
      - 80 pads in the board order
@@ -367,7 +376,7 @@ Not checked
   the drop on ``VDD`` and ``VSS``.
 * Supply sequencing, ESD and latch-up were not analysed.
 * The kit's extra DRC rules run in every whole ``make signoff``, which asks
-  for them (``[decks] extra_rules``), and run 31 passed them. Only the
+  for them (``[decks] extra_rules``), and runs 31 and 38 passed them. Only the
   release run leaves them out, as the sign-off command does above 10,000
   cells unasked. The SRAMs, pad cells, bond pads and fillers were checked
   as black boxes by DRC and LVS.

@@ -746,24 +746,25 @@ counts by unit are the measured ones above.
 
 .. table:: Final layout
 
-   =============================  ==================  ===================  ===================
-   Figure                         Planned             Run 25               Run 31
-   =============================  ==================  ===================  ===================
-   final cell area (um2)          746,000 to 767,000  891,984              880,071
-   clock tree (um2)               27,000 to 48,000    56,549               43,219
-   repair (um2)                   (with the tree)     56,758               52,676
-   hold cells (um2)               (with the tree)     22,052               26,866
-   hold buffer area (% of cells)  under 8             2.47                 3.05
-   final utilization (%)          52.3 to 53.0        53.1                 52.7
-   core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66
-   die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360
-   =============================  ==================  ===================  ===================
+   =============================  ==================  ===================  ===================  ===================
+   Figure                         Planned             Run 25               Run 31               Run 38
+   =============================  ==================  ===================  ===================  ===================
+   final cell area (um2)          746,000 to 767,000  891,984              880,071              844,465
+   clock tree (um2)               27,000 to 48,000    56,549               43,219               43,778
+   repair (um2)                   (with the tree)     56,758               52,676               46,643
+   hold cells (um2)               (with the tree)     22,052               26,866               11,055
+   hold buffer area (% of cells)  under 8             2.47                 3.05                 1.31
+   final utilization (%)          52.3 to 53.0        53.1                 52.7                 52.7
+   core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66  1,216.32 x 2,634.66
+   die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360     1,936.32 x 3,360
+   =============================  ==================  ===================  ===================  ===================
 
 Run numbers are those of the run table in ``runs/``. The tree, repair and
 hold areas are those that ``make buffer-causes`` gives for the final
 layout. Its split by cause and the changes between runs 25 and 31 are in
-the run record Closure, and the corrected budget in the table of section
-Die and core.
+the run record Closure, those of release 1.1 (run 38) in the run record
+Release 1.1, and the corrected budget in the table of section Die and
+core.
 
 RTL freeze
 ~~~~~~~~~~
@@ -774,3 +775,10 @@ pass called for: the shift mode's output setup at those two pins. The
 outline above is fixed with it. A later change to the RTL needs a reason
 from a sign-off report, a review item or a failing test, and is recorded
 in ``runs/`` with that reason.
+
+Release 1.1 changed the RTL once, for the clock gates of section Clock
+gating, whose reason is the gating report of release 1.0's workload. The
+placed netlist of the gated RTL was proved equal to the ungated RTL of
+release 1.0, and the outline was derived again (section Die and core).
+The extra bench of release 1.1, which specifies and checks the delay RAMs'
+enables and the law loads, changed no RTL line.

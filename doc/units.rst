@@ -99,7 +99,11 @@ Wrappers hold every kit cell and every structure that the flow must keep:
      - one SRAM each, test port tied off, ``A_DLY`` high, byte or bit mask
    * - ``clock_gate``
      - ``sg13g2_slgcp_1``: ports ``clk``, ``enable``, ``test_enable``,
-       ``gated_clk``
+       ``gated_clk``. Its ``test_enable`` is ``cg_test`` from
+       ``clock_reset``, which every unit with a gate takes as a port:
+       ``afe_rx``, ``delay_line``, ``law_table``, ``tvg``,
+       ``gate_tracker``, ``run_table``, ``history``, ``out_port``,
+       ``sequencer``, ``tap`` and ``config_ring``.
    * - ``clock_mux``
      - ``sg13g2_mux2_2`` for a test clock: ports ``clk_func``, ``clk_test``,
        ``select``, ``clk_out``

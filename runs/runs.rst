@@ -42,6 +42,18 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 30   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 31   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 32   27       1,240.32   release         +1.35     0.00      +0.087     0         0    52.7%  880,071      ``release_1_0.rst``
+33   27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
+34   27       1,216.32   GDS             +0.20     0.00      -0.329                                874,621      ``release_1_1.rst``
+35a  27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
+35b  27       1,216.32   GDS             +0.17     0.00      -0.125                                844,534      ``release_1_1.rst``
+35c  27       1,216.32   GDS             +0.17     0.00      -0.079                                         ``release_1_1.rst``
+35d  27       1,216.32   GDS             +0.88     0.00      +0.055                         52.7%  844,191      ``release_1_1.rst``
+35e  27       1,216.32   GDS             +0.16     0.00      +0.060                         52.7%  844,436      ``release_1_1.rst``
+36a  27       1,216.32   GDS             +0.15     0.00      -0.028                                         ``release_1_1.rst``
+36   27       1,216.32   GDS             +0.18     0.00      +0.040                         52.7%  844,451      ``release_1_1.rst``
+37   27       1,216.32   GDS             +0.06     0.00      +0.060                                         ``release_1_1.rst``
+38   27       1,216.32   GDS             +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
+39   27       1,216.32   release         +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -55,4 +67,10 @@ first whole sign-off run on the final layout, and run 25 the first
 to 28 are timed by the flow after the tree, 29 and 30 by sign-off's
 ``slack`` check; 30 differs from 29 in its fill alone. Run 31 is the
 ``make signoff`` from a clean checkout that ended ``SIGNOFF PASS``, recorded
-in ``signoff.csv``, and run 32 the release run on its build.
+in ``signoff.csv``, and run 32 the release run on its build. Runs 33 to 37
+are release 1.1's layouts, each timed by sign-off's ``slack`` check except
+33 and 35a, which only the ECO's logs judged; the letters mark trials on
+one build. Run 38 is release 1.1's ``make signoff`` from a clean checkout,
+recorded in ``signoff.csv``, and run 39 the release run on its build. From
+run 38 the global route ends with one gcell edge on Metal4 over its
+adjusted capacity by one track, which detailed routing cleared.
