@@ -91,6 +91,11 @@ Run  Change                                                            Shift hol
   flip-flop left the head 0.028 ns short; 0.15 ns before it, 0.040 ns
   over, short of the release's +0.05 ns. Allowing 0.2 ns, or nets of up to
   seven loads, chose the same net and the same layout.
+* The bound of runs 36 and 37 was meant to keep the skew under its limit,
+  as the message of commit 5611fcd says; run 38's clock report shows that
+  it did not. The head came 0.45 ns before the earliest other core
+  flip-flop at the slow corner, so the ECO's view of the earliest
+  flip-flop was not the core's.
 * Run 37 gave the scan heads 0.13 ns, not 0.23 ns, of the functional bound
   for the other mode's wires. The head then ends at +0.060 ns of shift hold
   and +0.065 ns of functional setup, and run 38 is the same layout.
