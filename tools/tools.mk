@@ -6,6 +6,8 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # place and route: the flow runs it in place of openroad
 PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION = $(shell laypnr -version 2>&1 | tail -1)
+# extraction that the timer of a routed session then uses
+PNR_EXTRACT_TCL := $(CURDIR)/tools/extract.tcl
 
 # equivalence of a netlist against the RTL
 EQUIV := tools/equivalence.sh
