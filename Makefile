@@ -158,14 +158,13 @@ ECO = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 ECO_SHIFT_MARGIN := 0.15
 ECO_FUNC_MARGIN := 0.12
 ECO_INPUT_MARGIN := 0.2
-ECO_SCAN_BOUND := 19.55
 
 $(STAMPS)/eco: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_SCAN_BOUND))
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_SCAN_BOUND=$(ECO_SCAN_BOUND) ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
+	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_5_eco_func run

@@ -451,7 +451,10 @@ so a load takes 1,500 x 40 ns = 60 us. No pads are free for dedicated scan
 pins. The chains enter on ``afe0_data[1:0]`` and ``afe1_data[1:0]`` on the
 west and leave on ``out_data[3:0]`` on the east, where the top module selects
 ``scan_out`` while ``test_mode`` is high. The chains are stitched after
-placement, west to east. In test mode the test clock muxes drive the AFE and
+placement, west to east. Each chain's first flip-flop reads its scan input
+through an AND with ``test_mode``, so that in the functional mode the AFE
+data pad reaches only its receiver, and the path to the chain is timed in
+the shift mode alone, where 24 ns leave room for any hold padding. In test mode the test clock muxes drive the AFE and
 ``tck`` domains from ``clk``, the reset synchronizers are bypassed and the
 clock gates take their test enable. The falling-edge flip-flops (AFE capture,
 ``out_clk`` divider, TDO) are placed ahead of the rising-edge ones in their

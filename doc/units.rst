@@ -29,7 +29,10 @@ Core ports
 ``scan_in[3:2]`` to ``afe1_data[1:0]``, and drives ``out_data[3:0]`` from
 ``scan_out`` while ``test_mode`` is high. It holds ``out_clk`` low and
 ``tdo`` off while ``test_mode`` is high, since both launch on a falling
-edge and serve no scan test.
+edge and serve no scan test. The chains are stitched after placement, and
+each chain's first flip-flop then reads its scan input through an AND with
+``test_mode`` (cells ``scan_in_gate_0`` to ``scan_in_gate_3``), so that the
+AFE data pads reach no chain in the functional mode.
 
 Modules
 -------

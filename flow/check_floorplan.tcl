@@ -46,6 +46,7 @@ proc readers {net pin depth} {
         if {[[$iterm getMTerm] getName] eq $pin} {
           lappend found $iterm
         } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]
+                  || [string match scan_in_gate_* [$inst getName]]
                   || ($level < $depth && [[$inst getMaster] isCore] && [[$inst getMaster] findMTerm CLK] eq "NULL")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -237,8 +238,9 @@ proc check {} {
   verdict pads [expr {![llength $wrong] && $pads == 80}] \
     "$pads pads[expr {[llength $wrong] ? ", out of board order: [join $wrong {; }]" : ", every side in board order"}]"
 
-  # scan chains, from the scan inputs' pads along SCD and Q, through the
-  # buffers and hold delay cells that placement adds
+  # scan chains, from the scan inputs' pads along SCD and Q, through each
+  # chain's test_mode gate and the buffers and hold delay cells that
+  # placement adds
   set flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {

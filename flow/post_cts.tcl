@@ -257,8 +257,9 @@ proc tap_mux {tap} {
 # A domain that comes later than the core's registers in the shift mode
 # cannot be trimmed at its mux. Levelling the core up to it raised the
 # core's insertion by 0.3 ns, and the scan heads behind the AFE data pads
-# then missed hold by that much, since their padding is bounded by the
-# functional mode, so the core is not levelled to it.
+# then missed hold by that much, while their padding was bounded by the
+# functional mode (before each scan input had its AND with test_mode), so
+# the core is not levelled to it.
 set_case_analysis 1 [get_ports test_mode]
 set latest_domain 0.0
 foreach tap $port_taps {
@@ -352,6 +353,7 @@ foreach share {0.7 1.0} {
 
 source [file join [file dirname [info script]] scan_order.tcl]
 order_scan_chains 40.0
+gate_scan_inputs {afe0_data[0] afe0_data[1] afe1_data[0] afe1_data[1]}
 
 detailed_placement
 estimate_parasitics -placement

@@ -223,10 +223,9 @@ proc order_scan_chains {strip_height} {
     set inner [lrange $run 1 end-1]
 
     # A chain's first flop takes the tester's input early in the shift mode
-    # and must be padded for hold within the functional bound, which a flop
-    # behind a clock gate, late in its tree, did not leave room for. The
-    # head goes to the single flop, not behind a gate and nearest its tap,
-    # within 300 um of the old head.
+    # and is padded for hold by as much as its clock comes late. The head
+    # goes to the single flop, not behind a gate and nearest its tap, within
+    # 300 um of the old head, which takes the fewest delay cells.
     set head_in [[[lindex $first 0] findITerm SCD] getNet]
     if {[llength $first] == 1 && [fed_by_pad [lindex $first 0]]} {
       lassign [order_inst_center [lindex $first 0]] hx hy
@@ -309,4 +308,65 @@ proc order_scan_chains {strip_height} {
     }
   }
   utl::info FLW 870 "scan runs in clock-tree order: $moved of $links links moved, links between leaves $leaf_links_before before and $leaf_links_after after"
+}
+
+# The scan inputs share their pads with AFE data. An AND with test_mode
+# ahead of each chain's first flop keeps the pad off the chain in the
+# functional mode, so that only the shift mode times the path, and hold
+# repair may pad it as far as the shift mode's 24 ns leave. Straight from
+# the pad, the path kept the functional mode's 8.68 ns crossing bound,
+# which left the first flop of chain 1 short of hold unless its clock came
+# from far up its tree. The gates go in here, beside the final heads: put
+# in at the stitch, before global placement, they moved the placement and
+# the tree enough to add 600 hold cells on the TAP's parallel load (run 40).
+proc order_pad_output {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm p2c]
+    }
+  }
+  utl::error FLW 873 "no pad on port $port"
+}
+
+proc gate_scan_inputs {ports} {
+  set block [ord::get_db_block]
+  set test_mode [[order_pad_output test_mode] getNet]
+  set and2 [[ord::get_db] findMaster sg13g2_and2_1]
+  set chain 0
+  foreach port $ports {
+    set heads {}
+    set queue [list [[order_pad_output $port] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend heads $iterm
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    if {[llength $heads] != 1} {
+      utl::error FLW 874 "scan input $port reaches [llength $heads] scan flops"
+    }
+    set scan_in [lindex $heads 0]
+    set feed [$scan_in getNet]
+    set gate [odb::dbInst_create $block $and2 scan_in_gate_$chain]
+    lassign [order_inst_center [$scan_in getInst]] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $feed
+    [$gate findITerm B] connect $test_mode
+    set gated [odb::dbNet_create $block scan_in_$chain]
+    $scan_in disconnect
+    [$gate findITerm X] connect $gated
+    $scan_in connect $gated
+    utl::info FLW 875 "scan input $port reaches [[$scan_in getInst] getName] through scan_in_gate_$chain"
+    incr chain
+  }
 }

@@ -13,6 +13,8 @@ SCAN_OUTPUTS = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]"]
 # also drives scan inputs from inverter pairs that it shares with logic
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTERS = re.compile(r"sg13g2_inv_\w+$")
+# each chain's first flop reads the scan input through an AND with test_mode
+GATE = re.compile(r"scan_in_gate_\d+$")
 OUTPUT_PINS = {"Q", "X", "Y", "p2c", "GCLK", "A_DOUT"}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -42,8 +44,8 @@ def pad_net(cells, port, pin):
     raise RuntimeError(f"no pad on port {port}")
 
 
-# the scan inputs that a net reaches through buffers, delay cells and
-# inverters, each with its inversion
+# the scan inputs that a net reaches through buffers, delay cells, a chain's
+# gate and inverters, each with its inversion
 def scan_loads(cells, loads, net):
     found = []
     nets = [(net, 0)]
@@ -57,7 +59,7 @@ def scan_loads(cells, loads, net):
             master, pins = cells[name]
             if pin == "SCD":
                 found.append((name, inverted))
-            elif BUFFERS.match(master) and "X" in pins:
+            elif (BUFFERS.match(master) or (GATE.match(name) and pin == "A")) and "X" in pins:
                 nets.append((pins["X"], inverted))
             elif INVERTERS.match(master) and "Y" in pins:
                 nets.append((pins["Y"], 1 - inverted))
