@@ -368,9 +368,14 @@ flip-flops, within 0.15 ns at the fast corner.
 * After the tree is built, a domain that arrives early in the shift mode is
   delayed at its mux's test input, at the slow corner, behind a buffer that
   restores the edge. Delay is added only there, so no functional path
-  changes. A domain that arrives late is left so: levelling the core up to
-  it raised the core's insertion, and the scan heads behind the AFE data
-  pads then missed hold.
+  changes. The core is levelled up to within 0.15 ns of the later AFE
+  domain at the slow corner. The AFE test chains are mostly wire, so their
+  lateness shrinks less from the slow corner to the fast one than the
+  core's tree does: 0.26 ns at the slow corner left the AFE0 domain
+  0.165 ns after the core at the fast corner. The ``tck`` domain, which
+  comes later still at the slow corner but within 0.08 ns of the core at
+  the fast one, is left so: levelling the core up to it raised the core's
+  insertion by 0.3 ns and the hold cells with it.
 
 Within each chain, every run of flip-flops in one domain and on one edge is
 ordered again after the tree is built, leaf by leaf, so that most links

@@ -127,7 +127,7 @@ proc place_delay {target_name cell name} {
 
 # Bring every gated branch of a tap level with the tap's latest one, then
 # every tap of a clock level with the latest tap.
-proc level_clock {taps half_period share} {
+proc level_clock {taps half_period share {floor 0.0}} {
   set added 0
   set tap_latency {}
   foreach tap $taps {
@@ -153,7 +153,7 @@ proc level_clock {taps half_period share} {
     }
     lappend tap_latency [list $tap $registers $latest_gated]
   }
-  set latest 0.0
+  set latest $floor
   foreach item $tap_latency {
     lassign $item tap registers gated
     set latest [expr {max($latest, $registers, $gated)}]
@@ -255,21 +255,30 @@ proc tap_mux {tap} {
 }
 
 # A domain that comes later than the core's registers in the shift mode
-# cannot be trimmed at its mux. Levelling the core up to it raised the
-# core's insertion by 0.3 ns, and the scan heads behind the AFE data pads
-# then missed hold by that much, while their padding was bounded by the
-# functional mode (before each scan input had its AND with test_mode), so
-# the core is not levelled to it.
+# cannot be trimmed at its mux. The AFE domains come late over their test
+# chains, which are mostly wire, so that their lateness shrinks less from
+# the slow corner to the fast one than the core's tree does: 0.26 ns late
+# here left the AFE0 domain 0.165 ns after the core at the fast corner,
+# over the 0.15 ns target (run 41). The core is levelled up to within
+# 0.15 ns of the latest AFE domain here. Levelling it up to the tck domain,
+# 0.6 ns later, raised its insertion by 0.3 ns and the hold cells with it
+# (run 33), and the tck domain ends within 0.08 ns of the core at the fast
+# corner without that.
 set_case_analysis 1 [get_ports test_mode]
 set latest_domain 0.0
+set latest_afe 0.0
 foreach tap $port_taps {
-  set latest_domain [expr {max($latest_domain, [shift_latency $tap])}]
+  set latency [shift_latency $tap]
+  set latest_domain [expr {max($latest_domain, $latency)}]
+  if {[regexp {^clock_afe} [dict get $tap name]]} {
+    set latest_afe [expr {max($latest_afe, $latency)}]
+  }
 }
 set_case_analysis 0 [get_ports test_mode]
-utl::info FLW 856 "test clock domains at [format %.3f $latest_domain] ns at most in the shift mode"
+utl::info FLW 856 "test clock domains at [format %.3f $latest_domain] ns at most in the shift mode, AFE domains at [format %.3f $latest_afe] ns"
 
 foreach share {0.6 0.8 1.0} {
-  lassign [level_clock $core_taps 4.34 $share] core_latency added
+  lassign [level_clock $core_taps 4.34 $share [expr {$latest_afe - 0.15}]] core_latency added
   utl::info FLW 845 "core_clk at [format %.3f $core_latency] ns, $added delay cells for [format %.0f [expr {100 * $share}]]%"
   estimate_parasitics -placement
 }
