@@ -1,5 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# The hold rounds time both corners, without the wires (see eco_slack). A
+# mending round (ECO_CORNER) times one corner alone on extracted wires.
+if {[info exists ::env(ECO_CORNER)]} {
+  foreach lib $::env([string toupper $::env(ECO_CORNER)]_LIB_FILES) {
+    read_liberty $lib
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -7,9 +15,34 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-proc extracted_slack {} {
+# The database has no resistance on the cut layers; these are the values
+# of the kit's technology LEF. Without them, a scan link that sign-off timed
+# at +0.03 ns of hold read +0.14 ns on extracted wires.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# The router's own extraction for timing comes from tools/, where it has
+# one; OpenROAD's extract_parasitics hands its result to the timer itself.
+if {[info exists ::env(EXTRACT_TCL)] && $::env(EXTRACT_TCL) ne ""} {
+  source $::env(EXTRACT_TCL)
+} else {
+  proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules
+  }
+}
+
+# The slack that the repair starts from, and that it leaves. In the hold
+# rounds the router's plain extraction, which the timer does not take, is
+# what the repair has always timed on: cell delays and pin loads without
+# the wires, hence their margins. A mending round times on the extraction.
+proc eco_slack {} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  if {[info exists ::env(ECO_CORNER)]} {
+    extract_for_timing $::env(RCX_RULES)
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -28,19 +61,63 @@ remove_fillers
 set before [locations]
 global_route -start_incremental
 
-# The incremental session drops the extracted parasitics, and the repair
-# estimates the wires from the placement, hence its margin.
-extracted_slack
+# Timed without wires, a scan link ended 0.035 ns over hold at sign-off,
+# against the 0.05 ns target, with 0.15 ns asked for (run 41). With both
+# corners loaded, the extraction reached the repair with the wrong delays:
+# it padded the tester inputs with up to twelve delay cells each, and the
+# functional setup failed by 0.63 ns at sign-off (run 43). With the fast corner alone, the
+# extracted hold slack came within 0.03 ns of sign-off's (runs 41 and 45),
+# so the last rounds mend the few ends left under the targets that way.
+eco_slack
 
-# This session's extraction read the tester inputs' hold at the fast corner
-# up to 0.18 ns better than sign-off did, so those paths get more margin
-# than the rest.
+# The tester inputs' hold at the fast corner read up to 0.18 ns better
+# here than at sign-off, so those paths get more margin than the rest.
 if {[info exists ::env(ECO_INPUT_MARGIN)]} {
   set tester_inputs [all_inputs -no_clocks]
   set_input_delay -clock [get_clocks scan_clk] -min [expr {-$::env(ECO_INPUT_MARGIN)}] $tester_inputs
 }
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+# A mending round puts one delay cell ahead of each end under its margin,
+# the least that makes up what is missing. The repair, timing the cells it
+# added on estimated wires against the rest extracted, put 600 cells on
+# 12 such ends (run 44).
+proc mend_hold {margin} {
+  set delays {sg13g2_dlygate4sd1_1 0.09 sg13g2_dlygate4sd2_1 0.15 sg13g2_dlygate4sd3_1 0.30}
+  set block [ord::get_db_block]
+  set count 0
+  set serial 900000
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set missing [expr {$margin - [get_property $path slack]}]
+    set chosen ""
+    foreach {cell delay} $delays {
+      set chosen $cell
+      if {$delay >= $missing} {
+        break
+      }
+    }
+    while {[$block findInst hold$serial] ne "NULL"} {
+      incr serial
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $chosen -load_pins $pin -location [list $x $y] -buffer_name hold$serial -net_name hold_net$serial
+    utl::info FLW 858 "[get_full_name $pin]: [format %.3f [get_property $path slack]] ns, $chosen ahead of it"
+    incr count
+  }
+  utl::info FLW 859 "$count delay cells for ends under [format %.2f $margin] ns"
+}
+
+if {[info exists ::env(ECO_CORNER)]} {
+  mend_hold $::env(ECO_HOLD_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+}
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
@@ -62,7 +139,7 @@ dict for {name net} $touched {
 utl::info FLW 851 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT)]]_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
@@ -72,6 +149,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extracted_slack
+eco_slack
 write_db $::env(ECO_OUTPUT)
 write_sdc [file rootname $::env(ECO_OUTPUT)].sdc
