@@ -259,7 +259,9 @@ outputs to ``out_data[3:0]``, holds ``out_clk`` low and leaves ``tdo``
 undriven. The test clock muxes drive the AFE and ``tck`` domains from
 ``clk``, the reset synchronizers are bypassed and the clock gates take
 their test enable. ``scan_en`` high shifts the chains and is read only
-while ``test_mode`` is high.
+while ``test_mode`` is high. Each chain's scan input reaches its first
+flip-flop through an AND with ``test_mode``, so that with ``test_mode`` low
+the AFE data pins reach no chain.
 
 The shift clock is ``scan_clk`` on ``clk`` at 25 MHz. The tester drives and
 samples every pin within 40% of the 40 ns period and holds ``rst_n`` and

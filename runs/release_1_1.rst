@@ -100,6 +100,66 @@ Run  Change                                                            Shift hol
   for the other mode's wires. The head then ends at +0.060 ns of shift hold
   and +0.065 ns of functional setup, and run 38 is the same layout.
 
+Closing the skew miss (runs 40 to 46)
+-------------------------------------
+
+Run 38 missed the clock report's skew at the slow corner, 0.857 ns against
+0.6 ns, at the first flop of chain 1, whose clock the ECO took from six
+levels up its tree so that its scan input, capped by the functional
+mode's 8.68 ns crossing bound, met shift-mode hold. Runs 40 to 46 were
+built in folders of their own and judged as runs 33 to 37 were.
+
+===  =================================================================  ==========  ==========  ==========  ===========
+Run  Change                                                             Shift hold  Func setup  Domains     Hold cells
+                                                                        fast (ns)   slow (ns)   fast (ns)   (um2)
+===  =================================================================  ==========  ==========  ==========  ===========
+40   an AND with ``test_mode`` ahead of each chain's first flop, put    +0.062      +1.083      0.181       19,097
+     in at the stitch; the head's early clock and bound taken out
+41   the same AND put in once the chains follow the tree               +0.035      +0.943      0.165       10,986
+42   41, the core levelled up to within 0.15 ns of the later AFE        +0.158      -0.231      0.062       32,512
+     domain, and the ECO's hold rounds timed on extracted wires
+43   42 with the hold rounds' margins at 0.08 and 0.03 ns              +0.121      -0.633                  19,158
+44   41 and the core's levelling of 42, with two mending rounds on      (flow)                              16,286
+     extracted wires at the fast corner by the repair command
+45   44 with one delay cell for each end under the margin, 0.08 ns      +0.052      +0.932      0.061       11,440
+46   45 with the mending margins at 0.10 and 0.05 ns                    +0.085      +0.932      0.061       11,570
+===  =================================================================  ==========  ==========  ==========  ===========
+
+* Run 40 gated each chain's scan input with ``test_mode``: the AFE data
+  pad then reaches no chain in the functional mode, so the path is timed
+  in the shift mode alone, where 24 ns leave room for any padding, and the
+  first flop needs no early clock. Put in at the stitch, before global
+  placement, the four gates moved the placement and the tree: the TAP's
+  parallel load from ``shift_high`` to ``update_law`` went from a mean hold
+  slack of 0.197 ns to 0.126 ns on wires estimated from the placement,
+  under the ECO's 0.15 ns margin, and took 615 hold cells. The shift-mode
+  domains were 0.181 ns apart at the fast corner.
+* Run 41 put the gates in with the chain order, after the tree
+  (``flow/scan_order.tcl``), so that the placement and tree are those of
+  run 38. Skew at the slow corner fell to 0.329 ns and the functional setup
+  rose to +0.943 ns. Two targets then missed: shift-mode hold, +0.035 ns on
+  a scan link from ``delay_line`` into ``history``, and the domains,
+  0.165 ns, the AFE0 domain after the core. Run 38 had met both narrowly,
+  and its early head had widened the core's spread.
+* The ECO's hold rounds time without the wires: the router's plain
+  extraction reaches no timer (``tools/extract.tcl``). Fed to the repair
+  with both corners loaded (runs 42 and 43), the extraction gave the
+  tester inputs up to twelve delay cells each, whose delay broke the
+  functional setup of the AFE inputs at sign-off. On the fast corner
+  alone, with the kit's cut resistances, the extracted hold slack of run
+  41's worst link was +0.05 ns against sign-off's +0.03 ns.
+* Run 42 also levelled the core up to within 0.15 ns of the later AFE
+  domain at the tree stage (``flow/post_cts.tcl``), which brought the
+  domains to 0.062 ns and raised the core's insertion from 2.572 to
+  2.722 ns at the slow corner. That change stands in runs 44 to 46.
+* Runs 44 to 46 keep the hold rounds as before and add two mending rounds
+  on extracted wires at the fast corner, in the shift mode and then in the
+  functional mode. The repair command there put 600 cells on 12 ends (run
+  44), timing the cells it added on estimated wires against the rest
+  extracted. One delay cell ahead of each end under the margin put 12
+  cells at 0.08 ns (run 45), after which sign-off read +0.052 ns at a link
+  that the round had read above 0.08 ns, and 21 cells at 0.10 ns (run 46).
+
 Before and after
 ----------------
 

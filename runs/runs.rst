@@ -54,6 +54,15 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 37   27       1,216.32   GDS             +0.06     0.00      +0.060                                         ``release_1_1.rst``
 38   27       1,216.32   GDS             +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
 39   27       1,216.32   release         +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
+40   27       1,216.32   GDS             +1.08     0.00      +0.062                                852,327      ``release_1_1.rst``
+41   27       1,216.32   GDS             +0.94     0.00      +0.035                                843,877      ``release_1_1.rst``
+42   27       1,216.32   GDS             -0.23     -0.23     +0.158                                865,565      ``release_1_1.rst``
+43   27       1,216.32   GDS             -0.63     -1.31     +0.121                                852,204      ``release_1_1.rst``
+44   27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
+45   27       1,216.32   GDS             +0.93     0.00      +0.052                                844,500      ``release_1_1.rst``
+46   27       1,216.32   GDS             +0.93     0.00      +0.085                                844,630      ``release_1_1.rst``
+47   27       1,216.32   GDS             +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
+48   27       1,216.32   release         +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -73,4 +82,10 @@ are release 1.1's layouts, each timed by sign-off's ``slack`` check except
 one build. Run 38 is release 1.1's ``make signoff`` from a clean checkout,
 recorded in ``signoff.csv``, and run 39 the release run on its build. From
 run 38 the global route ends with one gcell edge on Metal4 over its
-adjusted capacity by one track, which detailed routing cleared.
+adjusted capacity by one track, which detailed routing cleared. Runs 40
+to 46 are the layouts that closed release 1.1's skew miss, each timed by
+sign-off's ``slack`` check except 44, which only the ECO's logs and the
+hold-area check judged. Run 47 is the ``make signoff`` from a clean
+checkout of 3a26236, recorded in ``signoff.csv``, and run 48 the release
+run on its build; its global route ends with 2 gcell edges over capacity by
+one track each, which detailed routing cleared.

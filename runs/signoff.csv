@@ -3,17 +3,17 @@ maladeta,bench_ascan_latency_cycles,16.5
 maladeta,bench_beam_sample_cycles,6
 maladeta,bench_power_from_ns,2.03745e+06
 maladeta,bench_power_to_ns,2.69955e+06
-maladeta,cell_area_um2,844465
+maladeta,cell_area_um2,844630
 maladeta,core_area_um2,3.20459e+06
 maladeta,die_area_um2,6.50604e+06
-maladeta,excepted_endpoints,1884
+maladeta,excepted_endpoints,1880
 maladeta,exceptions,13
-maladeta,hold_slack_ns,0.060073
+maladeta,hold_slack_ns,0.084988
 maladeta,max_delays_ns,8.68
 maladeta,multicycles,3
 maladeta,period_ns,8.68
-maladeta,power_mw,37.6173
-maladeta,setup_slack_ns,0.064698
+maladeta,power_mw,37.56
+maladeta,setup_slack_ns,0.932275
 maladeta,synth_cells,32591
-maladeta,timed_endpoints,38945
-maladeta,wire_length_um,2.95443e+06
+maladeta,timed_endpoints,38940
+maladeta,wire_length_um,2.95665e+06
