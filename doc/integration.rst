@@ -8,7 +8,7 @@ flat level, ``maladeta``, so every view below describes the whole chip.
 
 The views are built by ``make handoff`` from the final database of the flow
 and the parasitics of the sign-off run on it. All figures in this document
-come from run 38 of the run table, the ``make signoff`` of release 1.1
+come from run 47 of the run table, the ``make signoff`` of release 1.1
 from a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README,
 section Release 1.1), and from the hand-off built on it.
 
@@ -23,7 +23,7 @@ The inputs
 are Makefile variables, so the views of another run are built with, for
 example::
 
-   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 38"
+   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 47"
 
 The target fails when the final database is not the one that the sign-off
 report judged (its GDS and database hashes are compared with the report's
@@ -154,24 +154,21 @@ Clocks
      - 40
      - ``shift``
 
-The clock report of run 38 gives the insertion of ``core_clk`` from the
+The clock report of run 47 gives the insertion of ``core_clk`` from the
 ``clk`` pad and its skew over flip-flops and SRAM clock pins, each SRAM's
 internal latency included, against limits of 3.5 ns and 0.6 ns:
 
 ==========  ==============  =========
 Corner      Insertion (ns)  Skew (ns)
 ==========  ==============  =========
-slow        2.624           0.857
-typical     1.706           0.516
-fast        1.184           0.341
+slow        2.722           0.468
+typical     1.787           0.377
+fast        1.249           0.314
 ==========  ==============  =========
 
-The skew misses its limit at the slow corner at one flip-flop, the first
-flop of scan chain 1, whose clock the hold repair takes from high in its
-tree (Maladeta-UFD README, section Release 1.1). Without it the core's
-flip-flops arrive from 2.221 ns at that corner. In the functional mode
-that flop is an ordinary register of ``history``, captured 0.45 ns early;
-its setup and hold are met as the sign-off reports them.
+In the ``shift`` mode, where ``clk`` drives every domain, the registers of
+the AFE and ``tck`` domains arrive within 0.061 ns of the core's
+flip-flops at the fast corner (0.226 ns at the slow corner).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -183,18 +180,18 @@ cycle after ``out_clk`` rises, so the host sees 13.02 ns from change to
 capture. The derivation of both budgets is in Maladeta-UFD chip plan,
 sections Host-port timing and AFE input window.
 
-The worst slack at the pins in run 38, from the read-back of the hand-off
+The worst slack at the pins in run 47, from the read-back of the hand-off
 netlist, SPEF and SDC:
 
 ===========================  ==========  ==========  ==========
 Pins, ``func`` mode          Check       Slow (ns)   Fast (ns)
 ===========================  ==========  ==========  ==========
-``afe0_*``, ``afe1_*``       setup       +0.065      +2.226
-``afe0_*``, ``afe1_*``       hold        +0.500      +1.013
-``out_*``, ``irq``           setup       +5.061      +5.166
-``out_*``, ``irq``           hold        +1.132      +2.259
-``tms``, ``tdi``             hold        +1.818      +0.677
-``tdo``                      setup       +1.478      +6.193
+``afe0_*``, ``afe1_*``       setup       +3.596      +6.137
+``afe0_*``, ``afe1_*``       hold        +0.392      +0.954
+``out_*``, ``irq``           setup       +5.409      +5.193
+``out_*``, ``irq``           hold        +1.147      +2.241
+``tms``, ``tdi``             hold        +1.961      +0.696
+``tdo``                      setup       +1.496      +6.199
 ===========================  ==========  ==========  ==========
 
 ``enc_a``, ``enc_b``, ``rst_n`` and ``trst_n`` are synchronized inside the
@@ -234,7 +231,7 @@ and both AFE domains and keeps the configuration, the TAP state, the law
 table and the history. While it is low, ``out_clk`` and ``out_valid`` are
 low, no AFE frame is accepted and no firing starts. ``trst_n`` alone resets
 the TAP controller, the instruction register and the TAP's refusal flags,
-and keeps the configuration and the core state. In run 38 the bench's reset
+and keeps the configuration and the core state. In run 47 the bench's reset
 test and the four-state reset check on the final netlist passed (no control
 output unknown over 400 core cycles after reset).
 
@@ -268,8 +265,8 @@ samples every pin within 40% of the 40 ns period and holds ``rst_n`` and
 ``trst_n`` high while it shifts, because the bypassed synchronizers bring
 them straight to the reset pins. A load of 2,048 bits takes 81.9 us. The
 order of the flip-flops in each chain follows the clock tree, leaf by leaf,
-within each run of one domain and one edge. In run 38 the ``shift`` mode
-met setup by +0.875 ns (slow) and hold by +0.060 ns (fast), and the scan
+within each run of one domain and one edge. In run 47 the ``shift`` mode
+met setup by +1.031 ns (slow) and hold by +0.085 ns (fast), and the scan
 shift simulation of the final netlist flushed all four chains with no
 wrong bit.
 
@@ -292,8 +289,8 @@ The core supply pads feed a core ring on TopMetal1 and TopMetal2, and the
 I/O supplies run through the pad ring by abutment. Each supply is one pin
 of the abstract with a shape on each of its six bond pads.
 
-The static IR drop of run 38, with the chip fed only at the core supply
-pads and the activity of the bench's workload, was 0.33% on the worse rail
+The static IR drop of run 47, with the chip fed only at the core supply
+pads and the activity of the bench's workload, was 0.34% on the worse rail
 (4.0 mV), against a limit of 3% for each rail. The chip took 37.6 mW in
 that workload at the typical corner, of which 8.6 mW in the pads.
 
@@ -302,7 +299,7 @@ Read-back
 
 ``make handoff`` reads every view once with a tool that uses it. A
 read-back that fails, and a log with an error, an unknown name or no result
-line, fails the target. On the views of run 38:
+line, fails the target. On the views of run 47:
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +307,7 @@ line, fails the target. On the views of run 38:
 
    * - View
      - Read-back
-     - Run 38
+     - Run 47
    * - netlist, SPEF, SDC
      - OpenSTA links ``maladeta.v`` against the corner's Liberty, reads the
        written SDC and the SPEF, and reports the worst setup and hold slack
@@ -326,8 +323,8 @@ line, fails the target. On the views of run 38:
        netlist and SPEF with the same SDC does the same, and each pin must
        agree within 2% of the period of its own clock.
      - 80 pin checks at each corner; largest differences at the slow
-       corner +0.330 ns on the AFE pins (0.521 allowed), +0.092 ns on the
-       host port (0.347 allowed), +1.878 ns on ``tdo`` hold (2.000 allowed)
+       corner +0.317 ns on the AFE pins (0.521 allowed), +0.103 ns on the
+       host port (0.347 allowed), +1.846 ns on ``tdo`` hold (2.000 allowed)
    * - LEF
      - OpenROAD reads the abstract into the final database and compares
        its size with the die and each pin, shape by shape, with the ports
@@ -343,7 +340,7 @@ line, fails the target. On the views of run 38:
        ``maladeta.pg.v`` is linked by OpenROAD against the LEF views, and
        its instance count must equal the database's logic instances with
        no supply pin left open.
-     - 41,776 instances, 60 ports, 0 open supply pins
+     - 41,873 instances, 60 ports, 0 open supply pins
    * - pad table
      - compared side by side with the board order of the floorplan
      - 80 pads in the board order
@@ -353,9 +350,9 @@ and hold constraints are single values taken at an ideal input edge and
 would not follow the driver's slew. Its differences come from two known
 gaps. ``write_timing_model`` leaves the 5% OCV derate out of the setup and
 hold constraints (it reaches the clock-to-output arcs only through the
-board's own derate), so the AFE and TAP inputs read up to 0.30 ns better
+board's own derate), so the AFE and TAP inputs read up to 0.32 ns better
 than flat. The model has no three-state arcs, so the hold of ``tdo``, whose
-worst flat path runs through the pad's output enable, reads 1.9 ns better.
+worst flat path runs through the pad's output enable, reads 1.8 ns better.
 The pins bounded without a clock (``enc_a``, ``enc_b``, ``rst_n``,
 ``trst_n``, ``fire``, ``law[2:0]``, ``alarm``) are not compared, because
 their flat bound leaves out the clock latency that the model's arcs
@@ -378,7 +375,7 @@ Not checked
   the drop on ``VDD`` and ``VSS``.
 * Supply sequencing, ESD and latch-up were not analysed.
 * The kit's extra DRC rules run in every whole ``make signoff``, which asks
-  for them (``[decks] extra_rules``), and runs 31 and 38 passed them. Only the
-  release run leaves them out, as the sign-off command does above 10,000
-  cells unasked. The SRAMs, pad cells, bond pads and fillers were checked
+  for them (``[decks] extra_rules``), and runs 31, 38 and 47 passed them.
+  Only the release run leaves them out, as the sign-off command does above
+  10,000 cells unasked. The SRAMs, pad cells, bond pads and fillers were checked
   as black boxes by DRC and LVS.

@@ -459,9 +459,10 @@ west and leave on ``out_data[3:0]`` on the east, where the top module selects
 placement, west to east. Each chain's first flip-flop reads its scan input
 through an AND with ``test_mode``, so that in the functional mode the AFE
 data pad reaches only its receiver, and the path to the chain is timed in
-the shift mode alone, where 24 ns leave room for any hold padding. In test mode the test clock muxes drive the AFE and
-``tck`` domains from ``clk``, the reset synchronizers are bypassed and the
-clock gates take their test enable. The falling-edge flip-flops (AFE capture,
+the shift mode alone, where 24 ns leave room for any hold padding. In test
+mode the test clock muxes drive the AFE and ``tck`` domains from ``clk``,
+the reset synchronizers are bypassed and the clock gates take their test
+enable. The falling-edge flip-flops (AFE capture,
 ``out_clk`` divider, TDO) are placed ahead of the rising-edge ones in their
 chain or separated from them by lockup latches. The tester takes 40% of the
 40 ns period at each port, which leaves 24 ns inside the chip for the path
@@ -755,13 +756,13 @@ counts by unit are the measured ones above.
 .. table:: Final layout
 
    =============================  ==================  ===================  ===================  ===================
-   Figure                         Planned             Run 25               Run 31               Run 38
+   Figure                         Planned             Run 25               Run 31               Run 47
    =============================  ==================  ===================  ===================  ===================
-   final cell area (um2)          746,000 to 767,000  891,984              880,071              844,465
-   clock tree (um2)               27,000 to 48,000    56,549               43,219               43,778
-   repair (um2)                   (with the tree)     56,758               52,676               46,643
-   hold cells (um2)               (with the tree)     22,052               26,866               11,055
-   hold buffer area (% of cells)  under 8             2.47                 3.05                 1.31
+   final cell area (um2)          746,000 to 767,000  891,984              880,071              844,630
+   clock tree (um2)               27,000 to 48,000    56,549               43,219               43,908
+   repair (um2)                   (with the tree)     56,758               52,676               46,583
+   hold cells (um2)               (with the tree)     22,052               26,866               11,570
+   hold buffer area (% of cells)  under 8             2.47                 3.05                 1.37
    final utilization (%)          52.3 to 53.0        53.1                 52.7                 52.7
    core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66  1,216.32 x 2,634.66
    die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360     1,936.32 x 3,360
@@ -770,7 +771,7 @@ counts by unit are the measured ones above.
 Run numbers are those of the run table in ``runs/``. The tree, repair and
 hold areas are those that ``make buffer-causes`` gives for the final
 layout. Its split by cause and the changes between runs 25 and 31 are in
-the run record Closure, those of release 1.1 (run 38) in the run record
+the run record Closure, those of release 1.1 (run 47) in the run record
 Release 1.1, and the corrected budget in the table of section Die and
 core.
 

@@ -3,13 +3,12 @@ Release 1.1
 
 Release 1.1 recovers clock-tree, hold and repair area and workload power of
 release 1.0 at their causes, with every target of 1.0 kept. It is the
-layout of commit 9e9b641 ("Leave the scan heads 0.13 ns, not 0.23, of the
-functional bound for the other mode's wires"). Run 38 built it from a
-clean clone with ``make signoff SIGNOFF_FLAGS=--record``, and run 39 is
-the sign-off command's release run on the same build.
-
-Run 39 ran in the same checkout, with run 38's ``runs/signoff.csv`` in
-place, which is the content that the records commit adds:
+layout of commit 3a26236 ("ECO: two mending rounds on extracted wires at
+the fast corner"). Run 47 built it from a clean clone with an empty HOME
+by ``make signoff SIGNOFF_FLAGS=--record``, which ended ``SIGNOFF PASS``
+with every project check passing in 51 minutes on 8 threads. Run 48 is
+the sign-off command's release run on the same build, in the same
+checkout, with run 47's ``runs/signoff.csv`` in place:
 
 .. code-block:: text
 
@@ -19,23 +18,30 @@ Its verdict:
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 598 s
-   PASS  mutants      2 of 2 items passed, 1389 s
+   PASS  slack        36 of 36 items passed, 445 s
+   PASS  mutants      2 of 2 items passed, 1135 s
            note: survivor 17 (all): rtl/sram_256x32.v:15: '~write' stuck at 1, in the logic of u_core.u_delay_line.u_ram2.rdata
-   PASS  drc          3 of 3 items passed, 1533 s
+   PASS  drc          3 of 3 items passed, 1394 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-   PASS  lvs          27 of 27 items passed, 1754 s
+   PASS  lvs          27 of 27 items passed, 1587 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS maladeta: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 A release counts the design's own bench alone, so mutant 17, which the
-extra bench catches, shows as a survivor there. Run 38 ran the extra DRC
+extra bench catches, shows as a survivor there. Run 47 ran the extra DRC
 rules with the main rules and density, and passed. ``signoff/pending`` is
-empty. ``make handoff`` on run 38's build read every view back and passed:
-all 12 slacks equal the sign-off's within 0.001 ns, and its ``MANIFEST``
-names both commits (the checkout's, with run 38's record as a local
-change, and the layout's, 9e9b641).
+empty. ``make handoff`` on run 47's build (``HANDOFF_RUN="run 47"``) read
+every view back and passed: all 12 slacks equal the sign-off's within
+0.001 ns, and its ``MANIFEST`` of 58 files names both commits (the
+checkout's, with run 47's record as a local change, and the layout's,
+3a26236).
+
+Run 38, on commit 9e9b641 ("Leave the scan heads 0.13 ns, not 0.23, of the
+functional bound for the other mode's wires"), was the first candidate and
+run 39 its release run, which passed. Run 38's clock report missed the
+skew at the slow corner, and runs 40 to 46 closed it (section Closing the
+skew miss).
 
 Where each figure came from
 ---------------------------
@@ -103,11 +109,16 @@ Run  Change                                                            Shift hol
 Closing the skew miss (runs 40 to 46)
 -------------------------------------
 
-Run 38 missed the clock report's skew at the slow corner, 0.857 ns against
-0.6 ns, at the first flop of chain 1, whose clock the ECO took from six
-levels up its tree so that its scan input, capped by the functional
-mode's 8.68 ns crossing bound, met shift-mode hold. Runs 40 to 46 were
-built in folders of their own and judged as runs 33 to 37 were.
+Run 38 missed the clock report's skew at the slow corner:
+
+.. code-block:: text
+
+   FAIL clock report slow: core_clk insertion 2.624 ns (limit 3.5), skew 0.857 ns (limit 0.6) over flip-flops and SRAM clock pins, shift-mode domains within 0.342 ns of the core's registers; failed: skew
+
+The skew was set at the first flop of chain 1, whose clock the ECO took
+from six levels up its tree so that its scan input, capped by the
+functional mode's 8.68 ns crossing bound, met shift-mode hold. Runs 40 to
+46 were built in folders of their own and judged as runs 33 to 37 were.
 
 ===  =================================================================  ==========  ==========  ==========  ===========
 Run  Change                                                             Shift hold  Func setup  Domains     Hold cells
@@ -115,10 +126,10 @@ Run  Change                                                             Shift ho
 ===  =================================================================  ==========  ==========  ==========  ===========
 40   an AND with ``test_mode`` ahead of each chain's first flop, put    +0.062      +1.083      0.181       19,097
      in at the stitch; the head's early clock and bound taken out
-41   the same AND put in once the chains follow the tree               +0.035      +0.943      0.165       10,986
+41   the same AND put in once the chains follow the tree                +0.035      +0.943      0.165       10,986
 42   41, the core levelled up to within 0.15 ns of the later AFE        +0.158      -0.231      0.062       32,512
      domain, and the ECO's hold rounds timed on extracted wires
-43   42 with the hold rounds' margins at 0.08 and 0.03 ns              +0.121      -0.633                  19,158
+43   42 with the hold rounds' margins at 0.08 and 0.03 ns               +0.121      -0.633                  19,158
 44   41 and the core's levelling of 42, with two mending rounds on      (flow)                              16,286
      extracted wires at the fast corner by the repair command
 45   44 with one delay cell for each end under the margin, 0.08 ns      +0.052      +0.932      0.061       11,440
@@ -163,7 +174,7 @@ Run  Change                                                             Shift ho
 Before and after
 ----------------
 
-Release 1.0 is run 31 and release 1.1 run 38, each a ``make signoff
+Release 1.0 is run 31 and release 1.1 run 47, each a ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone. Areas are those of ``make
 buffer-causes`` and the hold-area check, the domain spread that of the
 clock report, and power that of the sign-off's ``power`` check on the same
@@ -172,39 +183,39 @@ workload window (2,037,450 to 2,699,550 ns of the bench's workload run).
 ==============================================  ============  ============  ===============
 Figure                                          Release 1.0   Release 1.1   Target of 1.1
 ==============================================  ============  ============  ===============
-cell area (um2)                                 880,071       844,465       at most 860,000
-clock tree (um2)                                43,219        43,778
+cell area (um2)                                 880,071       844,630       at most 860,000
+clock tree (um2)                                43,219        43,908
 of which the tree builder's cells               31,603        34,782
-of which levelling delay cells (cells)          10,338 (975)  7,989 (760)
-repair (um2)                                    52,676        46,643
-of which the nets over the fanout limit of 8    43,678        38,598
-buffers on those nets, and their least count    5,842, 4,051  4,999, 3,915
-hold cells (um2)                                26,866        11,055        at most 16,000
-of which the shift-mode ECO after routing       21,793        8,450
-power on the workload (mW)                      41.69         37.62         at most 39.6
-registers                                       12.39         9.33
-clock                                           8.02          7.02
+of which levelling delay cells (cells)          10,338 (975)  8,119 (763)
+repair (um2)                                    52,676        46,583
+of which the nets over the fanout limit of 8    43,678        38,607
+buffers on those nets, and their least count    5,842, 4,051  5,006, 3,915
+hold cells (um2)                                26,866        11,570        at most 16,000
+of which the cells added after routing          21,793        8,963
+power on the workload (mW)                      41.69         37.56         at most 39.6
+registers                                       12.39         9.32
+clock                                           8.02          6.97
 SRAMs                                           10.23         10.23
 pads                                            8.61          8.61
-combinational                                   2.44          2.43
+combinational                                   2.44          2.44
 flip-flops behind a clock gate                  5,195         6,291
 clock-pin toggles saved by the gates            61.5%         73.5%
-shift hold, fast corner (ns)                    +0.023        +0.060        at least +0.05
-shift-mode domains against the core, fast (ns)  0.267         0.145         within 0.15
+shift hold, fast corner (ns)                    +0.023        +0.085        at least +0.05
+shift-mode domains against the core, fast (ns)  0.267         0.061         within 0.15
 core width (um)                                 1,240.32      1,216.32
 die area (um2)                                  6,586,675     6,506,035     below 6,586,675
 utilization (%)                                 52.7          52.7          53
-setup, func, slow (ns)                          +1.354        +0.065        0
-hold, func, fast (ns)                           +0.087        +0.072        0
-setup, shift, slow (ns)                         +0.984        +0.875        0
-core_clk insertion, slow and fast (ns)          2.699, 1.212  2.624, 1.184  3.5
-skew with SRAM latency, slow (ns)               0.317         0.857         0.6
-skew with SRAM latency, typical and fast (ns)   0.267, 0.221  0.516, 0.341  0.6
+setup, func, slow (ns)                          +1.354        +0.932        0
+hold, func, fast (ns)                           +0.087        +0.086        0
+setup, shift, slow (ns)                         +0.984        +1.031        0
+core_clk insertion, slow and fast (ns)          2.699, 1.212  2.722, 1.249  3.5
+skew with SRAM latency, slow (ns)               0.317         0.468         0.6
+skew with SRAM latency, typical and fast (ns)   0.267, 0.221  0.377, 0.314  0.6
 logic cells                                     32,375        30,404        about 32,000
 synthesized cells, buffers included             34,665        32,591
 coverage, lines and branches (%)                99.1, 94.2    99.1, 94.3    90
 mutants caught, all and control                 29/30, 18/20  30/30, 18/20  26/30, 14/20
-IR drop (%)                                     0.36          0.33          3
+IR drop (%)                                     0.36          0.34          3
 ==============================================  ============  ============  ===============
 
 Release 1.0's domain figure is how far its ``tck`` registers came after the
@@ -217,8 +228,8 @@ units that release 1.0 left ungated now save from 23% (``tvg``) to 96%
 (``gate_tracker``) of their clock-pin toggles, and ``beamformer``,
 ``echo_detector`` and ``clock_reset`` stay ungated.
 
-The clock gates change no register's value: run 38's placed netlist was
-proved equal to the RTL of release 1.0 (commit 72b444e, without the gates)
+The clock gates change no register's value: the placed netlist of runs
+38 and 47 (one file, SHA-256 49f1d3a804ffd0ff...) was proved equal to the RTL of release 1.0 (commit 72b444e, without the gates)
 by ``tools/equivalence.sh`` with that RTL as the reference, as ``make
 equivalence`` runs it with the present one: ``EQUIVALENT (exit 0)``, the
 certificate of mode replace accepted with ``test_mode`` and ``scan_en`` at 0.
@@ -230,24 +241,28 @@ The sign-off's ``mutants`` figure counts the extra bench: mutant 17 is
 caught by the RAM pin check. A release counts the design's own bench alone,
 which gives 29 of 30 as before.
 
-Run 38's verdict and its project checks:
+Run 47's verdict and its project checks:
 
 .. code-block:: text
 
-   PASS  slack        36 of 36 items passed, 1036 s
-   PASS  rtl          7 of 7 items passed, 1419 s
-           note: not a full proof: 86 of 26435 compare points rest on 20000 random cycles (u_core.u_beamformer.gen_lane[0].interpolated[10], ...)
-   PASS  power        6 of 6 items passed, 1491 s
-   PASS  drc          3 of 3 items passed, 2759 s
+   PASS  slack        36 of 36 items passed, 937 s
+   PASS  rtl          7 of 7 items passed, 990 s
+           note: not a full proof: 87 of 26435 compare points rest on 20000 random cycles (u_core.u_beamformer.gen_lane[0].interpolated[10], ...)
+   PASS  power        6 of 6 items passed, 1263 s
+   PASS  lvs          27 of 27 items passed, 1952 s
+   PASS  drc          3 of 3 items passed, 2299 s
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS maladeta: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   FAIL clock report slow: core_clk insertion 2.624 ns (limit 3.5), skew 0.857 ns (limit 0.6) over flip-flops and SRAM clock pins, shift-mode domains within 0.342 ns of the core's registers; failed: skew
-   PASS clock report typical: core_clk insertion 1.706 ns (limit 3.5), skew 0.516 ns (limit 0.6) ...
-   PASS clock report fast: core_clk insertion 1.184 ns (limit 3.5), skew 0.341 ns (limit 0.6) ..., shift-mode domains within 0.145 ns of the core's registers (limit 0.15), worst hold 0.060 ns (limit 0.0) in modes func and shift
-   PASS hold buffer area: 1.31% of cell area (limit 8%), 1085 buffers, 11055 um2 (limit 16000) of 844465 um2
-   PASS utilization: 52.7% (target 53%, 52 to 54 accepted), cells 844465 um2, macros 843673 um2, core 3204590 um2
+   PASS clock report slow: core_clk insertion 2.722 ns (limit 3.5), skew 0.468 ns (limit 0.6) over flip-flops and SRAM clock pins, shift-mode domains within 0.226 ns of the core's registers
+   PASS clock report typical: core_clk insertion 1.787 ns (limit 3.5), skew 0.377 ns (limit 0.6) ...
+   PASS clock report fast: core_clk insertion 1.249 ns (limit 3.5), skew 0.314 ns (limit 0.6) ..., shift-mode domains within 0.061 ns of the core's registers (limit 0.15), worst hold 0.085 ns (limit 0.0) in modes func and shift
+   PASS hold buffer area: 1.37% of cell area (limit 8%), 1170 buffers, 11570 um2 (limit 16000) of 844630 um2
+   PASS utilization: 52.7% (target 53%, 52 to 54 accepted), cells 844630 um2, macros 843673 um2, core 3204590 um2
    PASS scan shift: chains of 2048, 2048, 2047, 2048 flip-flops, at least 256 bits each flushed through intact at 25 MHz
-   project checks failed: clock-report
+   PASS reset xcheck netlist: 10 control outputs known over 400 core cycles after reset
+   PASS signal layers: every signal wire on Metal1 to Metal5 (...)
+   PASS latency: bench_max_ascan_latency_cycles 20.06 (limit 24), bench_beam_sample_cycles 6 (limit 6)
+   project checks pass
 
 .. image:: final.png
    :width: 240
@@ -256,45 +271,32 @@ Run 38's verdict and its project checks:
 What is open
 ------------
 
-* The clock report fails the skew at the slow corner: 0.857 ns against
-  0.6 ns. One flip-flop makes it, ``u_core/u_history/tag[50].valid``, the
-  first flop of chain 1, whose clock the ECO takes from six levels up its
-  tree (1.767 ns, against 2.221 ns for the earliest other core flip-flop).
-  Its scan input comes from ``afe0_data[1]``, 1,300 um away, and the
-  functional mode bounds that path to 8.68 ns less the 5.0 ns input delay,
-  so its hold padding is capped. The hold repair's delay cells give about
-  0.3 of their slow delay at the fast corner, the clock tree about 0.45, so
-  under that cap the head meets hold at the fast corner only with a clock
-  this early. The trials: its clock no earlier than the earliest flip-flop
-  missed hold by 0.028 ns (run 36a); four levels up, which keeps the skew,
-  was not run, since five missed; plain buffers ahead of its scan input
-  instead met hold (+0.060 ns) but broke the functional bound by 0.518 ns
-  (a trial after run 38, not kept). Release 1.1 keeps the early clock, so that the
-  sign-off's hold passes, and the skew target of the requirements is missed
-  at that one flop. The next thing to try is a scan input that the
-  functional mode does not time: an AND with ``test_mode`` ahead of each
-  chain's first flop, so that the shift mode alone bounds its padding.
-* The domains lie within 0.145 ns of the core's flip-flops at the fast
-  corner, inside the 0.15 ns target with 5 ps to spare; the AFE0 domain
-  sets it. A trial layout put it at 0.163 ns.
-* The functional setup slack at the slow corner is +0.065 ns, on the same
-  scan head's path, which carries nothing in that mode; the next worst is
-  +1.06 ns.
+* The ECO's three hold rounds time without wires, since the router's plain
+  extraction reaches no timer (``tools/extract.tcl``), and their margins
+  of 0.15, 0.12 and 0.2 ns stand on that. Only the two mending rounds time
+  on extracted wires, at the fast corner, and they read hold up to 0.03 ns
+  better than sign-off does, which their margins of 0.10 and 0.05 ns
+  allow for.
+* The shift-mode domains meet the 0.15 ns target at the fast corner, where
+  the target lies. At the slow corner the latest ``tck`` register comes
+  0.226 ns after the core's latest flip-flop, and shift-mode hold there is
+  +0.345 ns.
 * Levelling cells were not taken on as a change of their own. They fell
-  from 975 cells (10,338 um2) to 760 (7,989 um2), most of it at the last
-  drivers (532 to 261 cells), with the new placement and tree, not by a
+  from 975 cells (10,338 um2) to 763 (8,119 um2), most of it at the last
+  drivers (532 to 255 cells), with the new placement and tree, not by a
   change aimed at them.
+* The global route ends with two gcell edges over their capacity by one
+  track each, which detailed routing clears.
 * The slot and law-load checks of the extra bench bind to ``ufd_core``,
   which the sign-off's mutant runs flatten away; there they print that they
   did not run, and only the RAM pin check runs.
 * ``make mutant-proofs`` still proves mutant 96 under its assumption; the
   assumption is now checked by the extra bench's law-load check in every
   test on the RTL, not proved.
-* The rtl check's 86 compare points of the beamformer's ``interpolated``
+* The rtl check's 87 compare points of the beamformer's ``interpolated``
   products rest on 20,000 random cycles there. The equivalence of the
   placed netlist with the RTL (``make equivalence``) decides every compare
   point in full, these included, but covers the netlist before the tree,
   repair and hold cells; no proof covers those points on the final netlist.
 * The Liberty model of the hand-off still has no OCV, no three-state arcs
   and no shift-mode model; this release did not touch them.
-

@@ -43,24 +43,24 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 31   27       1,240.32   GDS             +1.35     0.00      +0.087     0         0    52.7%  880,071      ``closure.rst``
 32   27       1,240.32   release         +1.35     0.00      +0.087     0         0    52.7%  880,071      ``release_1_0.rst``
 33   27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
-34   27       1,216.32   GDS             +0.20     0.00      -0.329                                874,621      ``release_1_1.rst``
+34   27       1,216.32   GDS             +0.20     0.00      -0.329                           874,621      ``release_1_1.rst``
 35a  27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
-35b  27       1,216.32   GDS             +0.17     0.00      -0.125                                844,534      ``release_1_1.rst``
+35b  27       1,216.32   GDS             +0.17     0.00      -0.125                           844,534      ``release_1_1.rst``
 35c  27       1,216.32   GDS             +0.17     0.00      -0.079                                         ``release_1_1.rst``
-35d  27       1,216.32   GDS             +0.88     0.00      +0.055                         52.7%  844,191      ``release_1_1.rst``
-35e  27       1,216.32   GDS             +0.16     0.00      +0.060                         52.7%  844,436      ``release_1_1.rst``
+35d  27       1,216.32   GDS             +0.88     0.00      +0.055                    52.7%  844,191      ``release_1_1.rst``
+35e  27       1,216.32   GDS             +0.16     0.00      +0.060                    52.7%  844,436      ``release_1_1.rst``
 36a  27       1,216.32   GDS             +0.15     0.00      -0.028                                         ``release_1_1.rst``
-36   27       1,216.32   GDS             +0.18     0.00      +0.040                         52.7%  844,451      ``release_1_1.rst``
+36   27       1,216.32   GDS             +0.18     0.00      +0.040                    52.7%  844,451      ``release_1_1.rst``
 37   27       1,216.32   GDS             +0.06     0.00      +0.060                                         ``release_1_1.rst``
 38   27       1,216.32   GDS             +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
 39   27       1,216.32   release         +0.06     0.00      +0.060     1         0    52.7%  844,465      ``release_1_1.rst``
-40   27       1,216.32   GDS             +1.08     0.00      +0.062                                852,327      ``release_1_1.rst``
-41   27       1,216.32   GDS             +0.94     0.00      +0.035                                843,877      ``release_1_1.rst``
-42   27       1,216.32   GDS             -0.23     -0.23     +0.158                                865,565      ``release_1_1.rst``
-43   27       1,216.32   GDS             -0.63     -1.31     +0.121                                852,204      ``release_1_1.rst``
+40   27       1,216.32   GDS             +1.08     0.00      +0.062                           852,327      ``release_1_1.rst``
+41   27       1,216.32   GDS             +0.94     0.00      +0.035                           843,877      ``release_1_1.rst``
+42   27       1,216.32   GDS             -0.23     -0.23     +0.158                           865,565      ``release_1_1.rst``
+43   27       1,216.32   GDS             -0.63     -1.31     +0.121                           852,204      ``release_1_1.rst``
 44   27       1,216.32   ECO             (flow)    (flow)    (flow)                                         ``release_1_1.rst``
-45   27       1,216.32   GDS             +0.93     0.00      +0.052                                844,500      ``release_1_1.rst``
-46   27       1,216.32   GDS             +0.93     0.00      +0.085                                844,630      ``release_1_1.rst``
+45   27       1,216.32   GDS             +0.93     0.00      +0.052                           844,500      ``release_1_1.rst``
+46   27       1,216.32   GDS             +0.93     0.00      +0.085                           844,630      ``release_1_1.rst``
 47   27       1,216.32   GDS             +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
 48   27       1,216.32   release         +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
