@@ -169,7 +169,11 @@ the test or run that covers them.
 Release 1.1 changed the test clocks and added clock gates in the RTL. The
 plan's subsections Test clocks and Clock gating were reviewed against the
 requirements alone, as first written, and rows T1 to T11 are what that
-review showed. Runs are those of Maladeta-UFD run record.
+review showed. The two later changes, the core's levelling up to the AFE
+domains and the AND at each chain's scan input, were reviewed in the same
+way against the requirements and the changed text of Test clocks and of
+section Configuration and test, and rows T12 to T19 are what that review
+showed. Runs are those of Maladeta-UFD run record.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +264,89 @@ review showed. Runs are those of Maladeta-UFD run record.
      - A bank qualifies by a stated threshold on the workload's window, and
        the power of that window is compared before and after.
      - sign-off ``power``; ``make gating-report``
+   * - T12
+     - The core's levelling delay is functional, though the plan said that
+       delay went only on the test inputs, and it raises the core's
+       insertion.
+     - medium
+     - The plan now says so. The floor raised the insertion from 2.572 to
+       2.722 ns at the slow corner against the 3.5 ns limit, with 763
+       levelling cells against 760 in run 38.
+     - clock report, insertion; sign-off ``slack``, functional setup
+       +0.932 ns and hold +0.086 ns (run 47)
+   * - T13
+     - The plan did not say where the core's delay goes. On the flip-flop
+       branches alone it would move them against the SRAM clock pins and
+       the gates' enables, and at the root it would delay the AFE test
+       chains as well.
+     - high
+     - It goes on each core tap's register and gate nets, above the clock
+       gates and below the trunk, where the levelling of the taps already
+       puts delay. One delay on the trunk would take fewer cells, but it
+       would also move the ``tck`` mux, which takes a trunk buffer's
+       input. That was not tried.
+     - clock report, skew over flip-flops and SRAM clock pins (0.468 ns at
+       the slow corner, run 47); sign-off ``slack``, functional mode
+   * - T14
+     - The ``tck`` domain's figures were measured before the core was
+       levelled, and it would move with the core if its tap lay below the
+       new delay.
+     - medium
+     - The delay lies below the trunk buffer whose input feeds the ``tck``
+       mux, so the domain stays. Its latest register came 0.005 ns before
+       the core's latest at the fast corner and 0.226 ns after it at the
+       slow corner.
+     - clock report, shift-mode domains (0.061 ns at the fast corner, run
+       47); sign-off ``slack``, shift hold +0.085 ns
+   * - T15
+     - The core is levelled at the slow corner while the limit is at the
+       fast corner, and the order against the early domains' trim was not
+       given.
+     - low
+     - The core is levelled first and the early domains are trimmed after
+       it, as the plan now says. The target stays at the slow corner on
+       estimated wires, and the clock report judges the fast corner on the
+       extracted layout.
+     - clock report, fast corner
+   * - T16
+     - The 24 ns from a west pad to the first flip-flop holds only for a
+       rising-edge flop. Three of the four chains start on a falling-edge
+       AFE capture flop, which captures 4 ns after the tester's latest
+       input change.
+     - medium
+     - The plan now gives both windows. Every scan input is timed in the
+       shift mode with its real edge and the tester's 16 ns and 0 ns input
+       delays.
+     - sign-off ``slack``, shift mode; port budgets, scan inputs +3.887 ns
+       setup and +0.285 ns hold at the fast corner (run 47)
+   * - T17
+     - The gate goes in after the tree, so the stages before it see the
+       pad reach the chain in the functional mode, and their repair can
+       leave buffers on that path. A gate put in before the chains are
+       reordered could end up inside a chain.
+     - medium
+     - The gate goes in after the reordering, and the flow stops unless
+       each scan input reaches exactly one scan flop. Buffers left by the
+       placement repair stay ahead of the gate and are timed in both
+       modes. A gate put in at the stitch moved the placement and tree, and
+       the TAP's parallel load then took 615 hold cells (run 40).
+     - ``make scan-shift`` on the final netlist; floorplan check; sign-off
+       ``equiv``
+   * - T18
+     - The pad net still carries the wire to the gate beside the first
+       flop, a load that the other AFE data bits lack.
+     - low
+     - That wire was on the net before the gate too. The plan now says
+       that the gate cuts the path in timing, not on the net.
+     - sign-off ``slack``, functional mode; port budgets, AFE inputs
+       +3.596 ns setup and +0.392 ns hold at the slow corner (run 47)
+   * - T19
+     - A missing or misconnected gate would pass every check made before
+       the tree.
+     - low
+     - The scan shift check simulates the final netlist with ``test_mode``
+       and ``scan_en`` high and flushes every chain, and the sign-off's
+       ``equiv`` proves the final netlist equal to the synthesized one with
+       both low. The plan now says so.
+     - ``make scan-shift`` and ``make scan-shift-bad``; sign-off ``equiv``
+       (run 47)

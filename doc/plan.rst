@@ -365,17 +365,22 @@ flip-flops, within 0.15 ns at the fast corner.
   buffer at the root, one beside each trunk buffer that it passes, and one
   halfway along its last leg. An AND with ``test_mode`` at the root keeps
   the chains still in the functional mode.
-* After the tree is built, a domain that arrives early in the shift mode is
-  delayed at its mux's test input, at the slow corner, behind a buffer that
-  restores the edge. Delay is added only there, so no functional path
-  changes. The core is levelled up to within 0.15 ns of the later AFE
-  domain at the slow corner. The AFE test chains are mostly wire, so their
-  lateness shrinks less from the slow corner to the fast one than the
+* After the tree is built, the core is levelled up, at each of its taps,
+  to within 0.15 ns of the later AFE domain at the slow corner. This delay
+  is functional. It lies below the trunk, so the ``tck`` mux and the AFE
+  test chains, which branch off above the taps, do not move with it. It
+  raised the core's insertion from 2.572 to 2.722 ns at the slow corner
+  (runs 41 and 47), and the levelling cells numbered 763 against 760 in
+  run 38, which had no such floor. The AFE test chains are mostly wire, so
+  their lateness shrinks less from the slow corner to the fast one than the
   core's tree does: 0.26 ns at the slow corner left the AFE0 domain
   0.165 ns after the core at the fast corner. The ``tck`` domain, which
   comes later still at the slow corner but within 0.08 ns of the core at
   the fast one, is left so: levelling the core up to it raised the core's
   insertion by 0.3 ns and the hold cells with it.
+* A domain that then arrives early in the shift mode is delayed at its
+  mux's test input, at the slow corner, behind a buffer that restores the
+  edge. That delay changes no functional path.
 
 Within each chain, every run of flip-flops in one domain and on one edge is
 ordered again after the tree is built, leaf by leaf, so that most links
@@ -451,23 +456,33 @@ it. The host takes 40% of the period (40 ns), which leaves 10 ns for the
 ``tms`` and ``tdi`` arrive up to 40 ns after the rising edge and are captured
 at the next one, 60 ns later.
 
-Full scan uses four balanced chains over all flip-flops, about 1,500 each,
-so a load takes 1,500 x 40 ns = 60 us. No pads are free for dedicated scan
+Full scan uses four balanced chains over all 8,191 flip-flops, 2,048 in
+the longest, so a load takes 2,048 x 40 ns = 81.9 us. No pads are free for dedicated scan
 pins. The chains enter on ``afe0_data[1:0]`` and ``afe1_data[1:0]`` on the
 west and leave on ``out_data[3:0]`` on the east, where the top module selects
 ``scan_out`` while ``test_mode`` is high. The chains are stitched after
-placement, west to east. Each chain's first flip-flop reads its scan input
-through an AND with ``test_mode``, so that in the functional mode the AFE
-data pad reaches only its receiver, and the path to the chain is timed in
-the shift mode alone, where 24 ns leave room for any hold padding. In test
-mode the test clock muxes drive the AFE and ``tck`` domains from ``clk``,
-the reset synchronizers are bypassed and the clock gates take their test
-enable. The falling-edge flip-flops (AFE capture,
-``out_clk`` divider, TDO) are placed ahead of the rising-edge ones in their
-chain or separated from them by lockup latches. The tester takes 40% of the
-40 ns period at each port, which leaves 24 ns inside the chip for the path
-from a west pad to the first flip-flop and from the last flip-flop across
-the die to an east pad.
+placement, west to east. In test mode the test clock muxes drive the AFE
+and ``tck`` domains from ``clk``, the reset synchronizers are bypassed and
+the clock gates take their test enable. The falling-edge flip-flops (AFE
+capture, ``out_clk`` divider, TDO) are placed ahead of the rising-edge ones
+in their chain or separated from them by lockup latches. The tester takes
+40% of the 40 ns period at each port. That leaves 24 ns inside the chip
+from a west pad to a rising-edge first flip-flop, and from the last
+flip-flop across the die to an east pad. A falling-edge first flip-flop
+captures at 20 ns, 4 ns after the tester's latest input change, and three
+of the four chains start on one (the AFE receivers' ``rise_word``
+registers).
+
+Once the chains are ordered along the tree (section Test clocks), each
+chain's first flip-flop is given its scan input through an AND with
+``test_mode``, placed beside that flip-flop. The flow stops if a scan input
+reaches other than exactly one scan flip-flop. With ``test_mode`` low the
+gate cuts the path from the AFE data pad to the chain, so that path is
+timed in the shift mode alone and needs no early clock at its first flop.
+The pad net still carries the wire to the gate, and the AFE input timing
+in the functional mode includes it. The scan shift check simulates the
+final netlist with ``test_mode`` and ``scan_en`` high, and the sign-off's
+equivalence of the final netlist with the synthesized one holds both low.
 
 Resets
 ------
