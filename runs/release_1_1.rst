@@ -287,6 +287,10 @@ What is open
   change aimed at them.
 * The global route ends with two gcell edges over their capacity by one
   track each, which detailed routing clears.
+* The core's floor in the shift mode is put in at each core tap, with the
+  taps' own levelling. One delay on the trunk above the taps would take
+  fewer cells but would also move the ``tck`` mux; it was not tried
+  (Maladeta-UFD design review, row T13).
 * The slot and law-load checks of the extra bench bind to ``ufd_core``,
   which the sign-off's mutant runs flatten away; there they print that they
   did not run, and only the RAM pin check runs.
