@@ -350,3 +350,109 @@ showed. Runs are those of Maladeta-UFD run record.
        both low. The plan now says so.
      - ``make scan-shift`` and ``make scan-shift-bad``; sign-off ``equiv``
        (run 47)
+
+Release 1.2 changes the loss-of-coupling alarm as a functional ECO on the
+layout of release 1.1. Its specification (Maladeta-UFD interface, section
+Gates, Loss of coupling) and its plan (Maladeta-UFD chip plan, section
+Functional ECO 1) were reviewed once, against the requirements and those
+sections only. Rows E1 to E11 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The text decided ``alarm`` from the configuration and the counts
+       alone. With ``coupling_steps`` of 8, eight bad and four good A-scans
+       leave the counts at 0 and 4 with ``alarm`` high. With 4, four bad
+       and four good leave the same counts with ``alarm`` low, and setting
+       8 then keeps it low. Same inputs, opposite outputs.
+     - medium
+     - The specification now decides ``alarm`` from its own value too, and
+       gives the next-state rule once.
+     - ``+test=coupling``, steps raised while low after a recovery
+   * - E2
+     - With ``coupling_steps`` of 8 and the recovery count at 3, steps set
+       to 5 "ends at n good A-scans" reads as 2 more or as 5 more.
+     - low
+     - The text now says ``alarm`` falls when the recovery count reaches
+       ``n``.
+     - ``+test=coupling``, steps changed in mid-recovery
+   * - E3
+     - ``rst_n`` during an acquisition of ``coupling_law``: whether that
+       A-scan counts after the reset was not said.
+     - low
+     - A firing ends at once at ``rst_n`` (section Requests that meet), so
+       that A-scan is not counted. The text says so and counts the first
+       A-scan fired after the reset.
+     - ``+test=coupling``, ``rst_n`` in mid-recovery
+   * - E4
+     - The plan legalized new cells with every other cell locked, but the
+       start database is full of filler cells, so no site is free.
+     - high
+     - The plan now removes the filler cells first, as the ECO script
+       does, and places them again after routing. The start database holds
+       no metal fill.
+     - ECO placement report, 0 cells moved (sign-off ``frozen``)
+   * - E5
+     - The frozen exceptions named only the new flops, the new leaf, the
+       removed cells and the fillers. The new cone's gates, repair and hold
+       cells and the cut scan links are changes too.
+     - high
+     - The ``logic`` item allows buffers and delay cells. The new gates
+       and links are judged by the sign-off's ``frozen`` check as it
+       prints them, and any that it flags is named under ``except`` with
+       its reason.
+     - sign-off ``frozen`` on the ECO layout
+   * - E6
+     - The new leaf's driver was not named. If ``u_coupling_gate`` drove
+       ``coupling_count`` itself, a leaf on its output would give it 9
+       loads. If not, the shared net gains a load and ``coupling_count``'s
+       clock arrives later, which the ECO did not treat as a changed path.
+     - medium
+     - The gate drives one tree buffer, whose net feeds the leaf of
+       ``coupling_count`` and now the new leaf. The flops of that leaf
+       are ends of changed paths for the hold repair.
+     - sign-off ``slack``, both modes, fast corner
+   * - E7
+     - Repair on placement estimates, with a 0.05 ns functional hold
+       margin, and no timing after routing. Without the 5% derates, a path
+       mended to +0.05 ns can end below 0 at sign-off.
+     - medium
+     - The repair sessions read the sign-off's constraints, which carry the
+       derates. Timing after routing is the sign-off's own, on its
+       extraction, ahead of the release.
+     - sign-off ``slack`` on the ECO layout
+   * - E8
+     - The equivalence reference is the ECO's own synthesis, so a
+       synthesis fault would sit on both sides.
+     - medium
+     - The sign-off's ``rtl`` check compares the final netlist with the
+       patched RTL itself, beside ``equiv``. The plan now says so.
+     - sign-off ``equiv`` and ``rtl``
+   * - E9
+     - Targets "as release 1.1" cannot be measured, and the hold-cell
+       area cannot bind under a 200-cell limit.
+     - low
+     - The plan now gives each target as a number or as the check's bar.
+       The hold-cell area stays, as the base's hold cells count in it too.
+     - ECO goals in its sign-off configuration
+   * - E10
+     - The scan shift check and chain lengths of release 1.1 could expect
+       2,048 and 2,047 flops.
+     - low
+     - The check reads the chains from the final netlist and reports
+       their lengths. The plan gives the ECO's lengths.
+     - ``make scan-shift`` on the ECO netlist
+   * - E11
+     - The bench cases were not named, and 90% coverage alone does not
+       force a recovery longer than one A-scan or a change while high.
+     - low
+     - The plan now lists the cases, one for each row of the
+       specification's table and each case of the ECO's goals.
+     - ``+test=coupling``

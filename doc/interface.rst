@@ -279,11 +279,85 @@ its echo and ``c`` becomes ``p_max`` for the law's next A-scan; otherwise ``c``
 is kept. When a law's enable is applied as 1 after being 0, and after
 ``rst_n``, both centers take their configured initial values.
 
-Loss of coupling: for the law ``coupling_law``, each A-scan whose foot gate
-``a_max`` is below ``coupling_threshold`` increments a count (saturating at
-255), and any other A-scan of that law clears it. ``alarm`` is high while the
-count is at least ``coupling_steps`` and ``coupling_steps`` is not 0. The
-sticky status bit ``coupling_lost`` is set when ``alarm`` rises.
+Loss of coupling
+^^^^^^^^^^^^^^^^
+
+The foot gate of the law ``coupling_law`` watches the coupling of the probe to
+the rail. An A-scan of that law is bad when its foot gate ``a_max`` is below
+``coupling_threshold``, and good otherwise. A-scans of other laws are not
+counted. Two counts are kept, each saturating at 255 and updated at the end
+of every A-scan of ``coupling_law``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Bad A-scan
+     - Good A-scan
+   * - loss-of-coupling count
+     - plus 1
+     - cleared
+   * - recovery count
+     - cleared
+     - plus 1 while ``alarm`` is high, otherwise cleared
+
+The loss-of-coupling count is the one sent in the status record. The
+recovery count is not visible.
+
+With ``coupling_steps`` not 0, ``alarm`` rises when the loss-of-coupling
+count reaches ``coupling_steps``, that is after ``coupling_steps`` bad
+A-scans in a row. Once high, ``alarm`` stays high until the recovery count
+reaches ``coupling_steps``, that is after ``coupling_steps`` good A-scans in
+a row, so a bad A-scan during the recovery starts it again. The counts are
+updated when the A-scan's acquisition ends, and ``alarm`` changes in the next
+core cycle, before the A-scan's firing record is sent. With
+``coupling_steps`` of 0, ``alarm`` is held low and the counts go on as
+above. Every rise of ``alarm`` sets the sticky status bit ``coupling_lost``,
+which drives ``irq`` as any sticky bit does.
+
+``alarm`` is decided in every core cycle from the applied configuration,
+the two counts and its own value. With ``n`` for ``coupling_steps``, the next
+value of ``alarm`` is 1 when ``n`` is not 0 and either the loss-of-coupling
+count is at least ``n``, or ``alarm`` is high and the recovery count is
+below ``n``. It is 0 otherwise. A change of the global fields therefore acts
+from the core cycle after it is applied (in a gap before a firing, see
+section Step, encoder and firing sequence):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Outcome
+   * - ``coupling_steps`` set to 0
+     - ``alarm`` falls, or stays low. The counts are kept. When
+       ``coupling_steps`` is next set to ``n``, ``alarm`` rises at once if
+       the loss-of-coupling count is at least ``n``, which is a new rise
+   * - ``coupling_steps`` changed to ``n`` (not 0) while ``alarm`` is low
+     - ``alarm`` rises at once if the loss-of-coupling count is at least
+       ``n``
+   * - ``coupling_steps`` changed to ``n`` (not 0) while ``alarm`` is high
+     - ``alarm`` falls at once if the recovery count is at least ``n``.
+       Otherwise the recovery goes on, and ``alarm`` falls when the recovery
+       count reaches ``n``
+   * - ``coupling_threshold`` changed
+     - the counts are kept, and the new threshold judges every A-scan that
+       ends after the change
+   * - ``coupling_law`` changed
+     - ``alarm`` and both counts are kept, and count on with the A-scans of
+       the new law
+   * - ``rst_n`` alone, also during a recovery
+     - ``alarm`` is low and both counts are 0 during and after the reset, so
+       a recovery in progress is lost. The configuration is kept. An A-scan
+       cut short by the reset is not counted, as its firing ends at once.
+       The first A-scan of ``coupling_law`` fired after ``rst_n`` ends counts
+       like any other,
+       so with ``coupling_steps`` of 1 a bad one raises ``alarm`` and sets
+       ``coupling_lost`` again
+
+Releases 1.0 and 1.1 keep no recovery count. In them ``alarm`` is high while
+the loss-of-coupling count is at least ``coupling_steps`` and
+``coupling_steps`` is not 0, so the first good A-scan drops it. Release 1.2
+and later behave as described above.
 
 Echoes
 ~~~~~~
@@ -656,7 +730,8 @@ Global fields, bits 0 to 63:
      - law whose foot gate watches coupling
    * - 12:5
      - ``coupling_steps``
-     - A-scans below threshold that raise ``alarm``; 0 disables it
+     - bad A-scans in a row that raise ``alarm``, and good ones that drop
+       it; 0 holds ``alarm`` low
    * - 20:13
      - ``coupling_threshold``
      -

@@ -806,3 +806,100 @@ placed netlist of the gated RTL was proved equal to the ungated RTL of
 release 1.0, and the outline was derived again (section Die and core).
 The extra bench of release 1.1, which specifies and checks the delay RAMs'
 enables and the law loads, changed no RTL line.
+
+Functional ECO 1
+----------------
+
+Release 1.2 changes the loss-of-coupling ``alarm`` so that it falls only
+after ``coupling_steps`` good A-scans in a row (Maladeta-UFD interface,
+section Gates, Loss of coupling). The change is made as a functional ECO on
+the routed and filled database of release 1.1, so the RTL, the testbench,
+the constraints and the flow of release 1.1 stay as they are and still build
+and sign off that release. The ECO's RTL and bench changes are patches in
+``eco/`` that ``make`` applies to a copy in ``build/eco1/src``.
+
+The RTL change is confined to ``gate_tracker``:
+
+=========================  ==============================================
+Register                   Change
+=========================  ==============================================
+``recovery_count[7:0]``    new, behind ``u_coupling_gate`` with
+                           ``coupling_count``, reset by ``rst_n``
+``alarm``                  new next state, from both counts, itself and
+                           ``coupling_steps``
+``coupling_count``         unchanged
+=========================  ==============================================
+
+No pin, register field or data-register length changes.
+
+The ECO is built in these steps, each saving its database:
+
+#. The patched RTL is synthesized with the base script and settings. Its
+   netlist is the reference of the sign-off's ``equiv`` check, and the
+   ``rtl`` check compares the ECO's final netlist with the patched RTL
+   itself.
+#. The filler cells of the start database are removed. It holds no metal
+   fill, which is added to the GDS only.
+#. The fan-in cones of ``alarm`` and ``recovery_count`` are taken from the
+   patched netlist, back to registers, clock gates, pads and SRAMs, and
+   built in the database with new cells. Cone inputs are joined to the nets
+   of the registers of the same name. The old next-state logic of ``alarm``
+   is removed where nothing else reads it.
+#. The new flops are scan flops. ``u_coupling_gate`` drives one buffer of
+   the tree, whose net feeds the leaf buffer of ``coupling_count``. That
+   leaf drives the fanout limit of 8, so the new flops get a new leaf
+   buffer, of the same cell, on the same net. Reset and shift enable come
+   from the nets of their trees that have a load to spare, nearest to
+   ``coupling_count[0]``.
+#. New cells are placed among the cells that drive them and legalized
+   with every other cell locked, so no cell of release 1.1 moves.
+#. Two new flops go into each of the four chains, at the link nearest to
+   them whose flops share the core clock and edge, so the chains grow from
+   2,048, 2,048, 2,048 and 2,047 flops to 2,050, 2,050, 2,050 and 2,049.
+   The scan shift check reads the chains from the final netlist.
+#. Slew, capacitance, fanout and setup are repaired at the slow corner in
+   the functional mode, and hold at the fast corner in the shift and the
+   functional modes, each in a session of its own with the sign-off's
+   constraints and their 5% derates. Unchanged nets are timed on the
+   sign-off's extracted parasitics of release 1.1, new and changed ones on
+   placement estimates. Existing cells are not resized. Hold is mended by
+   delay cells ahead of the ends of the changed paths, to 0.10 ns in the
+   shift mode and 0.05 ns in the functional mode. The flops of the leaf
+   beside the new one count as such ends, since their clock net gains a
+   load.
+#. The nets whose pins changed lose their wires and are routed again
+   incrementally, with antenna repair, filler cells, the final report,
+   GDS, seal ring and fill as for release 1.1. Timing after routing is
+   judged by the sign-off on its own extraction.
+
+The ECO has its own sign-off configuration with the locked limits. Its
+frozen table starts from the final database of release 1.1 and keeps
+ports, pins, pin order, outline, placement, clock tree and logic. The
+exceptions are the new flops as clock sinks, the new leaf buffer, the
+removed cells of the old cone and the filler cells taken out and put back
+around the new cells. Its targets are:
+
+=======================================  ==================================
+Figure                                   Target
+=======================================  ==================================
+cells moved                              0
+cells added                              at most 200
+nets routed again                        at most 2% of the 42,171 signal
+                                         nets of release 1.1 (843)
+setup and hold slack, both modes         not negative at any corner
+shift-mode hold, fast corner (ns)        at least +0.05
+hold cells (um2)                         at most 16,000
+skew, insertion, shift-mode domains      the clock report's bars, and
+                                         domains within 0.15 ns
+IR drop                                  within the limit of 3%
+cell area, power                         at most 860,000 um2, 39.6 mW
+die area (um2)                           6,506,035, unchanged
+coverage of the patched RTL              at least 90% of lines and branches
+=======================================  ==================================
+
+The patched bench tests each case of the specification's table, a rise
+after exactly ``coupling_steps`` bad A-scans, ``alarm`` high through
+``coupling_steps - 1`` good ones and low after ``coupling_steps``, a bad
+A-scan that restarts the recovery, ``coupling_steps`` of 1 and 255 with
+the count saturated, ``rst_n`` alone in mid-recovery with an A-scan in the
+first step after it, and ``coupling_lost`` and ``irq`` once per rise.
