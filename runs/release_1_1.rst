@@ -178,7 +178,8 @@ Release 1.0 is run 31 and release 1.1 run 47, each a ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone. Areas are those of ``make
 buffer-causes`` and the hold-area check, the domain spread that of the
 clock report, and power that of the sign-off's ``power`` check on the same
-workload window (2,037,450 to 2,699,550 ns of the bench's workload run).
+workload window (2,037,450 to 2,699,550 ns of the bench's workload run),
+split as in section Power by group.
 
 ==============================================  ============  ============  ===============
 Figure                                          Release 1.0   Release 1.1   Target of 1.1
@@ -267,6 +268,93 @@ Run 47's verdict and its project checks:
 .. image:: final.png
    :width: 240
 
+Power by group
+--------------
+
+The sign-off's ``power`` check writes the power of each instance on the
+workload to ``power/instances.tsv`` (column ``total_w``) and sums it by
+group. Registers and the cells that drive a clock are those named on the
+``GROUP sequential`` and ``GROUP clock`` lines of ``power/clocks.log``.
+The SRAMs and the pad ring's cells, clock pads included, are taken from
+the layout. Each power row of the table in section Before and after is
+one figure of that check in the sign-off report, and summing the
+instance rows by these groups gives the same values for both runs.
+
+=============  ==========================  ===================================  ===========  ===========
+Row            Figure of the power check   Instances summed                     Run 31 (mW)  Run 47 (mW)
+=============  ==========================  ===================================  ===========  ===========
+registers      ``sequential_power_mw``     flip-flops on ``GROUP sequential``   12.386       9.319
+clock          ``clock_power_mw``          cells on ``GROUP clock``             8.025        6.969
+SRAMs          ``macro_power_mw``          the 9 SRAMs                          10.225       10.227
+pads           ``pad_power_mw``            the pad ring                         8.610        8.607
+combinational  ``combinational_power_mw``  all other instances                  2.443        2.438
+total          ``power_mw``                all instances                        41.689       37.560
+=============  ==========================  ===================================  ===========  ===========
+
+No power row is a remainder or a copy, and all of them stand. Combinational
+power is read like the others, but the check puts in it every instance
+that is not a register, a clock cell, an SRAM or a pad-ring cell. It holds
+the logic (1.704 mW in run 31, 1.663 mW in run 47), the repair buffers
+(0.581 and 0.605 mW), the hold cells (0.159 and 0.171 mW) and the filler,
+decap, antenna and tie cells (below 0.001 mW). Release 1.1's smaller
+repair draws slightly more on the workload and its logic slightly less,
+so both releases round to 2.44 mW. Release 1.0's rows were read again
+from run 31's power reports, kept in a copy of its sign-off folder whose
+figures equal those recorded for run 31.
+
+Buffers over the fanout limit
+-----------------------------
+
+Run 47 keeps 5,006 buffers on the 562 trees that reach more than 8 loads,
+against a least count of 3,915. The least count is that of ``make
+buffer-causes``. A driver and each buffer take at most 8 loads, so a tree
+with n sinks needs at least (n - 8) / 7 buffers, rounded up, wherever its
+sinks lie. The packing after the first repair (``flow/place_repair.tcl``)
+reaches it, with 2,397 packing buffers on trees whose least count is
+2,406. The count leaves slew, load and distance out, so it is a true lower
+bound for the fanout limit alone but not one that long trees can meet.
+The split counts every buffer of such a tree as fanout repair, although
+1,727 of them carry the repair's names for slew and capacitance
+(``load_slew``, ``max_cap``) and 304 that of setup repair (``rebuffer``).
+
+The trees below are those of run 47's final DEF, grouped by how the
+placement repair treated them. A buffer counts as added after placement
+when the placed DEF does not hold it.
+
+===================================================  =====  =======  =====  ======  ===============
+Trees                                                Trees  Buffers  Least  Excess  After placement
+===================================================  =====  =======  =====  ======  ===============
+packed at placement and kept                         340    2,608    2,406  202     27
+packed, then taken back for under 1 ns of slack      133    892      602    290     44
+reset nets, left to the repair                       6      964      606    358     93
+nets into SRAM pins, left to the repair              19     173      70     103     1
+over 8 loads only after the packing listed its nets  64     369      231    138     21
+all                                                  562    5,006    3,915  1,091   186
+===================================================  =====  =======  =====  ======  ===============
+
+Most of the excess lies in trees that were never packed or whose packing
+was taken back. The packing leaves nets into reset pins and SRAMs to the
+repair, which buffers them against noise from switching neighbours. The
+reset trees of the bypass muxes in ``clock_reset`` spread over up to
+3.4 mm, as width plus height (``u_reset_core``, 2,614 reset pins, 539
+buffers for a least count of 373). Most of the history unit's request
+registers reach 32 SRAM data or mask pins each, over 0.8 to 1.5 mm. The
+placement log reads ``packed fanout trees on 346 of 501 nets``, and the
+trees of the other 155 were built again by the second repair and setup
+repair. Of the 133 found at the end, 110 are in ``run_table``. A further
+64 nets, 39 of them in ``run_table``, had 8 loads or fewer when the
+packing listed its nets and came over the limit later in the same step,
+whose setup repair removed 723 buffers and rebuilt 89 logic cones. On the
+packed trees the excess is what the second repair put on their long nets
+for slew and load.
+
+Of the 5,006 buffers, 4,820 came in at placement, 80 with the timing
+repair after the tree and 106 with the repair after global routing. The
+ECO adds hold cells only, and the split keeps them apart. The 257 trees
+that spread over more than 400 um hold 986 of the 1,091 buffers of
+excess.
+Release 1.1 is frozen, so the excess stays open.
+
 
 What is open
 ------------
@@ -281,6 +369,12 @@ What is open
   the target lies. At the slow corner the latest ``tck`` register comes
   0.226 ns after the core's latest flip-flop, and shift-mode hold there is
   +0.345 ns.
+* The trees over the fanout limit keep 1,091 buffers over their least
+  count (section Buffers over the fanout limit), most of them on the
+  reset and SRAM nets that the repair buffers against noise and on the
+  ``run_table`` nets whose packing was taken back for slack. Packing those
+  nets with setup in view, and a least count that allows for slew and
+  distance on long trees, were not tried.
 * Levelling cells were not taken on as a change of their own. They fell
   from 975 cells (10,338 um2) to 763 (8,119 um2), most of it at the last
   drivers (532 to 255 cells), with the new placement and tree, not by a
