@@ -198,22 +198,27 @@ $(STAMPS)/gds: $(ECO_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py flow
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(FINAL)/$(TOP).gds: $(STAMPS)/gds
-	rm -f $(ECO_RESULTS)/6_* && mkdir -p $(FINAL)
-	$(FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(TOP).v
+# the flow's final stages of a variant, then seal ring and fills in KLayout
+define final_gds
+	rm -f $(1)/6_* && mkdir -p $(3)
+	$(FLOW) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(1)/6_final.def $(3)/$(TOP).def
+	cp $(1)/6_final.v $(3)/$(TOP).v
 	@# the seal ring's cell takes the die's height as its width
-	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd input=$(ECO_RESULTS)/6_final.gds \
-	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(FINAL)/sealed.gds 2>&1 | tee $(FINAL)/sealring.log
-	klayout -zz -r flow/fill_activ.py -rd input=$(FINAL)/sealed.gds -rd output=$(FINAL)/activ.gds 2>&1 | tee $(FINAL)/fill_activ.log
-	test -s $(FINAL)/activ.gds
-	klayout -zz -r flow/fill_metal.py -rd input=$(FINAL)/activ.gds -rd output=$(FINAL)/metal.gds 2>&1 | tee $(FINAL)/fill_metal.log
-	test -s $(FINAL)/metal.gds
-	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FINAL)/filled.gds $(FINAL)/metal.gds 2>&1 | tee $(FINAL)/filler.log
-	test -s $(FINAL)/filled.gds
-	mv $(FINAL)/filled.gds $@
-	rm $(FINAL)/activ.gds $(FINAL)/metal.gds
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd input=$(1)/6_final.gds \
+	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(3)/sealed.gds 2>&1 | tee $(3)/sealring.log
+	klayout -zz -r flow/fill_activ.py -rd input=$(3)/sealed.gds -rd output=$(3)/activ.gds 2>&1 | tee $(3)/fill_activ.log
+	test -s $(3)/activ.gds
+	klayout -zz -r flow/fill_metal.py -rd input=$(3)/activ.gds -rd output=$(3)/metal.gds 2>&1 | tee $(3)/fill_metal.log
+	test -s $(3)/metal.gds
+	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(3)/filled.gds $(3)/metal.gds 2>&1 | tee $(3)/filler.log
+	test -s $(3)/filled.gds
+	mv $(3)/filled.gds $(3)/$(TOP).gds
+	rm $(3)/activ.gds $(3)/metal.gds
+endef
+
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds
+	$(call final_gds,$(ECO_RESULTS),eco,$(FINAL))
 
 layout: cts route eco gds
 
@@ -227,6 +232,7 @@ signoff: layout
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # picture of the final layout
@@ -351,6 +357,8 @@ $(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
 # placement with its equivalence, early sign-off and floorplan check
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
 	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
 
 clean:
@@ -550,3 +558,4 @@ project-checks-bad:
 # clock gating report and the extra bench's own runs
 include scripts/gating.mk
 include tests/bench/bench.mk
+include eco/eco1.mk
