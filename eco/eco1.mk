@@ -53,7 +53,7 @@ ECO1_HOLD_SHIFT_MARGIN := 0.10
 ECO1_HOLD_FUNC_MARGIN := 0.05
 ECO1_RUN = $(FLOW) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl ECO_CONE=$(CURDIR)/$(ECO1_CONE) ECO_WORK=$(CURDIR)/$(ECO1)/work
 
-.PHONY: eco1-layout eco1-gds eco1-signoff eco1-image
+.PHONY: eco1-layout eco1-gds eco1-signoff eco1-handoff
 eco1-layout: $(ECO1_RESULTS)/5_route.odb
 
 $(ECO1)/stamps/layout: $(ECO1_START) $(ECO1_CONE) flow/eco1.tcl constraints/func.sdc constraints/shift.sdc \
@@ -101,3 +101,7 @@ eco1-signoff: eco1-gds
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(ECO1_CHECKS) || status=1; \
 	exit $$status
+
+# hand-off views of the ECO's layout
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO1_CHECKS) HANDOFF=build/handoff_eco1

@@ -121,10 +121,15 @@ plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+te
 [frozen]
 start = "build/flow/final/maladeta.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["u_core.u_gate_tracker.recovery_count*", "u_core.u_gate_tracker.eco1_clock_leaf",
-  "u_core.u_gate_tracker._1319_", "u_core.u_gate_tracker._1325_", "u_core.u_gate_tracker._1326_", "u_core.u_gate_tracker._1327_", "u_core.u_gate_tracker._1328_", "u_core.u_gate_tracker._1329_", "u_core.u_gate_tracker._1330_", "u_core.u_gate_tracker._1331_", "u_core.u_gate_tracker._1332_", "u_core.u_gate_tracker._1333_", "u_core.u_gate_tracker._1334_", "u_core.u_gate_tracker._1335_", "u_core.u_gate_tracker._1336_", "u_core.u_gate_tracker._1337_", "u_core.u_gate_tracker._1338_", "u_core.u_gate_tracker._1339_", "u_core.u_gate_tracker._1340_", "u_core.u_gate_tracker._1341_", "u_core.u_gate_tracker._1342_", "u_core.u_gate_tracker._1343_", "u_core.u_gate_tracker._1344_",
-  "FILLER_*"]
-reason = "recovery_count is new, on a clock leaf of its own beside coupling_count's, which drives the fanout limit; the removed cells are alarm's old next-state logic, which nothing else reads; filler cells are taken out where the new cells go and put back around them"
+except = ["u_core.u_gate_tracker.recovery_count*", "u_core.u_gate_tracker.eco1_clock_leaf", "u_core.u_gate_tracker.alarm",
+  "u_core.u_beamformer.gen_lane[0].interpolated[6]", "u_core.u_config_ring.hold_global[6]", "u_core.u_delay_line.pair_data[37]",
+  "u_core.u_sequencer.irq_level",
+  "u_core.u_gate_tracker._1319_", "u_core.u_gate_tracker._1325_", "u_core.u_gate_tracker._1326_", "u_core.u_gate_tracker._1327_", "u_core.u_gate_tracker._1328_",
+  "u_core.u_gate_tracker._1329_", "u_core.u_gate_tracker._1330_", "u_core.u_gate_tracker._1331_", "u_core.u_gate_tracker._1332_", "u_core.u_gate_tracker._1333_",
+  "u_core.u_gate_tracker._1334_", "u_core.u_gate_tracker._1335_", "u_core.u_gate_tracker._1336_", "u_core.u_gate_tracker._1337_", "u_core.u_gate_tracker._1338_",
+  "u_core.u_gate_tracker._1339_", "u_core.u_gate_tracker._1340_", "u_core.u_gate_tracker._1341_", "u_core.u_gate_tracker._1342_", "u_core.u_gate_tracker._1343_",
+  "u_core.u_gate_tracker._1344_"]
+reason = "recovery_count is new, on a clock leaf of its own beside coupling_count's, which drives the fanout limit; alarm takes its new next state, and the removed cells are its old one, which nothing else reads; the four flops after the new ones in each scan chain now shift from them"
 
 # release 1.1's targets, kept on the ECO layout
 [[goal]]
