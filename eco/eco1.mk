@@ -53,7 +53,7 @@ ECO1_HOLD_SHIFT_MARGIN := 0.10
 ECO1_HOLD_FUNC_MARGIN := 0.05
 ECO1_RUN = $(FLOW) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl ECO_CONE=$(CURDIR)/$(ECO1_CONE) ECO_WORK=$(CURDIR)/$(ECO1)/work
 
-.PHONY: eco1-layout eco1-gds eco1-signoff eco1-handoff
+.PHONY: eco1-layout eco1-gds eco1-signoff eco1-handoff eco1-image
 eco1-layout: $(ECO1_RESULTS)/5_route.odb
 
 $(ECO1)/stamps/layout: $(ECO1_START) $(ECO1_CONE) flow/eco1.tcl constraints/func.sdc constraints/shift.sdc \
@@ -105,3 +105,14 @@ eco1-signoff: eco1-gds
 # hand-off views of the ECO's layout
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_CHECKS) HANDOFF=build/handoff_eco1
+
+# pictures of the ECO's layout, whole and around the cells that it added;
+# the close-up highlights them, which only the GUI's renderer does
+eco1-image: $(ECO1_FINAL)/$(TOP).def flow/image.tcl flow/eco1_image.tcl
+	PLACED_DEF=$< IMAGE=$(ECO1_FINAL)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	LAYOUT_DEF=$< IMAGE=$(ECO1_FINAL)/area.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/eco1_image.tcl
+	test -s $(ECO1_FINAL)/area.png
+	convert $(ECO1_FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/eco1.png
+	convert $(ECO1_FINAL)/area.png -resize 480x -colors 64 PNG8:runs/eco1_area.png
