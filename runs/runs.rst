@@ -63,6 +63,9 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 46   27       1,216.32   GDS             +0.93     0.00      +0.085                           844,630      ``release_1_1.rst``
 47   27       1,216.32   GDS             +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
 48   27       1,216.32   release         +0.93     0.00      +0.085     2         0    52.7%  844,630      ``release_1_1.rst``
+49   27       1,216.32   ECO 1, GDS      +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
+50   27       1,216.32   ECO 1, GDS      +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
+51   27       1,216.32   ECO 1, release  +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -88,4 +91,10 @@ sign-off's ``slack`` check except 44, which only the ECO's logs and the
 hold-area check judged. Run 47 is the ``make signoff`` from a clean
 checkout of 3a26236, recorded in ``signoff.csv``, and run 48 the release
 run on its build; its global route ends with 2 gcell edges over capacity by
-one track each, which detailed routing cleared.
+one track each, which detailed routing cleared. Runs 49 to 51 are release 1.2, ECO 1 on the routed
+database of release 1.1. Run 49 is the first ECO layout, judged by the
+ECO's sign-off without its function group, and run 50 the ``make signoff``
+from a clean checkout that built and signed off release 1.1 and then ECO
+1, recorded in ``signoff.csv``; its ECO layout is the same file as run 49's.
+Run 51 is the ECO configuration's release run on run 50's build. The ECO's
+global route is incremental and leaves no overflow report of its own.
