@@ -63,8 +63,10 @@ for path in sorted(handoff.rglob("*")):
 # the final database must be the one that the sign-off judged
 report = json.loads(Path(signoff, "report.json").read_text())
 for suffix in (".gds", ".odb"):
-    signed = [value for key, value in report["inputs"].items() if key.endswith(f"/{arguments.top}{suffix}")]
-    built = sha256(f"{final}/{arguments.top}{suffix}")
+    # the report also lists a frozen check's start database by the same name
+    target = Path(final, f"{arguments.top}{suffix}").resolve()
+    signed = [value for key, value in report["inputs"].items() if Path(key).resolve() == target]
+    built = sha256(target)
     if signed != [built]:
         failures.append(f"{final}/{arguments.top}{suffix} is not the file that {signoff}/report.json judged")
 
