@@ -66,6 +66,43 @@ pair of new flops in its chain, whose scan input now comes from a new flop,
 and ``alarm``. They are listed under ``except`` with their reason, and the
 check passed in run 50.
 
+Release run and hand-off
+------------------------
+
+Run 51 is the ECO configuration's release run on run 50's build, in the
+same checkout, with run 50's ``runs/signoff.csv`` in place:
+
+.. code-block:: text
+
+   signoff run signoff/maladeta_eco1.toml -j 8 --release --out build/signoff/release_eco1
+
+Its verdict:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 169 s
+   PASS  slack        36 of 36 items passed, 659 s
+   PASS  drc          3 of 3 items passed, 1987 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2055 s
+           note: survivor 17 (all): ...eco1/src/rtl/sram_256x32.v:15: '~write' stuck at 1, in the logic of u_core.u_delay_line.u_ram2.rdata
+   PASS  lvs          27 of 27 items passed, 2082 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS maladeta_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+As in release 1.1's release run, mutant 17 survives the design's own bench,
+and the extra bench catches it. Run 50 ran the extra DRC rules and passed.
+The two control survivors (96 and 100, in ``echo_detector``) are those of
+release 1.1. ``signoff/pending`` is empty.
+
+``make eco1-handoff`` on run 50's build first failed its manifest: the
+sign-off report of the ECO lists the frozen check's start database, which
+has the final database's name, and the manifest matched the final database
+by name alone. It now matches by path (commit d3b18a0). Run again with that
+change, the hand-off read every view back and passed, with all 12 slacks
+equal to the sign-off's and a ``MANIFEST`` of 58 files.
+
 Before and after
 ----------------
 
