@@ -876,8 +876,9 @@ The ECO has its own sign-off configuration with the locked limits. Its
 frozen table starts from the final database of release 1.1 and keeps
 ports, pins, pin order, outline, placement, clock tree and logic. The
 exceptions are the new flops as clock sinks, the new leaf buffer, the
-removed cells of the old cone and the filler cells taken out and put back
-around the new cells. Its targets are:
+removed cells of the old cone, ``alarm`` with its new next state and the
+four flops that now shift from a new flop. Filler cells are not counted
+as changes. Its targets are:
 
 =======================================  ==================================
 Figure                                   Target
