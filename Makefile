@@ -232,7 +232,6 @@ signoff: layout
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # picture of the final layout
@@ -357,8 +356,6 @@ $(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
 # placement with its equivalence, early sign-off and floorplan check
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) eco1-sources
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco1
 	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
 
 clean:
@@ -558,4 +555,3 @@ project-checks-bad:
 # clock gating report and the extra bench's own runs
 include scripts/gating.mk
 include tests/bench/bench.mk
-include eco/eco1.mk

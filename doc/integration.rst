@@ -10,12 +10,12 @@ The views are built by ``make handoff`` from the final database of the flow
 and the parasitics of the sign-off run on it. All figures in this document
 come from run 47 of the run table, the ``make signoff`` of release 1.1
 from a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README,
-section Release 1.1), and from the hand-off built on it.
+section Releases), and from the hand-off built on it.
 
 Release 1.2 (ECO 1) changes only when ``alarm`` falls (Maladeta-UFD
 interface, section Gates, Loss of coupling). Its views are built the same
-way by ``make eco1-handoff`` into ``build/handoff_eco1``, from the ECO's
-final database and sign-off. Run 50 gave the ECO layout the worst slacks,
+way by ``make eco1-handoff`` of commit 5ac5315 into
+``build/handoff_eco1``, from the ECO's final database and sign-off. Run 50 gave the ECO layout the worst slacks,
 clock insertion and skew of release 1.1 to the picosecond, so the figures
 below hold for both releases.
 

@@ -815,8 +815,11 @@ after ``coupling_steps`` good A-scans in a row (Maladeta-UFD interface,
 section Gates, Loss of coupling). The change is made as a functional ECO on
 the routed and filled database of release 1.1, so the RTL, the testbench,
 the constraints and the flow of release 1.1 stay as they are and still build
-and sign off that release. The ECO's RTL and bench changes are patches in
-``eco/`` that ``make`` applies to a copy in ``build/eco1/src``.
+and sign off that release. The ECO's RTL and bench changes were patches in
+``eco/`` that ``make`` applied to a copy in ``build/eco1/src``. Commit
+5ac5315 holds them with the ECO's scripts and sign-off configuration. From
+release 2.0 on, the patches are folded into ``rtl/`` and ``tb/`` and the
+ECO's files have left main.
 
 The RTL change is confined to ``gate_tracker``:
 

@@ -285,6 +285,35 @@ package ufd_model;
     return r;
   endfunction
 
+  // loss of coupling
+
+  typedef struct {
+    int loss;
+    int recovery;
+    bit alarm;
+  } coupling_state_t;
+
+  // counts at the end of an A-scan of the coupling law, with the alarm that
+  // held during the A-scan
+  function automatic coupling_state_t coupling_ascan(coupling_state_t s, bit bad);
+    if (bad) begin
+      if (s.loss < 255) s.loss++;
+      s.recovery = 0;
+    end else begin
+      s.loss = 0;
+      if (!s.alarm) s.recovery = 0;
+      else if (s.recovery < 255) s.recovery++;
+    end
+    return s;
+  endfunction
+
+  // the alarm of the next core cycle
+  function automatic bit alarm_next(coupling_state_t s, int steps);
+    if (steps == 0) return 0;
+    if (s.alarm) return s.recovery < steps;
+    return s.loss >= steps;
+  endfunction
+
   // echoes
 
   typedef struct {
