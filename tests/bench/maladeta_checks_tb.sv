@@ -226,6 +226,304 @@ module maladeta_checks_tb;
     fire_before <= bench.fire;
   end
 
+  // Loss of coupling, the cases that ECO 1 left untested (interface, Gates,
+  // Loss of coupling): the global fields changed in mid-sequence, while
+  // alarm is low and while it is high, and an irq_clear in the update that
+  // raises alarm.
+  //
+  // +test=coupling_midseq and +test=coupling_clear run inside the locked
+  // bench's coupling run, which they name as the bench's test before it
+  // starts, so that its scenes follow coupling_plan and its firing and
+  // status records check irq and coupling_lost against its model. Its
+  // script becomes one case line and one USER_STATUS line. While that line
+  // waits for the TAP, this top holds the TAP and drives the cases with the
+  // bench's tasks and model; the line then checks coupling_lost, USER_STATUS
+  // and irq once more, and the bench ends the run as usual.
+  import ufd_model::*;
+
+  string run_name;
+  bit coupling_run = 1'b0;
+
+  // the TAP is held by this top: its own accesses release and retake it
+  // around a bench task that locks it at once, in zero time, so the waiting
+  // script line cannot take it in between
+  task automatic held_write_config(config_t c);
+    bench.tap_unlock();
+    bench.write_config(c);
+    bench.tap_lock();
+  endtask
+
+  task automatic held_read_status(output logic [63:0] value);
+    bench.tap_unlock();
+    bench.read_status(value);
+    bench.tap_lock();
+  endtask
+
+  int case_rises = 0;
+  int case_falls = 0;
+
+  task automatic start_case(string name);
+    bench.coupling_end();
+    bench.coupling_case = name;
+    bench.coupling_case_errors = bench.errors;
+    case_rises = bench.alarm_pin_rises;
+    case_falls = bench.alarm_pin_falls;
+  endtask
+
+  function automatic void expect_edges(string where, int rises, int falls);
+    bench.check(bench.alarm_pin_rises - case_rises == rises && bench.alarm_pin_falls - case_falls == falls,
+                $sformatf("%s: %s: alarm rose %0d and fell %0d times in the case, expected %0d and %0d", bench.coupling_case,
+                          where, bench.alarm_pin_rises - case_rises, bench.alarm_pin_falls - case_falls, rises, falls));
+  endfunction
+
+  // coupling_lost in the model, in USER_STATUS (a snapshot that may be a
+  // few microseconds old) and on irq, whose mask has bit 0 alone
+  task automatic expect_lost(string where, bit lost);
+    logic [63:0] value;
+    #(5000.0);
+    held_read_status(value);
+    bench.check(bench.coupling_sticky == lost, $sformatf("%s: %s: coupling_lost model %b, case expects %b", bench.coupling_case,
+                                                         where, bench.coupling_sticky, lost));
+    bench.check(value[0] == lost, $sformatf("%s: %s: USER_STATUS coupling_lost %b, expected %b", bench.coupling_case, where,
+                                            value[0], lost));
+    bench.check(bench.irq === lost, $sformatf("%s: %s: irq %b, expected %b", bench.coupling_case, where, bench.irq, lost));
+  endtask
+
+  // The bench's sticky ranges take a coupling_lost rise stamped at the
+  // time of a clear as cleared by it. An update that raises alarm while no
+  // sequence runs makes write_config stamp its clear and the rise alike, but
+  // the clear acts when the core copies the update and the rise comes from
+  // the cycle after the update is applied, so the rise is moved one core
+  // cycle after the clear, as the bench's coupling_lost model has it.
+  function automatic void rise_after_clear();
+    int n;
+    int k;
+    n = bench.coupling_events.size();
+    k = bench.clear_at.size();
+    if (n > 0 && k > 0 && bench.clear_bits[k-1][0] && bench.coupling_events[n-1].t == bench.clear_at[k-1])
+      bench.coupling_events[n-1].t += bench.period;
+  endfunction
+
+  // an update while no sequence runs acts at once
+  task automatic idle_update(string where, config_t c, int loss, bit alarm_expected);
+    held_write_config(c);
+    rise_after_clear();
+    #(2000.0);
+    bench.coupling_expect(where, loss, alarm_expected);
+  endtask
+
+  // From the start of the write to Update-DR: an IR scan of 10 TCK cycles
+  // unless USER_CFG is selected, and 708 cycles of DR scan; from the
+  // encoder step to the fire of law 0 about 1 us. Update-DR then lands about
+  // 10 us into the A-scan of law 0, which takes about 27 us.
+  localparam real STEP_TO_FIRE_NS = 1000.0;
+  localparam real INTO_ASCAN_NS = 10000.0;
+
+  function automatic real write_lead();
+    return (bench.tap_ir == 4'b1000 ? 708.0 : 718.0) * 100.0 - STEP_TO_FIRE_NS - INTO_ASCAN_NS;
+  endfunction
+
+  // One sequence of laws 0 and 1 with foot gate scenes s0 and s1 (B no echo,
+  // S saturated, G strong). With mid set, the update c is written so that
+  // its Update-DR lands inside the A-scan of law 0: the core copies it at
+  // once and applies it in the gap before the firing of law 1. The alarm
+  // and irq expected 1.5 us after Update-DR (copied, not applied) and at
+  // the fire of law 1 (applied) are given as 0 or 1, or -1 for no check;
+  // loss and alarm_after are the loss-of-coupling count and alarm after the
+  // sequence, checked with the status record's count through the model.
+  task automatic one_sequence(string where, byte s0, byte s1, bit mid, config_t c, int copied_alarm, int copied_irq,
+                              int fire_alarm, int fire_irq, int loss, bit alarm_after);
+    real lead;
+    real fire0_at;
+    real update_at;
+    string landed;
+    lead = write_lead();
+    fire0_at = -1.0;
+    bench.coupling_plan[0].push_back(s0);
+    bench.coupling_plan[1].push_back(s1);
+    fork
+      if (mid) held_write_config(c);
+      begin
+        if (mid) #(lead);
+        bench.encoder_step(1);
+      end
+      begin
+        do @(posedge bench.fire); while (bench.law !== 3'd0);
+        fire0_at = $realtime;
+        do @(posedge bench.fire); while (bench.law !== 3'd1);
+        if (fire_alarm >= 0)
+          bench.check(bench.alarm === 1'(fire_alarm), $sformatf("%s: %s: alarm %b at the fire of law 1, expected %0d",
+                                                                bench.coupling_case, where, bench.alarm, fire_alarm));
+        if (fire_irq >= 0)
+          bench.check(bench.irq === 1'(fire_irq), $sformatf("%s: %s: irq %b at the fire of law 1, expected %0d",
+                                                            bench.coupling_case, where, bench.irq, fire_irq));
+      end
+      if (mid) begin
+        @(bench.tap_update);
+        update_at = $realtime;
+        landed = fire0_at < 0.0 ? "before the fire of law 0" :
+                 $sformatf("%0.2f us after the fire of law 0", (update_at - fire0_at) / 1000.0);
+        bench.check(bench.acquiring != null && bench.acquiring.law_index == 0 && bench.acquiring.points <= 200,
+                    $sformatf("%s: %s: bench timing, Update-DR %s, not inside its A-scan", bench.coupling_case, where, landed));
+        $display("%s: %s: Update-DR %s", bench.coupling_case, where, landed);
+        #(1500.0);
+        if (copied_alarm >= 0)
+          bench.check(bench.alarm === 1'(copied_alarm), $sformatf("%s: %s: alarm %b after the copy, before the gap, expected %0d",
+                                                                  bench.coupling_case, where, bench.alarm, copied_alarm));
+        if (copied_irq >= 0)
+          bench.check(bench.irq === 1'(copied_irq), $sformatf("%s: %s: irq %b after the copy, before the gap, expected %0d",
+                                                              bench.coupling_case, where, bench.irq, copied_irq));
+      end
+    join
+    bench.wait_idle(400.0);
+    bench.coupling_expect(where, loss, alarm_after);
+  endtask
+
+  // shorthand: a sequence with no update
+  task automatic plain(string where, byte s0, byte s1, int loss, bit alarm_after);
+    config_t unused;
+    one_sequence(where, s0, s1, 0, unused, -1, -1, -1, -1, loss, alarm_after);
+  endtask
+
+  // global fields changed in mid-sequence. Law 1 is the coupling law except
+  // in the coupling_law cases, so that an update landing in the A-scan of
+  // law 0 is applied between two A-scans of the coupling law.
+  task automatic run_coupling_midseq();
+    config_t c;
+    c = bench.cfg_now;
+    c.law[1].enable = 1;
+    c.global.coupling_law = 1;
+    c.global.coupling_steps = 3;
+    c.global.coupling_threshold = 50;
+    start_case("laws 0 and 1 enabled, coupling_law 1, coupling_steps 3");
+    idle_update("update while no sequence runs", c, 0, 0);
+
+    start_case("coupling_steps lowered in mid-sequence to the loss count while alarm is low");
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    plain("bad A-scan 2", "G", "B", 2, 0);
+    c.global.coupling_steps = 2;
+    one_sequence("coupling_steps 3 to 2 in the A-scan of law 0", "G", "G", 1, c, 0, 0, 1, -1, 0, 1);
+    expect_edges("after the sequence", 1, 0);
+    expect_lost("after the rise", 1);
+
+    start_case("coupling_steps raised in mid-sequence above the recovery count while alarm is high");
+    c.global.coupling_steps = 3;
+    one_sequence("coupling_steps 2 to 3 in the A-scan of law 0, good A-scan 2", "G", "G", 1, c, 1, -1, 1, -1, 0, 1);
+    plain("good A-scan 3", "G", "G", 0, 0);
+    expect_edges("after the recovery", 0, 1);
+
+    start_case("coupling_steps raised in mid-sequence above the loss count while alarm is low");
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    plain("bad A-scan 2", "G", "B", 2, 0);
+    c.global.coupling_steps = 4;
+    one_sequence("coupling_steps 3 to 4 in the A-scan of law 0, bad A-scan 3", "G", "B", 1, c, 0, -1, 0, -1, 3, 0);
+    plain("bad A-scan 4", "G", "B", 4, 1);
+    expect_edges("after bad A-scan 4", 1, 0);
+
+    start_case("coupling_steps lowered in mid-sequence to the recovery count while alarm is high");
+    plain("good A-scan 1", "G", "G", 0, 1);
+    plain("good A-scan 2", "G", "G", 0, 1);
+    c.global.coupling_steps = 2;
+    one_sequence("coupling_steps 4 to 2 in the A-scan of law 0", "G", "G", 1, c, 1, -1, 0, -1, 0, 0);
+    expect_edges("after the sequence", 0, 1);
+
+    start_case("coupling_threshold raised in mid-sequence while alarm is low, loss count partway");
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    c.global.coupling_threshold = 255;
+    one_sequence("coupling_threshold 50 to 255 in the A-scan of law 0, unsaturated echo", "G", "G", 1, c, 0, -1, 0, -1, 2, 1);
+    expect_edges("after the sequence", 1, 0);
+
+    start_case("coupling_threshold lowered in mid-sequence while alarm is high, recovery count partway");
+    plain("saturated echo, good A-scan 1", "G", "S", 0, 1);
+    c.global.coupling_threshold = 50;
+    one_sequence("coupling_threshold 255 to 50 in the A-scan of law 0, unsaturated echo", "G", "G", 1, c, 1, -1, 1, -1, 0, 0);
+    expect_edges("after the sequence", 0, 1);
+
+    start_case("coupling_law changed in mid-sequence while alarm is low, loss count partway");
+    plain("bad A-scan 1 of law 1", "G", "B", 1, 0);
+    c.global.coupling_law = 0;
+    one_sequence("coupling_law 1 to 0 in the A-scan of law 0", "B", "B", 1, c, 0, -1, 0, -1, 1, 0);
+    plain("bad A-scan 2, of law 0", "B", "G", 2, 1);
+    expect_edges("after the sequence", 1, 0);
+
+    start_case("coupling_law changed in mid-sequence while alarm is high, recovery count partway");
+    plain("good A-scan 1 of law 0", "G", "B", 0, 1);
+    c.global.coupling_law = 1;
+    one_sequence("coupling_law 0 to 1 in the A-scan of law 0, bad law 0 then good law 1", "B", "G", 1, c, 1, -1, 1, -1, 0, 1);
+    plain("good A-scan 2, of law 1", "B", "G", 0, 0);
+    expect_edges("after the recovery", 0, 1);
+    expect_lost("at the end", 1);
+  endtask
+
+  // irq_clear in the update that raises alarm: the clear acts when the core
+  // copies the update, the rise from the cycle after the update is applied,
+  // so the rise sets coupling_lost again
+  task automatic run_coupling_clear();
+    config_t c;
+    c = bench.cfg_now;
+    c.law[1].enable = 1;
+    c.global.coupling_law = 1;
+    c.global.coupling_steps = 1;
+    c.global.coupling_threshold = 50;
+    start_case("laws 0 and 1 enabled, coupling_law 1, coupling_steps 1");
+    idle_update("update while no sequence runs", c, 0, 0);
+    plain("bad A-scan 1", "G", "B", 1, 1);
+    expect_lost("after the first rise", 1);
+
+    start_case("coupling_steps set to 0, the count goes on and coupling_lost stays");
+    c.global.coupling_steps = 0;
+    idle_update("coupling_steps 1 to 0", c, 1, 0);
+    plain("bad A-scan 2", "G", "B", 2, 0);
+    expect_edges("after bad A-scan 2", 0, 1);
+    expect_lost("with alarm low", 1);
+
+    start_case("irq_clear in the update that sets coupling_steps from 0 to the loss count, no sequence running");
+    c.global.coupling_steps = 2;
+    c.global.irq_clear = 8'h01;
+    idle_update("coupling_steps 0 to 2 with irq_clear", c, 2, 1);
+    c.global.irq_clear = 0;
+    expect_edges("after the update", 1, 0);
+    expect_lost("after the update", 1);
+    plain("status record after the update, good A-scan 1", "G", "G", 0, 1);
+    plain("good A-scan 2", "G", "G", 0, 0);
+
+    start_case("irq_clear in the update that lowers coupling_steps to the loss count, in mid-sequence");
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    c.global.coupling_steps = 1;
+    c.global.irq_clear = 8'h01;
+    one_sequence("coupling_steps 2 to 1 with irq_clear in the A-scan of law 0, good A-scan", "G", "G", 1, c, 0, 0, 1, 1, 0, 0);
+    c.global.irq_clear = 0;
+    expect_edges("after the sequence", 1, 1);
+    expect_lost("after the sequence", 1);
+
+    start_case("irq_clear in the update that sets coupling_steps from 0 to the loss count, in mid-sequence");
+    c.global.coupling_steps = 0;
+    idle_update("coupling_steps 1 to 0", c, 0, 0);
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    c.global.coupling_steps = 1;
+    c.global.irq_clear = 8'h01;
+    one_sequence("coupling_steps 0 to 1 with irq_clear in the A-scan of law 0, bad A-scan 2", "G", "B", 1, c, 0, 0, 1, 1, 2, 1);
+    c.global.irq_clear = 0;
+    expect_edges("after the sequence", 1, 0);
+    expect_lost("at the end", 1);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    coupling_run = run_name == "coupling_midseq" || run_name == "coupling_clear";
+    if (coupling_run) begin
+      // before the bench reads its test name
+      #0.001;
+      bench.test_name = "coupling";
+      bench.coupling_script = '{"case bring-up", "sticky 1"};
+      wait (bench.coupling_case != "");
+      bench.tap_lock();
+      if (run_name == "coupling_midseq") run_coupling_midseq();
+      else run_coupling_clear();
+      bench.tap_unlock();
+    end
+  end
+
   // counts and verdict
   bit flat;
   bit idle;
@@ -261,7 +559,7 @@ module maladeta_checks_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %s: %0d bench errors, %0d RAM pin, %0d RAM slot and %0d law load breaches%s",
-               bench.test_name, bench.errors, pin_breaches, schedule_breaches, law_breaches,
+               run_name, bench.errors, pin_breaches, schedule_breaches, law_breaches,
                idle ? ", a check idle" : "");
   end
 
