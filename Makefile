@@ -69,7 +69,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
 # the router's layer settings are kept in the floorplan's database, and
 # placement reads them
-FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.tcl flow/rows.tcl flow/spares.tcl flow/intervals.tcl flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl \
   flow/fastroute.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -336,6 +336,21 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
 	if FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK); then \
 	  echo "the floorplan check passed a bad configuration"; exit 1; fi
 	@echo "the floorplan check failed on tests/cases/floorplan_bad.mk, as it must"
+	sed -f tests/cases/spares_bad.sed $(PLACED_DEF) > $(PLACED)/spares_bad.def
+	if FLOW_CONFIG=tests/cases/spares_bad.mk $(subst PLACED_DEF=$(PLACED_DEF),PLACED_DEF=$(PLACED)/spares_bad.def,$(CHECK)) | tee $(PLACED)/spares_bad.log; then \
+	  echo "the floorplan check passed bad spare islands"; exit 1; fi
+	for verdict in spare-ties spare-fixed spare-grid spare-reach; do \
+	  grep -q "^$$verdict *FAIL" $(PLACED)/spares_bad.log || { echo "the floorplan check did not fail $$verdict"; exit 1; }; \
+	done
+	@echo "the floorplan check failed on tests/cases/spares_bad.mk and spares_bad.sed, as it must"
+
+# the same check on the final layout, for the spare islands after the
+# repair, the tree and the ECO
+.PHONY: floorplan-final floorplan-final-bad
+floorplan-final: $(SYNTH_OUT)/units.txt
+	FLOW_CONFIG=flow/config.mk $(subst PLACED_DEF=$(PLACED_DEF),PLACED_DEF=$(LAYOUT_DEF),$(CHECK))
+
+floorplan-final-bad: check-floorplan-bad
 
 # constraints and taps before routing
 early: $(PLACED_DEF)
@@ -540,7 +555,7 @@ mutant-proofs-bad:
 
 # every check runs, and the target fails if any failed
 PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs \
-  gating-report
+  gating-report floorplan-final
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \

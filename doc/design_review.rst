@@ -456,3 +456,120 @@ sections only. Rows E1 to E11 are its findings.
      - The plan now lists the cases, one for each row of the
        specification's table and each case of the ECO's goals.
      - ``+test=coupling``
+
+Release 2.0 adds spare-cell islands to the base layers. The plan's section
+Spare cells was reviewed once, against the requirements and that section
+only, in its first form: 36 islands of 39 cells, two flip-flops and 26
+common gates each, sized for a fifth of ECO 1. Rows S1 to S14 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - On the staggered grid a 500 um radius round a site holds four
+       islands, not the five the sizing took, and two near the core's
+       corners, so ECO 1 could not be made again from them.
+     - high
+     - The draw radius is now 750 um, where the layout's median site has
+       ten islands in reach and two thirds of the sites nine or more, and
+       an island holds a ninth of ECO 1. Near the corners a change of that
+       size draws from further away, as the plan says.
+     - floorplan check, ``spare-draw`` line
+   * - S2
+     - The count of common gates took AOI221, AOI22, NOR3 and NAND3 as two
+       gates and NAND4 as three, so ECO 1's 123 was too low.
+     - high
+     - The plan gives the table by type, with three gates for AOI221,
+       AOI22, NOR3, NAND3 and AND4 and four for NAND4: 147 gates.
+     - plan, section Spare cells
+   * - S3
+     - The island count was not derived from the outline, the grid has no
+       margin on the reach, and the 2% share was only reported.
+     - high
+     - The count comes from the flow, which adds islands for sites out of
+       reach and drops those no site needs. The utilization check fails
+       the final layout over 2%. The smaller mix leaves the share at about
+       1.5%.
+     - ``make utilization``; floorplan check ``spare-reach``
+   * - S4
+     - A leaf buffer at the fanout limit cannot take a new flip-flop, and
+       a new register with an enable has no clock gate.
+     - high
+     - Each island gains a clock gate with test enable. The plan says how
+       a full leaf is split onto the island's spare buffer. A free fanout
+       slot on every leaf was not taken, and the split's skew is timed by
+       the change's own sign-off.
+     - plan; listed as a limit of the islands
+   * - S5
+     - Reach is a straight distance, so a site behind an SRAM is reached
+       round it, and the strip's sites were exempt without a reason.
+     - medium
+     - The plan gives both: the strip's rows are under a hard blockage and
+       take no cell, and wires round a macro are longer. A routed distance
+       was not taken.
+     - plan; listed as a limit
+   * - S6
+     - The check ran at placement alone and tested keep-outs at the grid
+       point only.
+     - medium
+     - The floorplan check now runs on the final layout too, in the
+       project checks. The islands' place is searched over their whole
+       footprint against each keep-out.
+     - ``make floorplan-final``
+   * - S7
+     - A spare flip-flop's reset is tied active, and a register without
+       reset has no tie-high.
+     - medium
+     - Each island gains a tie-high, and the plan says where a used
+       flip-flop takes its reset.
+     - plan; floorplan check ``spares``
+   * - S8
+     - Long new wires can break the antenna rule, and a diode cannot be
+       added in metal alone.
+     - medium
+     - Each island gains an antenna diode, tied like the other inputs.
+     - floorplan check ``spares``
+   * - S9
+     - How timing, equivalence and LVS take the spares was not stated.
+     - medium
+     - The plan states it. The sign-off's ``equiv``, ``rtl``,
+       ``constrained`` and ``lvs`` run on the final netlist with the spares.
+     - sign-off of release 2.0
+   * - S10
+     - Nothing proves that a later change is metal-only.
+     - medium
+     - The plan says that a change moving any cell below Metal1 is not
+       metal-only. The next ECO keeps the base layers in its frozen table.
+     - the next ECO's frozen check
+   * - S11
+     - A used spare keeps its prefix, so the checks would take it as
+       unused and fail it.
+     - low
+     - The plan says that a change renames the spares it uses.
+     - plan
+   * - S12
+     - Every spare gate is of size 1 and there is no data buffer for a
+       long wire.
+     - low
+     - Each island gains a ``sg13g2_buf_2``.
+     - floorplan check ``spares``
+   * - S13
+     - Spare delay cells and flip-flops are of the hold cells' and scan
+       flops' types, so counts by type would mix them in.
+     - low
+     - Every count leaves out the ``spare_`` prefix: hold area, buffer
+       split, utilization, scan chains.
+     - ``make hold-area``, ``make buffer-causes``, floorplan check ``scan``
+   * - S14
+     - The table held 26 gates where the text said 25.
+     - low
+     - The plan states the rounding: one MUX2 first, the rest by largest
+       remainder, and the table matches.
+     - plan, section Spare cells

@@ -615,6 +615,14 @@ order took the hold cells from 26,866 to about 11,000 um2. Estimated at
 was set at 1,216.32 um (2,534 sites). Run 36 then ended with 844,451 um2 of
 cells at 52.7%. The die is 1,936.32 um by 3,360 um, 6,506,035 um2.
 
+Release 2.0 derives the width again with the spare cells in. Release 1.2
+ended with 845,764 um2 of cells, and the islands of section Spare cells
+were first planned at 16,134 um2, so the core needs (845,764 + 16,134 +
+843,673) / 0.53 = 3,218,000 um2 at 53%, or 1,221.4 um at 2,634.66 um
+height. It is set at
+1,221.60 um (2,545 sites), and the die is 1,941.60 um by 3,360 um,
+6,523,776 um2.
+
 Bands
 ~~~~~
 
@@ -720,6 +728,119 @@ strip was 40 um tall, and in run 25 its horizontal gcell edges were filled
 to 121%. The AFE0 row therefore sits 20 um lower, and a placement blockage
 keeps the rows between the halos empty, so that the strip is 60 um of
 routing.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the base layers carry islands of spare cells, so that a
+later functional change can be made in the metal layers alone. Every island
+holds the same cells, placed and fixed on the rows before the logic is
+placed, and every standard-cell site lies within 250 um (Manhattan) of one,
+measured from the site to the nearest edge of the island.
+
+The islands stand on a staggered grid: a row of islands every 250 um up the
+core, an island every 500 um along a row, and every other row shifted by
+250 um, so that no point lies over 250 um from a grid point. An island
+whose grid point falls in a macro, a halo or the routing strip, or within
+40 um of the trunk on the centerline, of the west corridor's taps or of an
+SRAM clock pin, goes to the nearest free place within 250 um. These
+keep-outs hold the trunk, tap and levelling cells that the clock tree
+places later. Sites that are then still out of reach get an island at the
+nearest free place, and islands that no site needs are dropped, those
+furthest from their grid points first. Rows in the SRAM pin channels lie
+outside the 20 um halos, so islands may stand there and their sites count.
+The rows of the routing strip between the AFE0 row and the history SRAMs
+are under a hard placement blockage and take no cell at all, so their sites
+are not counted. The distance is a straight one: a wire from an island to
+a site behind a macro runs round it, on the macro's Metal5 or round its
+edge.
+
+ECO 1 sets the mix. Its fan-in cones held 92 gates, 8 flip-flops and one
+leaf buffer of the clock tree, and its hold repair added no cell. Built
+from the common gate types, the cones need 147 gates:
+
+=============================================  =========  ============  ============
+Cone gate                                      In ECO 1   Common gates  Total
+=============================================  =========  ============  ============
+INV, NOR2, NAND2, AOI21, OAI21                 63         1             63
+NAND2B, AND2, A21O                             4          2             8
+AOI221, AOI22, NOR3, NAND3, AND4               24         3             72
+NAND4                                          1          4             4
+total                                          92                       147
+=============================================  =========  ============  ============
+
+A metal-only change draws on the islands within 750 um of its cells, three
+grid pitches, as ECO 1's scan links already ran up to 583 um. At the median
+site of the layout ten islands lie within 750 um, and at two thirds of the
+sites nine or more, so an island holds a ninth of ECO 1: 17 common gates
+(147 / 9 = 16.3), one flip-flop and one leaf buffer, with one delay cell
+for hold. Near the core's corners fewer islands are in reach, and a change
+there of ECO 1's size draws from further away. The 17 gates are split by
+the types' use in the synthesized netlist, one MUX2 first and the other 16
+by largest remainder. The review of this section added a clock gate, since
+a new register with an enable needs a gated clock, a data buffer for long
+new wires, a tie-high for a register without reset, and an antenna diode,
+which a metal-only change cannot add in the base layers.
+
+==========================  ===================  ==========  ==========
+Cell                        Netlist count        Per island  Area (um2)
+==========================  ===================  ==========  ==========
+``sg13g2_sdfrbpq_1``        8,246 (scan flops)   1           63.5
+``sg13g2_slgcp_1``          212 (clock gates)    1           30.8
+``sg13g2_buf_8``            clock tree leaves    1           23.6
+``sg13g2_dlygate4sd3_1``    hold cells           1           16.3
+``sg13g2_buf_2``            data buffer          1           9.1
+``sg13g2_inv_1``            3,609                5           27.2
+``sg13g2_nand2_1``          2,321                3           21.8
+``sg13g2_o21ai_1``          2,326                3           27.2
+``sg13g2_nor2_1``           1,617                2           14.5
+``sg13g2_a21oi_1``          1,340                2           18.1
+``sg13g2_xor2_1``           1,116 (XOR, XNOR)    1           14.5
+``sg13g2_mux2_1``           10                   1           18.1
+``sg13g2_antennanp``        diode                1           5.4
+``sg13g2_tiehi``            reset tie            1           7.3
+``sg13g2_tielo``            8 inputs each        6           43.5
+island                                           30          341.1
+==========================  ===================  ==========  ==========
+
+The flip-flop is the design's own scan flop with reset, the clock gate the
+design's own gate with test enable, and ``sg13g2_buf_8`` the leaf type of
+the core's tree. Every input, the clocks, reset, scan input, scan enable
+and the diode included, is tied low through a tie cell of the island, eight
+inputs to a tie cell at most, so a spare flip-flop is held in reset and
+the tie-high's output is open. Other outputs are open too. No spare is on a
+clock net or in a scan chain.
+
+A change that uses a spare cuts its inputs from the tie net and renames it
+out of the ``spare_`` prefix, which changes no mask, so that the checks
+below see only unused spares. A new flip-flop takes its reset from its own
+domain's reset or from the tie-high, its clock from a leaf of its domain's
+tree, and its place in a chain as ECO 1 did. A leaf at the fanout limit of
+eight is split instead: half its flip-flops move to the island's
+``sg13g2_buf_8``, which hangs on the same parent in their place, so the
+parent's fanout grows by one and the tree's skew is timed again. A change
+that moves any cell below Metal1 is not metal-only.
+
+The cells are named ``spare_NN_TYPE_K`` and their tie nets
+``spare_NN_low_K``, and scripts and later frozen tables find them by that
+prefix. They are placed FIXED and marked don't-touch with their tie nets,
+so the repair never removes, resizes or buffers them, and scan stitching
+and chain ordering pass them by. Their area is counted apart from the
+function's cell area, the logic cells and the hold cells, and inside
+utilization, because they take sites. It must stay at or below 2% of the
+function's cell area. On the floorplan of release 2.0, 38 islands take
+12,962 um2, 1.53% of release 1.2's 845,764 um2.
+
+Timing sees each spare input at a constant, and equivalence sees the spare
+flip-flops as registers that drive nothing. The netlist that LVS reads
+holds every spare.
+
+The floorplan check holds the islands in every CI run and again on the
+final layout: the same cells in each, every input on a tie cell of its own
+island and no output driving logic, the FIXED status, the share of islands
+on a grid point, and the 250 um reach of every counted site. The
+utilization check fails the final layout if the spare area passes 2% of
+the function's cell area.
 
 Measured figures
 ----------------

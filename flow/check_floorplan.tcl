@@ -61,6 +61,8 @@ proc readers {net pin depth} {
   return $found
 }
 
+source [file join [file dirname [info script]] intervals.tcl]
+
 proc check {} {
   foreach name {PLACED_DEF PLATFORM_DIR SRAM_DIR SRAM_MACROS PAD_LIST FLOW_CONFIG SYNTH_UNITS} {
     if {![info exists ::env($name)]} {
@@ -243,7 +245,7 @@ proc check {} {
   # placement adds
   set flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
       incr flops
     }
   }
@@ -282,6 +284,185 @@ proc check {} {
   set total [tcl::mathop::+ {*}$lengths]
   verdict scan [expr {[llength $lengths] == 4 && $total == $flops && $flops > 0 && $spread <= 2 && ![llength $broken]}] \
     "chains of $lengths flops, $total of $flops scan flops[expr {[llength $broken] ? ", [join $broken {; }]" : ""}]"
+
+  # spare islands: the same cells in each, every input on a tie cell of its
+  # own island, fixed, on the staggered grid, and every site outside the
+  # routing strip within reach of one
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> island]} {
+      dict lappend islands $island $inst
+    }
+  }
+  set mixes {}
+  set loose {}
+  set unfixed {}
+  set boxes {}
+  dict for {island insts} $islands {
+    lappend mixes [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst $insts {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend unfixed [$inst getName]
+      }
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [microns [$box xMin]])}]
+      set y0 [expr {min($y0, [microns [$box yMin]])}]
+      set x1 [expr {max($x1, [microns [$box xMax]])}]
+      set y1 [expr {max($y1, [microns [$box yMax]])}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+          set tie {}
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]
+                  && [string match ${island}_* [[$other getInst] getName]]} {
+                set tie $other
+              }
+            }
+          }
+          if {$tie eq ""} {
+            lappend loose "[$inst getName]/[$mterm getName] untied"
+          }
+        } elseif {$net ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          lappend loose "[$inst getName]/[$mterm getName] drives [$net getName]"
+        } elseif {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {![string match ${island}_* [[$other getInst] getName]]} {
+              lappend loose "[$net getName] reaches [[$other getInst] getName]"
+            }
+          }
+        }
+      }
+    }
+    lappend boxes [list $island $x0 $y0 $x1 $y1]
+  }
+  set count [dict size $islands]
+  set kinds [lsort -unique $mixes]
+  set needed {sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_nand2_1
+    sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_tielo sg13g2_tiehi sg13g2_antennanp}
+  set missing [lmap master $needed {expr {$master in [lindex $kinds 0] ? [continue] : $master}}]
+  verdict spares [expr {$count > 0 && [llength $kinds] == 1 && ![llength $missing]}] \
+    "$count islands of [llength [lindex $kinds 0]] cells, [llength $kinds] mix[expr {[llength $missing] ? ", without $missing" : ""}]"
+  verdict spare-ties [expr {$count > 0 && ![llength $loose]}] \
+    "[llength $loose] spare pins off their tie cells or driving logic[expr {[llength $loose] ? ": [join [lrange $loose 0 2] {; }]" : ""}]"
+  verdict spare-fixed [expr {$count > 0 && ![llength $unfixed]}] \
+    "[llength $unfixed] spare cells not fixed[expr {[llength $unfixed] ? ": [join [lrange $unfixed 0 2] {; }]" : ""}]"
+
+  # grid: rows of islands every pitch_y, islands every 2 pitch_x in a row,
+  # every other row shifted by pitch_x; islands stand off their points
+  # beside macros, the trunk and the corridor taps, and those added for
+  # sites out of reach stand anywhere, so at least half must sit on a point
+  set pitch_x [setting $config SPARE_PITCH_X]
+  set pitch_y [setting $config SPARE_PITCH_Y]
+  set offset_x [setting $config SPARE_OFFSET_X]
+  set offset_y [setting $config SPARE_OFFSET_Y]
+  set reach [setting $config SPARE_REACH]
+  set cx0 [microns [$core xMin]]
+  set cy0 [microns [$core yMin]]
+  set off_grid 0.0
+  set on_point 0
+  set crowding {}
+  foreach box $boxes {
+    lassign $box island x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set best Inf
+    set row [expr {int(floor(($y - $cy0 - $offset_y) / $pitch_y))}]
+    foreach j [list [expr {$row - 1}] $row [expr {$row + 1}] [expr {$row + 2}]] {
+      set gy [expr {min($cy0 + $offset_y + $j * $pitch_y, [microns [$core yMax]])}]
+      set shift [expr {$offset_x + ($j % 2 != 0) * $pitch_x}]
+      set column [expr {int(floor(($x - $cx0 - $shift) / (2.0 * $pitch_x)))}]
+      foreach i [list [expr {$column - 1}] $column [expr {$column + 1}] [expr {$column + 2}]] {
+        set gx [expr {min(max($cx0 + $shift + $i * 2.0 * $pitch_x, $cx0), [microns [$core xMax]])}]
+        set best [expr {min($best, abs($gx - $x) + abs($gy - $y))}]
+      }
+    }
+    if {$best <= 30.0} {
+      incr on_point
+    }
+    set off_grid [expr {max($off_grid, $best)}]
+    foreach other $boxes {
+      lassign $other name ox0 oy0 ox1 oy1
+      if {$name > $island && abs(($ox0 + $ox1) / 2.0 - $x) + abs(($oy0 + $oy1) / 2.0 - $y) < 100.0} {
+        lappend crowding "$island and $name"
+      }
+    }
+  }
+  verdict spare-grid [expr {$count > 0 && 2 * $on_point >= $count && ![llength $crowding]}] \
+    [format "%d of %d islands within 30 um of a grid point (%s by %s um, half needed), furthest %.0f um off, closer than 100 um: %s" \
+       $on_point $count $pitch_x $pitch_y $off_grid [expr {[llength $crowding] ? [join $crowding {, }] : "none"}]]
+
+  # reach: along each row, the stretches within reach of each island are
+  # cut out, and whatever is left is a site too far from every island
+  set strip {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set cut [$blockage getBBox]
+      lappend strip [list [microns [$cut xMin]] [microns [$cut yMin]] [microns [$cut xMax]] [microns [$cut yMax]]]
+    }
+  }
+  set far 0
+  set first_far {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    set middle [microns [expr {([$r yMin] + [$r yMax]) / 2}]]
+    set open [list [list [microns [$r xMin]] [microns [$r xMax]]]]
+    foreach cut $strip {
+      lassign $cut x0 y0 x1 y1
+      if {$middle > $y0 && $middle < $y1} {
+        set open [cut_out $open $x0 $x1]
+      }
+    }
+    foreach box $boxes {
+      lassign $box - x0 y0 x1 y1
+      set left [expr {$reach - max($y0 - $middle, 0.0, $middle - $y1)}]
+      if {$left >= 0} {
+        set open [cut_out $open [expr {$x0 - $left}] [expr {$x1 + $left}]]
+      }
+    }
+    foreach piece $open {
+      lassign $piece a b
+      set sites [expr {int(round(($b - $a) / [microns [[$row getSite] getWidth]]))}]
+      if {$sites > 0} {
+        incr far $sites
+        if {$first_far eq ""} {
+          set first_far [format "(%.1f, %.1f)" $a $middle]
+        }
+      }
+    }
+  }
+  # islands in a metal-only change's reach of 750 um, at every 20th site
+  set within {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    set middle [microns [expr {([$r yMin] + [$r yMax]) / 2}]]
+    set step [expr {20 * [microns [[$row getSite] getWidth]]}]
+    for {set x [microns [$r xMin]]} {$x < [microns [$r xMax]]} {set x [expr {$x + $step}]} {
+      set near 0
+      foreach box $boxes {
+        lassign $box - x0 y0 x1 y1
+        if {max($x0 - $x, 0.0, $x - $x1) + max($y0 - $middle, 0.0, $middle - $y1) <= 750.0} {
+          incr near
+        }
+      }
+      lappend within $near
+    }
+  }
+  set within [lsort -integer $within]
+  set nine [llength [lmap near $within {expr {$near >= 9 ? 1 : [continue]}}]]
+  puts [format "%-12s      islands within 750 um of a site: median %d, least %d, nine or more at %.0f%% of sites" spare-draw \
+    [lindex $within [expr {[llength $within] / 2}]] [lindex $within 0] [expr {100.0 * $nine / max(1, [llength $within])}]]
+  verdict spare-reach [expr {$count > 0 && !$far}] \
+    "[expr {$far ? "$far sites over $reach um from every island, first at $first_far" : "every site outside the routing strip within $reach um of an island"}]"
 
   # supplies: the grid in one piece on each net, and every supply pin joined
   set broken_nets {}

@@ -37,7 +37,7 @@ export REMOVE_ABC_BUFFERS = 1
 # order were estimated at 851,000 um2 of cells, which at 53% take
 # 3,197,000 um2, 1213.6 um wide, so 1216.32 um (2534 sites); run 36 ended
 # with 844,451 um2 at 52.7%.
-CORE_WIDTH ?= 1216.32
+CORE_WIDTH ?= 1221.60
 DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 720" | bc)
 export DIE_AREA = 0 0 $(DIE_WIDTH) 3360
 export CORE_AREA = 360 360 $(shell echo "$(CORE_WIDTH) + 360" | bc) 3000
@@ -48,6 +48,15 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+
+# Spare-cell islands on a staggered grid, every site within SPARE_REACH of
+# one, placed and fixed on the rows before the logic is placed.
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_PITCH_X = 250
+export SPARE_PITCH_Y = 250
+export SPARE_OFFSET_X = 200
+export SPARE_OFFSET_Y = 0
+export SPARE_REACH = 250
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement

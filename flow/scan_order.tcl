@@ -29,7 +29,7 @@ proc order_driver {net} {
 }
 
 proc is_scan_flop {inst} {
-  expr {[$inst findITerm SCD] ne "NULL"}
+  expr {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]}
 }
 
 # the scan flop whose Q drives this flop's SCD with no cell between

@@ -132,10 +132,11 @@ proc center {inst} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# scan flops, with each synchronizer's first stage glued to its second
+# scan flops, with each synchronizer's first stage glued to its second;
+# the spare flops stay out of the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

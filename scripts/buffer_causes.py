@@ -131,7 +131,7 @@ def main():
 
     group_of = {}
     for name, master in cells.items():
-        if PHYSICAL.search(master):
+        if PHYSICAL.search(master) or name.startswith("spare_"):
             continue
         short = leaf(name)
         for group, pattern in CLOCK_GROUPS:

@@ -17,7 +17,7 @@ proc check {} {
   set repair_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [physical_only $master]} {
+    if {![$master isCore] || [physical_only $master] || [string match spare_* [$inst getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + [area $master]}]
@@ -36,7 +36,7 @@ proc check {} {
 
   set share [expr {100.0 * $hold_area / $cell_area}]
   set verdict [expr {$share < $limit && $hold_area <= $area_limit ? "PASS" : "FAIL"}]
-  puts [format "%s hold buffer area: %.2f%% of cell area (limit %.0f%%), %d buffers, %.0f um2 (limit %.0f) of %.0f um2" \
+  puts [format "%s hold buffer area: %.2f%% of the function's cell area (limit %.0f%%), %d buffers, %.0f um2 (limit %.0f) of %.0f um2" \
     $verdict $share $limit $hold_count $hold_area $area_limit $cell_area]
   puts [format "added by the layout: clock tree %.0f um2, timing and slew repair %.0f um2, hold %.0f um2" \
     $tree_area $repair_area $hold_area]
