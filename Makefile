@@ -367,6 +367,31 @@ $(EQUIV_DIR)/pass: $(PLACED_DEF) $(RTL) $(EQUIV_FILES)
 	CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) $(EQUIV) 2>&1 | tee $(EQUIV_DIR)/run.log
 	touch $@
 
+# the final netlist against the RTL, with the clock tree, hold cells and
+# spares in it, as a project check of the sign-off
+EQUIV_FINAL_DIR := $(BUILD)/equivalence_final
+
+.PHONY: equivalence-final equivalence-final-bad
+equivalence-final:
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	EQUIV_DIR=$(EQUIV_FINAL_DIR) TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" NETLIST=$(FINAL)/$(TOP).v \
+	CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) $(EQUIV) > $(EQUIV_FINAL_DIR)/run.log 2>&1 || \
+	  { grep -i 'verdict' $(EQUIV_FINAL_DIR)/run.log; echo "FAIL equivalence of the final netlist (see $(EQUIV_FINAL_DIR)/run.log)"; exit 1; }
+	grep -i 'verdict' $(EQUIV_FINAL_DIR)/run.log
+	@echo "PASS equivalence of the final netlist with the RTL"
+
+# the placed netlist with one inverter's output inverted again must fail
+equivalence-final-bad:
+	rm -rf $(EQUIV_FINAL_DIR)_bad && mkdir -p $(EQUIV_FINAL_DIR)_bad/in
+	sed -f tests/cases/equivalence_bad.sed $(FINAL)/$(TOP).v > $(EQUIV_FINAL_DIR)_bad/netlist.v
+	! cmp -s $(FINAL)/$(TOP).v $(EQUIV_FINAL_DIR)_bad/netlist.v
+	if EQUIV_DIR=$(EQUIV_FINAL_DIR)_bad TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" \
+	    NETLIST=$(EQUIV_FINAL_DIR)_bad/netlist.v CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
+	    $(EQUIV) > $(EQUIV_FINAL_DIR)_bad/run.log 2>&1; then \
+	  echo "the equivalence of the final netlist passed a changed netlist"; exit 1; fi
+	grep -i 'verdict' $(EQUIV_FINAL_DIR)_bad/run.log
+	@echo "the equivalence of the final netlist failed on tests/cases/equivalence_bad.sed, as it must"
+
 # each landing: the sign-off's quick checks, then the flow through global
 # placement with its equivalence, early sign-off and floorplan check
 ci:
@@ -555,7 +580,7 @@ mutant-proofs-bad:
 
 # every check runs, and the target fails if any failed
 PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs \
-  gating-report floorplan-final
+  gating-report floorplan-final equivalence-final
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \
