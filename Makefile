@@ -392,6 +392,21 @@ equivalence-final-bad:
 	grep -i 'verdict' $(EQUIV_FINAL_DIR)_bad/run.log
 	@echo "the equivalence of the final netlist failed on tests/cases/equivalence_bad.sed, as it must"
 
+# release 1.2's RTL, that of commit 5ac5315 with ECO 1's patch applied,
+# against the synthesized netlist of this RTL, and the two RTLs file by file
+RELEASE_1_2 := 5ac5315
+RTL_1_2_DIR := $(BUILD)/release_1_2
+
+.PHONY: rtl-equivalence
+rtl-equivalence: $(NETLIST)
+	rm -rf $(RTL_1_2_DIR) $(BUILD)/equivalence_rtl && mkdir -p $(RTL_1_2_DIR) $(BUILD)/equivalence_rtl/in
+	git archive $(RELEASE_1_2) rtl eco/eco1_rtl.patch | tar -x -C $(RTL_1_2_DIR)
+	patch -d $(RTL_1_2_DIR) -p1 --no-backup-if-mismatch < $(RTL_1_2_DIR)/eco/eco1_rtl.patch
+	$(foreach file,$(RTL),cmp $(file) $(RTL_1_2_DIR)/$(file) &&) echo "every RTL file equals release 1.2's"
+	EQUIV_DIR=$(BUILD)/equivalence_rtl TOP=$(TOP) RTL="$(addprefix $(RTL_1_2_DIR)/,$(RTL)) $(SYNTH_OUT)/sized.sv" \
+	LIBS="$(CELL_LIBS)" NETLIST=$(NETLIST) CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
+	$(EQUIV) 2>&1 | tee $(BUILD)/equivalence_rtl/run.log
+
 # each landing: the sign-off's quick checks, then the flow through global
 # placement with its equivalence, early sign-off and floorplan check
 ci:
