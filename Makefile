@@ -148,39 +148,39 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # last repairs on the routed database, in a flow variant of its own
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 
 eco: $(ECO_RESULTS)/5_route.odb
 
-# hold in the shift mode first, which pads the tester inputs, then in the
-# functional mode at the fast corner
-ECO = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
-ECO_SHIFT_MARGIN := 0.15
-ECO_FUNC_MARGIN := 0.12
-ECO_INPUT_MARGIN := 0.2
-# The mending rounds time on extracted wires at the fast corner, whose hold
-# slack came within 0.03 ns of sign-off's: a scan link read +0.05 ns here
-# and +0.03 ns at sign-off (run 41), and after a round at 0.08 ns another
-# ended at +0.052 ns (run 45). Their margins are the targets, +0.05 ns in
-# the shift mode and 0 in the functional mode, with those 0.03 ns and 0.02
-# ns for the wires of the cells that they add, which are estimated from
-# their places.
-ECO_MEND_SHIFT_MARGIN := 0.10
-ECO_MEND_FUNC_MARGIN := 0.05
+# Hold in the shift mode first, which pads the tester inputs, then in the
+# functional mode. Every round times the fast corner alone on the router's
+# extraction, whose hold slack came within 0.03 ns of sign-off's (runs 41
+# and 45): the margins are the targets, +0.05 ns in the shift mode and 0 in
+# the functional mode, with those 0.03 ns and 0.02 ns for the wires of the
+# cells that a round adds, which it estimates from their places. The two
+# mending rounds then put one delay cell ahead of each end left under them
+# after the routes are redone. The tester inputs keep 0.05 ns more, a
+# quarter of what they took while the rounds timed without wires, until a
+# run on the extraction gives their own gap.
+ECO = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
+ECO_SHIFT_MARGIN := 0.10
+ECO_FUNC_MARGIN := 0.05
+ECO_INPUT_MARGIN := 0.05
 
-$(STAMPS)/eco: $(RESULTS)/5_route.odb flow/eco.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_MEND_SHIFT_MARGIN) $(ECO_MEND_FUNC_MARGIN))
+$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN))
 
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/$(ECO_VARIANT)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	$(ECO) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
+	$(ECO) ECO_STEP=repair ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb RUN_LOG_NAME_STEM=5_4_eco_shift run
-	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	$(ECO) ECO_STEP=repair ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_5_eco_func.odb RUN_LOG_NAME_STEM=5_5_eco_func run
-	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_5_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_CORNER=fast \
-	  ECO_HOLD_MARGIN=$(ECO_MEND_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_6_mend_shift.odb RUN_LOG_NAME_STEM=5_6_mend_shift run
-	$(ECO) ECO_INPUT=$(ECO_RESULTS)/5_6_mend_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_CORNER=fast \
-	  ECO_HOLD_MARGIN=$(ECO_MEND_FUNC_MARGIN) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_7_mend_func run
+	$(ECO) ECO_STEP=mend ECO_INPUT=$(ECO_RESULTS)/5_5_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_6_mend_shift.odb RUN_LOG_NAME_STEM=5_6_mend_shift run
+	$(ECO) ECO_STEP=mend ECO_INPUT=$(ECO_RESULTS)/5_6_mend_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_7_mend_func run
 
 # final report, GDS merge, then seal ring and metal fill in the top cell
 FINAL := $(BUILD)/final

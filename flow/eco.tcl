@@ -1,12 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-# The hold rounds time both corners, without the wires (see eco_slack). A
-# mending round (ECO_CORNER) times one corner alone on extracted wires.
-if {[info exists ::env(ECO_CORNER)]} {
-  foreach lib $::env([string toupper $::env(ECO_CORNER)]_LIB_FILES) {
-    read_liberty $lib
-  }
-} else {
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Every round times the fast corner alone, on the router's extraction of the
+# routed database. With both corners loaded, a generated clock's latency
+# mixes them, and the extraction reached the repair with the wrong delays
+# (run 43).
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
 read_sdc $::env(ECO_SDC)
@@ -32,17 +30,10 @@ if {[info exists ::env(EXTRACT_TCL)] && $::env(EXTRACT_TCL) ne ""} {
   }
 }
 
-# The slack that the repair starts from, and that it leaves. In the hold
-# rounds the router's plain extraction, which the timer does not take, is
-# what the repair has always timed on: cell delays and pin loads without
-# the wires, hence their margins. A mending round times on the extraction.
+# the slack that the repair starts from, and that it leaves
 proc eco_slack {} {
   define_process_corner -ext_model_index 0 X
-  if {[info exists ::env(ECO_CORNER)]} {
-    extract_for_timing $::env(RCX_RULES)
-  } else {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-  }
+  extract_for_timing $::env(RCX_RULES)
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -61,13 +52,6 @@ remove_fillers
 set before [locations]
 global_route -start_incremental
 
-# Timed without wires, a scan link ended 0.035 ns over hold at sign-off,
-# against the 0.05 ns target, with 0.15 ns asked for (run 41). With both
-# corners loaded, the extraction reached the repair with the wrong delays:
-# it padded the tester inputs with up to twelve delay cells each, and the
-# functional setup failed by 0.63 ns at sign-off (run 43). With the fast corner alone, the
-# extracted hold slack came within 0.03 ns of sign-off's (runs 41 and 45),
-# so the last rounds mend the few ends left under the targets that way.
 eco_slack
 
 # The tester inputs' hold at the fast corner read up to 0.18 ns better
@@ -113,7 +97,7 @@ proc mend_hold {margin} {
   utl::info FLW 859 "$count delay cells for ends under [format %.2f $margin] ns"
 }
 
-if {[info exists ::env(ECO_CORNER)]} {
+if {$::env(ECO_STEP) eq "mend"} {
   mend_hold $::env(ECO_HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
