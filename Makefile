@@ -155,17 +155,16 @@ eco: $(ECO_RESULTS)/5_route.odb
 
 # Hold in the shift mode first, which pads the tester inputs, then in the
 # functional mode. Every round times the fast corner alone on the router's
-# extraction, whose hold slack came within 0.03 ns of sign-off's (runs 41
-# and 45): the margins are the targets, +0.05 ns in the shift mode and 0 in
-# the functional mode, with those 0.03 ns and 0.02 ns for the wires of the
-# cells that a round adds, which it estimates from their places. The two
-# mending rounds then put one delay cell ahead of each end left under them
-# after the routes are redone. The tester inputs keep 0.05 ns more, a
-# quarter of what they took while the rounds timed without wires, until a
-# run on the extraction gives their own gap.
+# extraction and puts sized delay cells ahead of the ends under its margin.
+# The margins are the targets, +0.05 ns in the shift mode and 0 in the
+# functional mode, plus the gap to sign-off measured in run 52: its last
+# round read the worst shift-mode hold at +0.110 ns, and sign-off at
+# +0.092 ns. The two mending rounds, after the routes are redone, catch the
+# ends that the new cells' wires left under the margins. The tester inputs
+# keep 0.05 ns more until a run gives their own gap.
 ECO = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
-ECO_SHIFT_MARGIN := 0.10
-ECO_FUNC_MARGIN := 0.05
+ECO_SHIFT_MARGIN := 0.07
+ECO_FUNC_MARGIN := 0.02
 ECO_INPUT_MARGIN := 0.05
 
 $(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
@@ -239,6 +238,17 @@ final-image: $(FINAL)/$(TOP).def flow/image.tcl
 	PLACED_DEF=$< IMAGE=$(FINAL)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/final.png
+
+# the spare islands on the final layout, all of them and one close up
+SPARE_ISLAND ?= spare_10
+
+.PHONY: spares-image
+spares-image: $(FINAL)/$(TOP).def flow/spares_image.tcl
+	LAYOUT_DEF=$< IMAGE=$(CURDIR)/$(FINAL)/spares.png ISLAND_IMAGE=$(CURDIR)/$(FINAL)/island.png SPARE_ISLAND=$(SPARE_ISLAND) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/spares_image.tcl
+	test -s $(FINAL)/spares.png && test -s $(FINAL)/island.png
+	convert $(FINAL)/spares.png -resize 480x -colors 32 PNG8:runs/spares.png
+	convert $(FINAL)/island.png -resize 480x -colors 64 PNG8:runs/spares_island.png
 
 # hand-off views of the final layout and the sign-off's parasitics, each read
 # back once by a tool that uses it

@@ -61,10 +61,10 @@ if {[info exists ::env(ECO_INPUT_MARGIN)]} {
   set_input_delay -clock [get_clocks scan_clk] -min [expr {-$::env(ECO_INPUT_MARGIN)}] $tester_inputs
 }
 
-# A mending round puts one delay cell ahead of each end under its margin,
-# the least that makes up what is missing. The repair, timing the cells it
-# added on estimated wires against the rest extracted, put 600 cells on
-# 12 such ends (run 44).
+# Each pass puts one delay cell ahead of each end under the margin, the
+# least that makes up what is missing. The repair command, timing the cells
+# it added on estimated wires against the rest extracted, put 600 cells on
+# 12 such ends (run 44) and 1,692 on 148 (run 53).
 proc mend_hold {margin} {
   set delays {sg13g2_dlygate4sd1_1 0.09 sg13g2_dlygate4sd2_1 0.15 sg13g2_dlygate4sd3_1 0.30}
   set block [ord::get_db_block]
@@ -95,13 +95,14 @@ proc mend_hold {margin} {
     incr count
   }
   utl::info FLW 859 "$count delay cells for ends under [format %.2f $margin] ns"
+  return $count
 }
 
-if {$::env(ECO_STEP) eq "mend"} {
-  mend_hold $::env(ECO_HOLD_MARGIN)
-} else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-}
+# A hold round passes until every end meets the margin, as a tester input
+# needs about 1 ns, several cells; a mending round after the new routes
+# passes once.
+set passes [expr {$::env(ECO_STEP) eq "mend" ? 1 : 8}]
+for {set pass 0} {$pass < $passes && [mend_hold $::env(ECO_HOLD_MARGIN)]} {incr pass} {}
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
