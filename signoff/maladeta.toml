@@ -116,10 +116,13 @@ top = "maladeta_checks_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
 plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear"]
 
-# release 1.1: cells, workload power, outline and shift-mode hold
+# release 1.1: cells, workload power, outline and shift-mode hold. The
+# sign-off's cell area holds the spare cells, which may take 2% of the
+# function's 860,000 um2 at most; the utilization check holds the function's
+# own area to 860,000 um2 and the spares to their share.
 [[goal]]
 figure = "cell_area_um2"
-max = 860000
+max = 877200
 
 [[goal]]
 figure = "power_mw"
