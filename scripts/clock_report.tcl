@@ -157,11 +157,21 @@ proc parasitics {block} {
   read_flat_spef $spef
 
   # Only nets without wires (ports, pads to their bond pads, unused SRAM
-  # outputs) may be left without parasitics.
+  # outputs) and the open outputs of the spare cells may be left without
+  # parasitics.
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
       incr unwired
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+          incr unwired
+        }
+      }
     }
   }
   sta::redirect_string_begin

@@ -173,7 +173,8 @@ def report(netlist, activity_path, limit_share, limit_bits):
     cells, drivers, ports = read_netlist(netlist)
     activity = read_activity(activity_path)
 
-    flops = sorted(name for name, (master, _) in cells.items() if FLOPS.match(master))
+    # the spare flops are tied off, on no clock
+    flops = sorted(name for name, (master, _) in cells.items() if FLOPS.match(master) and not name.startswith("spare_"))
     if not flops:
         raise Fail(f"no flip-flops in {netlist}")
 
