@@ -2,22 +2,17 @@ Maladeta-UFD integration notes
 ==============================
 
 Maladeta-UFD is handed over as a finished die for an 80-ball wire-bond BGA,
-one chip for each rail on the vehicle board. The die is 1,936.32 um by
+one chip for each rail on the vehicle board. The die is 1,941.60 um by
 3,360 um in IHP SG13G2, with bond pads, seal ring and metal fill. It is one
 flat level, ``maladeta``, so every view below describes the whole chip.
 
 The views are built by ``make handoff`` from the final database of the flow
 and the parasitics of the sign-off run on it. All figures in this document
-come from run 47 of the run table, the ``make signoff`` of release 1.1
-from a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README,
-section Releases), and from the hand-off built on it.
-
-Release 1.2 (ECO 1) changes only when ``alarm`` falls (Maladeta-UFD
-interface, section Gates, Loss of coupling). Its views are built the same
-way by ``make eco1-handoff`` of commit 5ac5315 into
-``build/handoff_eco1``, from the ECO's final database and sign-off. Run 50 gave the ECO layout the worst slacks,
-clock insertion and skew of release 1.1 to the picosecond, so the figures
-below hold for both releases.
+come from run 55 of the run table, the ``make signoff`` of release 2.0 from
+a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README, section
+Release 2.0), and from the hand-off built on it. The views of releases 1.1
+and 1.2 are built by ``make handoff`` and ``make eco1-handoff`` of their own
+commits.
 
 Views
 -----
@@ -30,7 +25,7 @@ The inputs
 are Makefile variables, so the views of another run are built with, for
 example::
 
-   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 47"
+   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 55"
 
 The target fails when the final database is not the one that the sign-off
 report judged (its GDS and database hashes are compared with the report's
@@ -161,21 +156,21 @@ Clocks
      - 40
      - ``shift``
 
-The clock report of run 47 gives the insertion of ``core_clk`` from the
+The clock report of run 55 gives the insertion of ``core_clk`` from the
 ``clk`` pad and its skew over flip-flops and SRAM clock pins, each SRAM's
 internal latency included, against limits of 3.5 ns and 0.6 ns:
 
 ==========  ==============  =========
 Corner      Insertion (ns)  Skew (ns)
 ==========  ==============  =========
-slow        2.722           0.468
-typical     1.787           0.377
-fast        1.249           0.314
+slow        3.164           0.488
+typical     2.000           0.321
+fast        1.383           0.262
 ==========  ==============  =========
 
 In the ``shift`` mode, where ``clk`` drives every domain, the registers of
-the AFE and ``tck`` domains arrive within 0.061 ns of the core's
-flip-flops at the fast corner (0.226 ns at the slow corner).
+the AFE and ``tck`` domains arrive within 0.045 ns of the core's
+flip-flops at the fast corner (0.046 ns at the slow corner).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -187,7 +182,7 @@ cycle after ``out_clk`` rises, so the host sees 13.02 ns from change to
 capture. The derivation of both budgets is in Maladeta-UFD chip plan,
 sections Host-port timing and AFE input window.
 
-The worst slack at the pins in run 47, from the read-back of the hand-off
+The worst slack at the pins in run 55, from the read-back of the hand-off
 netlist, SPEF and SDC:
 
 ===========================  ==========  ==========  ==========
@@ -238,25 +233,28 @@ and both AFE domains and keeps the configuration, the TAP state, the law
 table and the history. While it is low, ``out_clk`` and ``out_valid`` are
 low, no AFE frame is accepted and no firing starts. ``trst_n`` alone resets
 the TAP controller, the instruction register and the TAP's refusal flags,
-and keeps the configuration and the core state. In run 47 the bench's reset
+and keeps the configuration and the core state. In run 55 the bench's reset
 test and the four-state reset check on the final netlist passed (no control
 output unknown over 400 core cycles after reset).
 
 Scan test
 ---------
 
-Full scan uses four chains over all 8,191 flip-flops. No pad is free for
+Full scan uses four chains over all 8,199 flip-flops. No pad is free for
 dedicated scan pins, so the chains share the AFE inputs and the low host
 data outputs:
 
-=====  ==================  ==================  ===========  =====================
-Chain  Scan in             Scan out            Flip-flops   On the falling edge
-=====  ==================  ==================  ===========  =====================
-0      ``afe0_data[0]``    ``out_data[0]``     2,048        16
-1      ``afe0_data[1]``    ``out_data[1]``     2,048        0
-2      ``afe1_data[0]``    ``out_data[2]``     2,047        11
-3      ``afe1_data[1]``    ``out_data[3]``     2,048        2
-=====  ==================  ==================  ===========  =====================
+=====  ==================  ==================  ===========
+Chain  Scan in             Scan out            Flip-flops
+=====  ==================  ==================  ===========
+0      ``afe0_data[0]``    ``out_data[0]``     2,050
+1      ``afe0_data[1]``    ``out_data[1]``     2,050
+2      ``afe1_data[0]``    ``out_data[2]``     2,049
+3      ``afe1_data[1]``    ``out_data[3]``     2,050
+=====  ==================  ==================  ===========
+
+Of the 8,199 flip-flops, 29 take the falling edge of an AFE clock, as in
+release 1.1.
 
 ``test_mode`` high selects scan. The top module then routes the chain
 outputs to ``out_data[3:0]``, holds ``out_clk`` low and leaves ``tdo``
@@ -270,15 +268,26 @@ the AFE data pins reach no chain.
 The shift clock is ``scan_clk`` on ``clk`` at 25 MHz. The tester drives and
 samples every pin within 40% of the 40 ns period and holds ``rst_n`` and
 ``trst_n`` high while it shifts, because the bypassed synchronizers bring
-them straight to the reset pins. A load of 2,048 bits takes 81.9 us. The
+them straight to the reset pins. A load of 2,050 bits takes 82.0 us. The
 order of the flip-flops in each chain follows the clock tree, leaf by leaf,
-within each run of one domain and one edge. In run 47 the ``shift`` mode
-met setup by +1.031 ns (slow) and hold by +0.085 ns (fast), and the scan
+within each run of one domain and one edge. In run 55 the ``shift`` mode
+met setup by +3.858 ns (slow) and hold by +0.063 ns (fast), and the scan
 shift simulation of the final netlist flushed all four chains with no
 wrong bit.
 
 The SRAMs have no test access. Their BIST ports are tied off inside the
 chip and ``A_DLY`` is tied high, so scan covers the logic only.
+
+Spare cells
+-----------
+
+From release 2.0 the core holds 38 islands of 30 spare cells each, named
+``spare_NN_TYPE_K``, for later changes in the metal layers alone
+(Maladeta-UFD chip plan, section Spare cells). Every input of a spare is
+tied low through a tie cell of its island and every output is open, so the
+spares draw only leakage and are in no clock tree, scan chain or timing
+path. They appear in the netlists, the SPEF and the LEF's obstructions like
+any other cell. A spare flip-flop is held in reset.
 
 Supplies
 --------
@@ -296,9 +305,9 @@ The core supply pads feed a core ring on TopMetal1 and TopMetal2, and the
 I/O supplies run through the pad ring by abutment. Each supply is one pin
 of the abstract with a shape on each of its six bond pads.
 
-The static IR drop of run 47, with the chip fed only at the core supply
+The static IR drop of run 55, with the chip fed only at the core supply
 pads and the activity of the bench's workload, was 0.34% on the worse rail
-(4.0 mV), against a limit of 3% for each rail. The chip took 37.6 mW in
+(4.1 mV), against a limit of 3% for each rail. The chip took 37.7 mW in
 that workload at the typical corner, of which 8.6 mW in the pads.
 
 Read-back
@@ -306,7 +315,7 @@ Read-back
 
 ``make handoff`` reads every view once with a tool that uses it. A
 read-back that fails, and a log with an error, an unknown name or no result
-line, fails the target. On the views of run 47:
+line, fails the target. On the views of run 55:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +323,7 @@ line, fails the target. On the views of run 47:
 
    * - View
      - Read-back
-     - Run 47
+     - Run 55
    * - netlist, SPEF, SDC
      - OpenSTA links ``maladeta.v`` against the corner's Liberty, reads the
        written SDC and the SPEF, and reports the worst setup and hold slack
@@ -382,7 +391,7 @@ Not checked
   the drop on ``VDD`` and ``VSS``.
 * Supply sequencing, ESD and latch-up were not analysed.
 * The kit's extra DRC rules run in every whole ``make signoff``, which asks
-  for them (``[decks] extra_rules``), and runs 31, 38 and 47 passed them.
+  for them (``[decks] extra_rules``), and runs 31, 38, 47 and 55 passed them.
   Only the release run leaves them out, as the sign-off command does above
   10,000 cells unasked. The SRAMs, pad cells, bond pads and fillers were checked
   as black boxes by DRC and LVS.

@@ -621,7 +621,8 @@ were first planned at 16,134 um2, so the core needs (845,764 + 16,134 +
 843,673) / 0.53 = 3,218,000 um2 at 53%, or 1,221.4 um at 2,634.66 um
 height. It is set at
 1,221.60 um (2,545 sites), and the die is 1,941.60 um by 3,360 um,
-6,523,776 um2.
+6,523,776 um2. With the smaller mix of the review, run 55 ended with
+848,261 um2 of the function's cells and 12,962 um2 of spares at 53.0%.
 
 Bands
 ~~~~~
@@ -821,6 +822,14 @@ eight is split instead: half its flip-flops move to the island's
 parent's fanout grows by one and the tree's skew is timed again. A change
 that moves any cell below Metal1 is not metal-only.
 
+A later ECO starts from ECO 1's scripts at commit 5ac5315 with two changes
+that the review of release 1.2 asked for. After its incremental route it
+times one more round on the router's extraction of the routed database, as
+the base ECO's mending rounds do, and puts a delay cell ahead of each end
+left under its margin. Its make targets take names of their own and
+redefine none of the base's, so that the project checks run on its layout
+without warnings.
+
 The cells are named ``spare_NN_TYPE_K`` and their tie nets
 ``spare_NN_low_K``, and scripts and later frozen tables find them by that
 prefix. They are placed FIXED and marked don't-touch with their tie nets,
@@ -891,25 +900,27 @@ counts by unit are the measured ones above.
 
 .. table:: Final layout
 
-   =============================  ==================  ===================  ===================  ===================
-   Figure                         Planned             Run 25               Run 31               Run 47
-   =============================  ==================  ===================  ===================  ===================
-   final cell area (um2)          746,000 to 767,000  891,984              880,071              844,630
-   clock tree (um2)               27,000 to 48,000    56,549               43,219               43,908
-   repair (um2)                   (with the tree)     56,758               52,676               46,583
-   hold cells (um2)               (with the tree)     22,052               26,866               11,570
-   hold buffer area (% of cells)  under 8             2.47                 3.05                 1.37
-   final utilization (%)          52.3 to 53.0        53.1                 52.7                 52.7
-   core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66  1,216.32 x 2,634.66
-   die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360     1,936.32 x 3,360
-   =============================  ==================  ===================  ===================  ===================
+   =============================  ==================  ===================  ===================  ===================  ===================
+   Figure                         Planned             Run 25               Run 31               Run 47               Run 55
+   =============================  ==================  ===================  ===================  ===================  ===================
+   final cell area (um2)          746,000 to 767,000  891,984              880,071              844,630              861,223
+   clock tree (um2)               27,000 to 48,000    56,549               43,219               43,908               46,679
+   repair (um2)                   (with the tree)     56,758               52,676               46,583               48,446
+   hold cells (um2)               (with the tree)     22,052               26,866               11,570               8,524
+   hold buffer area (% of cells)  under 8             2.47                 3.05                 1.37                 1.00
+   final utilization (%)          52.3 to 53.0        53.1                 52.7                 52.7                 53.0
+   core outline (um)              1,152 x 2,640       1,240.32 x 2,634.66  1,240.32 x 2,634.66  1,216.32 x 2,634.66  1,221.60 x 2,634.66
+   die outline (um)               1,872 x 3,360       1,960.32 x 3,360     1,960.32 x 3,360     1,936.32 x 3,360     1,941.60 x 3,360
+   =============================  ==================  ===================  ===================  ===================  ===================
 
 Run numbers are those of the run table in ``runs/``. The tree, repair and
 hold areas are those that ``make buffer-causes`` gives for the final
 layout. Its split by cause and the changes between runs 25 and 31 are in
 the run record Closure, those of release 1.1 (run 47) in the run record
-Release 1.1, and the corrected budget in the table of section Die and
-core.
+Release 1.1, those of release 2.0 (run 55) in the run record Release 2.0,
+and the corrected budget in the table of section Die and core. Run 55's
+cell area holds the 12,962 um2 of spare cells, and its hold share is of the
+function's 848,261 um2.
 
 RTL freeze
 ~~~~~~~~~~
@@ -927,6 +938,12 @@ placed netlist of the gated RTL was proved equal to the ungated RTL of
 release 1.0, and the outline was derived again (section Die and core).
 The extra bench of release 1.1, which specifies and checks the delay RAMs'
 enables and the law loads, changed no RTL line.
+
+Release 2.0 folds ECO 1's patch into ``rtl/gate_tracker.v`` and changes no
+other line. ``make rtl-equivalence`` finds every RTL file equal to release
+1.2's patched copy and proves the synthesized netlist against it (run
+record Release 2.0). The recovery count's saturation at 255 stays, because
+the specification asks for it, though no test reaches it.
 
 Functional ECO 1
 ----------------

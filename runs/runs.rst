@@ -66,6 +66,11 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 49   27       1,216.32   ECO 1, GDS      +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
 50   27       1,216.32   ECO 1, GDS      +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
 51   27       1,216.32   ECO 1, release  +0.93     0.00      +0.086               0    52.7%  845,764      ``eco1.rst``
+52   27       1,221.60   GDS             +1.30     0.00      +0.236               0    53.5%  877,654      ``release_2_0.rst``
+53   27       1,221.60   GDS             (flow)              (flow)                              875,227      ``release_2_0.rst``
+54   27       1,221.60   GDS             +1.10     0.00      +0.084                    53.0%  861,223      ``release_2_0.rst``
+55   27       1,221.60   GDS             +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_0.rst``
+56   27       1,221.60   release         +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -98,3 +103,11 @@ from a clean checkout that built and signed off release 1.1 and then ECO
 1, recorded in ``signoff.csv``; its ECO layout is the same file as run 49's.
 Run 51 is the ECO configuration's release run on run 50's build. The ECO's
 global route is incremental and leaves no overflow report of its own.
+Runs 52 to 56 are release 2.0, with the spare islands in the base layers;
+their cell area holds the spares. Run 52 is the first whole sign-off of the
+respin, with the ECO's hold rounds as in release 1.1. Run 53 was judged by
+its ECO logs and the hold-area check alone, and run 54 by sign-off's
+``slack`` and ``electrical`` checks and the hold-area and utilization
+checks. Run 55 is the ``make signoff`` from a clean checkout of b6461d6,
+recorded in ``signoff.csv``, and run 56 the release run on its build. Their
+global routes left no overflow report in the record.

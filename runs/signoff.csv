@@ -3,20 +3,20 @@ maladeta,bench_ascan_latency_cycles,16.5
 maladeta,bench_beam_sample_cycles,6
 maladeta,bench_power_from_ns,2.03745e+06
 maladeta,bench_power_to_ns,2.69955e+06
-maladeta,cell_area_um2,844630
-maladeta,core_area_um2,3.20459e+06
-maladeta,die_area_um2,6.50604e+06
-maladeta,excepted_endpoints,1880
+maladeta,cell_area_um2,861223
+maladeta,core_area_um2,3.2185e+06
+maladeta,die_area_um2,6.52378e+06
+maladeta,excepted_endpoints,1886
 maladeta,exceptions,13
-maladeta,hold_slack_ns,0.084988
+maladeta,hold_slack_ns,0.063185
 maladeta,max_delays_ns,8.68
 maladeta,multicycles,3
 maladeta,period_ns,8.68
-maladeta,power_mw,37.56
-maladeta,setup_slack_ns,0.932275
-maladeta,synth_cells,32591
-maladeta,timed_endpoints,38940
-maladeta,wire_length_um,2.95665e+06
+maladeta,power_mw,37.694
+maladeta,setup_slack_ns,1.09996
+maladeta,synth_cells,32659
+maladeta,timed_endpoints,38980
+maladeta,wire_length_um,3.01097e+06
 maladeta_eco1,bench_ascan_latency_cycles,16.5
 maladeta_eco1,bench_beam_sample_cycles,6
 maladeta_eco1,bench_power_from_ns,2.03745e+06
