@@ -188,12 +188,12 @@ netlist, SPEF and SDC:
 ===========================  ==========  ==========  ==========
 Pins, ``func`` mode          Check       Slow (ns)   Fast (ns)
 ===========================  ==========  ==========  ==========
-``afe0_*``, ``afe1_*``       setup       +3.596      +6.137
-``afe0_*``, ``afe1_*``       hold        +0.392      +0.954
-``out_*``, ``irq``           setup       +5.409      +5.193
-``out_*``, ``irq``           hold        +1.147      +2.241
-``tms``, ``tdi``             hold        +1.961      +0.696
-``tdo``                      setup       +1.496      +6.199
+``afe0_*``, ``afe1_*``       setup       +3.931      +6.238
+``afe0_*``, ``afe1_*``       hold        +0.659      +1.068
+``out_*``, ``irq``           setup       +5.200      +5.166
+``out_*``, ``irq``           hold        +1.275      +2.280
+``tms``, ``tdi``             hold        +1.832      +0.704
+``tdo``                      setup       +1.100      +6.045
 ===========================  ==========  ==========  ==========
 
 ``enc_a``, ``enc_b``, ``rst_n`` and ``trst_n`` are synchronized inside the
@@ -339,13 +339,13 @@ line, fails the target. On the views of run 55:
        netlist and SPEF with the same SDC does the same, and each pin must
        agree within 2% of the period of its own clock.
      - 80 pin checks at each corner; largest differences at the slow
-       corner +0.317 ns on the AFE pins (0.521 allowed), +0.103 ns on the
-       host port (0.347 allowed), +1.846 ns on ``tdo`` hold (2.000 allowed)
+       corner +0.329 ns on the AFE pins (0.521 allowed), -0.086 ns on the
+       host port (0.347 allowed), +1.881 ns on ``tdo`` hold (2.000 allowed)
    * - LEF
      - OpenROAD reads the abstract into the final database and compares
        its size with the die and each pin, shape by shape, with the ports
        of the layout
-     - 1,936.32 by 3,360 um, 60 pins on 80 bond pad shapes
+     - 1,941.60 by 3,360 um, 60 pins on 80 bond pad shapes
    * - GDS
      - KLayout reads it and checks one top cell named ``maladeta``, an
        outline equal to the abstract's size, shapes on the seal ring layer
@@ -356,7 +356,7 @@ line, fails the target. On the views of run 55:
        ``maladeta.pg.v`` is linked by OpenROAD against the LEF views, and
        its instance count must equal the database's logic instances with
        no supply pin left open.
-     - 41,873 instances, 60 ports, 0 open supply pins
+     - 43,185 instances, 60 ports, 0 open supply pins
    * - pad table
      - compared side by side with the board order of the floorplan
      - 80 pads in the board order
@@ -366,9 +366,10 @@ and hold constraints are single values taken at an ideal input edge and
 would not follow the driver's slew. Its differences come from two known
 gaps. ``write_timing_model`` leaves the 5% OCV derate out of the setup and
 hold constraints (it reaches the clock-to-output arcs only through the
-board's own derate), so the AFE and TAP inputs read up to 0.32 ns better
+board's own derate), so the AFE and TAP inputs read up to 0.33 ns better
 than flat. The model has no three-state arcs, so the hold of ``tdo``, whose
-worst flat path runs through the pad's output enable, reads 1.8 ns better.
+worst flat path runs through the pad's output enable, reads 1.9 ns better,
+within 0.12 ns of its tolerance.
 The pins bounded without a clock (``enc_a``, ``enc_b``, ``rst_n``,
 ``trst_n``, ``fire``, ``law[2:0]``, ``alarm``) are not compared, because
 their flat bound leaves out the clock latency that the model's arcs

@@ -168,8 +168,21 @@ Sign-off
 
 .. code-block:: text
 
-   SIGNOFF PASS maladeta: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   project checks pass
+   run 55: SIGNOFF PASS maladeta: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   run 55: project checks pass
+   run 56: PASS  goals        7 of 7 items passed, 0 s
+   run 56: PASS  record       20 of 20 items passed, 0 s
+   run 56: SIGNOFF PASS maladeta: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` on run 55's build read every view back and passed, with
+all 12 slacks equal to the sign-off's and a ``MANIFEST`` of 58 files:
+
+.. code-block:: text
+
+   shift  fast_1p32V_m40C   hold       0.063      0.063      +0.000      0.800
+   model slow_1p08V_125C:  6 port checks on a 100 ns clock, largest difference +1.881 ns at tdo min (tolerance 2.000)
+   netlists: 43185 instances, 60 ports with supplies, 0 open supply pins
+   handoff read-back PASS
 
 Release 1.2 (run 50) against release 2.0 (run 55):
 
@@ -222,4 +235,13 @@ What is open
 * Release 1.1's other open items stand: the extra bench's checks in the
   flattened mutant runs, mutant 96's assumption, the Liberty model's gaps,
   and the global route's edges over capacity that detailed routing clears.
+* The model's ``tdo`` hold reads 1.881 ns better than flat timing at the
+  slow corner, within 0.12 ns of the read-back's 2.000 ns tolerance, since
+  the model has no three-state arcs.
+* CI's test command was run once on a clean clone of b6461d6 with an empty
+  HOME, at 4 threads beside run 56's sign-off: it passed in 31 min 41 s.
+  The later commits change documents only.
+  Its time on CI's own machine at 8 threads was not measured here, and the
+  two new extra-bench tests add about 10 s to each of the coverage and
+  mutant runs of the extra bench.
 * signoff/pending is empty. No 'tool:' row.
