@@ -620,3 +620,4 @@ project-checks-bad:
 # clock gating report and the extra bench's own runs
 include scripts/gating.mk
 include tests/bench/bench.mk
+include eco/eco2.mk

@@ -513,12 +513,41 @@ Firing record, 8 bytes, after the last point of every firing:
      - foot gate: ``a_max``
    * - 6
      - [0] surface found, [1] foot found, [2] drop or framing error in this
-       firing, [3] window start raised to ``m``, [7:4] 0
+       firing, [3] window start raised to ``m``, [4] ``alarm`` after this
+       firing, [7:5] 0
    * - 7
      - foot gate: ``p_max``
 
 The surface gate's ``p_max`` is its next center when it is found, and is not
 sent separately.
+
+Bit 4 of byte 6 is ``alarm`` as the pin shows it once the firing's own
+A-scan has been counted. It is the value that ``alarm`` holds in the core
+cycle in which byte 6 is passed to the host port. The counts are updated in
+the core cycle in which the acquisition ends, and ``alarm`` takes them in the
+next one (section Gates, Loss of coupling). Bytes 0 to 5 go first, at most
+one a core cycle, so byte 6 is passed at least 7 core cycles after the
+acquisition ends, with ``alarm`` already changed. Until the record's last
+byte has been passed, the sequence applies no configuration and starts no
+firing (section Step, encoder and firing sequence), and ``irq_clear`` acts
+on the sticky bits alone. Nothing else changes ``alarm``, so the bit does not
+depend on how long the event stream holds the record back, behind an A-scan
+byte or behind an indication with its window. Hence:
+
+* the record of the A-scan that raises ``alarm`` carries 1, and so does every
+  record while ``alarm`` stays high, a bad A-scan that cuts a recovery short
+  included;
+* the record of the A-scan that ends a recovery carries 0;
+* a firing of another law than ``coupling_law`` carries ``alarm`` unchanged;
+* with ``coupling_steps`` of 0 every record carries 0;
+* a change of the global fields acts on ``alarm`` in the gap before the next
+  firing (section Gates, Loss of coupling), so it shows first in that
+  firing's record;
+* ``rst_n`` ends a record that is still waiting, which is not sent, and
+  ``alarm`` is low after it. ``trst_n`` alone changes neither.
+
+Releases 1.0 to 2.0 send 0 in bit 4. Release 2.1 and later send ``alarm``
+there.
 
 Status record, 12 bytes, at the end of every firing sequence:
 
@@ -684,7 +713,7 @@ rising edges of ``tck`` after ``trst_n`` rises.
      - Data register
    * - ``0010``
      - IDCODE
-     - 32 bits, ``0x1A1D0001``
+     - 32 bits, ``0x2A1D0001`` (see below)
    * - ``1000``
      - USER_CFG
      - configuration ring, 704 bits
@@ -697,6 +726,12 @@ rising edges of ``tck`` after ``trst_n`` rises.
    * - ``1111`` and every other code
      - BYPASS
      - 1 bit, captures 0
+
+IDCODE's bits 31:28 are the version, 27:12 the part number ``0xA1D0`` and
+11:1 the manufacturer field, with bit 0 at 1. The version is 1
+(``0x1A1D0001``) in releases 1.0 to 2.0 and 2 (``0x2A1D0001``) from release
+2.1, so software tells the two apart by it. The data register captures the
+code in Capture-DR, and ``trst_n`` also loads it.
 
 Data registers shift from ``tdi`` toward ``tdo``, bit 0 first out. After a
 whole shift of ``n`` bits, the first bit shifted in is bit 0.
