@@ -231,6 +231,7 @@ signoff: layout
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # picture of the final layout
@@ -276,13 +277,13 @@ handoff_log = > $(HANDOFF)/readback/$(1).log 2>&1 || { tail -20 $(HANDOFF)/readb
 .PHONY: handoff handoff-bad
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/readback $(HANDOFF)/work
-	cp $(FINAL)/$(TOP).gds doc/pads.rst $(HANDOFF_CLOCK_LOGS) $(HANDOFF)/
+	cp $(CHECK_FINAL)/$(TOP).gds doc/pads.rst $(HANDOFF_CLOCK_LOGS) $(HANDOFF)/
 	$(foreach mode,$(HANDOFF_MODES),cp constraints/$(mode).sdc $(HANDOFF)/source_$(mode).sdc;)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
-	FINAL_ODB=$(FINAL)/$(TOP).odb HANDOFF=$(HANDOFF) \
+	FINAL_ODB=$(CHECK_FINAL)/$(TOP).odb HANDOFF=$(HANDOFF) \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/handoff_layout.tcl $(call handoff_log,layout)
 	$(foreach mode,$(HANDOFF_MODES),\
-	  LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" FINAL_ODB=$(FINAL)/$(TOP).odb SDC_FILE=constraints/$(mode).sdc \
+	  LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" FINAL_ODB=$(CHECK_FINAL)/$(TOP).odb SDC_FILE=constraints/$(mode).sdc \
 	  SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc openroad -no_splash -exit scripts/handoff_sdc.tcl $(call handoff_log,sdc_$(mode));)
 	@# The model leaves out the drivers, which write_timing_model would count
 	@# into every arc, and the forwarded clock, whose arcs it would hang on
@@ -290,7 +291,7 @@ handoff:
 	@# SDC creates the generated clock on that pin of the model.
 	grep -v -e '^set_driving_cell' -e 'out_clk' constraints/func.sdc > $(HANDOFF)/work/func_model.sdc
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  LIB_FILES="$(call handoff_libs,$(corner))" FINAL_ODB=$(FINAL)/$(TOP).odb SDC_FILE=$(HANDOFF)/work/func_model.sdc \
+	  LIB_FILES="$(call handoff_libs,$(corner))" FINAL_ODB=$(CHECK_FINAL)/$(TOP).odb SDC_FILE=$(HANDOFF)/work/func_model.sdc \
 	  SPEF=$(HANDOFF)/$(TOP)_$(corner).spef LIBRARY=$(TOP)_$(corner) TOP=$(TOP) MODEL=$(HANDOFF)/$(TOP)_$(corner).lib \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/handoff_model.tcl $(call handoff_log,model_$(corner));)
 	@# read-back: flat slack from the netlist, SPEF and SDC of the hand-off
@@ -310,7 +311,7 @@ handoff:
 	  MODEL=$(HANDOFF)/$(TOP)_$(corner).lib SDC_FILE=$(HANDOFF)/work/func_nodrive.sdc SPEF= \
 	  PORT_SLACK=$(HANDOFF)/readback/ports_model_$(corner).tsv $(HANDOFF_TIMING) $(call handoff_log,ports_model_$(corner));)
 	@# read-back: abstract, supply netlist and GDS
-	FINAL_ODB=$(FINAL)/$(TOP).odb LEF=$(HANDOFF)/$(TOP).lef TOP=$(TOP) \
+	FINAL_ODB=$(CHECK_FINAL)/$(TOP).odb LEF=$(HANDOFF)/$(TOP).lef TOP=$(TOP) \
 	  openroad -no_splash -exit scripts/handoff_lef.tcl $(call handoff_log,lef)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" NETLIST=$(HANDOFF)/$(TOP).pg.v TOP=$(TOP) \
 	  openroad -no_splash -exit scripts/handoff_netlist.tcl $(call handoff_log,netlist_pg)
@@ -319,7 +320,7 @@ handoff:
 	scripts/handoff_compare.py --report $(SIGNOFF_OUT)/report.json --readback $(HANDOFF)/readback \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --pads $(HANDOFF)/pads.csv --pad-list flow/pad_list.tcl \
 	  | tee $(HANDOFF)/readback/summary.txt
-	scripts/handoff_manifest.py --handoff $(HANDOFF) --final $(FINAL) --signoff $(SIGNOFF_OUT) --top $(TOP) --run "$(HANDOFF_RUN)"
+	scripts/handoff_manifest.py --handoff $(HANDOFF) --final $(CHECK_FINAL) --signoff $(SIGNOFF_OUT) --top $(TOP) --run "$(HANDOFF_RUN)"
 
 handoff-bad:
 	if scripts/handoff_compare.py --report tests/cases/handoff_bad/report.json --readback tests/cases/handoff_bad \
@@ -384,7 +385,7 @@ EQUIV_FINAL_DIR := $(BUILD)/equivalence_final
 .PHONY: equivalence-final equivalence-final-bad
 equivalence-final:
 	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	EQUIV_DIR=$(EQUIV_FINAL_DIR) TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" NETLIST=$(FINAL)/$(TOP).v \
+	EQUIV_DIR=$(EQUIV_FINAL_DIR) TOP=$(TOP) RTL="$(CHECK_RTL) $(CHECK_SIZED)" LIBS="$(CELL_LIBS)" NETLIST=$(CHECK_FINAL)/$(TOP).v \
 	CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) $(EQUIV) > $(EQUIV_FINAL_DIR)/run.log 2>&1 || \
 	  { grep -i 'verdict' $(EQUIV_FINAL_DIR)/run.log; echo "FAIL equivalence of the final netlist (see $(EQUIV_FINAL_DIR)/run.log)"; exit 1; }
 	grep -i 'verdict' $(EQUIV_FINAL_DIR)/run.log
@@ -448,6 +449,12 @@ CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS := slow typical fast
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 
+# the final layout, RTL and sized wrapper that the checks take, the base's
+# unless an ECO's check run names its own
+CHECK_FINAL ?= $(FINAL)
+CHECK_RTL ?= $(RTL)
+CHECK_SIZED ?= $(SYNTH_OUT)/sized.sv
+
 LAYOUT_NAME = $(basename $(notdir $(LAYOUT_DEF)))
 LAYOUT_ENV = LAYOUT_DEF=$(LAYOUT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(LAYOUT_SPEF)
@@ -495,9 +502,9 @@ clock-report-bad:
 
 # clock tree, repair and hold cells of the final layout by cause, and the
 # stage at which each came in
-buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(FINAL)/$(TOP).def
+buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(CHECK_FINAL)/$(TOP).def
 	@mkdir -p $(SCRIPTS_OUT)
-	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(FINAL)/$(TOP).def \
+	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_FINAL)/$(TOP).def \
 	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def | tee $(SCRIPTS_OUT)/buffer_causes.txt
 
 buffer-causes-bad:
@@ -548,7 +555,7 @@ scan-shift-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 reset-xcheck: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	@status=0; \
 	SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py netlist $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) $(LAYOUT_NETLIST) || status=1; \
-	SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py rtl $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) $(RTL) || status=1; \
+	SIMULATE="$(call GATE_SIM,reset_xcheck)" scripts/reset_xcheck.py rtl $(SCRIPTS_OUT)/reset_xcheck $(GATE_MODELS) $(CHECK_RTL) || status=1; \
 	exit $$status
 
 reset-xcheck-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v

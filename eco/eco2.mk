@@ -31,3 +31,66 @@ $(ECO2_NETLIST): $(ECO2_SRC)/applied $(SYNTH_SCRIPT) constraints/func.sdc
 	SYNTH_CORE_PARAMS="RUN_TABLE_ENTRIES=$(SIZED_ENTRIES)" SYNTH_SDC=constraints/func.sdc \
 	$(SYNTH) > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }
 	test -s $@
+
+# the change on the routed database of release 2.0, in its own variant
+ECO2_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco2
+ECO2_START := $(ECO_RESULTS)/5_route.odb
+ECO2_RUN = $(FLOW) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
+
+.PHONY: eco2-layout eco2-time eco2-gds
+eco2-layout: $(ECO2_RESULTS)/5_route.odb
+
+$(ECO2)/stamps/layout: $(ECO2_START) flow/eco2.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS))
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2)/stamps/layout
+	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
+	$(ECO2_RUN) ECO_STEP=rewire ECO_CORNER=fast ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_INPUT=$(ECO2_START) ECO_OUTPUT=$@ RUN_LOG_NAME_STEM=5_2_eco2_route run
+
+# the changed paths on the router's extraction, hold at the fast corner and
+# setup at the slow one, in each mode
+eco2-time: $(ECO2_RESULTS)/5_route.odb
+	$(foreach mode,func shift,$(foreach corner,fast slow,\
+	  $(ECO2_RUN) ECO_STEP=time ECO_CORNER=$(corner) ECO_SDC=$(CURDIR)/constraints/$(mode).sdc \
+	    ECO_INPUT=$< RUN_LOG_NAME_STEM=5_3_eco2_time_$(mode)_$(corner) run;))
+
+# final stages, seal ring and fill, and the database for the open tools
+ECO2_FINAL := $(ECO2)/final
+
+eco2-gds: $(ECO2_FINAL)/$(TOP).gds $(ECO2_FINAL)/$(TOP).odb
+
+$(ECO2)/stamps/gds: $(ECO2_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py flow/fill_metal.py FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS))
+
+$(ECO2_FINAL)/$(TOP).gds: $(ECO2)/stamps/gds
+	$(call final_gds,$(ECO2_RESULTS),eco2,$(ECO2_FINAL))
+
+$(ECO2_FINAL)/$(TOP).odb: $(ECO2_FINAL)/$(TOP).gds flow/final_odb.tcl
+	FINAL_DEF=$(ECO2_FINAL)/$(TOP).def FINAL_ODB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	openroad -exit -no_splash flow/final_odb.tcl 2>&1 | tee $(ECO2_FINAL)/final_odb.log
+
+# the ECO's sign-off, then the project's checks on its layout and the
+# comparison of its GDS with release 2.0's; all run, and the target fails
+# if any failed
+ECO2_SIGNOFF_OUT := build/signoff/$(TOP)_eco2
+ECO2_CHECKS = SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) SIGNOFF_REPORT=$(ECO2_SIGNOFF_OUT)/report.json \
+  CLOCK_SPEF_DIR=$(ECO2_SIGNOFF_OUT)/parasitics CHECK_FINAL=$(ECO2_FINAL) LAYOUT_DEF=$(ECO2_FINAL)/$(TOP).def \
+  LAYOUT_NETLIST=$(ECO2_FINAL)/$(TOP).v SCRIPTS_OUT=build/scripts_eco2 CHECK_RTL="$(ECO2_RTL)" CHECK_SIZED=$(ECO2_SYNTH)/sized.sv
+
+.PHONY: eco2-signoff eco2-checks eco2-handoff
+eco2-signoff: eco2-gds eco2-synth
+	@status=0; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	exit $$status
+
+eco2-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory project-checks $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory gds-compare GDS_NEW=$(ECO2_FINAL)/$(TOP).gds SCRIPTS_OUT=build/scripts_eco2 || status=1; \
+	exit $$status
+
+# hand-off views of the ECO's layout
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO2_CHECKS) HANDOFF=build/handoff_eco2

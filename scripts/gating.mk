@@ -4,7 +4,7 @@ TOP ?= maladeta
 FINAL ?= build/flow/final
 SCRIPTS_OUT ?= build/scripts
 SIGNOFF_OUT ?= build/signoff/$(TOP)
-GATING_NETLIST ?= $(FINAL)/$(TOP).v
+GATING_NETLIST ?= $(CHECK_FINAL)/$(TOP).v
 GATING_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 
 .PHONY: gating-report gating-report-bad

@@ -121,8 +121,8 @@ plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+te
 [frozen]
 start = "build/flow/final/maladeta.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
-except = []
-reason = "to be filled"
+except = ["u_core.u_gate_tracker.fire_rec_byte[4]", "u_core.u_tap.idcode_shift[27]", "u_core.u_tap.idcode_shift[29]"]
+reason = "byte 6 bit 4 of the firing record is alarm, so fire_rec_byte[4] loads alarm at record index 6 through the AOI22 that selected record_flags[4], a flop that holds 0; IDCODE version 2 swaps the reset values of idcode_shift[28] and [29], whose flops reset to 0, so bit 28's flop now holds the true value and bit 29's the complement, and bits 27 and 29 take the NOR of capture and the flop ahead on two spare NOR2 gates in place of an AND with not-capture; bit 28's next state is unchanged in its flop's new polarity"
 
 # release 1.1: cells, workload power, outline and shift-mode hold. The
 # sign-off's cell area holds the spare cells, which may take 2% of the
@@ -138,14 +138,19 @@ max = 39.6
 
 [[goal]]
 figure = "die_area_um2"
-max = 6586674
+min = 6523776
+max = 6523776
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.05
 
 # the ECO's own: no cell added, removed, moved or resized, and at most 1% of
-# release 2.0's signal nets routed again
+# the 42,605 signal nets of release 2.0 routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 426
+
 [[goal]]
 figure = "cells_added"
 max = 0
