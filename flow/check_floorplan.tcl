@@ -62,6 +62,7 @@ proc readers {net pin depth} {
 }
 
 source [file join [file dirname [info script]] intervals.tcl]
+source [file join [file dirname [info script]] .. scripts spare_cells.tcl]
 
 proc check {} {
   foreach name {PLACED_DEF PLATFORM_DIR SRAM_DIR SRAM_MACROS PAD_LIST FLOW_CONFIG SYNTH_UNITS} {
@@ -86,6 +87,7 @@ proc check {} {
   }
   read_def $::env(PLACED_DEF)
   source $::env(PAD_LIST)
+  set spares [spare_cells [ord::get_db_block]]
 
   set config [read [set channel [open $::env(FLOW_CONFIG)]]]
   close $channel
@@ -242,10 +244,11 @@ proc check {} {
 
   # scan chains, from the scan inputs' pads along SCD and Q, through each
   # chain's test_mode gate and the buffers and hold delay cells that
-  # placement adds
+  # placement adds; a used spare flop belongs in a chain
   set flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
+    if {[$inst findITerm SCD] ne "NULL" && (![dict exists $spares [$inst getName]]
+        || [dict get $spares [$inst getName] state] eq "used")} {
       incr flops
     }
   }
@@ -285,17 +288,14 @@ proc check {} {
   verdict scan [expr {[llength $lengths] == 4 && $total == $flops && $flops > 0 && $spread <= 2 && ![llength $broken]}] \
     "chains of $lengths flops, $total of $flops scan flops[expr {[llength $broken] ? ", [join $broken {; }]" : ""}]"
 
-  # spare islands: the same cells in each, every input on a tie cell of its
-  # own island, fixed, on the staggered grid, and every site outside the
-  # routing strip within reach of one
+  # spare islands: the same cells in each, fixed, on the staggered grid, and
+  # every site outside the routing strip within reach of one; every spare
+  # unused or in use, none half connected
   set islands [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^(spare_\d+)_} [$inst getName] -> island]} {
-      dict lappend islands $island $inst
-    }
+  dict for {name cell} $spares {
+    dict lappend islands [dict get $cell island] [$block findInst $name]
   }
   set mixes {}
-  set loose {}
   set unfixed {}
   set boxes {}
   dict for {island insts} $islands {
@@ -313,37 +313,12 @@ proc check {} {
       set y0 [expr {min($y0, [microns [$box yMin]])}]
       set x1 [expr {max($x1, [microns [$box xMax]])}]
       set y1 [expr {max($y1, [microns [$box yMax]])}]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {[$mterm getIoType] eq "INPUT"} {
-          set tie {}
-          if {$net ne "NULL"} {
-            foreach other [$net getITerms] {
-              if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]
-                  && [string match ${island}_* [[$other getInst] getName]]} {
-                set tie $other
-              }
-            }
-          }
-          if {$tie eq ""} {
-            lappend loose "[$inst getName]/[$mterm getName] untied"
-          }
-        } elseif {$net ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-          lappend loose "[$inst getName]/[$mterm getName] drives [$net getName]"
-        } elseif {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {![string match ${island}_* [[$other getInst] getName]]} {
-              lappend loose "[$net getName] reaches [[$other getInst] getName]"
-            }
-          }
-        }
-      }
     }
     lappend boxes [list $island $x0 $y0 $x1 $y1]
+  }
+  set loose {}
+  foreach name [spares_in $spares half] {
+    lappend loose "$name ([join [dict get $spares $name problems] {, }])"
   }
   set count [dict size $islands]
   set kinds [lsort -unique $mixes]
@@ -353,7 +328,14 @@ proc check {} {
   verdict spares [expr {$count > 0 && [llength $kinds] == 1 && ![llength $missing]}] \
     "$count islands of [llength [lindex $kinds 0]] cells, [llength $kinds] mix[expr {[llength $missing] ? ", without $missing" : ""}]"
   verdict spare-ties [expr {$count > 0 && ![llength $loose]}] \
-    "[llength $loose] spare pins off their tie cells or driving logic[expr {[llength $loose] ? ": [join [lrange $loose 0 2] {; }]" : ""}]"
+    "[llength $loose] spare cells half connected[expr {[llength $loose] ? ": [join [lrange $loose 0 2] {; }]" : ""}]"
+  set used [spares_in $spares used]
+  puts [format "%-12s      %d spare cells in use, %d unused" spare-use [llength $used] [llength [spares_in $spares unused]]]
+  foreach name $used {
+    set loads [dict get $spares $name loads]
+    puts [format "%-18s%s %s drives %s" "" $name [dict get $spares $name master] \
+      [expr {[llength $loads] > 3 ? "[join [lrange $loads 0 2] {, }] and [expr {[llength $loads] - 3}] more" : [join $loads {, }]}]]
+  }
   verdict spare-fixed [expr {$count > 0 && ![llength $unfixed]}] \
     "[llength $unfixed] spare cells not fixed[expr {[llength $unfixed] ? ": [join [lrange $unfixed 0 2] {; }]" : ""}]"
 
