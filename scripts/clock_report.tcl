@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] layout.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set insertion_limit 3.5
 set skew_limit 0.6
@@ -157,20 +158,21 @@ proc parasitics {block} {
   read_flat_spef $spef
 
   # Only nets without wires (ports, pads to their bond pads, unused SRAM
-  # outputs) and the open outputs of the spare cells may be left without
-  # parasitics.
+  # outputs) and the open outputs of the spare cells not in use may be left
+  # without parasitics.
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
       incr unwired
     }
   }
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-          incr unwired
-        }
+  dict for {name cell} $::spares {
+    if {[dict get $cell state] eq "used"} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr unwired
       }
     }
   }
@@ -215,7 +217,8 @@ proc summarize {label role ends} {
       set path [list [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
     }
     foreach point [get_property $end points] {
-      if {[regexp {(?:^|/)(hold[0-9]+)/[^/]+$} [get_full_name [get_property $point pin]] whole cell]} {
+      set cell [regsub {/[^/]+$} [get_full_name [get_property $point pin]] {}]
+      if {[regexp {(?:^|/)hold[0-9]+$} $cell] || $cell in $::hold_spares} {
         dict set cells $cell 1
       }
     }
@@ -382,6 +385,10 @@ proc check {} {
     read_liberty $file
   }
   set block [read_layout]
+  set ::spares [spare_cells $block]
+  set ::hold_spares [lmap name [spares_in $::spares used] {
+    expr {[dict get $::spares $name role] eq "hold" ? $name : [continue]}
+  }]
 
   # SRAMs by type and the other registers
   set sram_cells {}
@@ -432,6 +439,7 @@ proc check {} {
   set shift [shift_arrivals $domains]
 
   puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $::parasitics"
+  puts [spare_summary $::spares]
   puts ""
   puts "SRAM internal latency, at $sram_slew ns clock and data slew:"
   foreach macro [lsort [dict keys $latency]] {
