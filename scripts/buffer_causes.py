@@ -3,15 +3,18 @@
 
 usage: buffer_causes.py CELLS.lef FINAL.def [STAGE=EARLIER.def ...]
 
-Cells are told apart by the names that each step gives them. Repair
-buffers and inverters are then grouped into the trees that they form
-between one original driver and its original loads, and each tree is put
-down to the fanout limit, to a long net or to setup repair. Earlier stages,
-given as NAME=DEF in flow order, tell in which stage each cell came in.
+Cells are told apart by the names that each step gives them, and a used
+spare by the role that its connections give it. Repair buffers and
+inverters are then grouped into the trees that they form between one
+original driver and its original loads, and each tree is put down to the
+fanout limit, to a long net or to setup repair. Earlier stages, given as
+NAME=DEF in flow order, tell in which stage each cell came in.
 """
 import re
 import sys
 from collections import defaultdict
+
+import spare_cells
 
 FANOUT_LIMIT = 8
 LONG_NET_UM = 400.0
@@ -33,22 +36,6 @@ PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)|IOPad|RM_IHP|bondpad|sealrin
 def fail(message):
     print(f"FAIL buffer causes: {message}")
     sys.exit(1)
-
-
-def read_lef_areas(path):
-    areas = {}
-    macro = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                areas[macro] = float(words[1]) * float(words[3])
-                macro = None
-    if not areas:
-        fail(f"no cell sizes in {path}")
-    return areas
 
 
 def sections(path):
@@ -106,7 +93,11 @@ def leaf(name):
 def main():
     if len(sys.argv) < 3:
         fail("usage: buffer_causes.py CELLS.lef FINAL.def [STAGE=EARLIER.def ...]")
-    areas = read_lef_areas(sys.argv[1])
+    try:
+        masters = spare_cells.read_lef(sys.argv[1])
+    except ValueError as error:
+        fail(error)
+    areas = {name: master.area for name, master in masters.items() if master.area}
     cells, places, section = read_components(sys.argv[2], want_places=True)
     stages = []
     for argument in sys.argv[3:]:
@@ -115,6 +106,18 @@ def main():
         stage, path = argument.split("=", 1)
         stages.append((stage, set(read_components(path)[0])))
     nets = read_nets(section)
+    pins = defaultdict(dict)
+    ports = set()
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            if instance == "PIN":
+                ports.add(net)
+            else:
+                pins[instance][pin] = net
+    try:
+        spares = spare_cells.classify({name: (master, pins[name]) for name, master in cells.items()}, masters, ports)
+    except ValueError as error:
+        fail(error)
 
     missing = sorted({master for master in cells.values() if master not in areas and not PHYSICAL.search(master)})
     if missing:
@@ -124,6 +127,8 @@ def main():
         return areas.get(cells[name], 0.0)
 
     def first_stage(name):
+        if name in spares:
+            return "spare in use"
         for stage, names in stages:
             if name in names:
                 return stage
@@ -131,7 +136,14 @@ def main():
 
     group_of = {}
     for name, master in cells.items():
-        if PHYSICAL.search(master) or name.startswith("spare_"):
+        if PHYSICAL.search(master):
+            continue
+        if name in spares:
+            spare = spares[name]
+            if spare.state == "used" and spare.role in ("hold", "repair"):
+                group_of[name] = spare.role
+            elif spare.state == "used" and spare.role == "clock":
+                group_of[name] = "clock: spare cells in use"
             continue
         short = leaf(name)
         for group, pattern in CLOCK_GROUPS:
@@ -244,6 +256,7 @@ def main():
     print()
     print(f"the fanout limit alone needs {fanout_needed} buffers for the same trees")
     print(f"standard cell area {logic:.0f} um2, of which clock, repair and hold {sum(v[1] for v in totals.values()):.0f} um2")
+    print(spare_cells.summary(spares))
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+import spare_cells
+
 CORE = "u_core"
 
 # cells that a clock passes unchanged, up to an inversion
@@ -169,12 +171,17 @@ def percent(value):
     return f"{100 * value:.2f}%"
 
 
-def report(netlist, activity_path, limit_share, limit_bits):
+def report(netlist, activity_path, cell_library, limit_share, limit_bits):
     cells, drivers, ports = read_netlist(netlist)
     activity = read_activity(activity_path)
+    try:
+        spares = spare_cells.classify(cells, spare_cells.read_lef(cell_library), ports)
+    except (OSError, ValueError) as error:
+        raise Fail(f"spare cells: {error}")
 
-    # the spare flops are tied off, on no clock
-    flops = sorted(name for name, (master, _) in cells.items() if FLOPS.match(master) and not name.startswith("spare_"))
+    # spare flops not in use are tied off, on no clock
+    flops = sorted(name for name, (master, _) in cells.items()
+                   if FLOPS.match(master) and (name not in spares or spares[name].state == "used"))
     if not flops:
         raise Fail(f"no flip-flops in {netlist}")
 
@@ -276,17 +283,19 @@ def report(netlist, activity_path, limit_share, limit_bits):
 
     bits = sum(count for _, count, _ in candidates)
     print(f"candidates: {len(candidates)} banks, {bits} flip-flops")
+    print(spare_cells.summary(spares))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock gating of a flat layout netlist on a workload's activity.")
     parser.add_argument("netlist")
     parser.add_argument("activity")
+    parser.add_argument("--lef", required=True, help="cell library, for the pins of the spare cells")
     parser.add_argument("--share", type=float, default=1 / 3, help="toggle share under which a bank is a candidate")
     parser.add_argument("--bits", type=int, default=4, help="smallest candidate bank")
     args = parser.parse_args()
     try:
-        report(args.netlist, args.activity, args.share, args.bits)
+        report(args.netlist, args.activity, args.lef, args.share, args.bits)
     except Fail as error:
         print(f"FAIL gating report: {error}")
         sys.exit(1)
