@@ -339,6 +339,7 @@ runs/placement.png: $(PLACED_DEF) flow/image.tcl
 # floorplan and scan targets on the placed design
 CHECK = PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
   PAD_LIST=flow/pad_list.tcl SYNTH_UNITS=$(SYNTH_OUT)/units.txt openroad -exit -no_splash flow/check_floorplan.tcl
+check_on = $(subst PLACED_DEF=$(PLACED_DEF),PLACED_DEF=$(1),$(CHECK))
 
 check-floorplan: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
 	FLOW_CONFIG=flow/config.mk $(CHECK)
@@ -348,20 +349,87 @@ check-floorplan-bad: $(PLACED_DEF) $(SYNTH_OUT)/units.txt
 	  echo "the floorplan check passed a bad configuration"; exit 1; fi
 	@echo "the floorplan check failed on tests/cases/floorplan_bad.mk, as it must"
 	sed -f tests/cases/spares_bad.sed $(PLACED_DEF) > $(PLACED)/spares_bad.def
-	if FLOW_CONFIG=tests/cases/spares_bad.mk $(subst PLACED_DEF=$(PLACED_DEF),PLACED_DEF=$(PLACED)/spares_bad.def,$(CHECK)) | tee $(PLACED)/spares_bad.log; then \
+	if FLOW_CONFIG=tests/cases/spares_bad.mk $(call check_on,$(PLACED)/spares_bad.def) | tee $(PLACED)/spares_bad.log; then \
 	  echo "the floorplan check passed bad spare islands"; exit 1; fi
 	for verdict in spare-ties spare-fixed spare-grid spare-reach; do \
 	  grep -q "^$$verdict *FAIL" $(PLACED)/spares_bad.log || { echo "the floorplan check did not fail $$verdict"; exit 1; }; \
 	done
 	@echo "the floorplan check failed on tests/cases/spares_bad.mk and spares_bad.sed, as it must"
+	tests/cases/spares_eco.py half $(PLACED_DEF) $(PLACED)/spares_half.def
+	if FLOW_CONFIG=flow/config.mk $(call check_on,$(PLACED)/spares_half.def) | tee $(PLACED)/spares_half.log; then \
+	  echo "the floorplan check passed a spare with an input off its ties and its output open"; exit 1; fi
+	grep -q '^spare-ties *FAIL  1 spare cells half connected: spare_37_nor2_1_1 (A on ' $(PLACED)/spares_half.log
+	test "$$(grep -c '^[a-z-]* *FAIL ' $(PLACED)/spares_half.log)" = 1
+	@echo "the floorplan check failed spare-ties alone on tests/cases/spares_eco.py half, as it must"
 
 # the same check on the final layout, for the spare islands after the
 # repair, the tree and the ECO
 .PHONY: floorplan-final floorplan-final-bad
 floorplan-final: $(SYNTH_OUT)/units.txt
-	FLOW_CONFIG=flow/config.mk $(subst PLACED_DEF=$(PLACED_DEF),PLACED_DEF=$(LAYOUT_DEF),$(CHECK))
+	FLOW_CONFIG=flow/config.mk $(call check_on,$(LAYOUT_DEF))
 
 floorplan-final-bad: check-floorplan-bad
+
+# Two spares of island 37 in use on a copy of the layout: a NOR2 as an
+# inverter ahead of a flop and a delay cell ahead of another. The floorplan
+# check must pass and list them, and the area checks must count them into
+# the function.
+SPARES_OUT := $(BUILD)/spares
+# function area, spare area and spare cells in a utilization log
+area_figures = sed -n 's/.*function \([0-9]*\) um2.*spares \([0-9]*\) um2 in \([0-9]*\) cells.*/\1 \2 \3/p' $(1)
+
+.PHONY: spares-used spares-release
+spares-used:
+	rm -rf $(SPARES_OUT)/used && mkdir -p $(SPARES_OUT)/used
+	tests/cases/spares_eco.py used $(LAYOUT_DEF) $(SPARES_OUT)/used/used.def $(LAYOUT_NETLIST) $(SPARES_OUT)/used/used.v \
+	  | tee $(SPARES_OUT)/used/changes.txt
+	FLOW_CONFIG=flow/config.mk $(call check_on,$(SPARES_OUT)/used/used.def) | tee $(SPARES_OUT)/used/floorplan.log
+	for spare in spare_37_nor2_1_1 spare_37_dlygate4sd3_1_1; do \
+	  grep -q "^ *$$spare sg13g2_[a-z0-9_]* drives " $(SPARES_OUT)/used/floorplan.log || { echo "the floorplan check did not list $$spare"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory utilization hold-area SCRIPTS_OUT=$(SPARES_OUT)/used
+	$(MAKE) --no-print-directory utilization hold-area SCRIPTS_OUT=$(SPARES_OUT)/used LAYOUT_DEF=$(SPARES_OUT)/used/used.def
+	$(MAKE) --no-print-directory gating-report SCRIPTS_OUT=$(SPARES_OUT)/used GATING_NETLIST=$(SPARES_OUT)/used/used.v
+	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SPARES_OUT)/used/used.def | tee $(SPARES_OUT)/used/buffer_causes.txt
+	@# the spare area loses what the function gains, to the rounding of 1 um2
+	@read -r function spare cells <<< "$$($(call area_figures,$(SPARES_OUT)/used/utilization_$(LAYOUT_NAME).log))"; \
+	read -r used_function used_spare used_cells <<< "$$($(call area_figures,$(SPARES_OUT)/used/utilization_used.log))"; \
+	read -r in_use moved <<< "$$(sed -n "s/^spares in use: \([0-9]*\) .*, \([0-9]*\) um2 in the function's area/\1 \2/p" \
+	  $(SPARES_OUT)/used/utilization_used.log)"; \
+	echo "function $$function to $$used_function um2, spares $$spare to $$used_spare um2 in $$cells to $$used_cells cells, $$in_use in use with $$moved um2"; \
+	test $$((cells - used_cells)) = "$$in_use" && test $$(((used_function - function - moved) ** 2)) -le 1 \
+	  && test $$(((spare - used_spare - moved) ** 2)) -le 1
+	@echo "the floorplan check passed the spares in use and the area checks moved them into the function"
+
+# The checks on release 2.0's layout must give the figures of the release
+# run, whose check logs are in SPARES_REFERENCE; the lines that count the
+# spares in use are new. The floorplan check, which has no log there, is
+# compared with release 2.0's own script.
+RELEASE_2_0 := a075524
+SPARES_REFERENCE ?=
+# tool messages, the spares in use, and the wording of spare-ties
+release_lines = awk '!/^\[/ && !/^spares in use: / && !/^spare-use / && !/^ +spare_/ { if ($$1 == "spare-ties") print $$1, $$2, $$3; else print }' $(1)
+
+spares-release:
+	test -d "$(SPARES_REFERENCE)" || { echo "SPARES_REFERENCE must name the folder of the release run's check logs"; exit 1; }
+	rm -rf $(SPARES_OUT)/release && mkdir -p $(SPARES_OUT)/release/2_0
+	$(MAKE) --no-print-directory clock-report hold-area utilization gating-report SCRIPTS_OUT=$(SPARES_OUT)/release \
+	  CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(FINAL)/$(TOP).def \
+	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def > $(SPARES_OUT)/release/buffer_causes.txt
+	git archive $(RELEASE_2_0) flow/check_floorplan.tcl flow/intervals.tcl | tar -x -C $(SPARES_OUT)/release/2_0
+	$(foreach def,$(PLACED_DEF) $(LAYOUT_DEF),\
+	  FLOW_CONFIG=flow/config.mk $(call check_on,$(def)) > $(SPARES_OUT)/release/floorplan_$(notdir $(patsubst %/,%,$(dir $(def)))).log;\
+	  FLOW_CONFIG=flow/config.mk $(subst flow/check_floorplan.tcl,$(SPARES_OUT)/release/2_0/flow/check_floorplan.tcl,$(call check_on,$(def))) \
+	    > $(SPARES_OUT)/release/2_0/floorplan_$(notdir $(patsubst %/,%,$(dir $(def)))).log;)
+	@status=0; for log in $(SPARES_OUT)/release/*.log $(SPARES_OUT)/release/*.txt; do \
+	  name=$$(basename $$log); reference=$(SPARES_REFERENCE)/$$name; \
+	  [ -f $$reference ] || reference=$(SPARES_OUT)/release/2_0/$$name; \
+	  if [ ! -f $$reference ]; then echo "no reference for $$name"; status=1; \
+	  elif diff <($(call release_lines,$$reference)) <($(call release_lines,$$log)); then \
+	    echo "$$name: $$($(call release_lines,$$log) | grep -c .) lines as in $$reference"; \
+	  else echo "$$name differs from $$reference"; status=1; fi; \
+	done; exit $$status
 
 # constraints and taps before routing
 early: $(PLACED_DEF)
