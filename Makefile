@@ -197,7 +197,10 @@ $(STAMPS)/gds: $(ECO_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py flow
 KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-# the flow's final stages of a variant, then seal ring and fills in KLayout
+metal_fill = klayout -zz -r flow/fill_metal.py -rd input=$(1) -rd output=$(2)
+
+# the flow's final stages of a variant, then seal ring and fills in KLayout,
+# the metal fill by the command that the fourth argument names
 define final_gds
 	rm -f $(1)/6_* && mkdir -p $(3)
 	$(FLOW) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -208,7 +211,7 @@ define final_gds
 	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(3)/sealed.gds 2>&1 | tee $(3)/sealring.log
 	klayout -zz -r flow/fill_activ.py -rd input=$(3)/sealed.gds -rd output=$(3)/activ.gds 2>&1 | tee $(3)/fill_activ.log
 	test -s $(3)/activ.gds
-	klayout -zz -r flow/fill_metal.py -rd input=$(3)/activ.gds -rd output=$(3)/metal.gds 2>&1 | tee $(3)/fill_metal.log
+	$(call $(or $(4),metal_fill),$(3)/activ.gds,$(3)/metal.gds) 2>&1 | tee $(3)/fill_metal.log
 	test -s $(3)/metal.gds
 	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(3)/filled.gds $(3)/metal.gds 2>&1 | tee $(3)/filler.log
 	test -s $(3)/filled.gds
@@ -486,11 +489,23 @@ rtl-equivalence: $(NETLIST)
 	LIBS="$(CELL_LIBS)" NETLIST=$(NETLIST) CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
 	$(EQUIV) 2>&1 | tee $(BUILD)/equivalence_rtl/run.log
 
-# each landing: the sign-off's quick checks, then the flow through global
-# placement with its equivalence, early sign-off and floorplan check
+# Each landing: the sign-off's quick checks of the base and of the ECO,
+# and the flow through global placement with its equivalence, early
+# sign-off and floorplan check. The three run side by side. Each bench
+# build is mostly one compile on one core, of the bench's initial block,
+# so the other parts take cores that would stand idle.
+.PHONY: ci-function ci-eco2 ci-flow
 ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-eco2 ci-flow
+
+ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) place equivalence early check-floorplan check-floorplan-bad
+
+ci-eco2: eco2-sources
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
+
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 place equivalence early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)
@@ -695,4 +710,5 @@ project-checks-bad:
 # clock gating report and the extra bench's own runs
 include scripts/gating.mk
 include tests/bench/bench.mk
+include scripts/gds.mk
 include eco/eco2.mk

@@ -552,8 +552,13 @@ findings.
      - A used spare keeps its prefix, so the checks would take it as
        unused and fail it.
      - low
-     - The plan says that a change renames the spares it uses.
-     - plan
+     - The plan said that a change renames the spares it uses. Release
+       2.1 found that the sign-off's frozen check of the base layers
+       compares cells by name, so a renamed spare reads as a cell removed
+       and one added. A used spare keeps its name, and the checks tell it
+       by its connections: used once its output drives a load.
+     - floorplan check ``spare-use`` and ``spare-ties``, ``make
+       spares-used``
    * - S12
      - Every spare gate is of size 1 and there is no data buffer for a
        long wire.
@@ -564,8 +569,9 @@ findings.
      - Spare delay cells and flip-flops are of the hold cells' and scan
        flops' types, so counts by type would mix them in.
      - low
-     - Every count leaves out the ``spare_`` prefix: hold area, buffer
-       split, utilization, scan chains.
+     - Every count leaves out the unused spares, told by the ``spare_``
+       prefix until release 2.0 and by their connections from release
+       2.1: hold area, buffer split, utilization, scan chains.
      - ``make hold-area``, ``make buffer-causes``, floorplan check ``scan``
    * - S14
      - The table held 26 gates where the text said 25.
@@ -573,3 +579,131 @@ findings.
      - The plan states the rounding: one MUX2 first, the rest by largest
        remainder, and the table matches.
      - plan, section Spare cells
+
+Release 2.1 is a metal-only ECO on release 2.0 (plan, section Functional
+ECO 2). The change to the specification (sections Event records and
+Configuration and TAP) and the ECO's plan, with the section Spare cells,
+were reviewed once, against the requirements and those sections only.
+Rows M1 to M13 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - ``make`` rebuilds release 2.0 and the ECO is made on that rebuild.
+       A rebuild that differs from the release run puts the new metal on
+       a placement whose base masks are not release 2.0's, and the GDS
+       comparison against the same rebuild would not see it.
+     - high
+     - The SHA-256 of release 2.0's final DEF and netlist from run 55 is
+       kept in ``eco/release_2_0.sha256``. The rebuild must match it
+       before its layout counts as release 2.0's.
+     - ``make eco2-base-match``, in ``make signoff``;
+       ``make eco2-base-match-bad``
+   * - M2
+     - The ``equiv`` reference is the patched RTL's synthesis, so a fault
+       of that synthesis or a change beyond the intended registers could
+       pass. A branch of ``alarm``'s tree taken through an inverter would
+       send bit 4 inverted.
+     - high
+     - The ECO's netlist is also proved against the patched RTL itself,
+       and the frozen check compares it with release 2.0's netlist: only
+       ``fire_rec_byte[4]``, ``idcode_shift[27]`` and ``[29]`` may differ,
+       and bit 28 is matched in its new polarity. The script follows only
+       non-inverting buffers to pick a net of a tree, and stops if a cell
+       other than the mapped gates and the scan links reads a flop whose
+       polarity changes.
+     - sign-off ``rtl``, ``equiv`` and ``frozen``; project check
+       ``equivalence-final`` on the ECO layout
+   * - M3
+     - Only the changed paths are timed in the ECO. The new loads on
+       ``alarm``'s pad net and on the capture net slow other paths.
+     - medium
+     - The ECO's sign-off times every path of both modes at every corner,
+       with the electrical limits, on its own extraction. A setup or slew
+       miss would take a spare ``sg13g2_buf_2``.
+     - sign-off ``slack``, ``electrical``, ``constrained`` of
+       ``maladeta_eco2``
+   * - M4
+     - The cycle whose ``alarm`` is sent was loosely named, and the claim
+       that no configuration is applied while a firing record waits rested
+       on no test.
+     - medium
+     - The specification names the cycle in which byte 6 is passed to the
+       host port and the sequence steps that hold the next gap back. The
+       patched bench holds a record back and writes the global fields
+       during the wait.
+     - patched bench
+   * - M5
+     - The capture logic of three registers changes, so scan patterns of
+       release 2.0 do not fit release 2.1, and the two gates left without
+       a load add untestable faults.
+     - medium
+     - None in the project: it generates no scan patterns. The scan chains
+       and their order are unchanged, and the scan shift check runs on the
+       ECO's netlist. Patterns for release 2.1 are for the test flow.
+     - project check ``scan-shift`` on the ECO layout
+   * - M6
+     - The frozen exceptions name registers, not the nets whose pins move,
+       and 1% of the nets routed again would let some 400 stray routes
+       pass.
+     - medium
+     - The ECO script lists every net whose pins change, and the run
+       record gives them. The 1% bound is the ECO's target, and the run
+       reports the count that the frozen check measured.
+     - ECO script's log; sign-off figure ``nets_rerouted``
+   * - M7
+     - No test of the change was listed, and coverage alone does not show
+       bit 4 rising, falling or meeting a reset.
+     - medium
+     - The plan lists the patched bench's tests, one for each case of the
+       specification, with IDCODE after ``trst_n`` and after
+       Test-Logic-Reset.
+     - patched bench; mutants on the patched RTL
+   * - M8
+     - The GDS comparison's layers, and whether the metal fill changes away
+       from the new wires, were not stated.
+     - medium
+     - Every layer and datatype is compared, TopVia1, TopVia2 and the pad
+       layers included. The ECO keeps release 2.0's metal fill and fills
+       again only within 5 um of the routing that changed, since a fill of
+       the whole layer moved tiles up to 1.5 mm away.
+     - ``make gds-compare`` in ``make signoff``; ``make gds-compare-bad``
+   * - M9
+     - An antenna violation stops the ECO with no metal-only repair.
+     - low
+     - None found, so none was needed. A repair would take a layer change
+       or the island's ``sg13g2_antennanp``.
+     - ECO script; sign-off ``antenna``
+   * - M10
+     - Two gates left without a load still hang on the capture tree and
+       the flops ahead.
+     - low
+     - The plan and the run record name them and why their inputs stay.
+     - sign-off ``structure``
+   * - M11
+     - Both NOR2 gates come from the island beside the TAP, which leaves
+       it none for a later change there.
+     - low
+     - The nearest free spare is taken. The run record lists what each
+       touched island has left, and island 37 keeps 15 gates of other
+       types.
+     - floorplan check ``spare-use`` on the ECO layout
+   * - M12
+     - The plan did not say that the ECO starts from ECO 1's scripts, with
+       targets of its own, and runs in ``make signoff``.
+     - low
+     - The plan says so.
+     - plan
+   * - M13
+     - The width of ``coupling_steps`` is not in the reviewed sections.
+     - low
+     - None: the field is 8 bits, in the specification's table of the
+       global fields.
+     - specification

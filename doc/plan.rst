@@ -812,9 +812,13 @@ inputs to a tie cell at most, so a spare flip-flop is held in reset and
 the tie-high's output is open. Other outputs are open too. No spare is on a
 clock net or in a scan chain.
 
-A change that uses a spare cuts its inputs from the tie net and renames it
-out of the ``spare_`` prefix, which changes no mask, so that the checks
-below see only unused spares. A new flip-flop takes its reset from its own
+A change that uses a spare cuts the inputs that it needs from the tie net
+and leaves the others tied. The spare keeps its name, because the
+sign-off's frozen check of the base layers compares cells by name and
+place, and a renamed cell reads as one removed and one added. The checks
+below tell a used spare by its connections instead: a spare is unused
+while every input is on its island's tie nets and its output drives
+nothing, and used once its output drives a load. A new flip-flop takes its reset from its own
 domain's reset or from the tie-high, its clock from a leaf of its domain's
 tree, and its place in a chain as ECO 1 did. A leaf at the fanout limit of
 eight is split instead: half its flip-flops move to the island's
@@ -845,11 +849,13 @@ flip-flops as registers that drive nothing. The netlist that LVS reads
 holds every spare.
 
 The floorplan check holds the islands in every CI run and again on the
-final layout: the same cells in each, every input on a tie cell of its own
-island and no output driving logic, the FIXED status, the share of islands
-on a grid point, and the 250 um reach of every counted site. The
-utilization check fails the final layout if the spare area passes 2% of
-the function's cell area.
+final layout: the same cells in each, every input of an unused spare on a
+tie cell of its own island, every input of a used spare connected, the
+FIXED status, the share of islands on a grid point, and the 250 um reach
+of every counted site. A spare with an input off its ties and an open
+output fails. Used spares count in the function's cell area, and the
+utilization check fails the final layout if the area of the unused ones
+passes 2% of the function's cell area.
 
 Measured figures
 ----------------
@@ -1045,3 +1051,108 @@ after exactly ``coupling_steps`` bad A-scans, ``alarm`` high through
 A-scan that restarts the recovery, ``coupling_steps`` of 1 and 255 with
 the count saturated, ``rst_n`` alone in mid-recovery with an A-scan in the
 first step after it, and ``coupling_lost`` and ``irq`` once per rise.
+
+Functional ECO 2
+----------------
+
+Release 2.1 sends ``alarm`` in bit 4 of the firing record's byte 6 and
+reads ``0x2A1D0001`` as its IDCODE (Maladeta-UFD interface, sections Event
+records and Configuration and TAP). It is made as a metal-only ECO on the
+routed database of release 2.0: every layer below Metal1, the filler cells
+and the base-layer fill stay as release 2.0 drew them, and the new logic
+comes from the spare islands, joined in Metal1 to Metal5. The RTL, the
+testbench, the constraints and the flow of release 2.0 stay as they are and
+still build and sign off that release. ``eco/eco2_rtl.patch`` and
+``eco/eco2_tb.patch`` hold the RTL, model and bench changes, which
+``make`` applies to a copy in ``build/eco2/src``.
+
+The RTL change touches two registers' next state:
+
+================================  ==============================================
+Register                          Change
+================================  ==============================================
+``fire_rec_byte[4]``              takes ``alarm`` at record index 6, in place
+                                  of ``record_flags[4]``, which is 0
+``idcode_shift[28]``, ``[29]``    capture and reset value 0 and 1, in place of
+                                  1 and 0
+================================  ==============================================
+
+Mapping
+~~~~~~~
+
+Synthesis of the patched RTL is the reference of the sign-off's ``equiv``
+check, but it is not the patch. The new netlist differs from release 2.0's
+far beyond the change, as the synthesis maps the TAP's state decode and
+other shared logic afresh, so the patch is mapped by hand on release 2.0's
+final netlist, register by register, from the next-state functions:
+
+* ``fire_rec_byte[4]`` loads an AOI22 that selects ``record_flags[4]`` at
+  index 6. Synthesis keeps every register, so ``record_flags[4]`` is a flop
+  whose D is tied low. The AOI's input moves to ``alarm``, on the net of
+  ``alarm``'s tree with room under the fanout limit nearest to the AOI. No
+  cell is needed. ``record_flags[4]`` keeps its place in its scan chain.
+* The flops reset to 0 only, so a bit that resets to 1 is held inverted.
+  Bit 28's flop held the complement and now holds the true value, and bit
+  29's the other way round. Bit 28's next state in its flop's polarity,
+  NOR of capture and bit 29's flop, is unchanged by the swap. Bits 27 and
+  29 change from an AND of not-capture and the flop ahead to a NOR of
+  capture and that flop, each on a spare ``sg13g2_nor2_1``. Capture comes
+  from the net of its buffer tree that has room for a load and lies
+  nearest to the spare. The scan links between the flops are unchanged,
+  since a shift does not depend on the polarity in which a flop holds its
+  bit.
+
+Each spare is the free one of its type nearest to the centre of the cells
+that it joins. The two AND gates that lose their load stay in place with
+their inputs on their nets. Tying their inputs would route four more nets
+and add loads to the island's tie cells, to save the switching of two
+gates that toggle only in TAP accesses. A spare keeps its name (section
+Spare cells).
+
+The ECO's scripts start from ECO 1's at commit 5ac5315. Its make targets
+are named ``eco2-*`` and redefine none of the base's, and ``make signoff``
+runs it after release 2.0. It is built in these steps, each saving its
+database:
+
+#. Release 2.0's final DEF and netlist must equal those of its release
+   run, by their SHA-256, so that the change is made on the base layers
+   that release 2.0 drew.
+#. The patched RTL is synthesized with the base script and settings.
+#. The change is made in the router's database of release 2.0 after its
+   hold rounds, with the filler cells in place. The script stops unless
+   every pin that it moves is on the net that it expects, and unless every
+   cell keeps its place, type and status.
+#. The nets whose pins changed lose their wires and are routed again,
+   globally and then in detail, incrementally. An antenna violation stops
+   the step, since a metal-only change can add no diode but a spare one.
+#. The changed paths are timed on the router's extraction, hold at the
+   fast corner and setup at the slow one, in both modes. A spare delay
+   cell would mend a hold miss.
+#. The final report, GDS, seal ring and fill follow as for release 2.0.
+   The Activ and GatPoly fill is drawn again around the same cells, so it
+   comes out the same. The metal fill is release 2.0's, less the tiles
+   within 0.42 um of routing that changed, and new tiles are set only
+   within 5 um of that routing. Filling a whole layer again would move
+   every tile of a pocket that a new wire cuts, up to 1.5 mm away.
+#. A comparison of the GDS with release 2.0's, layer by layer, fails on
+   any difference below Metal1 or on TopMetal1 and TopMetal2, and lists
+   the layers that differ, which are the masks that the change needs.
+
+The ECO has its own sign-off configuration with the locked limits. Its
+frozen table starts from release 2.0's final database and keeps ports,
+pins, pin order, outline, placement, base layers, clock tree and logic.
+The exceptions are the registers whose next state changes and the cells of
+their changed cones, each with its reason. Its targets are:
+
+=======================================  ==================================
+Figure                                   Target
+=======================================  ==================================
+cells added, removed, moved, resized     0
+nets routed again                        at most 1% of release 2.0's signal
+                                         nets
+GDS layers below Metal1, TopMetal1 and   unchanged
+TopMetal2
+every target of release 2.0              kept
+die area (um2)                           6,523,776, unchanged
+coverage of the patched RTL              at least 90% of lines and branches
+=======================================  ==================================

@@ -60,11 +60,15 @@ ECO2_FINAL := $(ECO2)/final
 
 eco2-gds: $(ECO2_FINAL)/$(TOP).gds $(ECO2_FINAL)/$(TOP).odb
 
-$(ECO2)/stamps/gds: $(ECO2_RESULTS)/5_route.odb flow/config.mk flow/fill_activ.py flow/fill_metal.py FORCE
+$(ECO2)/stamps/gds: $(ECO2_RESULTS)/5_route.odb $(FINAL)/$(TOP).gds flow/config.mk flow/fill_activ.py flow/fill_metal_eco.py FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS))
 
+# release 2.0's metal fill, with tiles taken out and added only round the
+# routing that changed
+eco2_metal_fill = klayout -zz -r flow/fill_metal_eco.py -rd input=$(1) -rd reference=$(FINAL)/$(TOP).gds -rd output=$(2)
+
 $(ECO2_FINAL)/$(TOP).gds: $(ECO2)/stamps/gds
-	$(call final_gds,$(ECO2_RESULTS),eco2,$(ECO2_FINAL))
+	$(call final_gds,$(ECO2_RESULTS),eco2,$(ECO2_FINAL),eco2_metal_fill)
 
 $(ECO2_FINAL)/$(TOP).odb: $(ECO2_FINAL)/$(TOP).gds flow/final_odb.tcl
 	FINAL_DEF=$(ECO2_FINAL)/$(TOP).def FINAL_ODB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
@@ -94,3 +98,29 @@ eco2-checks:
 # hand-off views of the ECO's layout
 eco2-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO2_CHECKS) HANDOFF=build/handoff_eco2
+
+# Release 2.0's final DEF and netlist as run 55 built them. The ECO is made
+# on the database that make rebuilds, so that rebuild must equal the release
+# whose base layers went out; run 55's files were digested by
+# make eco2-base-digest.
+ECO2_BASE_DIGEST := eco/release_2_0.sha256
+
+.PHONY: eco2-base-match eco2-base-digest eco2-base-match-bad
+eco2-base-match: $(FINAL)/$(TOP).def
+	sha256sum --check --strict $(ECO2_BASE_DIGEST)
+	@echo "PASS release 2.0 rebuilt: the final DEF and netlist equal run 55's"
+
+eco2-base-digest: $(FINAL)/$(TOP).def
+	{ echo "# release 2.0, run 55: sha256 of the final DEF and netlist (make eco2-base-digest)"; \
+	  sha256sum $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v; } > $(ECO2_BASE_DIGEST)
+
+# a DEF with one cell moved by a site must not match
+eco2-base-match-bad: $(FINAL)/$(TOP).def
+	rm -rf $(ECO2)/base_bad && mkdir -p $(ECO2)/base_bad/$(FINAL)
+	cp $(FINAL)/$(TOP).v $(ECO2)/base_bad/$(FINAL)/
+	awk '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$5 == "PLACED" { $$7 += 480; moved = 1 } { print }' \
+	  $(FINAL)/$(TOP).def > $(ECO2)/base_bad/$(FINAL)/$(TOP).def
+	test "$$(diff $(FINAL)/$(TOP).def $(ECO2)/base_bad/$(FINAL)/$(TOP).def | grep -c '^>')" = 1
+	if (cd $(ECO2)/base_bad && sha256sum --check --strict $(CURDIR)/$(ECO2_BASE_DIGEST)); then \
+	  echo "the release 2.0 match passed a DEF with a cell moved"; exit 1; fi
+	@echo "the release 2.0 match failed on a DEF with one cell moved by a site, as it must"

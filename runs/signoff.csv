@@ -17,21 +17,3 @@ maladeta,setup_slack_ns,1.09996
 maladeta,synth_cells,32659
 maladeta,timed_endpoints,38980
 maladeta,wire_length_um,3.01097e+06
-maladeta_eco1,bench_ascan_latency_cycles,16.5
-maladeta_eco1,bench_beam_sample_cycles,6
-maladeta_eco1,bench_power_from_ns,2.03745e+06
-maladeta_eco1,bench_power_to_ns,2.69955e+06
-maladeta_eco1,cell_area_um2,845764
-maladeta_eco1,core_area_um2,3.20459e+06
-maladeta_eco1,die_area_um2,6.50604e+06
-maladeta_eco1,excepted_endpoints,1880
-maladeta_eco1,exceptions,13
-maladeta_eco1,hold_slack_ns,0.084926
-maladeta_eco1,max_delays_ns,8.68
-maladeta_eco1,multicycles,3
-maladeta_eco1,period_ns,8.68
-maladeta_eco1,power_mw,37.5627
-maladeta_eco1,setup_slack_ns,0.932292
-maladeta_eco1,synth_cells,32659
-maladeta_eco1,timed_endpoints,38980
-maladeta_eco1,wire_length_um,2.96705e+06
