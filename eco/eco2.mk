@@ -91,6 +91,7 @@ eco2-signoff: eco2-gds eco2-synth
 
 eco2-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory eco2-base-match || status=1; \
 	$(MAKE) --no-print-directory project-checks $(ECO2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory gds-compare GDS_NEW=$(ECO2_FINAL)/$(TOP).gds SCRIPTS_OUT=build/scripts_eco2 || status=1; \
 	exit $$status
