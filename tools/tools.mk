@@ -13,6 +13,8 @@ PNR_EXTRACT_TCL := $(CURDIR)/tools/extract.tcl
 EQUIV := tools/equivalence.sh
 EQUIV_JOB_TEMPLATE := tools/equivalence.yaml
 EQUIV_FILES := $(EQUIV) $(EQUIV_JOB_TEMPLATE) tools/pad_models.v tools/pad_boxes.v
+# passes on the exit code and log of a run that disproved equivalence
+EQUIV_DISPROVED := tools/equivalence_disproved.sh
 
 # simulation
 SIM := poppy sim
