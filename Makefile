@@ -462,17 +462,32 @@ equivalence-final:
 	grep -i 'verdict' $(EQUIV_FINAL_DIR)/run.log
 	@echo "PASS equivalence of the final netlist with the RTL"
 
-# the placed netlist with one inverter's output inverted again must fail
+# the checker on the final netlist as changed by tests/cases/equivalence_$(1).sed,
+# in a folder of its own with the exit code beside the log
+EQUIV_BAD_DIR = $(EQUIV_FINAL_DIR)_$(1)
+
+define equivalence_bad_run
+rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
+sed -f tests/cases/equivalence_$(1).sed $(FINAL)/$(TOP).v > $(EQUIV_BAD_DIR)/netlist.v
+! cmp -s $(FINAL)/$(TOP).v $(EQUIV_BAD_DIR)/netlist.v
+status=0; EQUIV_DIR=$(EQUIV_BAD_DIR) TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" \
+NETLIST=$(EQUIV_BAD_DIR)/netlist.v CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
+$(EQUIV) > $(EQUIV_BAD_DIR)/run.log 2>&1 || status=$$?; echo $$status > $(EQUIV_BAD_DIR)/exit
+endef
+
+# alarm's flop with its data and scan inputs swapped must not pass, and one
+# gate of tvg inverted must be disproved with a counterexample. The first
+# ends with no answer, so only the second shows that the checker finds a
+# fault rather than failing to prove.
 equivalence-final-bad:
-	rm -rf $(EQUIV_FINAL_DIR)_bad && mkdir -p $(EQUIV_FINAL_DIR)_bad/in
-	sed -f tests/cases/equivalence_bad.sed $(FINAL)/$(TOP).v > $(EQUIV_FINAL_DIR)_bad/netlist.v
-	! cmp -s $(FINAL)/$(TOP).v $(EQUIV_FINAL_DIR)_bad/netlist.v
-	if EQUIV_DIR=$(EQUIV_FINAL_DIR)_bad TOP=$(TOP) RTL="$(RTL) $(SYNTH_OUT)/sized.sv" LIBS="$(CELL_LIBS)" \
-	    NETLIST=$(EQUIV_FINAL_DIR)_bad/netlist.v CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
-	    $(EQUIV) > $(EQUIV_FINAL_DIR)_bad/run.log 2>&1; then \
-	  echo "the equivalence of the final netlist passed a changed netlist"; exit 1; fi
-	grep -i 'verdict' $(EQUIV_FINAL_DIR)_bad/run.log
-	@echo "the equivalence of the final netlist failed on tests/cases/equivalence_bad.sed, as it must"
+	$(call equivalence_bad_run,bad)
+	grep -i 'verdict' $(call EQUIV_BAD_DIR,bad)/run.log | tail -1
+	test "$$(cat $(call EQUIV_BAD_DIR,bad)/exit)" != 0 || \
+	  { echo "the equivalence of the final netlist passed tests/cases/equivalence_bad.sed"; exit 1; }
+	$(call equivalence_bad_run,bad_gate)
+	$(EQUIV_DISPROVED) $$(cat $(call EQUIV_BAD_DIR,bad_gate)/exit) $(call EQUIV_BAD_DIR,bad_gate)/run.log || \
+	  { echo "the equivalence of the final netlist did not disprove tests/cases/equivalence_bad_gate.sed"; exit 1; }
+	@echo "the equivalence of the final netlist failed on tests/cases/equivalence_bad.sed and disproved tests/cases/equivalence_bad_gate.sed, as it must"
 
 # release 1.2's RTL, that of commit 5ac5315 with ECO 1's patch applied,
 # against the synthesized netlist of this RTL, and the two RTLs file by file
