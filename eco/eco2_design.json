@@ -80,7 +80,11 @@
       "+test=afe",
       "+test=tables",
       "+test=entries",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=alarm_record",
+      "+test=alarm_config",
+      "+test=alarm_wait",
+      "+test=idcode_v2"
     ]
   },
   "spec": "doc/interface.rst",
