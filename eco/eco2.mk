@@ -125,3 +125,15 @@ eco2-base-match-bad: $(FINAL)/$(TOP).def
 	if (cd $(ECO2)/base_bad && sha256sum --check --strict $(CURDIR)/$(ECO2_BASE_DIGEST)); then \
 	  echo "the release 2.0 match passed a DEF with a cell moved"; exit 1; fi
 	@echo "the release 2.0 match failed on a DEF with one cell moved by a site, as it must"
+
+# pictures of the ECO's layout, whole and round the spares in use with the
+# nets that they take and drive
+.PHONY: eco2-image
+eco2-image: $(ECO2_FINAL)/$(TOP).def flow/image.tcl flow/eco2_image.tcl
+	PLACED_DEF=$< IMAGE=$(ECO2_FINAL)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+	LAYOUT_DEF=$< IMAGE=$(CURDIR)/$(ECO2_FINAL)/area.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/eco2_image.tcl
+	test -s $(ECO2_FINAL)/area.png
+	convert $(ECO2_FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/eco2.png
+	convert $(ECO2_FINAL)/area.png -resize 480x -colors 64 PNG8:runs/eco2_area.png

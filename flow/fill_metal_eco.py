@@ -39,12 +39,14 @@ def routing(source, cell, layer, datatype):
     return db.Region(cell.shapes(index)) + db.Region(vias)
 
 
-# every shape in the window, of the cells too
+# every shape in the window and a margin round it, of the cells too, so
+# that a tile at the window's edge keeps clear of metal just outside
 def within(layer, datatype, window):
     index = layout.find_layer(layer, datatype)
     if index is None or window.is_empty():
         return db.Region()
-    return db.Region(db.RecursiveShapeIterator(layout, top, index, window, False)) & window
+    reach = window.sized(microns(2.0))
+    return db.Region(db.RecursiveShapeIterator(layout, top, index, reach, False)) & reach
 
 
 for number, layer in METALS.items():
