@@ -1156,3 +1156,26 @@ every target of release 2.0              kept
 die area (um2)                           6,523,776, unchanged
 coverage of the patched RTL              at least 90% of lines and branches
 =======================================  ==================================
+
+The patched model sends ``alarm`` in bit 4, so every firing record of
+every run of the bench is checked with it, against the model and against
+the ``alarm`` pin where the host sampled byte 6, and bits 7:5 at 0. Four
+runs drive the cases of the specification:
+
+================  ==========================================================
+Run               Cases
+================  ==========================================================
+``alarm_record``  a rise, a recovery cut short by a bad A-scan, the fall,
+                  ``coupling_steps`` of 0, firings of a law other than
+                  ``coupling_law``, every other bit of byte 6 set
+``alarm_config``  each change of the global fields in the specification's
+                  table, written so that it lands inside an A-scan: that
+                  firing's record keeps the old ``alarm``, the next one
+                  shows the change
+``alarm_wait``    the record that changes ``alarm`` held back behind an
+                  indication with its window, then ``rst_n`` alone and
+                  ``trst_n`` alone while such a record waits
+``idcode_v2``     IDCODE ``0x2A1D0001`` after ``trst_n`` with BYPASS or
+                  USER_CFG loaded, and after Test-Logic-Reset entered by
+                  ``tms`` from Run-Test/Idle, Pause-DR and Shift-IR
+================  ==========================================================

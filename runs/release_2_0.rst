@@ -31,12 +31,9 @@ RTL
 
 Every RTL file equals release 1.2's, the RTL of commit 5ac5315 with ECO 1's
 patch applied, and ``make rtl-equivalence`` proved the synthesized netlist
-of this RTL against release 1.2's RTL:
-
-.. code-block:: text
-
-   every RTL file equals release 1.2's
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+of this RTL against release 1.2's RTL. The make target printed ``every RTL
+file equals release 1.2's``, and the checker ended equivalent, with exit 0
+(its own line is in ``tools/README.rst``).
 
 The recovery count saturates at 255, as the interface specification asks
 (section Gates, Loss of coupling), though the count cannot pass
