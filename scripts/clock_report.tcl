@@ -158,21 +158,26 @@ proc parasitics {block} {
   read_flat_spef $spef
 
   # Only nets without wires (ports, pads to their bond pads, unused SRAM
-  # outputs) and the open outputs of the spare cells not in use may be left
-  # without parasitics.
+  # outputs) and open outputs may be left without parasitics. Open outputs
+  # are those of the spare cells not in use and of cells that a metal-only
+  # change left without a load, which are named.
+  set ::open_outputs {}
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
       incr unwired
     }
   }
-  dict for {name cell} $::spares {
-    if {[dict get $cell state] eq "used"} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $::spares [$inst getName]] && [dict get $::spares [$inst getName] state] eq "used"} {
       continue
     }
-    foreach iterm [[$block findInst $name] getITerms] {
+    foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
         incr unwired
+        if {![dict exists $::spares [$inst getName]]} {
+          lappend ::open_outputs [$inst getName]/[[$iterm getMTerm] getName]
+        }
       }
     }
   }
@@ -386,6 +391,7 @@ proc check {} {
   }
   set block [read_layout]
   set ::spares [spare_cells $block]
+  set ::open_outputs {}
   set ::hold_spares [lmap name [spares_in $::spares used] {
     expr {[dict get $::spares $name role] eq "hold" ? $name : [continue]}
   }]
@@ -439,6 +445,7 @@ proc check {} {
   set shift [shift_arrivals $domains]
 
   puts "clock report, $corner corner: [file tail $::env(LAYOUT_DEF)], parasitics $::parasitics"
+  puts "open outputs of cells in use: [llength $::open_outputs][expr {[llength $::open_outputs] ? " ([join $::open_outputs {, }])" : ""}]"
   puts [spare_summary $::spares]
   puts ""
   puts "SRAM internal latency, at $sram_slew ns clock and data slew:"
