@@ -637,9 +637,11 @@ Rows M1 to M13 are its findings.
      - medium
      - The specification names the cycle in which byte 6 is passed to the
        host port and the sequence steps that hold the next gap back. The
-       patched bench holds a record back and writes the global fields
-       during the wait.
-     - patched bench
+       patched bench holds the record that changes ``alarm`` back behind an
+       indication and its window, and lands updates of the global fields
+       inside an A-scan, whose record keeps the old ``alarm``. A write of
+       the global fields while a record is held back is not tested.
+     - patched bench, runs ``alarm_wait`` and ``alarm_config``
    * - M5
      - The capture logic of three registers changes, so scan patterns of
        release 2.0 do not fit release 2.1, and the two gates left without
@@ -665,7 +667,8 @@ Rows M1 to M13 are its findings.
      - The plan lists the patched bench's tests, one for each case of the
        specification, with IDCODE after ``trst_n`` and after
        Test-Logic-Reset.
-     - patched bench; mutants on the patched RTL
+     - patched bench, runs ``alarm_record``, ``alarm_config``,
+       ``alarm_wait`` and ``idcode_v2``; mutants on the patched RTL
    * - M8
      - The GDS comparison's layers, and whether the metal fill changes away
        from the new wires, were not stated.

@@ -6,12 +6,14 @@ one chip for each rail on the vehicle board. The die is 1,941.60 um by
 3,360 um in IHP SG13G2, with bond pads, seal ring and metal fill. It is one
 flat level, ``maladeta``, so every view below describes the whole chip.
 
-The views are built by ``make handoff`` from the final database of the flow
-and the parasitics of the sign-off run on it. All figures in this document
-come from run 55 of the run table, the ``make signoff`` of release 2.0 from
-a clean checkout, which ended ``SIGNOFF PASS`` (Maladeta-UFD README, section
-Release 2.0), and from the hand-off built on it. The views of releases 1.1
-and 1.2 are built by ``make handoff`` and ``make eco1-handoff`` of their own
+The views of release 2.1 are built by ``make eco2-handoff`` from the final
+database of ECO 2 and the parasitics of the sign-off run on it, and those
+of release 2.0 by ``make handoff`` from the base layout of the same
+checkout. All figures in this document come from run 60 of the run table,
+the ``make signoff`` of release 2.1 from a clean checkout, which ended
+``SIGNOFF PASS`` for both (Maladeta-UFD README, section Release 2.1), and
+from the hand-off of ECO 2 built on it. The views of releases 1.1 and 1.2
+are built by ``make handoff`` and ``make eco1-handoff`` of their own
 commits.
 
 Views
@@ -25,7 +27,7 @@ The inputs
 are Makefile variables, so the views of another run are built with, for
 example::
 
-   make handoff FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 55"
+   make handoff CHECK_FINAL=/path/flow/final SIGNOFF_OUT=/path/signoff/maladeta HANDOFF=/path/handoff HANDOFF_RUN="run 55"
 
 The target fails when the final database is not the one that the sign-off
 report judged (its GDS and database hashes are compared with the report's
@@ -288,6 +290,24 @@ tied low through a tie cell of its island and every output is open, so the
 spares draw only leakage and are in no clock tree, scan chain or timing
 path. They appear in the netlists, the SPEF and the LEF's obstructions like
 any other cell. A spare flip-flop is held in reset.
+
+Release 2.1 uses two spares, the NOR2 gates ``spare_37_nor2_1_1`` and
+``spare_37_nor2_1_2`` beside the TAP, which now drive the D inputs of
+``idcode_shift[27]`` and ``[29]``. They keep their names, so a used spare is
+told by its connections. Two AND gates of the TAP (``u_core/u_tap/_202_``
+and ``_204_``) lost their load in the change and stay in place with open
+outputs.
+
+Release 2.1
+-----------
+
+For the host, release 2.1 differs from release 2.0 in two places. Bit 4 of
+byte 6 of every firing record is ``alarm`` after that firing, where release
+2.0 sends 0, and the IDCODE is ``0x2A1D0001``, where release 2.0 reads
+``0x1A1D0001`` (Maladeta-UFD interface, sections Event records and
+Configuration and TAP). Pins, registers, timing budgets and the package
+are unchanged. The two releases share every mask below Metal1, and release
+2.1's own masks are Metal1 to Metal5 and Via1 to Via4.
 
 Supplies
 --------

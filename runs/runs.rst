@@ -71,6 +71,11 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 54   27       1,221.60   GDS             +1.10     0.00      +0.084                    53.0%  861,223      ``release_2_0.rst``
 55   27       1,221.60   GDS             +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_0.rst``
 56   27       1,221.60   release         +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_0.rst``
+57   27       1,221.60   ECO 2, GDS      (flow)              (flow)               0    53.0%  861,223      ``release_2_1.rst``
+58   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
+59   27       1,221.60   ECO 2, GDS                                               0    53.0%  861,223      ``release_2_1.rst``
+60   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
+61   27       1,221.60   ECO 2, release  +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -111,3 +116,14 @@ its ECO logs and the hold-area check alone, and run 54 by sign-off's
 checks. Run 55 is the ``make signoff`` from a clean checkout of b6461d6,
 recorded in ``signoff.csv``, and run 56 the release run on its build. Their
 global routes left no overflow report in the record.
+Runs 57 to 61 are release 2.1, ECO 2 on the routed database of release
+2.0, whose cells it does not change. Run 57 is the first ECO layout, with
+its metal fill drawn again on every layer, judged by the GDS comparison and
+the sign-off's ``frozen``, ``equiv`` and ``rtl`` checks. Run 58 keeps
+release 2.0's fill, and the sign-off without its function group found 47
+fill spacings in DRC. Run 59 is the same routing with the fill mended,
+judged by the sign-off's ``drc`` check alone. Run 60 is the ``make signoff``
+from a clean checkout, which rebuilt release 2.0 equal to run 55 and signed
+off both, recorded in ``signoff.csv``, and run 61 the ECO configuration's
+release run on its build. The ECO's routes are incremental and leave no
+overflow report.

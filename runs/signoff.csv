@@ -17,3 +17,21 @@ maladeta,setup_slack_ns,1.09996
 maladeta,synth_cells,32659
 maladeta,timed_endpoints,38980
 maladeta,wire_length_um,3.01097e+06
+maladeta_eco2,bench_ascan_latency_cycles,16.5
+maladeta_eco2,bench_beam_sample_cycles,6
+maladeta_eco2,bench_power_from_ns,2.03745e+06
+maladeta_eco2,bench_power_to_ns,2.69955e+06
+maladeta_eco2,cell_area_um2,861223
+maladeta_eco2,core_area_um2,3.2185e+06
+maladeta_eco2,die_area_um2,6.52378e+06
+maladeta_eco2,excepted_endpoints,1886
+maladeta_eco2,exceptions,13
+maladeta_eco2,hold_slack_ns,0.06347
+maladeta_eco2,max_delays_ns,8.68
+maladeta_eco2,multicycles,3
+maladeta_eco2,period_ns,8.68
+maladeta_eco2,power_mw,37.6949
+maladeta_eco2,setup_slack_ns,1.09993
+maladeta_eco2,synth_cells,32708
+maladeta_eco2,timed_endpoints,38980
+maladeta_eco2,wire_length_um,3.01085e+06
