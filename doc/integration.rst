@@ -158,7 +158,7 @@ Clocks
      - 40
      - ``shift``
 
-The clock report of run 55 gives the insertion of ``core_clk`` from the
+The clock report of run 60 gives the insertion of ``core_clk`` from the
 ``clk`` pad and its skew over flip-flops and SRAM clock pins, each SRAM's
 internal latency included, against limits of 3.5 ns and 0.6 ns:
 
@@ -184,7 +184,7 @@ cycle after ``out_clk`` rises, so the host sees 13.02 ns from change to
 capture. The derivation of both budgets is in Maladeta-UFD chip plan,
 sections Host-port timing and AFE input window.
 
-The worst slack at the pins in run 55, from the read-back of the hand-off
+The worst slack at the pins in run 60, from the read-back of the hand-off
 netlist, SPEF and SDC:
 
 ===========================  ==========  ==========  ==========
@@ -235,7 +235,7 @@ and both AFE domains and keeps the configuration, the TAP state, the law
 table and the history. While it is low, ``out_clk`` and ``out_valid`` are
 low, no AFE frame is accepted and no firing starts. ``trst_n`` alone resets
 the TAP controller, the instruction register and the TAP's refusal flags,
-and keeps the configuration and the core state. In run 55 the bench's reset
+and keeps the configuration and the core state. In run 60 the bench's reset
 test and the four-state reset check on the final netlist passed (no control
 output unknown over 400 core cycles after reset).
 
@@ -272,7 +272,7 @@ samples every pin within 40% of the 40 ns period and holds ``rst_n`` and
 ``trst_n`` high while it shifts, because the bypassed synchronizers bring
 them straight to the reset pins. A load of 2,050 bits takes 82.0 us. The
 order of the flip-flops in each chain follows the clock tree, leaf by leaf,
-within each run of one domain and one edge. In run 55 the ``shift`` mode
+within each run of one domain and one edge. In run 60 the ``shift`` mode
 met setup by +3.858 ns (slow) and hold by +0.063 ns (fast), and the scan
 shift simulation of the final netlist flushed all four chains with no
 wrong bit.
@@ -325,7 +325,7 @@ The core supply pads feed a core ring on TopMetal1 and TopMetal2, and the
 I/O supplies run through the pad ring by abutment. Each supply is one pin
 of the abstract with a shape on each of its six bond pads.
 
-The static IR drop of run 55, with the chip fed only at the core supply
+The static IR drop of run 60, with the chip fed only at the core supply
 pads and the activity of the bench's workload, was 0.34% on the worse rail
 (4.1 mV), against a limit of 3% for each rail. The chip took 37.7 mW in
 that workload at the typical corner, of which 8.6 mW in the pads.
@@ -335,7 +335,7 @@ Read-back
 
 ``make handoff`` reads every view once with a tool that uses it. A
 read-back that fails, and a log with an error, an unknown name or no result
-line, fails the target. On the views of run 55:
+line, fails the target. On the views of run 60:
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ line, fails the target. On the views of run 55:
 
    * - View
      - Read-back
-     - Run 55
+     - Run 60
    * - netlist, SPEF, SDC
      - OpenSTA links ``maladeta.v`` against the corner's Liberty, reads the
        written SDC and the SPEF, and reports the worst setup and hold slack

@@ -317,6 +317,15 @@ of commit df20074 with an empty HOME at 8 threads, CI took 1,027 s, with
 the ECO's bench passing 18 items in 605 s, and the flow part done at 124 s.
 A DRC run of the sign-off at the lowest priority shared the machine.
 
+Hand-off
+--------
+
+``make eco2-handoff HANDOFF_RUN="run 60"`` on run 60's build read every view
+back and ended ``handoff read-back PASS``, with a MANIFEST of 58 files. All
+12 slacks of the read-back equal the sign-off's, and the summary of the
+read-back is the same as that of release 2.0's hand-off of run 55, line for
+line but the run's name.
+
 What is open
 ------------
 
