@@ -136,51 +136,8 @@ change, which its table lists, and the ECO's goals held:
 
 .. code-block:: text
 
-   PASS  goals        7 of 7 items passed, 0 s
    PASS  frozen       9 of 9 items passed, 237 s
    PASS  goals        13 of 13 items passed, 0 s
-
-============
-
-Maladeta-UFD is a rail-inspection ultrasonic B-scan processor, built as a
-full chip in IHP SG13G2 at 115.2 MHz. It receives eight elements from two
-analog front ends, forms one focused beam sample every six core cycles for
-each of eight focal laws, applies time-varying gain and peak-hold
-decimation, tracks the rail's surface and foot echoes, merges echoes into
-defect indications, and sends 8-bit A-scans and indications with their
-history windows to the host over a byte-wide port. The chip is one flat
-level, ``maladeta``, with about 32,000 logic cells, nine SRAMs and a pad
-ring of 80 pads, on a die of 1,941.60 x 3,360 um.
-
-.. image:: runs/final.png
-   :width: 240
-
-Release 2.1
------------
-
-Release 2.1 is ECO 2 on release 2.0, a metal-only change. Byte 6 of every
-firing record carries ``alarm`` in bit 4, and the IDCODE's version field is
-2 (``0x2A1D0001``), so software can tell the release apart (Maladeta-UFD
-interface, sections Event records and Configuration and TAP). The change
-was mapped by hand on release 2.0's final netlist: one AOI22 input moved to
-``alarm`` and two spare NOR2 gates of island 37 joined by new wires, with
-nine nets routed again (Maladeta-UFD chip plan, section Functional ECO 2).
-Every layer below Metal1, the filler cells, the Activ and GatPoly fill and
-both top metals are release 2.0's, so the change needs nine masks: Metal1
-to Metal5 and Via1 to Via4. Release 2.0's RTL, bench, constraints and flow
-are unchanged, and the ECO's RTL and bench changes are the patches in
-``eco/``.
-
-The release is commit 95407ee. Run 60, one ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout, rebuilt release 2.0, found
-it equal to run 55's, and signed off both, ``SIGNOFF PASS maladeta: 29 passed`` and ``SIGNOFF PASS
-maladeta_eco2: 30 passed``, with every project
-check passing on both layouts. Every figure below is its own. Run 61, the
-ECO configuration's release run on its build, ended @RELEASE@, and ``make
-eco2-handoff`` read every view back and passed (run record Release 2.1).
-
-.. image:: runs/eco2_area.png
-   :width: 480
 
 ==============================================  =====================  ==============================  ============================
 Figure (runs 55 and 60)                         Release 2.0            Release 2.1                     Target
@@ -316,6 +273,14 @@ that the long compile leaves idle. No check was dropped. On a clean clone
 of commit df20074 with an empty HOME at 8 threads, CI took 1,027 s, with
 the ECO's bench passing 18 items in 605 s, and the flow part done at 124 s.
 A DRC run of the sign-off at the lowest priority shared the machine.
+
+Run 61, the ECO configuration's release run on run 60's build, with
+``--release -j 12`` and its own ``--out``, took 34 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS maladeta_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Hand-off
 --------
