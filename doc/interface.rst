@@ -11,36 +11,163 @@ once.
 Clocks and rates
 ----------------
 
+Maladeta-UFD is one die, specified in two grades. The fast grade runs the
+core 1.2 times faster, and every clock that is tied to the core keeps its
+ratio to it. ``tck`` and the scan clock keep their rates.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Pin
-     - Frequency
+     - Standard grade
+     - Fast grade
      - Use
    * - ``core_clk``
      - ``clk``
      - 115.2 MHz (8.680 ns)
+     - 138.24 MHz (7.233 ns)
      - all processing, six cycles per sample period
    * - ``afe0_clk``, ``afe1_clk``
      - ``afe0_clk``, ``afe1_clk``
      - 38.4 MHz (26.04 ns), asynchronous to ``clk``
+     - 46.08 MHz (21.699 ns), asynchronous to ``clk``
      - AFE data, both edges
    * - ``tck``
      - ``tck``
+     - up to 10 MHz, asynchronous
      - up to 10 MHz, asynchronous
      - TAP and configuration ring
    * - ``out_clk``
      - ``out_clk`` (output)
      - 57.6 MHz, ``clk`` divided by 2
+     - 69.12 MHz, ``clk`` divided by 2
      - host port
    * - ``scan_clk``
      - ``clk``
      - 25 MHz
+     - 25 MHz
      - scan shift, ``test_mode`` high
 
-The sample rate is 19.2 MSPS per element, one sixth of the core clock. A
-sample period is six core cycles.
+The sample rate is one sixth of the core clock, 19.2 MSPS per element in
+the standard grade and 23.04 MSPS in the fast grade. A sample period is six
+core cycles.
+
+Nothing on the die selects the grade. Every rule of this document that is
+stated in core cycles holds in both grades, and so does every port budget
+stated in ns: the AFE data window, the host's setup and hold, 40% of the
+``tck`` period at the TAP pins and 40% of the shift period at the scan
+ports. Where a figure is given in ns without a grade, it holds in both.
+
+Differences between the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Times that follow from the core period are shorter in the fast grade by the
+ratio of the periods, 7.233 / 8.680.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Standard grade
+     - Fast grade
+   * - AFE frame
+     - two ``afeN_clk`` periods, one sample period
+     - 52.08 ns
+     - 43.40 ns
+   * - AFE-to-AFE skew that the pairing accepts
+     - 2 core cycles
+     - 17.4 ns
+     - 14.5 ns
+   * - guaranteed minimum crossing (section Pairing)
+     - 6.5 core cycles
+     - 56.4 ns
+     - 47.0 ns
+   * - A-scan latency limit
+     - 24 core cycles
+     - 208.3 ns
+     - 173.6 ns
+   * - ``fire`` pulse
+     - 8 core cycles
+     - 69.4 ns
+     - 57.9 ns
+   * - ``law`` settled before ``fire`` rises
+     - at least 4 core cycles
+     - 34.7 ns
+     - 28.9 ns
+   * - host port
+     - one byte per ``out_clk`` cycle
+     - 57.6 Mbyte/s
+     - 69.12 Mbyte/s
+   * - A-scan stream at most
+     - one byte every 12 core cycles (``dec`` = 2)
+     - 9.6 Mbyte/s
+     - 11.52 Mbyte/s
+   * - ``tck`` cycle at 10 MHz
+     - 100 ns
+     - 11.5 core cycles
+     - 13.8 core cycles
+
+The ``fire`` and ``law`` figures are those of the registers that drive the
+pins. Each pin adds its own path, which is bounded to one core period
+(Maladeta-UFD chip plan, section Fast grade, Insertion and one-period
+bounds).
+
+The law settings count samples, so their meaning in time changes with the
+grade. A law keeps its focus in the fast grade only if the host multiplies
+its delays and its window start by 23.04 / 19.2 = 1.2 and resamples its gain
+curve, since the chip has no notion of its grade. The A-scan window is 256 x
+``dec`` samples in both grades, so in the fast grade it covers a depth range
+1.2 times shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - In samples
+     - Standard grade
+     - Fast grade
+   * - delay step
+     - 1/16
+     - 3.26 ns
+     - 2.71 ns
+   * - largest integer delay
+     - 254
+     - 13.2 us
+     - 11.0 us
+   * - gain point spacing
+     - 32
+     - 1.67 us
+     - 1.39 us
+   * - A-scan window, ``dec`` = 2 and 4
+     - 512 and 1,024
+     - 26.7 and 53.3 us
+     - 22.2 and 44.4 us
+   * - largest window start ``ws``
+     - 1,023
+     - 53.3 us
+     - 44.4 us
+
+The TAP keeps its rate. A TAP operation takes the same time in both
+grades, and more core cycles in the fast grade. A complete law-table load
+takes about 1.7 ms in both. Each handshake's request crosses into the core
+in two core cycles and its acknowledge returns in two ``tck`` edges, so it
+returns within the 4 ``tck`` cycles that separate two Update-DRs in either
+grade, and no outcome in section Requests that meet depends on the grade.
+
+The encoder has no clock, and a given vehicle speed gives the same step rate
+in both grades. A firing sequence, however, lasts a number of core cycles
+set by the configuration, so in the fast grade it ends 1.2 times sooner and
+the encoder may step 1.2 times as often before a step is counted as an
+overrun. Each enabled law takes at least 6 x (``W`` - ``m`` + 256 x
+``dec``) core cycles from ``fire`` rising to the end of its window (section
+Law load), and the gap before ``fire`` and the firing record come on top.
+With eight laws, ``dec`` of 2 and windows from sample 0, a sequence takes
+over 24,576 core cycles. Steps must then come less often than every 213.3 us
+(4.69 kHz) in the standard grade and 177.8 us (5.63 kHz) in the fast grade
+to avoid overruns. For every millimetre of encoder step, that is a vehicle
+speed below 16.9 km/h in the standard grade and 20.3 km/h in the fast grade.
 
 Pins
 ----
@@ -126,8 +253,8 @@ AFE inputs
 
 Each AFE sends one frame per sample period: four 12-bit two's-complement
 words, one for each of its elements, in element order. Words are launched on
-both edges of ``afeN_clk``, so a frame takes one full clock period (52.08 ns
-at two clocks of 26.04 ns each, that is 19.2 MSPS). Data and frame change 1.5 to 5.0 ns after each edge.
+both edges of ``afeN_clk``, so a frame takes two clock periods, one sample
+period. Data and frame change 1.5 to 5.0 ns after each edge.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +300,7 @@ Otherwise the older head is dropped alone, and the drop is counted. A formed
 pair is written to the pair register, which is the input of the delay line,
 no sooner than six core cycles after the previous pair.
 
-The pairing accepts an AFE-to-AFE skew of up to 2 core cycles (17 ns) between
+The pairing accepts an AFE-to-AFE skew of up to 2 core cycles between
 the launch of the two frames' word 3 at the pins. Beyond 3 cycles frames are
 dropped, and between the two the outcome depends on the synchronizer phase.
 
@@ -182,8 +309,8 @@ cycle is discarded without a count, so that sample 0 of a firing is always a
 newly arrived pair. A head of the other AFE that arrives within the 3-cycle
 pairing window of a discarded head is discarded too, without a count. Sample 0 is the first pair formed after ``fire`` rises.
 Seen from the pins, that is the first pair whose later frame had its word 3
-launched no more than 56.4 ns before ``fire`` rose, give or take one frame,
-depending on the synchronizer phase.
+launched no more than the guaranteed minimum crossing time (below) before
+``fire`` rose, give or take one frame, depending on the synchronizer phase.
 
 Outside firings, when both FIFOs hold 3 or more frames, one pair is dropped
 and counted. A firing in which any frame or pair was dropped, or a framing
@@ -194,8 +321,8 @@ for good during a firing, the firing does not end until it restarts or
 
 The guaranteed minimum crossing time, from the launch of word 3 of the later
 frame at the pins to the core clock edge that loads the pair register, is
-56.4 ns (6.5 core cycles). The testbench subtracts this figure when it
-measures A-scan latency at the pins.
+6.5 core cycles. The testbench subtracts this figure when it measures A-scan
+latency at the pins.
 
 Signal processing
 -----------------
@@ -458,8 +585,9 @@ its type, and the type fixes its length. When several event records wait, a
 firing record goes first, then a status record, then an indication with its
 window.
 
-The port carries 57.6 Mbyte/s. A-scans use at most 9.6 Mbyte/s (one byte every
-12 core cycles at ``dec`` = 2).
+The port carries one byte in every ``out_clk`` cycle, and A-scans use at
+most one byte every 12 core cycles (at ``dec`` = 2). Section Differences
+between the grades gives both rates in Mbyte/s.
 
 A-scan latency: each A-scan point is on ``out_data`` within 24 core cycles of
 the core clock edge that loads the pair register with the newest sample that
