@@ -8,7 +8,9 @@ encoder step. Two analog front ends (AFEs) deliver the eight elements at
 19.2 MSPS. The chip forms one focused beam sample every six cycles of its
 115.2 MHz core clock, applies time-varying gain, rectifies and decimates the
 result into 256-point 8-bit A-scans, and sends them to the host over a
-byte-wide port.
+byte-wide port. These are the rates of the standard grade. The same die also
+has a fast grade, with a 138.24 MHz core clock for AFEs that sample at
+23.04 MSPS (section Fast grade).
 
 For each law, two gates track the rail surface and foot echoes from step to
 step, and the foot gate of one law watches the probe's coupling. Echoes
@@ -26,7 +28,8 @@ designed trunk up the centerline.
 Pins, arithmetic, records and registers are specified in Maladeta-UFD
 interface. Module names and the signals between units are in Maladeta-UFD
 units and their connections. Timing figures below are for the slow corner
-(1.08 V, 125 C) unless another corner is named.
+(1.08 V, 125 C) and the standard grade unless another corner or the fast
+grade is named.
 
 Level and names
 ---------------
@@ -57,6 +60,7 @@ Modes and clocks
 
 ==========================  =======  =====================  ===========  ========================
 Clock                       Mode     Pin                    Period (ns)  Domain
+                                                            standard
 ==========================  =======  =====================  ===========  ========================
 ``core_clk``                func     ``clk``, south         8.680        processing, nine SRAMs
 ``afe0_clk``, ``afe1_clk``  func     same names, west       26.04        AFE capture, FIFO write
@@ -66,7 +70,9 @@ Clock                       Mode     Pin                    Period (ns)  Domain
 ==========================  =======  =====================  ===========  ========================
 
 ``out_clk`` is generated from ``core_clk``, divided by 2 on its falling
-edge. The AFE clocks are used on both edges.
+edge. The AFE clocks are used on both edges. In the fast grade the core,
+AFE and host-port periods are 7.233, 21.699 and 14.466 ns, and ``tck`` and
+``scan_clk`` keep theirs.
 
 In ``func`` the AFE clocks and ``tck`` are asynchronous to ``core_clk``. In
 ``shift`` (``test_mode`` high) the test clock muxes drive the AFE and
@@ -153,13 +159,13 @@ to 1.08, 0.90 and 1.22 ns, and the worst setup is 0.97 ns on ``A_MEN``. At
 the planned operating point (0.11 ns clock slew, an output register next to
 the macro) the reads take 5.18, 6.30 and 6.47 ns.
 
-A read leaves 8.68 - 0.25 - 6.73 = 1.70 ns at the 512x64 type's worst entry
-(1.87 ns for 512x16, 2.99 ns for 256x32) for the wire and the capturing
-flip-flop's setup. Each SRAM output is therefore captured by a register with
-no logic in between. The macros' clock pins are tapped early (see Clock
-plan), which adds to this margin and takes from the hold margin of the input
-pins, so hold repair on the SRAM inputs is planned. The nine macros have 904
-functional input pins. About one delay cell on each (16.3 um2 for
+In the standard grade a read leaves 8.68 - 0.25 - 6.73 = 1.70 ns at the 512x64
+type's worst entry (1.87 ns for 512x16, 2.99 ns for 256x32) for the wire and
+the capturing flip-flop's setup. Each SRAM output is therefore captured by a
+register with no logic in between. The macros' clock pins are tapped early
+(see Clock plan), which adds to this margin and takes from the hold margin of
+the input pins, so hold repair on the SRAM inputs is planned. The nine macros
+have 904 functional input pins. About one delay cell on each (16.3 um2 for
 ``sg13g2_dlygate4sd3_1``) comes to about 15,000 um2, 2% of the cell area
 against the 8% allowed for hold buffers.
 
@@ -225,21 +231,22 @@ registers, the interpolation, the weighting and the sum of eight. In
 waiting for the next byte slot on the ``out_clk`` phase (behind at most one
 event byte), and one in the output register.
 
-The 6 cycles left cover the way the testbench measures. It sees only pins,
-so it times from the launch of the AFE word and subtracts the guaranteed
-minimum crossing of 56.4 ns. Its figure exceeds the true latency by the
-crossing's spread above that minimum, which comes from the synchronizer phase
-and the six-cycle pair spacing.
+The 6 cycles left cover the way the testbench measures. It sees only pins, so
+it times from the launch of the AFE word and subtracts the guaranteed minimum
+crossing of 6.5 core cycles (56.4 ns in the standard grade). Its figure
+exceeds the true latency by the crossing's spread above that minimum, which
+comes from the synchronizer phase and the six-cycle pair spacing.
 
 Host-port timing
 ----------------
 
 ``out_clk`` is toggled by a flip-flop on the falling edge of ``core_clk``.
 ``out_data``, ``out_valid``, ``out_frame`` and ``irq`` are launched by the
-rising edge of ``core_clk`` half a core cycle (4.34 ns) after ``out_clk``
-rises. The host captures them at the next rising edge of ``out_clk``,
-17.36 ns after the first, so 17.36 - 4.34 = 13.02 ns pass from change to
-capture. The change comes 4.34 ns after the previous capture edge.
+rising edge of ``core_clk`` half a core cycle after ``out_clk`` rises, which
+is 4.34 ns in the standard grade. The host captures them at the next rising
+edge of ``out_clk``, 17.36 ns after the first, so 17.36 - 4.34 = 13.02 ns pass
+from change to capture. The change comes 4.34 ns after the previous capture
+edge.
 
 =====================================================  ==========  =========
 Item                                                   Setup (ns)  Hold (ns)
@@ -274,11 +281,11 @@ AFE input window
 ----------------
 
 Each AFE word is launched by one edge of ``afeN_clk`` and captured inside the
-chip by the opposite edge, half a period (13.02 ns) later. Data and frame
-change 1.5 to 5.0 ns after the launching edge. At the capturing edge the word
-has been stable for at least 13.02 - 5.0 = 8.02 ns, and it stays stable for
-1.5 ns after it, because that edge launches the next word. Setup has room to
-spare, and hold is the side to plan for.
+chip by the opposite edge, half a period later, which is 13.02 ns in the
+standard grade. Data and frame change 1.5 to 5.0 ns after the launching edge.
+At the capturing edge the word has been stable for at least 13.02 - 5.0 = 8.02
+ns, and it stays stable for 1.5 ns after it, because that edge launches the
+next word. Setup has room to spare, and hold is the side to plan for.
 
 Clock and data pass through the same input pad (``sg13g2_IOPadIn``), but the
 pad is not symmetric. With a 0.12 ns input slew and a light load it takes
@@ -859,6 +866,8 @@ passes 2% of the function's cell area.
 
 Measured figures
 ----------------
+
+Every figure below comes from runs of the standard grade.
 
 The first synthesis counts logic cells (buffers aside) by unit. It ran at
 27 run-table entries, the setting that comes nearest the planned 32,000
