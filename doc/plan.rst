@@ -70,9 +70,8 @@ Clock                       Mode     Pin                    Period (ns)  Domain
 ==========================  =======  =====================  ===========  ========================
 
 ``out_clk`` is generated from ``core_clk``, divided by 2 on its falling
-edge. The AFE clocks are used on both edges. In the fast grade the core,
-AFE and host-port periods are 7.233, 21.699 and 14.466 ns, and ``tck`` and
-``scan_clk`` keep theirs.
+edge. The AFE clocks are used on both edges. The fast grade's periods are
+in section Fast grade.
 
 In ``func`` the AFE clocks and ``tck`` are asynchronous to ``core_clk``. In
 ``shift`` (``test_mode`` high) the test clock muxes drive the AFE and
@@ -1188,3 +1187,211 @@ Run               Cases
                   USER_CFG loaded, and after Test-Logic-Reset entered by
                   ``tms`` from Run-Test/Idle, Pause-DR and Shift-IR
 ================  ==========================================================
+
+Fast grade
+----------
+
+The fast grade is the same die with a 138.24 MHz core clock, for AFEs that
+sample at 23.04 MSPS. The AFE clocks stay at three core periods and
+``out_clk`` at two, while ``tck`` and the shift clock keep their rates.
+
+==========================  ====================  ================
+Clock                       Standard grade (ns)   Fast grade (ns)
+==========================  ====================  ================
+``core_clk``                8.680                 7.233
+``afe0_clk``, ``afe1_clk``  26.04                 21.699
+``out_clk``                 17.36                 14.466
+``tck``                     100                   100
+``scan_clk``                40                    40
+==========================  ====================  ================
+
+Every rule stated in core cycles holds as it is. So does every port budget
+in ns, with the uncertainty, the 5% OCV, the insertion, skew and hold-buffer
+limits, and the 3% IR drop, which is taken at the fast grade's own workload
+power. The grade is specified and not yet built. A respin will build it with
+ECO 2 folded into the RTL, and the one die will be signed off under both
+grades. The fast grade's sign-off configuration is ``maladeta_fast``, with
+its own locked limits, and its modes, clocks and ports are those of
+``maladeta``. How the grades differ at the pins is specified in
+Maladeta-UFD interface, section Differences between the grades.
+
+AFE window at 46.08 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation of section AFE input window holds with a half period of
+10.85 ns. Hold does not depend on the period, because the capturing edge
+also launches the next word, so the clock's path from its pad to the capture
+flip-flops may still exceed the data's path by 0.90 ns. Setup loses the
+2.17 ns by which the half period shrinks.
+
+===================================================  ==============  ==========
+Item (ns)                                            Standard grade  Fast grade
+===================================================  ==============  ==========
+half period of ``afeN_clk``                          13.02           10.85
+word stable before the capturing edge                8.02            5.85
+word stable after the capturing edge                 1.50            1.50
+setup left for the tree and the wire                 7.22            5.05
+hold left for the clock path beyond the data path    0.90            0.90
+===================================================  ==============  ==========
+
+Host port at 69.12 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs change half a core cycle, 3.62 ns, after ``out_clk`` rises, and
+the host captures them at the next rise, 14.466 ns after the first.
+
+=====================================================  ==========  =========
+Item                                                   Setup (ns)  Hold (ns)
+=====================================================  ==========  =========
+change to capture, and capture to change               10.85       3.62
+host requirement                                       7.50        1.00
+margin at the pins                                     3.35        2.62
+clock uncertainty                                      0.25        0.05
+pad variation, 5% of about 3.9 ns on each of two pads  0.39        0.39
+skew between the divider and an output register        0.60        0.60
+left for wire and registers                            2.11        1.58
+=====================================================  ==========  =========
+
+``out_clk`` and the data leave through the same pad type into the same
+load, so the pad delay itself cancels. Each counted from the ``clk`` edge
+that launches it, the path of an output through its register and pad may be
+up to 2.11 ns longer than that of ``out_clk`` through the divider and its
+pad, and up to 1.58 ns shorter. With the outputs changing on the falling edge of ``out_clk``, the
+setup margin would be 7.233 - 7.5 - 0.25 = -0.52 ns before pad variation and
+skew, so this grade depends on the half-cycle launch.
+
+The divider's output also marks the byte slot for the rising-edge registers
+of ``out_port``. That path inside the core has half a core cycle, 3.62 ns
+(4.34 ns in the standard grade).
+
+The slacks at the ports move by the change of their window, as long as the
+layout does not change. From the read-back of run 60 (release 2.1, whose
+ports and clock tree are release 2.0's) they are estimated as follows. The
+TAP pins keep their slacks, since ``tck`` keeps its period.
+
+=========================  =====  ====================  ===========  =========================
+Pins, ``func`` mode        Check  Run 60, slow / fast   Change (ns)  Fast grade, slow / fast
+                                  (ns)                               (ns, estimate)
+=========================  =====  ====================  ===========  =========================
+``afe0_*``, ``afe1_*``     setup  +3.931 / +6.238       -2.17        +1.76 / +4.07
+``afe0_*``, ``afe1_*``     hold   +0.659 / +1.068       0            +0.659 / +1.068
+``out_*``, ``irq``         setup  +5.200 / +5.166       -2.17        +3.03 / +3.00
+``out_*``, ``irq``         hold   +1.275 / +2.280       -0.72        +0.55 / +1.56
+=========================  =====  ====================  ===========  =========================
+
+SRAM reads at 138.24 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read leaves 7.233 - 0.25 - 6.73 = 0.25 ns at the 512x64 type's worst
+entry, 0.42 ns for 512x16 and 1.54 ns for 256x32, for the wire and the
+capturing flip-flop's setup. At the planned operating point it leaves 0.51,
+0.68 and 1.80 ns. Each macro's early clock tap adds about its internal
+latency (section Clock plan), less the skew that the limit allows.
+
+Insertion and one-period bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion limit of 3.5 ns is 48.4% of the fast period, against 40.3% of
+the standard one. Release 2.0's tree reached 3.164 ns at the slow corner in
+run 55, 43.7% of 7.233 ns. Insertion cancels on paths within ``core_clk``,
+but the 5% OCV acts on each clock path below the buffer that launch and
+capture share, and does not shrink with the period. Two registers whose
+paths part at the ``clock_logic1_gates`` tap, which the edge reaches at
+1.053 ns (run record Release 2.1, section Release 2.0's clock tree), lose up
+to 2 x 0.05 x (3.164 - 1.053) = 0.21 ns to it, 2.9% of the fast period and
+2.4% of the standard one.
+
+Crossings between the asynchronous clocks, the encoder and reset inputs and
+the ``fire``, ``law`` and ``alarm`` outputs are bounded by ``set_max_delay``
+to one core period, 7.233 ns in this grade. The bound follows the period
+because each scheme counts on it in core cycles. The bits of a Gray pointer
+must land within one core cycle of each other, so that the synchronized
+pointer is off by one count at most, and a handshake's data must settle
+before its request has crossed, two core cycles after launch.
+
+The bounds are given with ``-ignore_clock_latency``, so the insertion does
+not count against them. They hold the data path alone, from the launching
+register's clock pin or the input pin to the capturing register or the
+output pin. At an output the pad takes most of it. ``sg13g2_IOPadOut16mA``
+into 8 pF takes up to 3.93 ns, which leaves 7.233 - 3.93 = 3.30 ns for the
+register's clock-to-output and the wire to the south pads (4.75 ns in the
+standard grade). Were the insertion counted, release 2.0's 3.164 ns, a
+flip-flop's 0.39 ns and the pad would already take 7.48 ns before any wire.
+At an input the pad takes 0.13 to 0.68 ns, and the rest goes to the wire
+and the synchronizer's setup.
+
+Crossing times at 138.24 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each crossing takes the same number of core cycles in both grades, so it is
+1.2 times shorter in the fast grade.
+
+=======================================================  ===========  ==============  ==========
+Crossing                                                 Core cycles  Standard (ns)   Fast (ns)
+=======================================================  ===========  ==============  ==========
+AFE word 3 at the pins to the pair register, at least    6.5          56.4            47.0
+TAP request into the core                                2            17.4            14.5
+encoder input to its synchronized value                  2            17.4            14.5
+=======================================================  ===========  ==============  ==========
+
+The acknowledge of a TAP handshake returns in two ``tck`` edges, up to
+200 ns in both grades, so the whole handshake still takes about 0.3 us and
+returns before the next Update-DR can come, 400 ns after the last.
+
+The first flip-flop of a ``sync_2ff`` has one core period to settle, less
+its own clock-to-output, the second flip-flop's setup and the uncertainty.
+For ``sg13g2_dfrbpq_1`` at the slow corner the Liberty gives about 0.39 ns
+of clock-to-output into a light load and 0.2 ns of setup at 0.1 ns of clock
+slew. That leaves 8.68 - 0.25 - 0.6 = 7.83 ns to settle in the standard
+grade and 6.38 ns in the fast grade. The MTBF of a synchronizer goes as
+exp(t / tau) / (f_clk x f_data), with t the settle time and tau the
+flip-flop's resolution time constant. The fast grade divides it by
+exp(1.45 ns / tau) and by 1.2 for the core clock, and by 1.2 more on the
+FIFO pointers, whose changes follow the sample rate. The kit's Liberty gives
+no value of tau, so neither grade's MTBF has been computed.
+
+Power and IR drop at 138.24 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's workload took 37.69 mW at the typical corner in run 55, with a
+static IR drop of 0.339% (4.1 mV) on the worse rail. Of that power, 8.6 mW was
+in the pads (run 60, on the same layout). The run records give no leakage
+figure, so leakage is bounded from the typical Liberty. No standard cell leaks
+more than 1.39 nW (``sg13g2_buf_16``), a 512x64 SRAM leaks 396 nW and the
+other SRAMs 99 nW, and a pad cell under 5 nW. Counted at 1.39 nW each, the
+43,185 instances that run 55's hand-off read back from its netlist leak under
+0.06 mW, and the SRAMs and pads add 0.003 mW, so leakage is under 0.2% of the
+total and the rest is switching and internal power.
+
+The workload is set in core cycles: three firing sequences of eight laws,
+each step given when the previous sequence has ended. Its window shrinks
+with the period, from 662.1 us in run 55 to 551.7 us, and its switching
+energy, 24.96 uJ, stays the same. Dynamic power therefore grows with the
+clock, by 138.24 / 115.2 = 1.2. The IR check leaves out the pads' own
+current, so the drop follows the current of the core rails, 24.2 mA in run
+55, and on the same grid it grows by the same factor.
+
+=================================  =======================  ======================
+Figure                             Standard grade (run 55)  Fast grade (estimate)
+=================================  =======================  ======================
+workload window (us)               662.1                    551.7
+leakage (mW)                       under 0.07               under 0.07
+pads (mW)                          8.6 (run 60)             10.3
+core rails (mW)                    29.1                     34.9
+power on the workload (mW)         37.69                    45.2
+static IR drop, worse rail (%)     0.339                    0.41
+static IR drop, worse rail (mV)    4.1                      4.9
+IR drop limit                      3% (36 mV)               3% (36 mV)
+=================================  =======================  ======================
+
+The estimate takes release 2.0's layout as it is, and scales every part of
+the power but leakage. Activity in the ``tck`` domain and at the TAP pins
+does not grow with the core clock, so to the extent that the workload has
+any, the estimate errs high. The respin's layout will differ, and its own
+sign-off will measure both figures.
+
+The requirements set no bound on power, and neither do the fast grade's
+limits. The 39.6 mW with which the release records compare the workload's
+power is a target of the standard grade's ECOs (section Functional ECO 1).
+The fast grade's estimate lies above it. The same target scaled by 1.2
+would be 47.5 mW.
