@@ -1,7 +1,28 @@
+# grade
+# The fast grade runs the core and the AFE clocks 1.2 times faster. GRADE
+# sets it, and any other value than the two grades stops the read.
+set grade standard
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+switch -- $grade {
+  standard {
+    set core_period 8.680
+    set afe_period 26.04
+  }
+  fast {
+    set core_period 7.233
+    set afe_period 21.699
+  }
+  default {
+    error "unknown grade '$grade'"
+  }
+}
+
 # clocks
-create_clock -name core_clk -period 8.680 [get_ports clk]
-create_clock -name afe0_clk -period 26.04 [get_ports afe0_clk]
-create_clock -name afe1_clk -period 26.04 [get_ports afe1_clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name afe0_clk -period $afe_period [get_ports afe0_clk]
+create_clock -name afe1_clk -period $afe_period [get_ports afe1_clk]
 create_clock -name tck -period 100.0 [get_ports tck]
 
 # The divider in out_port toggles on every falling edge of clk, so the
@@ -43,7 +64,7 @@ set_output_delay -clock out_clk -max 7.5 $host_outputs
 set_output_delay -clock out_clk -min -1.0 $host_outputs
 
 # Host outputs load on the clk rising edge after out_clk rises, and the host
-# samples on the next out_clk rise, 13.02 ns later. Setup is checked against
+# samples on the next out_clk rise, one and a half core periods later. Setup is checked against
 # that edge and hold against the out_clk rise before the launch. The bench
 # asserts in every run that each host output changes only on a clk rising
 # edge half a core cycle after out_clk rises.
@@ -59,13 +80,13 @@ set_output_delay -clock tck -max 40.0 [get_ports tdo]
 # The encoder and the resets have no clock on the board. Each input is
 # bounded to one core period and has no hold check.
 set async_inputs [get_ports {enc_a enc_b rst_n trst_n}]
-set_max_delay 8.68 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # The pulser and the vehicle's controller read fire, law and alarm without
 # a clock from this chip, so these are bounded the same way.
 set async_outputs [get_ports {fire law[*] alarm}]
-set_max_delay 8.68 -ignore_clock_latency -to $async_outputs
+set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # The four clocks are asynchronous. Crossings go through gray-coded FIFO
@@ -76,7 +97,7 @@ set asynchronous_clocks {core_clk afe0_clk afe1_clk tck}
 foreach from $asynchronous_clocks {
   foreach to $asynchronous_clocks {
     if {$from ne $to} {
-      set_max_delay 8.68 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
       set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
