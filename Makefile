@@ -504,20 +504,23 @@ rtl-equivalence: $(NETLIST)
 	LIBS="$(CELL_LIBS)" NETLIST=$(NETLIST) CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
 	$(EQUIV) 2>&1 | tee $(BUILD)/equivalence_rtl/run.log
 
-# Each landing: the sign-off's quick checks of the base and of the ECO,
-# and the flow through global placement with its equivalence, early
-# sign-off and floorplan check. The three run side by side. Each bench
-# build is mostly one compile on one core, of the bench's initial block,
-# so the other parts take cores that would stand idle.
-.PHONY: ci-function ci-eco2 ci-flow
+# Each landing: the sign-off's quick checks of the base, of the ECO and of
+# the fast grade, and the flow through global placement with its
+# equivalence, early sign-off and floorplan check. The four run side by
+# side. Each bench build is mostly one compile on one core, of the bench's
+# initial block, so the other parts take cores that would stand idle.
+.PHONY: ci-function ci-eco2 ci-fast ci-flow
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-eco2 ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-eco2 ci-fast ci-flow
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-eco2: eco2-sources
 	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
+
+ci-fast:
+	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-fast
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 place equivalence early check-floorplan check-floorplan-bad
