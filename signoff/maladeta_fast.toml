@@ -118,7 +118,7 @@ top = "maladeta_checks_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
 plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear"]
 
-# release 1.1: cells, workload power, outline and shift-mode hold. The
+# cells, outline and shift-mode hold as in the standard grade. The
 # sign-off's cell area holds the spare cells, which may take 2% of the
 # function's 860,000 um2 at most; the utilization check holds the function's
 # own area to 860,000 um2 and the spares to their share.
@@ -126,9 +126,11 @@ plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+te
 figure = "cell_area_um2"
 max = 877200
 
+# The workload is fixed in core cycles, so the same energy is spent in a
+# window 1.2 times shorter, and the standard grade's 39.6 mW scales with it.
 [[goal]]
 figure = "power_mw"
-max = 39.6
+max = 47.5
 
 [[goal]]
 figure = "die_area_um2"
