@@ -1282,11 +1282,45 @@ Pins, ``func`` mode        Check  Run 60, slow / fast   Change (ns)  Fast grade,
 SRAM reads at 138.24 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read leaves 7.233 - 0.25 - 6.73 = 0.25 ns at the 512x64 type's worst
-entry, 0.42 ns for 512x16 and 1.54 ns for 256x32, for the wire and the
-capturing flip-flop's setup. At the planned operating point it leaves 0.51,
-0.68 and 1.80 ns. Each macro's early clock tap adds about its internal
-latency (section Clock plan), less the skew that the limit allows.
+A read runs from the macro's clock pin to the flip-flop that captures its
+output, a ``sg13g2_sdfrbpq_1`` with about 0.34 ns of setup at the slow corner
+and small slews (0.2 ns for ``sg13g2_dfrbpq_1``). The read arc takes the late
+derate of 5%. The clock paths of the macro and of the flip-flop part below
+their shared buffer and lose up to 0.21 ns to OCV (section Insertion and
+one-period bounds). The skew limit counts each macro's latency ``L`` into its
+pin arrival and allows 0.6 ns either way, so the capturing leaf may come only
+``L`` - 0.6 ns after the macro's clock pin.
+
+Taken both ways, the skew leaves the 512x16 type's worst entry with
+7.233 - 0.25 - 1.05 x 6.56 - 0.34 + (0.68 - 0.60) = -0.17 ns before any wire,
+and -0.38 ns after clock OCV. The fast grade therefore bounds the SRAM taps
+on one side. Each macro's clock pin must arrive at least ``L`` and at most
+``L`` + 0.6 ns before the leaves of the flip-flops that capture its outputs,
+so the skew only lengthens the read. The respin's clock report must fail any
+SRAM tap outside this bound. Release 2.0's report checks the 0.6 ns both
+ways.
+
+===========  ===============  =======  ===================  ===================
+Type         Read x 1.05      ``L``    Read left, skew      Read left,
+             (ns)             (ns)     both ways (ns)       one-sided taps (ns)
+===========  ===============  =======  ===================  ===================
+256x32       5.71             0.85     +1.18 / +0.97        +1.78 / +1.57
+512x16       6.89             0.68     -0.17 / -0.38        +0.44 / +0.22
+512x64       7.07             0.99     -0.03 / -0.24        +0.57 / +0.36
+===========  ===============  =======  ===================  ===================
+
+Margins are at the slow corner and the worst table entry, before and after
+clock OCV, and before wire. At the planned operating point the one-sided taps
+leave +2.05 / +1.84, +0.71 / +0.50 and +0.84 / +0.63 ns. In the standard
+grade the reads leave at least +1.07 ns with the skew taken both ways.
+
+The macro's inputs pay for the early tap. The register that launches an
+address, enable or data bit is clocked up to ``L`` + 0.6 ns after the macro's
+clock pin, and ``A_MEN`` needs 0.97 ns of setup. With 0.39 ns of
+clock-to-output, 7.233 - 0.25 - 0.39 - 0.97 - (``L`` + 0.6) leaves 4.17, 4.34
+and 4.03 ns for the logic and wire in front of the 256x32, 512x16 and 512x64
+types, and 3.96, 4.13 and 3.82 ns after clock OCV. That logic is counted at
+its derated delay.
 
 Insertion and one-period bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
