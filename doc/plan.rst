@@ -256,7 +256,8 @@ margin at the pins                                     5.52        3.34
 clock uncertainty                                      0.25        0.05
 pad variation, 5% of about 3.9 ns on each of two pads  0.39        0.39
 skew between the divider and an output register        0.60        0.60
-left for wire and registers                            4.28        2.30
+clock OCV below the shared buffer                      0.21        0.21
+left for wire and registers                            4.07        2.09
 =====================================================  ==========  =========
 
 The pad delay is that of ``sg13g2_IOPadOut16mA`` into 8 pF, 3.73 to 3.93 ns at
@@ -264,7 +265,10 @@ the slow corner. The ``out_clk`` pad and the data pads are of the same type
 and load, so only their variation enters the budget. ``irq`` leaves on the
 south side. Its register belongs to ``out_port`` but is placed next to its
 pad, and its clock leaf is then the farthest from the divider's, within the
-0.6 ns already counted.
+0.6 ns already counted. Its clock path parts from the divider's early, at the
+``clock_logic1_gates`` tap in release 2.0, so the 5% OCV on the two paths
+below that point takes about 2 x 0.05 x (3.164 - 1.053) = 0.21 ns, more if
+they part higher. The slacks of the sign-off runs already include it.
 
 With the outputs changing on the falling edge of ``out_clk`` instead, the
 margin would be 8.68 - 7.5 - 0.25 = 0.93 ns before pad variation and skew,
@@ -1249,14 +1253,15 @@ margin at the pins                                     3.35        2.62
 clock uncertainty                                      0.25        0.05
 pad variation, 5% of about 3.9 ns on each of two pads  0.39        0.39
 skew between the divider and an output register        0.60        0.60
-left for wire and registers                            2.11        1.58
+clock OCV below the shared buffer                      0.21        0.21
+left for wire and registers                            1.90        1.37
 =====================================================  ==========  =========
 
 ``out_clk`` and the data leave through the same pad type into the same
 load, so the pad delay itself cancels. Each counted from the ``clk`` edge
 that launches it, the path of an output through its register and pad may be
-up to 2.11 ns longer than that of ``out_clk`` through the divider and its
-pad, and up to 1.58 ns shorter. With the outputs changing on the falling edge of ``out_clk``, the
+up to 1.90 ns longer than that of ``out_clk`` through the divider and its
+pad, and up to 1.37 ns shorter. With the outputs changing on the falling edge of ``out_clk``, the
 setup margin would be 7.233 - 7.5 - 0.25 = -0.52 ns before pad variation and
 skew, so this grade depends on the half-cycle launch.
 
@@ -1266,8 +1271,9 @@ of ``out_port``. That path inside the core has half a core cycle, 3.62 ns
 
 The slacks at the ports move by the change of their window, as long as the
 layout does not change. From the read-back of run 60 (release 2.1, whose
-ports and clock tree are release 2.0's) they are estimated as follows. The
-TAP pins keep their slacks, since ``tck`` keeps its period.
+ports and clock tree are release 2.0's) they are estimated as follows.
+Run 60's slacks already include the clock OCV. The TAP pins keep their
+slacks, since ``tck`` keeps its period.
 
 =========================  =====  ====================  ===========  =========================
 Pins, ``func`` mode        Check  Run 60, slow / fast   Change (ns)  Fast grade, slow / fast
