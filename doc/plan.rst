@@ -45,6 +45,8 @@ minutes.
 Item              Name
 ================  ====================================================
 level             ``maladeta``, also its sign-off configuration
+ECO 2             sign-off configuration ``maladeta_eco2``
+fast grade        sign-off configuration ``maladeta_fast``, with the respin
 top module        ``maladeta``, pad ring and scan multiplexers
 core              ``ufd_core``, instance ``u_core``
 modes             ``func``, ``shift``
@@ -1209,14 +1211,27 @@ Clock                       Standard grade (ns)   Fast grade (ns)
 ``scan_clk``                40                    40
 ==========================  ====================  ================
 
+The constraints and the bench use the periods in ns, the fast grade's from
+the respin on. The core
+period is rounded down, and the AFE clocks are exactly three core periods and
+``out_clk`` two. Each is thus slightly shorter than its nominal period
+(1 / 138.24 MHz = 7.2338 ns, 1 / 46.08 MHz = 21.701 ns and 1 / 69.12 MHz =
+14.468 ns in the fast grade, 8.6806, 26.042 and 17.361 ns in the standard
+grade), so timing at these periods bounds the nominal rates.
+
 Every rule stated in core cycles holds as it is. So does every port budget
 in ns, with the uncertainty, the 5% OCV, the insertion, skew and hold-buffer
 limits, and the 3% IR drop, which is taken at the fast grade's own workload
 power. The grade is specified and not yet built. A respin will build it with
 ECO 2 folded into the RTL, and the one die will be signed off under both
-grades. The fast grade's sign-off configuration is ``maladeta_fast``, with
-its own locked limits, and its modes, clocks and ports are those of
-``maladeta``. How the grades differ at the pins is specified in
+grades. The fast grade's sign-off configuration is ``maladeta_fast``, and its
+modes, clocks and ports are those of ``maladeta``. It is kept in
+``signoff/maladeta_fast.toml``, which includes its own locked limits from
+``signoff/maladeta_fast.limits.toml`` and reads ``design_fast.json``. The
+constraints take the grade from the variable ``GRADE``, which selects the
+standard grade unless it is set to ``fast``. None of these exists before the
+respin, and ``make ci`` is to run ``signoff run signoff/maladeta_fast.toml
+--only lock,design,bench`` beside the standard grade's checks once it does. How the grades differ at the pins is specified in
 Maladeta-UFD interface, section Differences between the grades.
 
 AFE window at 46.08 MHz
