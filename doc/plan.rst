@@ -1414,15 +1414,16 @@ in the pads (run 60, on the same layout). The run records give no leakage
 figure, so leakage is bounded from the typical Liberty. No standard cell leaks
 more than 1.39 nW (``sg13g2_buf_16``), a 512x64 SRAM leaks 396 nW and the
 other SRAMs 99 nW, and a pad cell under 5 nW. Counted at 1.39 nW each, the
-43,185 instances that run 55's hand-off read back from its netlist leak under
-0.06 mW, and the SRAMs and pads add 0.003 mW, so leakage is under 0.2% of the
-total and the rest is switching and internal power.
+43,185 instances that run 55's hand-off read back from its netlist leak at
+most 0.060 mW, and the SRAMs and pads add 0.003 mW. Leakage is thus under
+0.07 mW, 0.2% of the total, and the rest is switching and internal power.
 
 The workload is set in core cycles: three firing sequences of eight laws,
 each step given when the previous sequence has ended. Its window shrinks
-with the period, from 662.1 us in run 55 to 551.7 us, and its switching
-energy, 24.96 uJ, stays the same. Dynamic power therefore grows with the
-clock, by 138.24 / 115.2 = 1.2. The IR check leaves out the pads' own
+with the period, from 662.1 us in run 55 to 551.7 us. Its energy, 24.96 uJ
+in run 55, is the whole power over the window, pads and leakage included.
+All of it but the leakage is spent per cycle and stays the same, so the
+dynamic power grows with the clock, by 138.24 / 115.2 = 1.2. The IR check leaves out the pads' own
 current, so the drop follows the current of the core rails, 24.2 mA in run
 55, and on the same grid it grows by the same factor.
 
