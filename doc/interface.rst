@@ -49,6 +49,12 @@ ratio to it. ``tck`` and the scan clock keep their rates.
      - 25 MHz
      - scan shift, ``test_mode`` high
 
+The periods in ns are those at which the chip is timed. The core period is
+rounded down, and the AFE clocks are exactly three core periods and
+``out_clk`` two, so each is slightly shorter than its nominal period and
+bounds it. The nominal periods are 8.6806, 26.042 and 17.361 ns in the
+standard grade and 7.2338, 21.701 and 14.468 ns in the fast grade.
+
 The sample rate is one sixth of the core clock, 19.2 MSPS per element in
 the standard grade and 23.04 MSPS in the fast grade. A sample period is six
 core cycles.
