@@ -115,10 +115,14 @@ ratio of the periods, 7.233 / 8.680.
      - 11.5 core cycles
      - 13.8 core cycles
 
-The ``fire`` and ``law`` figures are those of the registers that drive the
-pins. Each pin adds its own path, which is bounded to one core period
-(Maladeta-UFD chip plan, section Fast grade, Insertion and one-period
-bounds).
+The ``fire`` and ``law`` figures in the table are those of the registers
+that drive the pins. At the pins ``law`` settles at least 3 core cycles less
+0.6 ns before ``fire`` rises, 25.4 ns in the standard grade and 21.1 ns in
+the fast grade. The ``fire`` pulse at its pin lasts between 7 and 9 core
+cycles, 60.8 to 78.1 ns in the standard grade and 50.6 to 65.1 ns in the
+fast grade. These bounds hold because each output's path from its register's
+clock pin to the pin is at most one core period, and the registers' clocks
+differ by at most 0.6 ns.
 
 The law settings count samples, so their meaning in time changes with the
 grade. A law keeps its focus in the fast grade only if the host multiplies
