@@ -131,6 +131,21 @@ curve, since the chip has no notion of its grade. The A-scan window is 256 x
 ``dec`` samples in both grades, so in the fast grade it covers a depth range
 1.2 times shorter.
 
+Not every standard-grade law can be carried over. The integer delay field
+holds at most 255, which is taken as 254, and ``ws`` holds at most 1,023.
+A law keeps its timing in the fast grade only if its delays are at most
+211.6 samples (254 / 1.2) and its window start at most 852 samples
+(1,023 / 1.2) in the standard grade. A delay of 240 samples would need 288,
+which the field cannot hold.
+
+The other law settings count A-scan points, not samples. A point lasts
+``dec`` samples, so it is 1.2 times shorter in the fast grade too. To keep
+the same depths, the host multiplies the gate centers and half widths by 1.2
+and divides ``proj`` and ``depth`` by 1.2. ``x`` and ``z`` of an echo then
+keep their values, and ``tol_x`` and ``tol_z`` need no change. Gate centers
+and half widths above 212 points in the standard grade do not fit their
+8-bit fields once multiplied.
+
 .. list-table::
    :header-rows: 1
 
