@@ -176,7 +176,7 @@ and half widths above 212 points in the standard grade do not fit their
 
 The TAP keeps its rate. A TAP operation takes the same time in both
 grades, and more core cycles in the fast grade. A complete law-table load
-takes about 1.7 ms in both. Each handshake's request crosses into the core
+takes at least 1.54 ms in both (section USER_LAW). Each handshake's request crosses into the core
 in two core cycles and its acknowledge returns in two ``tck`` edges, so it
 returns within the 4 ``tck`` cycles that separate two Update-DRs in either
 grade, and no outcome in section Requests that meet depends on the grade.
@@ -1007,7 +1007,9 @@ in USER_STATUS when the previous word is still pending, when the core is in
 reset (which for USER_LAW lasts a little beyond the end of ``rst_n``, see
 Resets), or when its law is enabled in the applied configuration. The host must
 disable a law, and let that be applied in a gap, before it rewrites the law's
-words. A complete table of 512 words takes about 1.7 ms at 10 MHz.
+words. A word takes at least 30 ``tck`` cycles (26 in Shift-DR, then Exit1-DR,
+Update-DR, Select-DR-Scan and Capture-DR), so a complete table of 512 words
+takes at least 512 x 30 x 100 ns = 1.54 ms at 10 MHz.
 
 USER_STATUS
 ~~~~~~~~~~~
