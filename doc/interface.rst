@@ -182,17 +182,60 @@ returns within the 4 ``tck`` cycles that separate two Update-DRs in either
 grade, and no outcome in section Requests that meet depends on the grade.
 
 The encoder has no clock, and a given vehicle speed gives the same step rate
-in both grades. A firing sequence, however, lasts a number of core cycles
-set by the configuration, so in the fast grade it ends 1.2 times sooner and
-the encoder may step 1.2 times as often before a step is counted as an
-overrun. Each enabled law takes at least 6 x (``W`` - ``m`` + 256 x
-``dec``) core cycles from ``fire`` rising to the end of its window (section
-Law load), and the gap before ``fire`` and the firing record come on top.
-With eight laws, ``dec`` of 2 and windows from sample 0, a sequence takes
-over 24,576 core cycles. Steps must then come less often than every 213.3 us
-(4.69 kHz) in the standard grade and 177.8 us (5.63 kHz) in the fast grade
-to avoid overruns. For every millimetre of encoder step, that is a vehicle
-speed below 16.9 km/h in the standard grade and 20.3 km/h in the fast grade.
+in both grades. A firing sequence lasts a number of core cycles set by the
+configuration, and steps must come less often than one a sequence to avoid
+overruns. A sequence takes at least
+
+.. code-block:: text
+
+   S = 24 + sum over the enabled laws of (32 + 6 * (W - m + 256 * dec))
+
+core cycles. Each law takes at least 16 core cycles from its load to
+``fire`` rising, at least 6 x (``W`` - ``m`` + 256 x ``dec``) from ``fire``
+rising to the end of its window (section Law load), and 16 for its 8-byte
+firing record at two core cycles a byte. The 12-byte status record ends the
+sequence. An indication and its window record that are being sent hold a
+firing or status record back by up to 342 core cycles (171 bytes), so ``S``
+is a lower bound and the step rates derived from it are ceilings.
+
+``S`` follows the settings used in each grade. When the host scales the
+window start by 1.2 for the fast grade, ``W`` - ``m`` grows by the same
+factor, and the sequence ends less than 1.2 times sooner. For eight laws
+with ``dec`` of 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``W`` - ``m`` (samples)
+     - Grade
+     - ``S`` (core cycles)
+     - Sequence, at least
+     - Steps, at most
+     - Speed per mm of step, below
+   * - 0
+     - standard
+     - 24,856
+     - 215.8 us
+     - 4.63 kHz
+     - 16.7 km/h
+   * - 0
+     - fast
+     - 24,856
+     - 179.8 us
+     - 5.56 kHz
+     - 20.0 km/h
+   * - 200
+     - standard
+     - 34,456
+     - 299.1 us
+     - 3.34 kHz
+     - 12.0 km/h
+   * - 240
+     - fast
+     - 36,376
+     - 263.1 us
+     - 3.80 kHz
+     - 13.7 km/h
 
 Pins
 ----
