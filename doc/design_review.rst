@@ -710,3 +710,149 @@ Rows M1 to M13 are its findings.
      - None: the field is 8 bits, in the specification's table of the
        global fields.
      - specification
+
+The fast grade (Maladeta-UFD interface, section Clocks and rates and its
+subsection Differences between the grades, and Maladeta-UFD chip plan,
+section Fast grade) was reviewed once, against the requirements, the plan
+and those sections only. Rows F1 to F9 are the findings of the review of the
+fast grade's plan. Run 62 is release 2.0 timed at the fast grade under its
+sign-off configuration (run record Fast grade gap).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The SRAM read margins of 0.25, 0.42 and 1.54 ns left out the
+       capturing flop's setup, the 5% derate on the read arc, the clock
+       OCV and the early side of the skew limit, where the capturing leaf
+       comes only ``L`` - 0.6 ns after the macro's clock pin. At the slow
+       corner the 512x16 type's worst entry leaves 7.233 - 0.25 - 1.05 x
+       6.56 - 0.20 + (0.68 - 0.60) = -0.03 ns before any wire and -0.24 ns
+       after up to 0.21 ns of clock OCV, and the 512x64 type +0.11 and
+       -0.10 ns. At the planned operating point the 512x16 read keeps
+       +0.25 ns, about +0.04 ns after clock OCV. The inputs had no budget.
+       ``A_MEN``'s 0.97 ns of setup and a tap up to ``L`` + 0.6 = 1.59 ns
+       early leave 4.03 ns for the address logic.
+     - high
+     - Each macro type is budgeted in full, with the scan flop's setup of
+       about 0.34 ns. Each SRAM clock pin must arrive at least ``L`` and at
+       most ``L`` + 0.6 ns before the leaves that capture its outputs,
+       which leaves +0.22 ns after clock OCV at the 512x16 type's worst
+       entry. The logic in front of the macros gets 3.82 to 4.13 ns after
+       clock OCV. The respin's clock report must fail any SRAM tap outside
+       the bound, and that check is not built here.
+     - run 62, release 2.0 timed at the fast grade (run record Fast grade
+       gap), SRAM reads and inputs at the slow corner by macro type. The
+       tap bound is not covered yet.
+   * - F2
+     - The encoder text said that a sequence ends 1.2 times sooner in the
+       fast grade, which holds only for the same settings in samples,
+       against the rule to scale the window start by 1.2. With eight laws,
+       ``dec`` of 2 and ``W`` - ``m`` of 200 samples, a standard sequence
+       takes 34,176 core cycles (296.6 us, 3.37 kHz) and the rule allows
+       4.05 kHz in the fast grade. With ``W`` - ``m`` scaled to 240 it takes
+       36,096 cycles (261.1 us), only 3.83 kHz, and a host stepping at
+       4.0 kHz overruns. The 213.3 and 177.8 us left out the gap and the
+       records, so they and the speeds were lower bounds.
+     - medium
+     - The sequence length is given in core cycles with the 16-cycle load
+       to ``fire``, the firing record and the status record, as a lower
+       bound. The step limits follow from each grade's own settings and are
+       stated as ceilings (Maladeta-UFD interface, Differences between the
+       grades).
+     - a bench run at the fast periods with ``W`` scaled, stepping just
+       inside and outside the limit: not covered yet
+   * - F3
+     - The host-port budget had no row for clock OCV. ``irq``'s leaf is the
+       farthest from the divider's, so their clock paths part early and
+       lose 2 x 0.05 x (3.164 - 1.053) = 0.21 ns or more. What is left
+       for wire and registers in the fast grade drops to 1.90 ns or less
+       for setup and about 1.37 ns for hold, not 2.11 and 1.58 ns.
+     - medium
+     - The row is added in both grades. The margin covers it, and the slack
+       estimates from run 60 already include this OCV.
+     - run 62, release 2.0 timed at the fast grade (run record Fast grade
+       gap), port budgets of ``out_*`` and ``irq``
+   * - F4
+     - Scaling by 1.2 cannot carry every standard law. Integer delays above
+       254 / 1.2 = 211.7 samples and window starts above 1,023 / 1.2 = 852
+       samples exceed the fields. A delay of 240 samples becomes 288, which
+       the 8-bit field cannot hold, and a written 255 is taken as 254.
+     - low
+     - The limits are stated in standard-grade samples. The interface
+       says that gate centers, half widths, ``proj`` and ``depth`` count
+       A-scan points, which scale the same way, and that centers and half
+       widths above 212 points do not fit once multiplied.
+     - not covered yet
+   * - F5
+     - The delay of ``fire`` and ``law`` to their pins was given only by
+       citing the plan, whose bound leaves out the clock insertion (up to
+       3.5 ns) and the 0.6 ns skew.
+     - low
+     - The interface states at the pins that ``law`` settles at least 3
+       core cycles less 0.6 ns before ``fire`` rises (21.1 ns in the fast
+       grade), from the 4 cycles guaranteed at the registers. The RTL
+       changes ``law`` 17 core cycles before ``fire`` rises. The ``fire``
+       pulse at its pin lasts 7 to 9 core cycles.
+     - run 62, release 2.0 timed at the fast grade (run record Fast grade
+       gap), ``fire`` and ``law`` port paths at the slow corner. The fast
+       corner's minimum is not covered yet.
+   * - F6
+     - The interface gave about 1.7 ms for a law-table load, and the plan
+       512 x 30 x 100 ns = 1.54 ms.
+     - low
+     - One figure, at least 1.54 ms from 30 ``tck`` cycles a word, in
+       section USER_LAW and in the differences between the grades.
+     - not covered yet. The bench loads its laws through the TAP at 31
+       ``tck`` cycles a word, but only the words that its windows need,
+       never the complete table.
+   * - F7
+     - 1000 / 138.24 = 7.2338 ns, 1 / 46.08 MHz = 21.701 ns and
+       1 / 69.12 MHz = 14.468 ns, while the tables pair these rates with
+       7.233, 21.699 and 14.466 ns. The constraints err on the safe side.
+     - low
+     - The plan and the interface say that the constraints and the bench
+       use 7.233 ns, with the AFE clocks at exactly three periods and
+       ``out_clk`` at two, slightly shorter than the nominal periods, so
+       they bound them.
+     - the sign-off's constraints and design checks of ``maladeta_fast``:
+       not covered yet, as the constraints hold only the standard periods
+       until the respin
+   * - F8
+     - The plan's names listed only ``maladeta`` as a sign-off
+       configuration.
+     - low
+     - The names gain ``maladeta_eco2`` and ``maladeta_fast``. Section Fast
+       grade names ``signoff/maladeta_fast.toml``, its locked limits in
+       ``signoff/maladeta_fast.limits.toml``, ``design_fast.json`` and the
+       variable ``GRADE``, standard unless set to ``fast``.
+     - ``signoff run signoff/maladeta_fast.toml --only lock,design,bench``
+       in ``make ci``: not covered yet, as these files come with the
+       respin
+   * - F9
+     - The workload's 24.96 uJ was called switching energy, though it is
+       the whole energy with pads and leakage. 43,185 x 1.39 nW = 60.03 uW,
+       so the cells' leakage is not quite under 0.06 mW.
+     - low
+     - Both are reworded.
+     - the plan's text
+
+Open after this review:
+
+* the respin's clock report check that fails an SRAM tap outside ``L`` to
+  ``L`` + 0.6 ns before its capturing leaves (F1)
+* a bench run at the fast periods with ``W`` scaled, stepping just inside
+  and outside the limit. The bench takes the core period as an argument but
+  keeps the AFE half period at the standard grade's 13.02 ns (F2)
+* a bench or check for carrying standard-grade laws over to the fast grade
+  (F4)
+* the fast corner's minimum of the ``fire`` and ``law`` port paths (F5)
+* a bench run that loads the complete law table through the TAP (F6)
+* ``maladeta_fast`` with its limits, ``design_fast.json`` and the ``GRADE``
+  variable in the constraints, and its run in ``make ci`` (F7, F8)
