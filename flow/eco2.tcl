@@ -294,6 +294,8 @@ switch $::env(ECO_STEP) {
   time {
     define_process_corner -ext_model_index 0 X
     extract_for_timing $::env(RCX_RULES)
+    source [file join [file dirname [info script]] port_timing.tcl]
+    clear_pad_nets $::env(OBJECTS_DIR)/$::env(RUN_LOG_NAME_STEM)_ports.spef
     set delay [expr {$::env(ECO_CORNER) eq "fast" ? "min" : "max"}]
     set ends {}
     foreach entry $rewired {
@@ -312,5 +314,6 @@ switch $::env(ECO_STEP) {
         utl::info FLW 935 "worst $kind: [format %.3f [get_property $path slack]] ns at [get_full_name [get_property $path endpoint]]"
       }
     }
+    report_port_slack
   }
 }
