@@ -55,6 +55,35 @@ eco2-time: $(ECO2_RESULTS)/5_route.odb
 	  $(ECO2_RUN) ECO_STEP=time ECO_CORNER=$(corner) ECO_SDC=$(CURDIR)/constraints/$(mode).sdc \
 	    ECO_INPUT=$< RUN_LOG_NAME_STEM=5_3_eco2_time_$(mode)_$(corner) run;))
 
+# Slack at every port in the same timing session, each mode at each corner,
+# on release 2.0's routed database unless PORT_TIMING_DB names another. It
+# fails if a port misses. The database is not a prerequisite, so that a
+# clone can time another build's.
+PORT_TIMING_DB ?= $(ECO_RESULTS)/5_route.odb
+PORT_TIMING_SDC ?= constraints
+PORT_TIMING ?= $(ECO2)/ports
+
+.PHONY: port-timing port-timing-bad
+port-timing: scripts/port_slack.py
+	test -s $(PORT_TIMING_DB)
+	rm -rf $(PORT_TIMING) && mkdir -p $(PORT_TIMING)
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(ECO2_RUN) ECO_STEP=time ECO_CORNER=$(corner) ECO_SDC=$(abspath $(PORT_TIMING_SDC))/$(mode).sdc \
+	    ECO_INPUT=$(abspath $(PORT_TIMING_DB)) RUN_LOG_NAME_STEM=5_9_ports_$(mode)_$(corner) run > $(PORT_TIMING)/$(mode)_$(corner).log;))
+	scripts/port_slack.py $(PORT_TIMING) | tee $(PORT_TIMING)/port_slack.txt
+
+# tdo's budget outside the chip 2.5 ns longer than the layout can give must
+# fail
+port-timing-bad:
+	rm -rf $(ECO2)/ports_bad && mkdir -p $(ECO2)/ports_bad/sdc
+	cp constraints/shift.sdc $(ECO2)/ports_bad/sdc/
+	sed 's/-max 40.0 \[get_ports tdo\]/-max 42.5 [get_ports tdo]/' constraints/func.sdc > $(ECO2)/ports_bad/sdc/func.sdc
+	test "$$(diff constraints/func.sdc $(ECO2)/ports_bad/sdc/func.sdc | grep -c '^>')" = 1
+	if $(MAKE) --no-print-directory port-timing PORT_TIMING_SDC=$(ECO2)/ports_bad/sdc PORT_TIMING=$(ECO2)/ports_bad/run; then \
+	  echo "the port timing passed with tdo's budget 2.5 ns over"; exit 1; fi
+	grep -q '^FAIL port slack: tdo func slow setup' $(ECO2)/ports_bad/run/port_slack.txt
+	@echo "the port timing failed on tdo with its budget 2.5 ns over, as it must"
+
 # final stages, seal ring and fill, and the database for the open tools
 ECO2_FINAL := $(ECO2)/final
 
