@@ -166,9 +166,11 @@ ECO = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTR
 ECO_SHIFT_MARGIN := 0.07
 ECO_FUNC_MARGIN := 0.02
 ECO_INPUT_MARGIN := 0.05
+ECO_PAD_NETS := extracted
+export ECO_PAD_NETS
 
-$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN))
+$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_PAD_NETS))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/$(ECO_VARIANT)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)

@@ -30,10 +30,21 @@ if {[info exists ::env(EXTRACT_TCL)] && $::env(EXTRACT_TCL) ne ""} {
   }
 }
 
+# The port nets' extracted bond pads read the input pads' edges and tdo
+# far slower than sign-off does (run record Port timing in the router's
+# sessions). ECO_PAD_NETS=cleared reads them as sign-off does. Releases 2.0
+# and 2.1 were repaired on the extracted reading and keep it.
+source [file join [file dirname [info script]] port_timing.tcl]
+
 # the slack that the repair starts from, and that it leaves
 proc eco_slack {} {
   define_process_corner -ext_model_index 0 X
   extract_for_timing $::env(RCX_RULES)
+  if {$::env(ECO_PAD_NETS) eq "cleared"} {
+    clear_pad_nets $::env(OBJECTS_DIR)/$::env(RUN_LOG_NAME_STEM)_ports.spef
+  } elseif {$::env(ECO_PAD_NETS) ne "extracted"} {
+    error "ECO_PAD_NETS is '$::env(ECO_PAD_NETS)', not cleared or extracted"
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
