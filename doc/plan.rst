@@ -46,7 +46,7 @@ Item              Name
 ================  ====================================================
 level             ``maladeta``, also its sign-off configuration
 ECO 2             sign-off configuration ``maladeta_eco2``
-fast grade        sign-off configuration ``maladeta_fast``, with the respin
+fast grade        sign-off configuration ``maladeta_fast``
 top module        ``maladeta``, pad ring and scan multiplexers
 core              ``ufd_core``, instance ``u_core``
 modes             ``func``, ``shift``
@@ -1211,9 +1211,8 @@ Clock                       Standard grade (ns)   Fast grade (ns)
 ``scan_clk``                40                    40
 ==========================  ====================  ================
 
-The constraints and the bench use the periods in ns, the fast grade's from
-the respin on. The core
-period is rounded down, and the AFE clocks are exactly three core periods and
+The constraints and the bench use the periods in ns. The core period is
+rounded down, and the AFE clocks are exactly three core periods and
 ``out_clk`` two. Each is thus slightly shorter than its nominal period
 (1 / 138.24 MHz = 7.2338 ns, 1 / 46.08 MHz = 21.701 ns and 1 / 69.12 MHz =
 14.468 ns in the fast grade, 8.6806, 26.042 and 17.361 ns in the standard
@@ -1229,9 +1228,11 @@ modes, clocks and ports are those of ``maladeta``. It is kept in
 ``signoff/maladeta_fast.toml``, which includes its own locked limits from
 ``signoff/maladeta_fast.limits.toml`` and reads ``design_fast.json``. The
 constraints take the grade from the variable ``GRADE``, which selects the
-standard grade unless it is set to ``fast``. None of these exists before the
-respin, and ``make ci`` is to run ``signoff run signoff/maladeta_fast.toml
---only lock,design,bench`` beside the standard grade's checks once it does. How the grades differ at the pins is specified in
+standard grade unless it is set to ``fast``, and any other value stops the
+read. The bench takes the core period from ``+period_ns`` and runs the AFE
+clocks at three core periods. ``make ci`` runs ``signoff run
+signoff/maladeta_fast.toml --only lock,design,bench`` beside the standard
+grade's checks. How the grades differ at the pins is specified in
 Maladeta-UFD interface, section Differences between the grades.
 
 AFE window at 46.08 MHz
