@@ -115,7 +115,7 @@ extra_rules = true
 [[extra_bench]]
 top = "maladeta_checks_tb"
 files = ["build/eco2/src/tb/ufd_model.sv", "build/eco2/src/tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
-plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear"]
+plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear", "+test=coupling_held", "+test=coupling_last"]
 
 # ECO 2 rewires release 2.0's final layout in Metal1 to Metal5 alone
 [frozen]

@@ -72,9 +72,26 @@ module maladeta_tb;
   bit finished = 0;
   bit power_good = 0;
 
-  localparam real AFE_HALF = 13.02;
-  localparam real CROSSING_NS = 56.4;
   localparam real TCK_HALF = 50.0;
+
+  // Either grade, at the core period of +period_ns. A time that follows
+  // from the clock ratio is a number of core cycles, or is written as its
+  // value at the standard grade's 8.680 ns and taken through core_ns(), which
+  // keeps its number of core (and AFE) cycles; at 8.680 ns it is the value
+  // written, to the bit. The AFE clocks run at three core periods. TCK, the
+  // encoder's steps, the AFE data window (afe_launch), the resets of
+  // power_up and the waits on TAP accesses stay in absolute ns.
+  localparam real STANDARD_PERIOD_NS = 8.68;
+  real afe_half_ns;
+  real afe_trim_ns;
+  real crossing_ns;
+  // each AFE's half period and first edge, which its runs may change
+  real afe_half[2];
+  real afe_first_edge[2];
+
+  function automatic real core_ns(real standard_ns);
+    return standard_ns * (period / STANDARD_PERIOD_NS);
+  endfunction
 
   function automatic string now();
     return $sformatf("%0.3f us", $realtime / 1000.0);
@@ -97,9 +114,22 @@ module maladeta_tb;
   // core clock, rising edges at clock_low + k * period
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period)) period = 8.68;
+    if (!$value$plusargs("period_ns=%f", period)) period = STANDARD_PERIOD_NS;
     clock_high = $rtoi(period * 500.0 + 0.5) / 1000.0;
     clock_low = period - clock_high;
+    // AFE half period 1.5 core periods (13.02 ns, 10.8495 ns), unless a
+    // bench-only +afe_period_ns sets the AFE period apart from the core's;
+    // its edges fall on core edges, rising on falling ones from
+    // afe_first_edge, with afe_trim_ns taking up the core clock's own
+    // rounding to whole ps (0 at 8.680 ns, -0.5 ps at 7.233 ns)
+    afe_half_ns = 1.5 * period;
+    if ($value$plusargs("afe_period_ns=%f", afe_half_ns)) afe_half_ns = afe_half_ns / 2.0;
+    afe_trim_ns = clock_low - period / 2.0;
+    afe_half = '{afe_half_ns, afe_half_ns};
+    afe_first_edge = '{12.0 * period, 12.0 * period};
+    // guaranteed minimum crossing, 6.5 core cycles less 20 ps at the
+    // standard grade (interface, Pairing): 56.4 ns there
+    crossing_ns = core_ns(56.4);
     forever begin
       #(clock_low) clk = 1'b1;
       #(clock_high) clk = 1'b0;
@@ -133,8 +163,7 @@ module maladeta_tb;
     bit sure;
   } drop_t;
 
-  real afe_half[2] = '{AFE_HALF, AFE_HALF};
-  real afe_first_edge[2] = '{104.16, 104.16};
+  // inside the data window, 1.5 to 5.0 ns after each AFE edge, in either grade
   real afe_launch = 4.34;
   bit afe_framing[2] = '{1'b1, 1'b1};
   bit afe_glitch[2] = '{1'b0, 1'b0};
@@ -233,13 +262,13 @@ module maladeta_tb;
         pair_walk();
       end
       word = (word + 1) % 4;
-      edge_at += afe_half[a];
+      edge_at += afe_half[a] + (word % 2 == 1 ? afe_trim_ns : -afe_trim_ns);
     end
   endtask
 
   function automatic void add_drop(real t, bit sure);
     drop_t d;
-    d.t = t + CROSSING_NS;
+    d.t = t + crossing_ns;
     d.sure = sure;
     drops.push_back(d);
     if (!sure) mark_next_uncertain = 1;
@@ -801,11 +830,11 @@ module maladeta_tb;
     while (drops_seen < drops.size()) begin
       seen_at = drops[drops_seen].t;
       if (!in_core_reset(seen_at))
-        push_event(drop_events, seen_at, drops[drops_seen].sure && seen_at > last_release(seen_at) + 600.0);
+        push_event(drop_events, seen_at, drops[drops_seen].sure && seen_at > last_release(seen_at) + core_ns(600.0));
       drops_seen++;
     end
     while (framing_seen < framing_errors.size()) begin
-      seen_at = framing_errors[framing_seen] + CROSSING_NS;
+      seen_at = framing_errors[framing_seen] + crossing_ns;
       if (!in_core_reset(seen_at)) push_event(framing_events, seen_at, 1);
       framing_seen++;
     end
@@ -1098,7 +1127,7 @@ module maladeta_tb;
     real t_edge;
     beamformer = new();
     beamformer.loaded = firing.loaded;
-    c = first_pair_after(firing.fire_at - CROSSING_NS);
+    c = first_pair_after(firing.fire_at - crossing_ns);
     span_last = c + point_newest(firing.loaded, 255) + 4;
     foreach (used[p]) begin
       used[p] = 0;
@@ -1165,7 +1194,7 @@ module maladeta_tb;
       points_checked++;
       n = bases[p] + point_newest(firing.loaded, p);
       t_edge = firing.record.at[p] - period / 2.0;
-      latency = (t_edge - pairs[n].t - CROSSING_NS) / period;
+      latency = (t_edge - pairs[n].t - crossing_ns) / period;
       if (latency > worst_latency) worst_latency = latency;
     end
     ascans_checked++;
@@ -1729,7 +1758,7 @@ module maladeta_tb;
       check(int'(law) == awaiting_fire.law_index, $sformatf("law pins %0d at fire, header law %0d", law, awaiting_fire.law_index));
       awaiting_fire.fire_at = $realtime;
       awaiting_fire.fired = 1;
-      scene_origin = $realtime - CROSSING_NS;
+      scene_origin = $realtime - crossing_ns;
       scene_frame[0] = 0;
       scene_frame[1] = 0;
       scene_active = 1;
@@ -2216,7 +2245,7 @@ module maladeta_tb;
       begin
         wait (power_good);
         @(posedge rst_n);
-        #(700.0);
+        #(core_ns(700.0));
         afe_framing[0] = 1;
         @(posedge afe0_frame);
         #(30.0);
@@ -2227,35 +2256,37 @@ module maladeta_tb;
     run_steps(1, 400.0);
     check(drops.size() == 1, $sformatf("afe: %0d drops when AFE1 started one frame late, expected 1", drops.size()));
 
-    // AFE1 silent for 3 us in the gap, so every AFE0 frame of that time is
-    // dropped and counted, most of them at a full FIFO
+    // AFE1 silent for 56 frames (2.9 us at the standard grade) in the gap,
+    // so every AFE0 frame of that time is dropped and counted, most of them
+    // at a full FIFO
     read_status(status_before);
     silent_frames = 56;
-    afe_pause[1] = silent_frames * 4.0 * AFE_HALF;
+    afe_pause[1] = silent_frames * 4.0 * afe_half_ns;
     #(9000.0);
     read_status(status_after);
     counted = int'(status_after[23:16]) - int'(status_before[23:16]);
     check(counted >= silent_frames && counted <= silent_frames + 4,
           $sformatf("afe: %0d drops counted while AFE1 was silent for %0d frames", counted, silent_frames));
 
-    // AFE1 stopped for 1 us in the middle of a firing
+    // AFE1 stopped for 1 us (at the standard grade; the same number of AFE
+    // cycles at either) in the middle of a firing
     encoder_step(1);
     wait (fire === 1'b1);
-    #(12000.0);
-    afe_pause[1] = 1000.0;
+    #(core_ns(12000.0));
+    afe_pause[1] = core_ns(1000.0);
     wait_idle(400.0);
 
     // a frame bit on word 1
     encoder_step(1);
     wait (fire === 1'b1);
-    #(9000.0);
+    #(core_ns(9000.0));
     afe_glitch[0] = 1;
     wait_idle(400.0);
 
     // a frame bit on word 2 of AFE1 ends its frame and starts none
     encoder_step(1);
     wait (fire === 1'b1);
-    #(9000.0);
+    #(core_ns(9000.0));
     afe_glitch_word[1] = 2;
     afe_glitch[1] = 1;
     wait_idle(400.0);
@@ -2263,26 +2294,26 @@ module maladeta_tb;
     // both 50 ppm fast, then 2% fast for 8 us so that both FIFOs hold a
     // backlog when the next firing starts, then both 50 ppm slow
     afe_launch = 4.9;
-    afe_half[0] = AFE_HALF / 1.00005;
-    afe_half[1] = AFE_HALF / 1.00005;
+    afe_half[0] = afe_half_ns / 1.00005;
+    afe_half[1] = afe_half_ns / 1.00005;
     run_steps(1, 400.0);
     wild_from = $realtime;
-    afe_half[0] = AFE_HALF / 1.02;
-    afe_half[1] = AFE_HALF / 1.02;
-    #(8000.0);
-    afe_half[0] = AFE_HALF / 1.00005;
-    afe_half[1] = AFE_HALF / 1.00005;
-    #(200.0);
+    afe_half[0] = afe_half_ns / 1.02;
+    afe_half[1] = afe_half_ns / 1.02;
+    #(core_ns(8000.0));
+    afe_half[0] = afe_half_ns / 1.00005;
+    afe_half[1] = afe_half_ns / 1.00005;
+    #(core_ns(200.0));
     wild_to = $realtime;
     run_steps(1, 400.0);
-    afe_half[0] = AFE_HALF / 0.99995;
-    afe_half[1] = AFE_HALF / 0.99995;
+    afe_half[0] = afe_half_ns / 0.99995;
+    afe_half[1] = afe_half_ns / 0.99995;
     run_steps(1, 400.0);
 
     // AFE1 at +200 ppm, starting 2.5 core cycles ahead of AFE0
     afe_launch = 1.6;
-    afe_half[0] = AFE_HALF;
-    afe_half[1] = AFE_HALF / 1.0002;
+    afe_half[0] = afe_half_ns;
+    afe_half[1] = afe_half_ns / 1.0002;
     afe_shift[0] = 2.5 * period;
     #(2000.0);
     run_steps(3, 400.0);
@@ -2723,6 +2754,14 @@ module maladeta_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1;
+    // one beam sample every six core cycles (interface, Clocks and rates),
+    // over the A-scans of every run whose AFEs keep their rate of one frame
+    // every six core cycles; the afe run stops them, runs them off frequency
+    // and glitches them on purpose
+    if (bench_done && test_name != "afe" && beam_cycles_count > 0)
+      check(beam_cycles_sum / beam_cycles_count > 5.99 && beam_cycles_sum / beam_cycles_count < 6.01,
+            $sformatf("%s: one beam sample every %0.2f core cycles over %0d A-scans, not 6", test_name,
+                      beam_cycles_sum / beam_cycles_count, beam_cycles_count));
     $display("%s: %0d sequences, %0d A-scans checked, %0d points checked, %0d skipped, %0d firing records, %0d status records",
              test_name, sequences_done, ascans_checked, points_checked, points_skipped, firing_records_seen,
              status_records_seen);

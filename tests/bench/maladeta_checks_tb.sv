@@ -313,14 +313,17 @@ module maladeta_checks_tb;
   endtask
 
   // From the start of the write to Update-DR: an IR scan of 10 TCK cycles
-  // unless USER_CFG is selected, and 708 cycles of DR scan; from the
-  // encoder step to the fire of law 0 about 1 us. Update-DR then lands about
-  // 10 us into the A-scan of law 0, which takes about 27 us.
-  localparam real STEP_TO_FIRE_NS = 1000.0;
-  localparam real INTO_ASCAN_NS = 10000.0;
+  // unless USER_CFG is selected, and 708 cycles of DR scan, in absolute
+  // time; from the encoder step to the fire of law 0 about 115 core cycles
+  // (1 us at the standard grade). Update-DR then lands about 1,152 core
+  // cycles (10 us at the standard grade) into the A-scan of law 0, which
+  // takes about 3,100 (27 us).
+  localparam real STEP_TO_FIRE_STANDARD_NS = 1000.0;
+  localparam real INTO_ASCAN_STANDARD_NS = 10000.0;
 
   function automatic real write_lead();
-    return (bench.tap_ir == 4'b1000 ? 708.0 : 718.0) * 100.0 - STEP_TO_FIRE_NS - INTO_ASCAN_NS;
+    return (bench.tap_ir == 4'b1000 ? 708.0 : 718.0) * 100.0 - bench.core_ns(STEP_TO_FIRE_STANDARD_NS) -
+           bench.core_ns(INTO_ASCAN_STANDARD_NS);
   endfunction
 
   // One sequence of laws 0 and 1 with foot gate scenes s0 and s1 (B no echo,
@@ -508,9 +511,287 @@ module maladeta_checks_tb;
     expect_lost("at the end", 1);
   endtask
 
+  // Release 2.1 left two cases untested (interface, Host port, Event
+  // records, and Gates, Loss of coupling): a write of the global fields
+  // while a firing record is held back (+test=coupling_held), and an update
+  // after a sequence's last firing (+test=coupling_last). They are meant
+  // for the ECO 2 RTL, whose firing records carry alarm in byte 6 bit 4,
+  // and use only what the locked bench and its patched copy share.
+
+  // firing records at the host port, from the pins: law and byte 6 of each
+  byte unsigned host_event[$];
+  int host_event_length = 0;
+  int host_record_law[$];
+  byte unsigned host_record_flags[$];
+  bit host_status_alarm = 1'b0;
+  int host_status_seen = 0;
+
+  always @(posedge bench.out_clk) begin
+    if (!bench.rst_n) begin
+      host_event.delete();
+    end else if (bench.power_good && bench.out_valid === 1'b1 && bench.out_frame === 1'b0) begin
+      if (host_event.size() == 0)
+        case (bench.out_data)
+          8'h40: host_event_length = 12;
+          8'h20: host_event_length = 16;
+          8'h30: host_event_length = 155;
+          default: host_event_length = 8;
+        endcase
+      // alarm as the first byte of a status record reaches the host
+      if (host_event.size() == 0 && bench.out_data == 8'h40) begin
+        host_status_alarm = bench.alarm;
+        host_status_seen++;
+      end
+      host_event.push_back(bench.out_data);
+      if (host_event.size() == host_event_length) begin
+        if (host_event_length == 8) begin
+          host_record_law.push_back(int'(host_event[0]) - 'h10);
+          host_record_flags.push_back(host_event[6]);
+        end
+        host_event.delete();
+      end
+    end
+  end
+
+  // the alarm bits of the firing records since the last call, "law:bit ..."
+  function automatic string take_record_bits();
+    string bits;
+    bits = "";
+    foreach (host_record_law[i])
+      bits = {bits, i == 0 ? "" : " ", $sformatf("%0d:%0d", host_record_law[i], host_record_flags[i][4])};
+    host_record_law.delete();
+    host_record_flags.delete();
+    return bits;
+  endfunction
+
+  function automatic void expect_record_bits(string where, string expected);
+    string bits;
+    bits = take_record_bits();
+    bench.check(bits == expected, $sformatf("%s: %s: firing records (law:alarm bit) %s, expected %s", bench.coupling_case, where,
+                                            bits, expected));
+    $display("%s: %s: firing records (law:alarm bit) %s", bench.coupling_case, where, bits);
+  endfunction
+
+  // A USER_CFG update shifted in beforehand and parked in Pause-DR, so that
+  // its Update-DR can land at a moment that the run picks from the pins:
+  // park_config shifts it in, and update_parked ends it from Pause-DR
+  // through Exit2-DR and Update-DR, then keeps the bench's books as
+  // write_config does.
+  logic [CONFIG_BITS-1:0] parked_bits;
+  logic [CONFIG_BITS-1:0] parked_capture;
+  config_t parked;
+
+  task automatic park_config(config_t c);
+    bit bit_out;
+    logic [CONFIG_BITS-1:0] data;
+    parked = c;
+    parked_bits = pack_config(c);
+    data = bench.with_reserved(parked_bits);
+    bench.select_ir(4'b1000);
+    bench.tap_clock(1, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    for (int i = 0; i < CONFIG_BITS; i++) begin
+      bench.tap_clock(i == CONFIG_BITS - 1, data[i], bit_out);
+      parked_capture[i] = bit_out;
+    end
+    // Exit1-DR to Pause-DR, where tms low holds it
+    bench.tap_clock(0, 0, bit_out);
+  endtask
+
+  task automatic update_parked(output real update_at);
+    bit bit_out;
+    bench.tap_clock(1, 0, bit_out);
+    bench.tap_clock(1, 0, bit_out);
+    update_at = $realtime;
+    -> bench.tap_update;
+    bench.tap_clock(0, 0, bit_out);
+    bench.check(parked_capture == bench.cfg_capture(), "USER_CFG capture differs from the last accepted update");
+    bench.log_config(parked_bits);
+    bench.irq_clear_event(parked.global.irq_clear);
+    if (parked.global.irq_clear & 1) bench.coupling_sticky = 0;
+    if (bench.rst_n && bench.sequencer_idle()) bench.alarm_decide(parked.global.coupling_steps, $realtime);
+  endtask
+
+  // the firing record of law 0 has its last point in and waits with a
+  // window or an indication still in flight ahead of it
+  function automatic int bytes_ahead();
+    if (bench.record_queue.size() == 0 || bench.record_queue[0].law_index != 0) return -1;
+    if (bench.event_bytes.size() > 0 && bench.event_bytes[0] == 8'h20) return 171 - bench.event_bytes.size();
+    if (bench.window_expected >= 0) return 155 - bench.event_bytes.size();
+    return 0;
+  endfunction
+
+  // +test=coupling_held. Laws 0 and 1, coupling_law 0. An E scene of law 0
+  // opens a train of run table entries that close two steps later, at the
+  // start of the sequence whose law 0 record then waits behind their
+  // indications and windows; law 0's window start of 32 ends its A-scan
+  // where a window has most of its bytes to go. The parked update lands
+  // while that record waits. The core copies it at once, so its irq_clear
+  // acts on coupling_lost there and then, but applies it only in the gap
+  // after the record's last byte, so alarm keeps its value while the record
+  // waits, the record carries the alarm of its own count, and law 1's
+  // record shows the change first.
+  task automatic held_sequence(string where, byte s0, byte s1, config_t c, bit alarm_before, int irq_at_copy,
+                               bit alarm_after_gap, string records, int loss, bit alarm_end);
+    real update_at;
+    int ahead;
+    int seen;
+    bit alarm_at_update;
+    bit alarm_moved;
+    park_config(c);
+    bench.coupling_plan[0].push_back(s0);
+    bench.coupling_plan[1].push_back(s1);
+    void'(take_record_bits());
+    bench.encoder_step(1);
+    // the record waits once its last point is in
+    ahead = -1;
+    while (ahead < 0) begin
+      @(posedge bench.clk);
+      ahead = bytes_ahead();
+    end
+    bench.check(ahead >= 40, $sformatf("%s: %s: bench timing, the firing record of law 0 waits behind %0d bytes, under 40",
+                                       bench.coupling_case, where, ahead));
+    alarm_at_update = bench.alarm;
+    bench.check(alarm_at_update === alarm_before, $sformatf("%s: %s: alarm %b as law 0's record waits, expected %b",
+                                                            bench.coupling_case, where, alarm_at_update, alarm_before));
+    update_parked(update_at);
+    // The test knows that the update is applied in the gap after the held
+    // record, before law 1's header, so it stands as settled from its
+    // Update-DR; without this the bench's two-microsecond window would let
+    // law 1's header take the earlier configuration.
+    bench.config_log[bench.config_log.size() - 1].t = update_at - 2000.1;
+    seen = bench.firing_records_seen;
+    alarm_moved = 0;
+    fork
+      begin
+        #(1000.0);
+        bench.check(bench.record_queue.size() > 0 && bench.record_queue[0].law_index == 0,
+                    $sformatf("%s: %s: bench timing, law 0's record left within 1 us of Update-DR", bench.coupling_case, where));
+        if (irq_at_copy >= 0)
+          bench.check(bench.irq === 1'(irq_at_copy), $sformatf("%s: %s: irq %b after the copy, law 0's record waiting, expected %0d",
+                                                               bench.coupling_case, where, bench.irq, irq_at_copy));
+      end
+      // alarm stays put until law 0's record has reached the host
+      while (bench.firing_records_seen == seen) begin
+        @(bench.alarm or bench.firing_records_seen);
+        if (bench.firing_records_seen == seen && bench.alarm !== alarm_at_update) alarm_moved = 1;
+      end
+    join
+    bench.check(!alarm_moved, $sformatf("%s: %s: alarm changed while law 0's record waited", bench.coupling_case, where));
+    $display("%s: %s: Update-DR with law 0's record waiting behind %0d bytes, which reached the host %0.2f us later",
+             bench.coupling_case, where, ahead, ($realtime - update_at) / 1000.0);
+    do @(posedge bench.fire); while (bench.law !== 3'd1);
+    bench.check(bench.alarm === alarm_after_gap, $sformatf("%s: %s: alarm %b at the fire of law 1, expected %b", bench.coupling_case,
+                                                           where, bench.alarm, alarm_after_gap));
+    bench.wait_idle(400.0);
+    expect_record_bits(where, records);
+    bench.coupling_expect(where, loss, alarm_end);
+  endtask
+
+  task automatic run_coupling_held();
+    config_t c;
+    c = bench.cfg_now;
+    c.law[1].enable = 1;
+    c.law[0].window_start = 32;
+    c.global.coupling_law = 0;
+    c.global.coupling_steps = 2;
+    c.global.coupling_threshold = 50;
+    start_case("laws 0 and 1 enabled, coupling_law 0, coupling_steps 2, law 0's window start 32");
+    idle_update("update while no sequence runs", c, 0, 0);
+    plain("good A-scan", "G", "G", 0, 0);
+
+    start_case("coupling_steps set to 0 with irq_clear while the record of the rise waits");
+    plain("echo train, good A-scan", "E", "G", 0, 0);
+    plain("bad A-scan 1", "B", "G", 1, 0);
+    c.global.coupling_steps = 0;
+    c.global.irq_clear = 8'h01;
+    held_sequence("bad A-scan 2, coupling_steps 2 to 0 with irq_clear", "B", "G", c, 1, 0, 0, "0:1 1:0", 2, 0);
+    c.global.irq_clear = 0;
+    expect_edges("after the sequence", 1, 1);
+    expect_lost("after the sequence", 0);
+
+    start_case("coupling_steps from 0 to the loss count while the record of a bad A-scan waits");
+    plain("echo train, good A-scan", "E", "G", 0, 0);
+    plain("bad A-scan 1", "B", "G", 1, 0);
+    c.global.coupling_steps = 2;
+    held_sequence("bad A-scan 2, coupling_steps 0 to 2", "B", "G", c, 0, -1, 1, "0:0 1:1", 2, 1);
+    expect_edges("after the sequence", 1, 0);
+    expect_lost("at the end", 1);
+  endtask
+
+  // +test=coupling_last. Laws 0 and 1, coupling_law 1, so law 1's firing
+  // is the sequence's last. The parked update lands in law 1's A-scan. Law
+  // 1's record carries the alarm of its own count; the update is applied
+  // in the gap after that record, before the status record's snapshot,
+  // so alarm has changed when the status record reaches the host and a rise
+  // shows in its coupling_lost; the next sequence's first record carries
+  // the new alarm. The bench's model takes such a change only at the next
+  // A-scan header, so this run gives it to the model once law 1's record has
+  // reached the host.
+  task automatic last_sequence(string where, byte s0, byte s1, config_t c, string records, bit alarm_status, int loss,
+                               bit alarm_end);
+    real update_at;
+    int seen;
+    int status_before;
+    park_config(c);
+    bench.coupling_plan[0].push_back(s0);
+    bench.coupling_plan[1].push_back(s1);
+    void'(take_record_bits());
+    status_before = host_status_seen;
+    bench.encoder_step(1);
+    do @(posedge bench.fire); while (bench.law !== 3'd1);
+    #(bench.core_ns(5000.0));
+    bench.check(bench.acquiring != null && bench.acquiring.law_index == 1,
+                $sformatf("%s: %s: bench timing, Update-DR not inside the A-scan of law 1", bench.coupling_case, where));
+    seen = bench.firing_records_seen;
+    update_parked(update_at);
+    $display("%s: %s: Update-DR %0.2f us into the A-scan of law 1, its last point %0d", bench.coupling_case, where,
+             (update_at - bench.fire_rose_at) / 1000.0, bench.acquiring != null ? bench.acquiring.points : -1);
+    wait (bench.firing_records_seen == seen + 1);
+    bench.alarm_decide(c.global.coupling_steps, $realtime);
+    wait (host_status_seen > status_before);
+    bench.check(host_status_alarm === alarm_status, $sformatf("%s: %s: alarm %b as the status record reached the host, expected %b",
+                                                              bench.coupling_case, where, host_status_alarm, alarm_status));
+    bench.wait_idle(400.0);
+    expect_record_bits(where, records);
+    bench.coupling_expect(where, loss, alarm_end);
+  endtask
+
+  task automatic run_coupling_last();
+    config_t c;
+    c = bench.cfg_now;
+    c.law[1].enable = 1;
+    c.global.coupling_law = 1;
+    c.global.coupling_steps = 0;
+    c.global.coupling_threshold = 50;
+    start_case("laws 0 and 1 enabled, coupling_law 1, coupling_steps 0");
+    idle_update("update while no sequence runs", c, 0, 0);
+
+    start_case("coupling_steps from 0 to the loss count in the A-scan of the last law: a rise after its record");
+    plain("bad A-scan 1", "G", "B", 1, 0);
+    plain("bad A-scan 2", "G", "B", 2, 0);
+    void'(take_record_bits());
+    c.global.coupling_steps = 3;
+    last_sequence("bad A-scan 3, coupling_steps 0 to 3", "G", "B", c, "0:0 1:0", 1, 3, 1);
+    expect_edges("after the sequence", 1, 0);
+    expect_lost("after the sequence", 1);
+    plain("the next sequence: law 0's record carries the rise", "G", "G", 0, 1);
+    expect_record_bits("the next sequence", "0:1 1:1");
+
+    start_case("coupling_steps set to 0 in the A-scan of the last law while alarm is high: a fall after its record");
+    c.global.coupling_steps = 0;
+    last_sequence("good A-scan 2 of the recovery, coupling_steps 3 to 0", "G", "G", c, "0:1 1:1", 0, 0, 0);
+    expect_edges("after the sequence", 0, 1);
+    plain("the next sequence: every record carries 0", "G", "B", 1, 0);
+    expect_record_bits("the next sequence", "0:0 1:0");
+    expect_lost("at the end", 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
-    coupling_run = run_name == "coupling_midseq" || run_name == "coupling_clear";
+    coupling_run = run_name == "coupling_midseq" || run_name == "coupling_clear" || run_name == "coupling_held" ||
+                   run_name == "coupling_last";
     if (coupling_run) begin
       // before the bench reads its test name
       #0.001;
@@ -519,6 +800,8 @@ module maladeta_checks_tb;
       wait (bench.coupling_case != "");
       bench.tap_lock();
       if (run_name == "coupling_midseq") run_coupling_midseq();
+      else if (run_name == "coupling_held") run_coupling_held();
+      else if (run_name == "coupling_last") run_coupling_last();
       else run_coupling_clear();
       bench.tap_unlock();
     end
