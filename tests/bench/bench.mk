@@ -106,3 +106,109 @@ extra-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	grep -m 1 'irq 1 after the copy, before the gap, expected 0' $(BENCH_BAD)/clear_in_sequence.log
 	grep -E '^BENCH (PASS|FAIL)' $(BENCH_BAD)/clear_in_sequence.log | tail -1
 	@echo "the extra bench failed on all six faulty copies of the RTL, as it must"
+
+# the extra bench on the ECO 2 sources, with ECO 2's patched bench inside;
+# by default the two cases that release 2.1 left untested, a write of the
+# global fields while a firing record is held back (coupling_held) and an
+# update after a sequence's last firing (coupling_last)
+BENCH_ECO2_OUT := build/extra_bench_eco2
+BENCH_ECO2_FILES = $(ECO2_SRC)/tb/ufd_model.sv $(ECO2_SRC)/tb/maladeta_tb.sv tests/bench/maladeta_checks_tb.sv
+BENCH_ECO2_TESTS := coupling_held coupling_last
+
+.PHONY: extra-bench-eco2 extra-bench-eco2-bad
+extra-bench-eco2: eco2-sources $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	@$(MAKE) --no-print-directory extra-bench RTL="$(ECO2_RTL)" BENCH_OUT=$(BENCH_ECO2_OUT) \
+	  BENCH_FILES="$(BENCH_ECO2_FILES)" BENCH_TESTS="$(BENCH_ECO2_TESTS)"
+
+# one fault for each of the two cases, in copies of the ECO 2 RTL: the
+# sequencer applies the holding configuration as soon as the acquisition
+# has ended, while the firing record still waits (apply_in_wait, for
+# coupling_held), and a sequence whose last law is law 1 goes from that
+# law's record straight to its status record, as it does after law 7, so
+# that an update copied in law 1's A-scan is applied only after the status
+# record's snapshot (status_first, for coupling_last). Each run must end in
+# BENCH FAIL with the lines quoted.
+BENCH_ECO2_BAD := $(BENCH_ECO2_OUT)/bad
+
+extra-bench-eco2-bad: eco2-sources $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	rm -rf $(BENCH_ECO2_BAD)
+	mkdir -p $(BENCH_ECO2_BAD)/apply_in_wait $(BENCH_ECO2_BAD)/status_first
+	cp $(ECO2_RTL) $(BENCH_ECO2_BAD)/apply_in_wait/
+	cp $(ECO2_RTL) $(BENCH_ECO2_BAD)/status_first/
+	sed -i "/^        ACQUIRE: begin$$/a\          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_ECO2_BAD)/apply_in_wait/sequencer.v
+	[ "$$(grep -cx "          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_ECO2_BAD)/apply_in_wait/sequencer.v)" = 1 ]
+	sed -i "s/^            if (last_slot) begin$$/            if (last_slot | (cur_slot == 3'd1)) begin/" $(BENCH_ECO2_BAD)/status_first/sequencer.v
+	[ "$$(grep -cF "if (last_slot | (cur_slot == 3'd1)) begin" $(BENCH_ECO2_BAD)/status_first/sequencer.v)" = 1 ]
+
+	$(BENCH_SIM) $(addprefix $(BENCH_ECO2_BAD)/apply_in_wait/,$(notdir $(RTL))) $(BENCH_ECO2_FILES) \
+	  +test=coupling_held > $(BENCH_ECO2_BAD)/apply_in_wait.log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/apply_in_wait.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	  echo "the extra bench passed a configuration applied while a firing record waits"; exit 1; fi
+	grep -m 1 'alarm changed while law 0.s record waited' $(BENCH_ECO2_BAD)/apply_in_wait.log
+	grep -m 1 'firing record law 0 step 3 byte 6 bit 4 (alarm after the firing) is 0, model 1' $(BENCH_ECO2_BAD)/apply_in_wait.log
+	grep -m 1 'firing records (law:alarm bit) 0:0 1:0, expected 0:1 1:0' $(BENCH_ECO2_BAD)/apply_in_wait.log
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/apply_in_wait.log | tail -1
+
+	$(BENCH_SIM) $(addprefix $(BENCH_ECO2_BAD)/status_first/,$(notdir $(RTL))) $(BENCH_ECO2_FILES) \
+	  +test=coupling_last > $(BENCH_ECO2_BAD)/status_first.log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/status_first.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	  echo "the extra bench passed an update after the last firing applied after the status record"; exit 1; fi
+	grep -m 1 'status record step 2 coupling_lost 0, model 1' $(BENCH_ECO2_BAD)/status_first.log
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/status_first.log | tail -1
+	@echo "the extra bench failed on both faulty copies of the ECO 2 RTL, as it must"
+
+# Either grade (issue 26). Every run of the main bench, ECO 2's patched
+# bench and the extra bench on the base and ECO 2 RTL, built with Verilator
+# as the sign-off's bench check builds them, at the standard grade's core
+# period and the fast grade's (tests/bench/grade_runs.py); the same at
+# release 2.1's bench (BENCH_BEFORE_REV, main's head when the work began),
+# exported beside the checkout; and the FIGURE lines of all of them in a
+# generated table (tests/bench/bench_figures.py). The runs must pass.
+BENCH_GRADES := build/bench_grades
+BENCH_BEFORE_REV := d6813ba
+BENCH_PERIOD_STANDARD := 8.68
+BENCH_PERIOD_FAST := 7.233
+BENCH_FIGURES := runs/fast_grade_bench_figures.rst
+
+.PHONY: bench-grades bench-grades-before bench-figures bench-afe-apart
+bench-grades: eco2-sources
+	tests/bench/grade_runs.py $(BENCH_GRADES)/after --period $(BENCH_PERIOD_STANDARD) --period $(BENCH_PERIOD_FAST)
+
+bench-grades-before:
+	rm -rf $(BENCH_GRADES)/before_src && mkdir -p $(BENCH_GRADES)/before_src/build
+	git archive $(BENCH_BEFORE_REV) | tar -x -C $(BENCH_GRADES)/before_src
+	$(MAKE) --no-print-directory -C $(BENCH_GRADES)/before_src eco2-sources
+	tests/bench/grade_runs.py $(BENCH_GRADES)/before --root $(BENCH_GRADES)/before_src --period $(BENCH_PERIOD_STANDARD)
+
+# from the logs of the two targets above
+bench-figures:
+	{ echo ".. Generated by make bench-figures (tests/bench/bench_figures.py) from the"; \
+	  echo "   run logs of make bench-grades-before and make bench-grades; do not edit."; \
+	  echo; \
+	  tests/bench/bench_figures.py --compare-logs --title "Release 2.1's bench and this one at 8.680 ns" \
+	    "release 2.1=$(BENCH_GRADES)/before/{bench}/$(BENCH_PERIOD_STANDARD)" \
+	    "this bench=$(BENCH_GRADES)/after/{bench}/$(BENCH_PERIOD_STANDARD)"; \
+	  tests/bench/bench_figures.py --title "This bench at 8.680 and 7.233 ns" \
+	    "8.680 ns=$(BENCH_GRADES)/after/{bench}/$(BENCH_PERIOD_STANDARD)" \
+	    "7.233 ns=$(BENCH_GRADES)/after/{bench}/$(BENCH_PERIOD_FAST)"; \
+	} > $(BENCH_FIGURES).new
+	mv $(BENCH_FIGURES).new $(BENCH_FIGURES)
+	@grep -c 'verdict' $(BENCH_FIGURES) > /dev/null
+
+# The fast grade's core against the standard grade's AFE clocks: the core
+# at 7.233 ns and both AFEs at 26.04 ns, through the bench-only plusarg
+# +afe_period_ns, which this target alone uses. The front ends then deliver
+# a frame every 7.2 core cycles where the specification has one every six,
+# and the workload run must fail on the beam sample rate.
+BENCH_APART := $(BENCH_GRADES)/afe_apart
+
+bench-afe-apart: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	mkdir -p $(BENCH_APART)
+	$(call GATE_SIM,maladeta_tb) $(GATE_MODELS) $(RTL) tb/ufd_model.sv tb/maladeta_tb.sv \
+	  +test=workload +afe_period_ns=26.04 +period_ns=$(BENCH_PERIOD_FAST) > $(BENCH_APART)/workload.log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_APART)/workload.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	  echo "the bench passed the core at 7.233 ns with the AFE clocks at 26.04 ns"; exit 1; fi
+	grep -m 1 'workload: one beam sample every 7.20 core cycles' $(BENCH_APART)/workload.log
+	grep -E '^FIGURE beam_sample_cycles' $(BENCH_APART)/workload.log
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_APART)/workload.log | tail -1
+	@echo "the bench failed with the AFE clocks apart from three core periods, as it must"
