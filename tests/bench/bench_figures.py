@@ -6,7 +6,7 @@
 Each DIR holds BENCH/RUN.log files, as tests/bench/grade_runs.py writes them
 under OUT/BENCH/PERIOD (give OUT/*/PERIOD through a {bench} in DIR, for
 example "after 8.680=build/bench_grades/after/{bench}/8.68"). A row is one
-bench, run and figure; each run also gets a verdict row (its last line) and,
+bench, run and figure; each run also gets a verdict row (its last line, Verilator's report aside) and,
 with --compare-logs, a row that says whether its whole log equals the first
 column's. The last column says whether every column agrees. A figure that
 is missing from a log stands as a dash.
@@ -21,9 +21,15 @@ BENCHES = ["main", "eco2", "extra", "extra_eco2"]
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)")
 
 
+def simulator_line(line):
+    """Verilator's own report after $finish (wall time, the source line of
+    $finish), which neither the verdict nor the comparison of logs counts."""
+    return line.startswith("- ") and ("Verilator" in line or "S i m u l a t i o n" in line or "Verilog $finish" in line)
+
+
 def read(path):
     with open(path, errors="replace") as handle:
-        lines = handle.read().splitlines()
+        lines = [line for line in handle.read().splitlines() if not simulator_line(line)]
     figures = {}
     for line in lines:
         match = FIGURE.match(line)

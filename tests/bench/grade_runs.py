@@ -16,8 +16,8 @@ Each is built once with Verilator --binary --timing, with the options and
 the RAM models of the sign-off's bench check, and runs from ROOT once for
 each plusargs entry, with +period_ns=P added last (after any --plusarg).
 A run's log is OUT/BENCH/P/RUN.log, RUN named after its plusargs as the
-sign-off names it ("test=workload"). A run passes when its last line is
-BENCH PASS and it printed no BENCH FAIL; the script prints one line per run
+sign-off names it ("test=workload"). A run passes when its last line, Verilator's
+own report after $finish aside, is BENCH PASS and it printed no BENCH FAIL; the script prints one line per run
 and exits 1 if any failed, unless --expect-fail, which inverts that for
 every run.
 """
@@ -119,6 +119,11 @@ def build(root, out, name, top, files):
     return None
 
 
+def simulator_line(line):
+    """Verilator's own report after $finish, which the verdict does not count."""
+    return line.startswith("- ") and ("Verilator" in line or "S i m u l a t i o n" in line or "Verilog $finish" in line)
+
+
 def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
@@ -136,7 +141,7 @@ def run(root, out, name, plusargs, extra, period):
         except subprocess.TimeoutExpired:
             status = "timeout"
     seconds = time.monotonic() - start
-    lines = open(log, errors="replace").read().splitlines()
+    lines = [line for line in open(log, errors="replace").read().splitlines() if not simulator_line(line)]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not any(v.startswith("BENCH FAIL") for v in verdicts)
     return name, period, run_name(plusargs), passed, seconds, status, log
