@@ -37,7 +37,7 @@ What changed in the bench
   step to the fire and for the way into the A-scan; the TAP's 708 cycles
   stay absolute. Two new runs, below.
 * ``eco/eco2_tb.patch`` is unchanged and still applies (``make
-  eco2-sources``: every hunk at an offset of up to 31 lines, no fuzz). Its
+  eco2-sources``: every hunk at an offset of 29 or 31 lines, no fuzz). Its
   own lead (1,000 and 10,000 ns) and its 9,000 ns glitch wait stay in
   absolute ns; at 7.233 ns its updates still land inside law 0's A-scan,
   about 10.2 us into about 22.3 us.
@@ -116,7 +116,7 @@ record.
   2 at a loss count of 2; records ``0:0 1:1``, a new rise and
   ``coupling_lost``.
 * ``coupling_last``: laws 0 and 1, ``coupling_law`` 1, so law 1 fires last;
-  the update lands about 5.2 us into law 1's A-scan. Law 1's record carries
+  the update lands 5.2 us (4.3 us at 7.233 ns), 48 points, into law 1's A-scan. Law 1's record carries
   its own count's alarm, the change acts after that record and before the
   status record's snapshot, and the next sequence's first record carries
   it: ``coupling_steps`` 0 to 3 at a loss count of 3 (records ``0:0 1:0``,
