@@ -732,3 +732,25 @@ include scripts/gating.mk
 include tests/bench/bench.mk
 include scripts/gds.mk
 include eco/eco2.mk
+
+# Release 2.0's layout timed at the fast grade by the sign-off's timing
+# checks, then every setup end within 0.3 ns of failing at the slow corner,
+# grouped by the registers at each side. The sign-off fails on slack while
+# the layout is the standard grade's, so only a missing report stops here.
+FAST_TIMING_OUT := build/signoff/$(TOP)_fast_timing
+FAST_GAP := $(BUILD)/fast_gap
+
+.PHONY: fast-timing fast-gap
+fast-timing:
+	signoff run signoff/$(TOP)_fast.toml --only timing -j $(THREADS) --out $(FAST_TIMING_OUT) | tee $(BUILD)/fast_timing.log || true
+	test -s $(FAST_TIMING_OUT)/report.json
+	grep -E '^SIGNOFF (PARTIAL|FAIL) $(TOP)_fast' $(BUILD)/fast_timing.log
+
+fast-gap: scripts/fast_gap.tcl scripts/fast_gap.py
+	test -s $(FAST_TIMING_OUT)/layout/final.v
+	mkdir -p $(FAST_GAP)
+	GRADE=fast LIB_FILES="$(SLOW_LIBS)" NETLIST=$(FAST_TIMING_OUT)/layout/final.v TOP=$(TOP) SDC_FILE=constraints/func.sdc \
+	SPEF=$(FAST_TIMING_OUT)/parasitics/slow_1p08V_125C.spef BAND=0.3 REPORT=$(FAST_GAP)/setup.rpt \
+	  sta -no_splash -threads $(THREADS) -exit scripts/fast_gap.tcl 2>&1 | grep -v '^Warning' | tee $(FAST_GAP)/sta.log
+	grep -q '^sram ' $(FAST_GAP)/sta.log
+	scripts/fast_gap.py $(FAST_GAP)/setup.rpt $(FINAL)/$(TOP).def | tee $(FAST_GAP)/groups.txt
