@@ -748,8 +748,10 @@ sign-off configuration (run record Fast grade gap).
        clock OCV. The respin's clock report must fail any SRAM tap outside
        the bound, and that check is not built here.
      - run 62, release 2.0 timed at the fast grade (run record Fast grade
-       gap), SRAM reads and inputs at the slow corner by macro type. The
-       tap bound is not covered yet.
+       gap): reads +0.943, +0.403 and +0.171 ns and inputs +0.380, +2.598
+       and +2.018 ns for the 256x32, 512x16 and 512x64 types, with release
+       2.0's early taps. The tap bound in the clock report is not covered
+       yet.
    * - F2
      - The encoder text said that a sequence ends 1.2 times sooner in the
        fast grade, which holds only for the same settings in samples,
@@ -778,7 +780,8 @@ sign-off configuration (run record Fast grade gap).
      - The row is added in both grades. The margin covers it, and the slack
        estimates from run 60 already include this OCV.
      - run 62, release 2.0 timed at the fast grade (run record Fast grade
-       gap), port budgets of ``out_*`` and ``irq``
+       gap): the host outputs read +3.029 ns of setup and +0.551 ns of
+       hold at the slow corner
    * - F4
      - Scaling by 1.2 cannot carry every standard law. Integer delays above
        254 / 1.2 = 211.7 samples and window starts above 1,023 / 1.2 = 852
@@ -801,8 +804,9 @@ sign-off configuration (run record Fast grade gap).
        changes ``law`` 17 core cycles before ``fire`` rises. The ``fire``
        pulse at its pin lasts 7 to 9 core cycles.
      - run 62, release 2.0 timed at the fast grade (run record Fast grade
-       gap), ``fire`` and ``law`` port paths at the slow corner. The fast
-       corner's minimum is not covered yet.
+       gap): ``fire``, ``law`` and ``alarm`` keep +1.692 ns of their
+       one-period bound at the slow corner. The fast corner's minimum is
+       not covered yet.
    * - F6
      - The interface gave about 1.7 ms for a law-table load, and the plan
        512 x 30 x 100 ns = 1.54 ms.
@@ -821,9 +825,9 @@ sign-off configuration (run record Fast grade gap).
        use 7.233 ns, with the AFE clocks at exactly three periods and
        ``out_clk`` at two, slightly shorter than the nominal periods, so
        they bound them.
-     - the sign-off's constraints and design checks of ``maladeta_fast``:
-       not covered yet, as the constraints hold only the standard periods
-       until the respin
+     - the sign-off's sdc and design checks of ``maladeta_fast`` (run 62
+       read ``period_ns=7.233`` and the AFE clocks at 21.699 ns), and its
+       bench check, whose runs apply 7.233 and 21.699 ns
    * - F8
      - The plan's names listed only ``maladeta`` as a sign-off
        configuration.
@@ -833,8 +837,7 @@ sign-off configuration (run record Fast grade gap).
        ``signoff/maladeta_fast.limits.toml``, ``design_fast.json`` and the
        variable ``GRADE``, standard unless set to ``fast``.
      - ``signoff run signoff/maladeta_fast.toml --only lock,design,bench``
-       in ``make ci``: not covered yet, as these files come with the
-       respin
+       in ``make ci``
    * - F9
      - The workload's 24.96 uJ was called switching energy, though it is
        the whole energy with pads and leakage. 43,185 x 1.39 nW = 60.03 uW,
@@ -848,11 +851,9 @@ Open after this review:
 * the respin's clock report check that fails an SRAM tap outside ``L`` to
   ``L`` + 0.6 ns before its capturing leaves (F1)
 * a bench run at the fast periods with ``W`` scaled, stepping just inside
-  and outside the limit. The bench takes the core period as an argument but
-  keeps the AFE half period at the standard grade's 13.02 ns (F2)
+  and outside the limit (F2). The bench runs at either grade now, but has
+  no such run.
 * a bench or check for carrying standard-grade laws over to the fast grade
   (F4)
 * the fast corner's minimum of the ``fire`` and ``law`` port paths (F5)
 * a bench run that loads the complete law table through the TAP (F6)
-* ``maladeta_fast`` with its limits, ``design_fast.json`` and the ``GRADE``
-  variable in the constraints, and its run in ``make ci`` (F7, F8)

@@ -859,6 +859,14 @@ runs, and the law's own settings are taken at its load. A sequence ends once
 its status record is queued. A pending step is dropped when ``run`` has been
 cleared by the time the sequence ends.
 
+An update that the core copies during the last firing of a sequence is
+applied once that firing's record has gone. If a law slot follows the last
+enabled law, its gap applies the update before the status record takes its
+snapshot, so a rise of ``alarm`` that the update causes shows in that
+sequence's status record. If law 7 fired last, the update is applied after
+the snapshot. Either way the update shows first in the next sequence's first
+firing record.
+
 Sticky status bits and interrupt
 --------------------------------
 

@@ -1450,5 +1450,89 @@ sign-off will measure both figures.
 The requirements set no bound on power, and neither do the fast grade's
 limits. The 39.6 mW with which the release records compare the workload's
 power is a target of the standard grade's ECOs (section Functional ECO 1).
-The fast grade's estimate lies above it. The same target scaled by 1.2
-would be 47.5 mW.
+The fast grade's estimate lies above it. The fast configuration's goal is
+that target scaled by 1.2, 47.5 mW.
+
+Release 2.0 at 138.24 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 62 timed release 2.0's final layout under ``maladeta_fast`` (run record
+Fast grade gap). Only functional setup at the slow corner fails, by
+0.300 ns at worst and 1.861 ns in all over 15 ends. Hold is unchanged to
+the ps, and every port meets its budget. No SRAM path fails. The reads
+leave +0.943, +0.403 and +0.171 ns for the 256x32, 512x16 and 512x64 types,
+above the one-sided figures of section SRAM reads at 138.24 MHz, because
+release 2.0's SRAM taps come early and its read paths are short.
+
+The 15 ends fall into three groups, and each group also pays about 0.29 ns
+of clock latency, net of the reconvergence credit, because its launch
+register is on the ``corridor0`` or ``south1`` branch and its capture
+register on the earlier ``logic1`` or ``south2`` branch.
+
+Respin fixes
+~~~~~~~~~~~~
+
+The respin folds ECO 2 into the RTL, and makes these changes for the fast
+grade. The gains are read off run 62's paths. The respin's layout is
+repaired at 7.233 ns, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (run 62)
+     - Fix
+     - Cost
+     - Gain (ns)
+   * - run table merge select to
+     - The merge select is registered as one-hot
+     - none in
+     - 1.3
+   * - ``bus``, -0.300 ns, 3 ends
+     - copies, one for each quarter of the bus (duplicated registers kept by synthesis), so no gate drives the whole bus through a tree. Placement keeps ``merge_set`` and ``bus`` in the run table's region.
+     - latency, about 100 registers
+     - -
+   * - run table ``ind_word`` to
+     - A register stage at the history unit's
+     - 1 cycle on the
+     - 1.1
+   * - history ``lane_marks``,
+     - input takes the indication word across the
+     - indication
+     - to 1.4
+   * - -0.219 ns, 8 ends
+     - 659 um, and the mark logic starts from it.
+     - path, none on the A-scan
+     - -
+   * - ``tvg`` gain multiplier,
+     - The product's final carry moves into the
+     - 1 cycle of
+     - 1.5
+   * - -0.114 ns, 4 ends
+     - next stage, so the multiply takes 4 cycles instead of 3.
+     - A-scan latency (18 of 24 to 19)
+     - -
+   * - clock latency, every group
+     - The levelling target is set by the core's own branches and not by history bank 2's capture branch. Launch and capture branches of these groups are levelled to within 0.1 ns, with the SRAM taps kept early as section SRAM reads at 138.24 MHz bounds them.
+     - none
+     - 0.29
+   * - fanout trees
+     - Repair may not build a buffer tree below a gate of unit drive; such a select is sized or duplicated first.
+     - none
+     - within the first row
+   * - wire across the die
+     - Covered by the ``ind_word`` stage and the merge select's placement. The history read's 1,032 um keeps +0.171 ns only with its early tap.
+     - -
+     - -
+   * - SRAM access
+     - None fails. The SRAM taps stay early, and the clock report fails a tap outside the one-sided bound.
+     - none
+     - -
+
+The three RTL changes leave the A-scan latency at 19 cycles of 24, and the
+bench's worst figure at about 21 cycles (20.03 in run 62's bench at
+7.233 ns, plus one). The router's hold repair on the routed database reads
+the port nets as sign-off does (``ECO_PAD_NETS=cleared``), so the flow's
+slack at the pads is the sign-off's (run record Port timing in the
+router's sessions). The respin closes with a margin of at least 0.1 ns on
+the flow's own slow-corner reading, the gap between the router's session
+and sign-off that that record measured on the ports.

@@ -1,7 +1,7 @@
 A bench for either grade
 ========================
 
-Issue 26, step 2: the bench runs at the core period of ``+period_ns``, the
+The bench runs at the core period of ``+period_ns``, the
 standard grade's 8.680 ns or the fast grade's 7.233 ns, with the AFE clocks
 at three core periods. No RTL changed. All runs below are Verilator builds
 made as the sign-off's bench check makes them (``make bench-grades``,

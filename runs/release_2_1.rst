@@ -117,8 +117,12 @@ not run ``eco2-time``, as the sign-off times every path on its own
 extraction. The router's own slow-corner session
 reads ``tdo`` at -2.131 ns of setup and the AFE receivers' falling-edge
 registers at -0.719 ns of hold, on release 2.0's database as on the ECO's.
-Sign-off reads both met, with the port budgets and the pad models of its
-own, so those readings are the session's and not the layout's.
+Sign-off reads both met, so those readings are the session's and not the
+layout's. The cause was found later: the session's extraction gave each
+port net the bond pad's metal, about 1.6 pF, which sign-off leaves out. The
+session now reads those nets with their pins alone, and reads ``tdo`` at
++1.248 ns and the falling-edge registers at +0.671 ns (run record Port
+timing in the router's sessions).
 
 Sign-off
 --------

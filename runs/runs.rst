@@ -76,6 +76,7 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 59   27       1,221.60   ECO 2, GDS                                               0    53.0%  861,223      ``release_2_1.rst``
 60   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
 61   27       1,221.60   ECO 2, release  +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
+62   27       1,221.60   fast grade      -0.30     -1.86     +0.084                    53.0%  861,223      ``fast_grade.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -127,3 +128,9 @@ from a clean checkout, which rebuilt release 2.0 equal to run 55 and signed
 off both, recorded in ``signoff.csv``, and run 61 the ECO configuration's
 release run on its build. The ECO's routes are incremental and leave no
 overflow report.
+Run 62 timed release 2.0's final layout, rebuilt equal to run 55, under the
+fast grade's configuration ``maladeta_fast`` with the sign-off's timing
+group alone (``make fast-timing``). Its figures are at 7.233 ns. The
+bench's two grades are recorded in ``fast_grade_bench.rst``, and the ports
+in the router's timing sessions in ``port_timing.rst``; neither is a layout
+run.

@@ -35,3 +35,7 @@ dict for {master cells} $macros {
   puts [format "sram %s: %d macros, read %.3f ns at %s, inputs %.3f ns at %s" $master [llength $cells] \
     {*}[dict get $worst read] {*}[dict get $worst inputs]]
 }
+
+# worst setup and hold at each data port
+source flow/port_timing.tcl
+report_port_slack

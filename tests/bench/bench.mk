@@ -157,7 +157,7 @@ extra-bench-eco2-bad: eco2-sources $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/status_first.log | tail -1
 	@echo "the extra bench failed on both faulty copies of the ECO 2 RTL, as it must"
 
-# Either grade (issue 26). Every run of the main bench, ECO 2's patched
+# Either grade. Every run of the main bench, ECO 2's patched
 # bench and the extra bench on the base and ECO 2 RTL, built with Verilator
 # as the sign-off's bench check builds them, at the standard grade's core
 # period and the fast grade's (tests/bench/grade_runs.py); the same at
