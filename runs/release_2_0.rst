@@ -96,7 +96,7 @@ update stages, on the shift-mode paths from ``update_law`` and
 to +0.10 ns on the extraction, over the 0.05 ns target, and the margins of
 0.15 and 0.12 ns padded them with chains of ``sg13g2_buf_1``.
 
-Run 53 timed the rounds on the extraction, as the issue asked, with the
+Run 53 timed the rounds on the extraction with the
 repair command, which put 1,692 cells on 148 ends:
 
 .. code-block:: text
