@@ -173,10 +173,16 @@ What is open
   straight to the status record, so an update copied in that A-scan acts
   after the snapshot: the status record then shows ``coupling_lost`` 0
   where a sequence ending on law 1 shows 1 (seen on a scratch copy of
-  ``coupling_last`` with laws 0 and 7). The specification says neither;
-  ``coupling_last`` holds the case that ends below law 7.
+  ``coupling_last`` with laws 0 and 7). The interface now states both
+  cases (section Step, encoder and firing sequence), but only the case that
+  ends below law 7 is held by a committed run, ``coupling_last``.
 * At 7.233 ns the main bench's runs take over 40 s together (43.4 s alone).
 * The patched bench's own TAP leads stay in absolute ns (the patch is
   unchanged); they land inside the A-scan at both grades.
-* ``signoff/maladeta_fast.toml`` was not on this branch; the fast figures
-  here come from direct runs at 7.233 ns, not from its bench check.
+* The fast figures in the tables come from direct runs at 7.233 ns. The
+  fast configuration's own check, ``signoff run signoff/maladeta_fast.toml
+  --only lock,design,bench``, passed separately: ``PASS bench 14 of 14
+  items passed`` with ``bench_ascan_latency_cycles=16.5`` and
+  ``bench_beam_sample_cycles=6``. Before the bench change the same check
+  failed on ``clock/afe0_clk: period_ns is 21.699; the runs applied 26.03,
+  26.04 ns``.
