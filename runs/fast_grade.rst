@@ -167,3 +167,31 @@ What was not checked
 * The layout was repaired for 8.680 ns, so its repair stopped at that
   period's margins. The gains in the plan are estimates read off this
   layout and not a prediction of the respin's slack.
+
+Both releases signed off again
+------------------------------
+
+Run 63 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+df7ef43, with an empty HOME, at 8 threads. It rebuilt release 2.0 with the
+constraints that serve both grades and the ECO's hold repair with its new
+setting at its default, and both came out equal to run 55:
+
+.. code-block:: text
+
+   SIGNOFF PASS maladeta: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   project checks pass
+   PASS  frozen       9 of 9 items passed, 247 s
+   PASS  bench        18 of 18 items passed, 2662 s
+   PASS  gatesim      24 of 24 items passed, 4502 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS maladeta_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS release 2.0 rebuilt: the final DEF and netlist equal run 55's
+
+Its figures equal run 60's: setup +1.100 / +3.858 ns, hold +0.084 /
++0.063 ns, insertion 3.164 ns and skew 0.488 ns at the slow corner, 8,524
+um2 of hold cells, 37.69 mW, 0.339% of IR drop, coverage 99.1 / 94.2% and
+mutants 100 / 90% on the base, and ``runs/signoff.csv`` did not change. The
+project checks of the ECO's layout and the GDS comparison were still
+running when this record was written, so their verdicts are not recorded
+here. ``make ci`` was not timed alone on a clean clone after the change,
+because run 63 held the machine until the end of the work.

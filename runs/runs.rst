@@ -77,6 +77,7 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 60   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
 61   27       1,221.60   ECO 2, release  +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
 62   27       1,221.60   fast grade      -0.30     -1.86     +0.084                    53.0%  861,223      ``fast_grade.rst``
+63   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``fast_grade.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -134,3 +135,8 @@ group alone (``make fast-timing``). Its figures are at 7.233 ns. The
 bench's two grades are recorded in ``fast_grade_bench.rst``, and the ports
 in the router's timing sessions in ``port_timing.rst``; neither is a layout
 run.
+Run 63 is the ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of df7ef43, with the bench for either grade. It rebuilt release 2.0 equal
+to run 55, signed off both releases again (``SIGNOFF PASS maladeta: 29
+passed``, ``SIGNOFF PASS maladeta_eco2: 30 passed``, goals 13 of 13), and
+its figures equal run 60's.
