@@ -261,6 +261,9 @@ module gate_tracker (
   reg [2:0]  record_index;
   reg [7:0]  record_byte;
 
+  // Byte 6, bit 4 is alarm as it stands when the byte is taken. The
+  // sequence counts no A-scan and applies no configuration until the
+  // record's last byte has gone, so it is alarm after this firing's count.
   always @* begin
     case (record_index)
       3'd0: record_byte = {5'b00010, law};
@@ -269,7 +272,7 @@ module gate_tracker (
       3'd3: record_byte = surface_max;
       3'd4: record_byte = gate_foot_center;
       3'd5: record_byte = foot_max;
-      3'd6: record_byte = record_flags;
+      3'd6: record_byte = {record_flags[7:5], alarm, record_flags[3:0]};
       default: record_byte = foot_point;
     endcase
   end

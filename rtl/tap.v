@@ -38,7 +38,7 @@ module tap (
   localparam [3:0] IR_USER_LAW    = 4'b1001;
   localparam [3:0] IR_USER_STATUS = 4'b1010;
 
-  localparam [31:0] IDCODE = 32'h1A1D0001;
+  localparam [31:0] IDCODE = 32'h2A1D0001;
 
   reg  [3:0]  state;
   reg  [3:0]  state_next;

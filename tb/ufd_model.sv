@@ -314,6 +314,27 @@ package ufd_model;
     return s.loss >= steps;
   endfunction
 
+  // firing record, byte 6 (interface, Host port, Event records): [0] surface
+  // found, [1] foot found, [2] drop or framing error in the firing, [3]
+  // window start raised to m, [4] alarm after this firing, [7:5] 0. Bit 4 is
+  // alarm as the pin shows it once the firing's own A-scan has been counted,
+  // so for a firing of coupling_law it is alarm after that A-scan's count,
+  // and for any other law alarm as it stands; a change of the global fields
+  // acts in the gap before a firing, so it shows first in that firing's
+  // record. Releases 1.0 to 2.0 send 0 in bit 4; release 2.1 sends alarm.
+  function automatic logic [7:0] firing_flags(bit surface_found, bit foot_found, bit afe_error, bit raised,
+                                              bit alarm_after);
+    return {3'b000, alarm_after, raised, afe_error, foot_found, surface_found};
+  endfunction
+
+  // IDCODE (interface, Configuration and TAP): version in bits 31:28, 1 in
+  // releases 1.0 to 2.0 and 2 from release 2.1, part number 0xA1D0 in bits
+  // 27:12, manufacturer field 0 in bits 11:1 and bit 0 at 1
+  localparam logic [3:0] IDCODE_VERSION = 4'd2;
+  localparam logic [15:0] IDCODE_PART = 16'hA1D0;
+  localparam logic [10:0] IDCODE_MAKER = 11'd0;
+  localparam logic [31:0] IDCODE_CODE = {IDCODE_VERSION, IDCODE_PART, IDCODE_MAKER, 1'b1};
+
   // echoes
 
   typedef struct {
