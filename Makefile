@@ -236,7 +236,6 @@ signoff: layout
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # picture of the final layout
@@ -506,20 +505,16 @@ rtl-equivalence: $(NETLIST)
 	LIBS="$(CELL_LIBS)" NETLIST=$(NETLIST) CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
 	$(EQUIV) 2>&1 | tee $(BUILD)/equivalence_rtl/run.log
 
-# Each landing: the sign-off's quick checks of the base, of the ECO and of
-# the fast grade, and the flow through global placement with its
-# equivalence, early sign-off and floorplan check. The four run side by
-# side. Each bench build is mostly one compile on one core, of the bench's
+# Each landing: the sign-off's quick checks of each grade, and the flow
+# through global placement with its equivalence, early sign-off and
+# floorplan check. The three run side by side. Each bench build is mostly one compile on one core, of the bench's
 # initial block, so the other parts take cores that would stand idle.
-.PHONY: ci-function ci-eco2 ci-fast ci-flow
+.PHONY: ci-function ci-fast ci-flow
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-eco2 ci-fast ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-fast ci-flow
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-
-ci-eco2: eco2-sources
-	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
 
 ci-fast:
 	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-fast
@@ -731,7 +726,7 @@ project-checks-bad:
 include scripts/gating.mk
 include tests/bench/bench.mk
 include scripts/gds.mk
-include eco/eco2.mk
+include eco/eco.mk
 
 # Release 2.0's layout timed at the fast grade by the sign-off's timing
 # checks, then every setup end within 0.3 ns of failing at the slow corner,

@@ -114,7 +114,7 @@ extra_rules = true
 [[extra_bench]]
 top = "maladeta_checks_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
-plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear"]
+plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear", "+test=coupling_held", "+test=coupling_last"]
 
 # release 1.1: cells, workload power, outline and shift-mode hold. The
 # sign-off's cell area holds the spare cells, which may take 2% of the

@@ -3,7 +3,7 @@
 BENCH_OUT := build/extra_bench
 BENCH_TOP := maladeta_checks_tb
 BENCH_FILES := tb/ufd_model.sv tb/maladeta_tb.sv tests/bench/maladeta_checks_tb.sv
-BENCH_TESTS := workload dec4 resets idcode afe tables entries test_mode coupling_midseq coupling_clear
+BENCH_TESTS := workload dec4 resets idcode afe tables entries test_mode coupling_midseq coupling_clear coupling_held coupling_last
 BENCH_SIM = $(call GATE_SIM,$(BENCH_TOP)) $(GATE_MODELS)
 
 .PHONY: extra-bench extra-bench-bad
@@ -39,7 +39,7 @@ BENCH_BAD := $(BENCH_OUT)/bad
 BENCH_BAD_TEST := afe
 BENCH_BAD_COUPLING := coupling_gap coupling_copy clear_stays clear_in_sequence
 
-extra-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+extra-bench-bad: extra-bench-held-bad
 	rm -rf $(BENCH_BAD)
 	mkdir -p $(BENCH_BAD)/read_enable $(BENCH_BAD)/law_load $(addprefix $(BENCH_BAD)/,$(BENCH_BAD_COUPLING))
 	cp $(RTL) $(BENCH_BAD)/read_enable/
@@ -107,58 +107,47 @@ extra-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	grep -E '^BENCH (PASS|FAIL)' $(BENCH_BAD)/clear_in_sequence.log | tail -1
 	@echo "the extra bench failed on all six faulty copies of the RTL, as it must"
 
-# the extra bench on the ECO 2 sources, with ECO 2's patched bench inside;
-# by default the two cases that release 2.1 left untested, a write of the
-# global fields while a firing record is held back (coupling_held) and an
-# update after a sequence's last firing (coupling_last)
-BENCH_ECO2_OUT := build/extra_bench_eco2
-BENCH_ECO2_FILES = $(ECO2_SRC)/tb/ufd_model.sv $(ECO2_SRC)/tb/maladeta_tb.sv tests/bench/maladeta_checks_tb.sv
-BENCH_ECO2_TESTS := coupling_held coupling_last
+# One fault for each of coupling_held and coupling_last, in copies of the
+# RTL, run ahead of the six above. The sequencer applies the holding
+# configuration as soon as the acquisition has ended, while the firing
+# record still waits (apply_in_wait, for coupling_held). A sequence whose
+# last law is law 1 goes from that law's record straight to its status
+# record, as it does after law 7, so an update copied in law 1's A-scan is
+# applied only after the status record's snapshot (status_first, for
+# coupling_last). Each run must end in BENCH FAIL with the lines quoted.
+BENCH_HELD_BAD := $(BENCH_OUT)/bad_held
 
-.PHONY: extra-bench-eco2 extra-bench-eco2-bad
-extra-bench-eco2: eco2-sources $(SCRIPTS_OUT)/sg13g2_stdcell.v
-	@$(MAKE) --no-print-directory extra-bench RTL="$(ECO2_RTL)" BENCH_OUT=$(BENCH_ECO2_OUT) \
-	  BENCH_FILES="$(BENCH_ECO2_FILES)" BENCH_TESTS="$(BENCH_ECO2_TESTS)"
+.PHONY: extra-bench-held-bad
 
-# one fault for each of the two cases, in copies of the ECO 2 RTL: the
-# sequencer applies the holding configuration as soon as the acquisition
-# has ended, while the firing record still waits (apply_in_wait, for
-# coupling_held), and a sequence whose last law is law 1 goes from that
-# law's record straight to its status record, as it does after law 7, so
-# that an update copied in law 1's A-scan is applied only after the status
-# record's snapshot (status_first, for coupling_last). Each run must end in
-# BENCH FAIL with the lines quoted.
-BENCH_ECO2_BAD := $(BENCH_ECO2_OUT)/bad
+extra-bench-held-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	rm -rf $(BENCH_HELD_BAD)
+	mkdir -p $(BENCH_HELD_BAD)/apply_in_wait $(BENCH_HELD_BAD)/status_first
+	cp $(RTL) $(BENCH_HELD_BAD)/apply_in_wait/
+	cp $(RTL) $(BENCH_HELD_BAD)/status_first/
+	sed -i "/^        ACQUIRE: begin$$/a\          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_HELD_BAD)/apply_in_wait/sequencer.v
+	[ "$$(grep -cx "          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_HELD_BAD)/apply_in_wait/sequencer.v)" = 1 ]
+	sed -i "s/^            if (last_slot) begin$$/            if (last_slot | (cur_slot == 3'd1)) begin/" $(BENCH_HELD_BAD)/status_first/sequencer.v
+	[ "$$(grep -cF "if (last_slot | (cur_slot == 3'd1)) begin" $(BENCH_HELD_BAD)/status_first/sequencer.v)" = 1 ]
 
-extra-bench-eco2-bad: eco2-sources $(SCRIPTS_OUT)/sg13g2_stdcell.v
-	rm -rf $(BENCH_ECO2_BAD)
-	mkdir -p $(BENCH_ECO2_BAD)/apply_in_wait $(BENCH_ECO2_BAD)/status_first
-	cp $(ECO2_RTL) $(BENCH_ECO2_BAD)/apply_in_wait/
-	cp $(ECO2_RTL) $(BENCH_ECO2_BAD)/status_first/
-	sed -i "/^        ACQUIRE: begin$$/a\          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_ECO2_BAD)/apply_in_wait/sequencer.v
-	[ "$$(grep -cx "          if (acq_seen) cfg_apply <= 1'b1;" $(BENCH_ECO2_BAD)/apply_in_wait/sequencer.v)" = 1 ]
-	sed -i "s/^            if (last_slot) begin$$/            if (last_slot | (cur_slot == 3'd1)) begin/" $(BENCH_ECO2_BAD)/status_first/sequencer.v
-	[ "$$(grep -cF "if (last_slot | (cur_slot == 3'd1)) begin" $(BENCH_ECO2_BAD)/status_first/sequencer.v)" = 1 ]
-
-	$(BENCH_SIM) $(addprefix $(BENCH_ECO2_BAD)/apply_in_wait/,$(notdir $(RTL))) $(BENCH_ECO2_FILES) \
-	  +test=coupling_held > $(BENCH_ECO2_BAD)/apply_in_wait.log 2>&1 || true
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/apply_in_wait.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	$(BENCH_SIM) $(addprefix $(BENCH_HELD_BAD)/apply_in_wait/,$(notdir $(RTL))) $(BENCH_FILES) \
+	  +test=coupling_held > $(BENCH_HELD_BAD)/apply_in_wait.log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_HELD_BAD)/apply_in_wait.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
 	  echo "the extra bench passed a configuration applied while a firing record waits"; exit 1; fi
-	grep -m 1 'alarm changed while law 0.s record waited' $(BENCH_ECO2_BAD)/apply_in_wait.log
-	grep -m 1 'firing record law 0 step 3 byte 6 bit 4 (alarm after the firing) is 0, model 1' $(BENCH_ECO2_BAD)/apply_in_wait.log
-	grep -m 1 'firing records (law:alarm bit) 0:0 1:0, expected 0:1 1:0' $(BENCH_ECO2_BAD)/apply_in_wait.log
-	grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/apply_in_wait.log | tail -1
+	grep -m 1 'alarm changed while law 0.s record waited' $(BENCH_HELD_BAD)/apply_in_wait.log
+	grep -m 1 'firing record law 0 step 3 byte 6 bit 4 (alarm after the firing) is 0, model 1' $(BENCH_HELD_BAD)/apply_in_wait.log
+	grep -m 1 'firing records (law:alarm bit) 0:0 1:0, expected 0:1 1:0' $(BENCH_HELD_BAD)/apply_in_wait.log
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_HELD_BAD)/apply_in_wait.log | tail -1
 
-	$(BENCH_SIM) $(addprefix $(BENCH_ECO2_BAD)/status_first/,$(notdir $(RTL))) $(BENCH_ECO2_FILES) \
-	  +test=coupling_last > $(BENCH_ECO2_BAD)/status_first.log 2>&1 || true
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/status_first.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	$(BENCH_SIM) $(addprefix $(BENCH_HELD_BAD)/status_first/,$(notdir $(RTL))) $(BENCH_FILES) \
+	  +test=coupling_last > $(BENCH_HELD_BAD)/status_first.log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_HELD_BAD)/status_first.log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
 	  echo "the extra bench passed an update after the last firing applied after the status record"; exit 1; fi
-	grep -m 1 'status record step 2 coupling_lost 0, model 1' $(BENCH_ECO2_BAD)/status_first.log
-	grep -E '^BENCH (PASS|FAIL)' $(BENCH_ECO2_BAD)/status_first.log | tail -1
-	@echo "the extra bench failed on both faulty copies of the ECO 2 RTL, as it must"
+	grep -m 1 'status record step 2 coupling_lost 0, model 1' $(BENCH_HELD_BAD)/status_first.log
+	grep -E '^BENCH (PASS|FAIL)' $(BENCH_HELD_BAD)/status_first.log | tail -1
+	@echo "the extra bench failed on both faulty copies of the RTL, as it must"
 
-# Either grade. Every run of the main bench, ECO 2's patched
-# bench and the extra bench on the base and ECO 2 RTL, built with Verilator
+# Either grade. Every run of the main bench and the extra bench, built with
+# Verilator
 # as the sign-off's bench check builds them, at the standard grade's core
 # period and the fast grade's (tests/bench/grade_runs.py); the same at
 # release 2.1's bench (BENCH_BEFORE_REV, main's head when the work began),
@@ -171,7 +160,7 @@ BENCH_PERIOD_FAST := 7.233
 BENCH_FIGURES := runs/fast_grade_bench_figures.rst
 
 .PHONY: bench-grades bench-grades-before bench-figures bench-afe-apart
-bench-grades: eco2-sources
+bench-grades:
 	tests/bench/grade_runs.py $(BENCH_GRADES)/after --period $(BENCH_PERIOD_STANDARD) --period $(BENCH_PERIOD_FAST)
 
 bench-grades-before:

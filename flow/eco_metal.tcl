@@ -13,40 +13,21 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 }
 source $::env(EXTRACT_TCL)
 
-# The change, mapped by hand onto release 2.0's final netlist. Each entry is
-# a pin that changes net, with the net it had and the net it takes, or a
-# spare gate with the nets of its inputs and the pin it drives. A net is
-# named by a pin on it. The entries name cells of release 2.0, and the
-# script stops unless each pin is found on the net that the entry expects.
-#
-# Byte 6, bit 4: record_flags[4] is a kept register that holds 0, and the
-# AOI that selects it at index 6 takes alarm instead, from the net of
-# alarm's tree nearest to it.
-#
-# IDCODE version 2: bits 28 and 29 swap reset values. Their flops reset to 0
-# and bit 28's holds the complement, so bit 28's flop now holds the true
-# value and bit 29's the complement. Bit 28's next state, nor(capture,
-# flop 29), is unchanged by that; bits 27 and 29 take a nor of capture and
-# the flop ahead, in place of an AND with not-capture.
-set rewired {
-  {u_core/u_gate_tracker/_0962_ A2
-   {u_core/u_gate_tracker/record_flags\[4\]$_DFF_PN0_ Q}
-   {u_core/u_gate_tracker/alarm$_DFF_PN0_ Q}}
-}
-set gates {
-  {sg13g2_nor2_1
-   {A {u_core/u_tap/_203_ B} B {u_core/u_tap/idcode_shift\[30\]$_DFF_PN0_ Q}}
-   {u_core/u_tap/idcode_shift\[29\]$_DFF_PN0_ D} {u_core/u_tap/_204_ X}}
-  {sg13g2_nor2_1
-   {A {u_core/u_tap/_203_ B} B {u_core/u_tap/idcode_shift\[28\]$_DFF_PN1_ Q}}
-   {u_core/u_tap/idcode_shift\[27\]$_DFF_PN1_ D} {u_core/u_tap/_202_ X}}
-}
-
-# Bits 28 and 29 change polarity, so nothing but the logic above and the
-# scan links may read their flops.
-set swapped {
-  {u_core/u_tap/idcode_shift\[28\]$_DFF_PN1_ {u_core/u_tap/_202_}}
-  {u_core/u_tap/idcode_shift\[29\]$_DFF_PN0_ {u_core/u_tap/_203_}}
+# The change, mapped by hand onto the frozen layout's netlist, is read from
+# the file that ECO_CHANGE names. It sets three lists. Each entry of
+# rewired is a pin that changes net, with a pin on the net it had and a pin
+# on the net it takes. Each entry of gates is a spare's master, the nets of
+# its inputs, the pin it drives and the pin that drove that before. Each
+# entry of swapped is a flop whose polarity changes, with the cells that may
+# still read it. The script stops unless each pin is found where the entry
+# expects it. The time step runs without a change.
+set rewired {}
+set gates {}
+set swapped {}
+if {[info exists ::env(ECO_CHANGE)] && $::env(ECO_CHANGE) ne ""} {
+  source $::env(ECO_CHANGE)
+} elseif {$::env(ECO_STEP) ne "time"} {
+  utl::error FLW 938 "ECO_CHANGE names no change"
 }
 
 proc find_iterm {inst_name pin} {
@@ -282,7 +263,7 @@ switch $::env(ECO_STEP) {
     }
     utl::info FLW 932 "[dict size $::touched] nets to route again: [join [dict keys $::touched] {, }]"
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco2_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt -verbose 1
     if {[check_antennas]} {
       utl::error FLW 933 "antenna violations after the incremental route"
     }

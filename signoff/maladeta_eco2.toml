@@ -1,168 +1,0 @@
-include = "signoff/maladeta.limits.toml"
-name = "maladeta_eco2"
-design = "eco/eco2_design.json"
-patience = 3
-
-[vars]
-layout = "build/eco2"
-
-[files]
-synth = "$layout/synth/maladeta.v"
-odb = "$layout/final/maladeta.odb"
-gds = "$layout/final/maladeta.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["enc_a", "enc_b"]
-to = ["u_core.u_sequencer.u_sync_encoder.meta"]
-reason = "the encoder has no clock on the board"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "trst_n"]
-modes = ["func"]
-reason = "each domain's reset is asserted at once and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_afe_rx0.running", "u_core.u_afe_rx1.running", "u_core.u_clock_reset.u_reset_core.sync"]
-modes = ["func"]
-reason = "the core's reset and its start of an AFE stream clear the synchronizers that cross back, so no stale flag survives a restart"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_afe_rx0.write_gray", "u_core.u_afe_rx0.read_gray", "u_core.u_afe_rx1.write_gray", "u_core.u_afe_rx1.read_gray"]
-reason = "Gray-coded FIFO pointers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_afe_rx0.drop_toggle", "u_core.u_afe_rx0.error_toggle", "u_core.u_afe_rx1.drop_toggle", "u_core.u_afe_rx1.error_toggle"]
-reason = "event toggles, one change per AFE frame at most"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_config_ring.cfg_req", "u_core.u_config_ring.cfg_ack", "u_core.u_config_ring.law_req", "u_core.u_config_ring.law_ack", "u_core.u_config_ring.snap_req", "u_core.u_config_ring.snap_ack", "u_core.u_config_ring.hold_ready"]
-reason = "four-phase handshakes between the TAP and the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_afe_rx0.frames", "u_core.u_afe_rx1.frames"]
-to = ["u_core.u_delay_line.pair_data"]
-reason = "FIFO words, read only below the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_config_ring.update_law", "u_core.u_config_ring.update_global", "u_core.u_config_ring.law_addr", "u_core.u_config_ring.law_data"]
-reason = "held by the TAP from its request until the core's acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_config_ring.snap_hold", "u_core.u_config_ring.law_refused_core"]
-reason = "held by the core from its request until the TAP's acknowledge"
-
-[power]
-mode = "func"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-# The board's 8 pF load lies above the output pads' Liberty limits, whose
-# delay tables reach it.
-[[timing.macro_pin]]
-name = ["u_pad_*.u_pad/pad"]
-reason = "the 8 pF board load of the specification is above the pad cells' capacitance and slew limits, inside their delay tables"
-
-# the kit's extra rules too, which a run of this size leaves out unasked
-[decks]
-extra_rules = true
-
-# RAM enables and law loads
-[[extra_bench]]
-top = "maladeta_checks_tb"
-files = ["build/eco2/src/tb/ufd_model.sv", "build/eco2/src/tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb.sv"]
-plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear", "+test=coupling_held", "+test=coupling_last"]
-
-# ECO 2 rewires release 2.0's final layout in Metal1 to Metal5 alone
-[frozen]
-start = "build/flow/final/maladeta.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
-except = ["u_core.u_gate_tracker.fire_rec_byte[4]", "u_core.u_tap.idcode_shift[27]", "u_core.u_tap.idcode_shift[29]"]
-reason = "byte 6 bit 4 of the firing record is alarm, so fire_rec_byte[4] loads alarm at record index 6 through the AOI22 that selected record_flags[4], a flop that holds 0; IDCODE version 2 swaps the reset values of idcode_shift[28] and [29], whose flops reset to 0, so bit 28's flop now holds the true value and bit 29's the complement, and bits 27 and 29 take the NOR of capture and the flop ahead on two spare NOR2 gates in place of an AND with not-capture; bit 28's next state is unchanged in its flop's new polarity"
-
-# release 1.1: cells, workload power, outline and shift-mode hold. The
-# sign-off's cell area holds the spare cells, which may take 2% of the
-# function's 860,000 um2 at most; the utilization check holds the function's
-# own area to 860,000 um2 and the spares to their share.
-[[goal]]
-figure = "cell_area_um2"
-max = 877200
-
-[[goal]]
-figure = "power_mw"
-max = 39.6
-
-[[goal]]
-figure = "die_area_um2"
-min = 6523776
-max = 6523776
-
-[[goal]]
-figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.05
-
-# the ECO's own: no cell added, removed, moved or resized, and at most 1% of
-# the 42,605 signal nets of release 2.0 routed again
-[[goal]]
-figure = "nets_rerouted"
-max = 426
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
