@@ -59,7 +59,12 @@ The sample rate is one sixth of the core clock, 19.2 MSPS per element in
 the standard grade and 23.04 MSPS in the fast grade. A sample period is six
 core cycles.
 
-Nothing on the die selects the grade. Every rule of this document that is
+Nothing on the die selects the grade. The grade is a bin given at
+production test, where a die that meets the fast grade's periods is marked
+fast, and no register holds it. The IDCODE is the same in both grades
+(section Configuration and TAP), so a board tells the grades apart by the
+package marking, and software that needs the grade takes it from the
+board's own configuration. Every rule of this document that is
 stated in core cycles holds in both grades, and so does every port budget
 stated in ns: the AFE data window, the host's setup and hold, 40% of the
 ``tck`` period at the TAP pins and 40% of the shift period at the scan
@@ -934,7 +939,9 @@ rising edges of ``tck`` after ``trst_n`` rises.
 IDCODE's bits 31:28 are the version, 27:12 the part number ``0xA1D0`` and
 11:1 the manufacturer field, with bit 0 at 1. The version is 1
 (``0x1A1D0001``) in releases 1.0 to 2.0 and 2 (``0x2A1D0001``) from release
-2.1, so software tells the two apart by it. The data register captures the
+2.1, so software tells the two apart by it. The version names the function
+at the registers. Release 3.0 keeps version 2 in both grades, since its
+function is release 2.1's and the grade is not known on the die. The data register captures the
 code in Capture-DR, and ``trst_n`` also loads it.
 
 Data registers shift from ``tdi`` toward ``tdo``, bit 0 first out. After a

@@ -45,7 +45,7 @@ minutes.
 Item              Name
 ================  ====================================================
 level             ``maladeta``, also its sign-off configuration
-ECO 2             sign-off configuration ``maladeta_eco2``
+ECO 2             sign-off configuration ``maladeta_eco2`` (release 2.1)
 fast grade        sign-off configuration ``maladeta_fast``
 top module        ``maladeta``, pad ring and scan multiplexers
 core              ``ufd_core``, instance ``u_core``
@@ -1077,8 +1077,12 @@ and the base-layer fill stay as release 2.0 drew them, and the new logic
 comes from the spare islands, joined in Metal1 to Metal5. The RTL, the
 testbench, the constraints and the flow of release 2.0 stay as they are and
 still build and sign off that release. ``eco/eco2_rtl.patch`` and
-``eco/eco2_tb.patch`` hold the RTL, model and bench changes, which
-``make`` applies to a copy in ``build/eco2/src``.
+``eco/eco2_tb.patch`` held the RTL, model and bench changes, which
+``make`` applied to a copy in ``build/eco2/src``. Commit 95407ee holds them
+with the ECO's make include and sign-off configuration. From release 3.0 on,
+the patches are folded into ``rtl/`` and ``tb/`` and the ECO's own files
+have left main. Its script, ``flow/eco_metal.tcl``, now reads the change
+from a pin list, so that it serves a metal-only ECO on release 3.0.
 
 The RTL change touches two registers' next state:
 
@@ -1483,34 +1487,23 @@ repaired at 7.233 ns, so they are estimates.
      - Fix
      - Cost
      - Gain (ns)
-   * - run table merge select to
-     - The merge select is registered as one-hot
-     - none in
+   * - run table merge select to ``bus``, -0.300 ns, 3 ends
+     - The merge select is registered as one-hot copies, one for each
+       quarter of the bus (duplicated registers kept by synthesis), so no
+       gate drives the whole bus through a tree. Placement keeps
+       ``merge_set`` and ``bus`` in the run table's region.
+     - none in latency, about 100 registers
      - 1.3
-   * - ``bus``, -0.300 ns, 3 ends
-     - copies, one for each quarter of the bus (duplicated registers kept by synthesis), so no gate drives the whole bus through a tree. Placement keeps ``merge_set`` and ``bus`` in the run table's region.
-     - latency, about 100 registers
-     - -
-   * - run table ``ind_word`` to
-     - A register stage at the history unit's
-     - 1 cycle on the
-     - 1.1
-   * - history ``lane_marks``,
-     - input takes the indication word across the
-     - indication
-     - to 1.4
-   * - -0.219 ns, 8 ends
-     - 659 um, and the mark logic starts from it.
-     - path, none on the A-scan
-     - -
-   * - ``tvg`` gain multiplier,
-     - The product's final carry moves into the
-     - 1 cycle of
+   * - run table ``ind_word`` to history ``lane_marks``, -0.219 ns, 8 ends
+     - A register stage at the history unit's input takes the indication
+       word across the 659 um, and the mark logic starts from it.
+     - 1 cycle on the indication path, none on the A-scan
+     - 1.1 to 1.4
+   * - ``tvg`` gain multiplier, -0.114 ns, 4 ends
+     - The product's final carry moves into the next stage, so the
+       multiply takes 4 cycles instead of 3.
+     - 1 cycle of A-scan latency (18 of 24 to 19)
      - 1.5
-   * - -0.114 ns, 4 ends
-     - next stage, so the multiply takes 4 cycles instead of 3.
-     - A-scan latency (18 of 24 to 19)
-     - -
    * - clock latency, every group
      - The levelling target is set by the core's own branches and not by history bank 2's capture branch. Launch and capture branches of these groups are levelled to within 0.1 ns, with the SRAM taps kept early as section SRAM reads at 138.24 MHz bounds them.
      - none
