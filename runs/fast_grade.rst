@@ -190,8 +190,11 @@ setting at its default, and both came out equal to run 55:
 Its figures equal run 60's: setup +1.100 / +3.858 ns, hold +0.084 /
 +0.063 ns, insertion 3.164 ns and skew 0.488 ns at the slow corner, 8,524
 um2 of hold cells, 37.69 mW, 0.339% of IR drop, coverage 99.1 / 94.2% and
-mutants 100 / 90% on the base, and ``runs/signoff.csv`` did not change. The
-project checks of the ECO's layout and the GDS comparison were still
-running when this record was written, so their verdicts are not recorded
-here. ``make ci`` was not timed alone on a clean clone after the change,
-because run 63 held the machine until the end of the work.
+mutants 100 / 90% on the base, and ``runs/signoff.csv`` did not change.
+The project checks of the ECO's layout were read back from the run's log
+later: every one passed, with the same figures as run 60's, and the log ends
+``project checks pass``. The GDS comparison that follows them had read both
+files when the run was stopped, and printed no verdict (run record Release
+2.1, section Run 63). ``make ci`` was not timed alone on a clean clone
+after the change, because run 63 held the machine until the end of the
+work.

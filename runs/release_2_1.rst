@@ -328,3 +328,25 @@ What is open
 * CI was timed once after the change, with a low-priority DRC run on the
   machine, and once before it while other runs shared the machine.
 * signoff/pending is empty, and no goal of the ECO was missed.
+
+Run 63
+------
+
+Run 63 rebuilt and signed off both releases again from a clean checkout of
+df7ef43 (run record Fast grade gap, section Both releases signed off
+again). Its log gives these verdicts on the ECO's layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS maladeta_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS release 2.0 rebuilt: the final DEF and netlist equal run 55's
+   PASS clock report slow: core_clk insertion 3.164 ns (limit 3.5), skew 0.488 ns (limit 0.6) ...
+   PASS hold buffer area: 1.00% of the function's cell area (limit 8%), 799 buffers, 8524 um2 (limit 16000) of 848276 um2
+   PASS cell area: function 848276 um2 (limit 860000), spares 12948 um2 in 1138 cells, 1.53% of the function's (limit 2%)
+   PASS equivalence of the final netlist with the RTL
+   project checks pass
+   reference build/flow/final/maladeta.gds, top maladeta, 399 cells
+   new build/eco2/final/maladeta.gds, top maladeta, 399 cells
+
+The GDS comparison had read both files when the run was stopped, and gave
+no verdict. Run 60's comparison passed.
