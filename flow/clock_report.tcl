@@ -81,7 +81,8 @@ puts $report ""
 puts $report [format "%-10s %-9s %6s %8s %8s %8s %9s" clock sinks count "min ns" "max ns" "mean ns" "internal"]
 
 set core_ends {}
-foreach {clock port half} {core_clk clk 4.34 afe0_clk afe0_clk 13.02 afe1_clk afe1_clk 13.02 tck tck 50.0} {
+foreach {clock port} {core_clk clk afe0_clk afe0_clk afe1_clk afe1_clk tck tck} {
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set root [pad_output $port]
   if {$clock ne "core_clk"} {
     foreach iterm [$root getITerms] {

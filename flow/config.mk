@@ -77,6 +77,10 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 0.1
+# The router's sessions read setup up to 0.1 ns better than sign-off at the
+# ports (run record Port timing in the router's sessions), so every repair
+# aims that much above zero.
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -221,7 +221,12 @@ foreach tap $::clock_taps {
     lappend core_taps $tap
   }
 }
-set port_halves {afe0_clk 13.02 afe1_clk 13.02 tck 50.0}
+# half periods from the constraints, which follow the grade
+set port_halves {}
+foreach clock {afe0_clk afe1_clk tck} {
+  dict set port_halves $clock [expr {[get_property [get_clocks $clock] period] / 2.0}]
+}
+set ::core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 foreach share {0.6 0.8 1.0} {
   dict for {port taps} $port_groups {
     lassign [level_clock $taps [dict get $port_halves $port] $share] latency added
@@ -239,7 +244,7 @@ proc shift_latency {tap} {
   set latest 0.0
   foreach kind {registers gates} {
     if {[dict get $tap $kind] ne "NULL"} {
-      set latest [expr {max($latest, [latest_behind [dict get $tap $kind] 4.34])}]
+      set latest [expr {max($latest, [latest_behind [dict get $tap $kind] $::core_half])}]
     }
   }
   return $latest
@@ -278,7 +283,7 @@ set_case_analysis 0 [get_ports test_mode]
 utl::info FLW 856 "test clock domains at [format %.3f $latest_domain] ns at most in the shift mode, AFE domains at [format %.3f $latest_afe] ns"
 
 foreach share {0.6 0.8 1.0} {
-  lassign [level_clock $core_taps 4.34 $share [expr {$latest_afe - 0.15}]] core_latency added
+  lassign [level_clock $core_taps $::core_half $share [expr {$latest_afe - 0.15}]] core_latency added
   utl::info FLW 845 "core_clk at [format %.3f $core_latency] ns, $added delay cells for [format %.0f [expr {100 * $share}]]%"
   estimate_parasitics -placement
 }
@@ -344,18 +349,53 @@ proc level_leaves {taps half_period target} {
 }
 
 foreach share {0.8 1.0} {
-  set added [level_leaves $core_taps 4.34 [expr {$core_latency - (1.0 - $share) * 0.5}]]
+  set added [level_leaves $core_taps $::core_half [expr {$core_latency - (1.0 - $share) * 0.5}]]
   utl::info FLW 848 "core_clk last drivers: $added delay cells"
   estimate_parasitics -placement
 }
 
-# SRAM clock pins ahead of the registers by their internal latency
+# Each SRAM clock pin must come at least its internal latency L and at most
+# L + 0.6 ns before the leaves of the registers that capture its outputs,
+# so that the skew only lengthens the read at the fast grade. The pin is
+# aimed at the middle of that window, over the earliest and latest capture
+# leaf of the macros on its tap.
+proc capture_leaves {macro} {
+  set cell [get_cells [string map {[ \\[ ] \\]} [$macro getName]]]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set leaves {}
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+      if {[get_property $pin is_register_clock]} {
+        lappend leaves $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+set windows {}
+foreach tap $::sram_taps {
+  set latencies {}
+  foreach iterm [loads_of [dict get $tap net]] {
+    foreach leaf [capture_leaves [$iterm getInst]] {
+      lappend latencies [expr {fmod([get_property $leaf arrival_max_rise], $::core_half)}]
+    }
+  }
+  if {![llength $latencies]} {
+    utl::error FLW 866 "no register captures the outputs of [dict get $tap name]'s SRAMs"
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  dict set windows [dict get $tap name] [expr {($low + $high) / 2.0 - [dict get $::sram_latency [dict get $tap type]] - 0.3}]
+  utl::info FLW 867 "[dict get $tap name]: [llength $latencies] capture leaves at [format %.3f $low] to [format %.3f $high] ns"
+}
+
 foreach share {0.7 1.0} {
   foreach tap $::sram_taps {
     set pin [lindex [loads_of [dict get $tap net]] 0]
-    set early [expr {$core_latency - [dict get $::sram_latency [dict get $tap type]] - [latency_of $pin 4.34]}]
-    set added [add_delay [dict create kind net net [get_nets [[dict get $tap net] getName]]] [expr {$share * $early}] sram]
-    utl::info FLW 847 "[dict get $tap name] [format %.3f $early] ns early, $added delay cells"
+    set missing [expr {[dict get $windows [dict get $tap name]] - [latency_of $pin $::core_half]}]
+    set added [add_delay [dict create kind net net [get_nets [[dict get $tap net] getName]]] [expr {$share * $missing}] sram]
+    utl::info FLW 847 "[dict get $tap name] [format %.3f $missing] ns before its aim, $added delay cells"
   }
   estimate_parasitics -placement
 }
