@@ -106,6 +106,53 @@ proc into_resets_or_blocks {net} {
   return 0
 }
 
+# History capture registers beside their bank. Each bank's capture
+# registers and their clock gate go to the median place of the bank's
+# registers, where those that lie more than 150 um from it are moved too.
+# Left where their loads pull them, a few registers and the gate sat up to
+# 690 um from the SRAM, and that one branch set the levelling target of the
+# whole core clock.
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+proc median {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+set banks {}
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_core/u_history/bank\[(\d)\]\.captured\[} [plain_name $inst] -> bank]
+      && [[$inst getMaster] isSequential]} {
+    dict lappend banks $bank $inst
+  } elseif {[regexp {^u_core/u_history/bank\[(\d)\]\.u_capture_gate\.} [plain_name $inst] -> bank]
+            && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    dict set gates $bank $inst
+  }
+}
+if {[dict size $banks] != 4 || [dict size $gates] != 4} {
+  utl::error FLW 863 "[dict size $banks] history banks with capture registers and [dict size $gates] capture gates, expected 4"
+}
+dict for {bank registers} $banks {
+  set places [lmap inst $registers {$inst getLocation}]
+  set x [median [lmap place $places {lindex $place 0}]]
+  set y [median [lmap place $places {lindex $place 1}]]
+  set moved 0
+  foreach inst $registers place $places {
+    lassign $place px py
+    if {[ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]] > 150} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  set gate [dict get $gates $bank]
+  lassign [$gate getLocation] gx gy
+  $gate setLocation $x $y
+  utl::info FLW 864 "history bank $bank: [llength $registers] capture registers about ([format %.0f [ord::dbu_to_microns $x]], [format %.0f [ord::dbu_to_microns $y]]) um, $moved moved there, gate moved [format %.0f [ord::dbu_to_microns [expr {abs($gx - $x) + abs($gy - $y)}]]] um"
+}
+estimate_parasitics -placement
+
 # nets over the fanout limit, other than clocks, before any repair
 set ::fanout_limit 8
 set fanout_drivers {}
@@ -130,6 +177,79 @@ foreach net [[ord::get_db_block] getNets] {
     lappend fanout_drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
   }
 }
+
+# A gate of unit drive gets no buffer tree below it. It is sized up where
+# its family has a stronger cell, and copied otherwise, each copy taking at
+# most 8 of the loads that lie nearest together. Copies share the inputs,
+# so any tree goes above them, on the nets that have the stronger drivers.
+proc stronger {master} {
+  if {![regexp {^(.*)_1$} [$master getName] -> stem]} {
+    return NULL
+  }
+  foreach size {2 4} {
+    set found [[ord::get_db] findMaster ${stem}_$size]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+set sized 0
+set copied 0
+set copies 0
+foreach item $fanout_drivers {
+  set inst [[ord::get_db_block] findInst [lindex $item 0]]
+  set master [$inst getMaster]
+  if {![regexp {_1$} [$master getName]]} {
+    continue
+  }
+  set bigger [stronger $master]
+  if {$bigger ne "NULL"} {
+    $inst swapMaster $bigger
+    incr sized
+    continue
+  }
+  if {[$master isSequential]} {
+    continue
+  }
+  set output [$inst findITerm [lindex $item 1]]
+  set net [$output getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend items [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  set groups [expr {([llength $items] + $::fanout_limit - 1) / $::fanout_limit}]
+  set index 0
+  foreach group [lrange [bisect $items $groups] 1 end] {
+    incr index
+    set name "[$inst getName]_copy$index"
+    set copy [odb::dbInst_create [ord::get_db_block] $master $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    [$copy findITerm [lindex $item 1]] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  incr copied
+}
+utl::info FLW 865 "unit-drive fanout drivers: $sized sized up, $copied copied into $copies more cells"
+estimate_parasitics -placement
 
 repair_design
 

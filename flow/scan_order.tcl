@@ -334,20 +334,27 @@ proc gate_scan_inputs {ports} {
   set and2 [[ord::get_db] findMaster sg13g2_and2_1]
   set chain 0
   foreach port $ports {
+    # setup repair may have rebuffered the pad's net with inverter pairs
     set heads {}
-    set queue [list [[order_pad_output $port] getNet]]
+    set queue [list [list [[order_pad_output $port] getNet] 0]]
     while {[llength $queue]} {
-      set net [lindex $queue 0]
+      lassign [lindex $queue 0] net inverted
       set queue [lrange $queue 1 end]
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend heads $iterm
-        } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
-          lappend queue [[$inst findITerm X] getNet]
+          if {$inverted} {
+            utl::error FLW 876 "scan input $port reaches [$inst getName] inverted"
+          }
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+          lappend queue [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+          lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         }
       }
     }
