@@ -25,6 +25,10 @@ SLOW_LIBS := $(CELL_LIBS) $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
 STAMPS := $(BUILD)/stamps
 
+# The layout is repaired at the fast grade's periods, which bound the
+# standard grade's, and signed off at both.
+FLOW_GRADE := fast
+
 # A stamp is rewritten only when the hash of its inputs and settings changes,
 # so each stage reruns on a change of content and never on a date alone.
 define stamp
@@ -43,13 +47,13 @@ NETLIST := $(SYNTH_OUT)/$(TOP).v
 synth: $(NETLIST) $(SYNTH_OUT)/units.txt
 
 $(STAMPS)/$(notdir $(SYNTH_OUT)): $(RTL) $(SYNTH_SCRIPT) constraints/func.sdc FORCE
-	$(call stamp,$(SYNTH_VERSION) $(THREADS) $(UNITS) $(RUN_TABLE_ENTRIES))
+	$(call stamp,$(SYNTH_VERSION) $(THREADS) $(UNITS) $(RUN_TABLE_ENTRIES) $(FLOW_GRADE))
 
 $(NETLIST): $(STAMPS)/$(notdir $(SYNTH_OUT))
 	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT)
 	SYNTH_DIR=$(SYNTH_OUT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL)" SYNTH_CORE=$(CORE) SYNTH_CORE_INSTANCE=$(CORE_INSTANCE) SYNTH_UNITS="$(UNITS)" \
-	SYNTH_CORE_PARAMS="RUN_TABLE_ENTRIES=$(RUN_TABLE_ENTRIES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_CORE_PARAMS="RUN_TABLE_ENTRIES=$(RUN_TABLE_ENTRIES)" SYNTH_SDC=constraints/func.sdc GRADE=$(FLOW_GRADE) \
 	/usr/bin/time -f 'synthesis: %e s, %M kB' $(SYNTH) 2>&1 | tee $(SYNTH_OUT)/synth.log
 
 # cells by unit, buffers aside
@@ -64,7 +68,7 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
 CORE_WIDTH ?= $(shell sed -n 's/^CORE_WIDTH ?= *//p' flow/config.mk)
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW = GRADE=$(FLOW_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) PROJECT_DIR=$(CURDIR) SYNTH_NETLIST=$(CURDIR)/$(NETLIST) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
 # the router's layer settings are kept in the floorplan's database, and
@@ -75,7 +79,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/pad_list.tcl flow/pads.tcl flow/macros.
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) $(FLOORPLAN_SCRIPTS) constraints/func.sdc FORCE
-	$(call stamp,$(PNR_VERSION) $(THREADS) $(CORE_WIDTH))
+	$(call stamp,$(PNR_VERSION) $(THREADS) $(CORE_WIDTH) $(FLOW_GRADE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS)
@@ -101,7 +105,7 @@ $(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb flow/export.tcl
 
 $(PLACED)/timing.rpt: $(RESULTS)/3_3_place_gp.odb flow/report_timing.tcl constraints/func.sdc
 	mkdir -p $(PLACED)
-	PLACED_DB=$< REPORT=$@ LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLACED_DB=$< REPORT=$@ LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/func.sdc GRADE=$(FLOW_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_EXE) -exit flow/report_timing.tcl 2>&1 | tee $(PLACED)/timing.log
 
 # clock tree from the trunk, levelling and repair after it
@@ -124,7 +128,7 @@ $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def:
 # insertion and skew by sink type, one corner at a time
 $(BUILD)/cts/clock_%.rpt: $(RESULTS)/4_cts.odb flow/clock_report.tcl constraints/func.sdc
 	mkdir -p $(@D)
-	LAYOUT_DB=$< REPORT=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*)" SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYOUT_DB=$< REPORT=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*)" SDC_FILE=constraints/func.sdc GRADE=$(FLOW_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_EXE) -exit flow/clock_report.tcl 2>&1 | tee $(@:.rpt=.log)
 	cat $@
 
@@ -160,13 +164,21 @@ eco: $(ECO_RESULTS)/5_route.odb
 # functional mode, plus the gap to sign-off measured in run 52: its last
 # round read the worst shift-mode hold at +0.110 ns, and sign-off at
 # +0.092 ns. The two mending rounds, after the routes are redone, catch the
-# ends that the new cells' wires left under the margins. The tester inputs
-# keep 0.05 ns more until a run gives their own gap.
+# ends that the new cells' wires left under the margins. The port nets are
+# read with their pins alone, as sign-off reads them. The tester inputs then
+# keep 0.05 ns more, because the extraction here stays at nominal
+# capacitance where sign-off takes 0.88 of it at the fast corner, which
+# shortens their paths: a session with sign-off's scale read every port
+# within 0.046 ns of sign-off at the fast corner (run record Port timing in
+# the router's sessions). At the slow corner the same scale moved port setup
+# by up to 0.18 ns. The 0.1 ns setup margin of the flow settings covers that
+# except at tdo, which reads 0.148 ns better here than at sign-off and keeps
+# over 1 ns there; irq reads 0.179 ns worse here, on the safe side.
 ECO = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
 ECO_SHIFT_MARGIN := 0.07
 ECO_FUNC_MARGIN := 0.02
 ECO_INPUT_MARGIN := 0.05
-ECO_PAD_NETS := extracted
+ECO_PAD_NETS := cleared
 export ECO_PAD_NETS
 
 $(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
@@ -226,16 +238,31 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds
 
 layout: cts route eco gds
 
-# every stage, the whole sign-off on the final layout, then the project's
-# checks; both always run, and the target fails if either failed
+# every stage, then for each grade the whole sign-off on the final layout
+# and the project's checks; all run, and the target fails if any failed
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FAST_OUT := build/signoff/$(TOP)_fast
 SIGNOFF_FLAGS ?=
+FAST_CHECKS = GRADE=fast $(MAKE) --no-print-directory project-checks SIGNOFF_OUT=$(SIGNOFF_FAST_OUT) \
+  SIGNOFF_REPORT=$(SIGNOFF_FAST_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_FAST_OUT)/parasitics SCRIPTS_OUT=build/scripts_fast
 
-.PHONY: signoff final-image
+.PHONY: signoff signoff-standard signoff-fast final-image
 signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-standard || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	exit $$status
+
+signoff-standard:
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
+
+signoff-fast:
+	@status=0; \
+	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT) || status=1; \
+	$(FAST_CHECKS) || status=1; \
 	exit $$status
 
 # picture of the final layout

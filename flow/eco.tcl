@@ -65,8 +65,9 @@ global_route -start_incremental
 
 eco_slack
 
-# The tester inputs' hold at the fast corner read up to 0.18 ns better
-# here than at sign-off, so those paths get more margin than the rest.
+# Sign-off takes 0.88 of this extraction's capacitance at the fast corner,
+# so the tester inputs' hold reads up to 0.05 ns better here, and those
+# paths get more margin than the rest.
 if {[info exists ::env(ECO_INPUT_MARGIN)]} {
   set tester_inputs [all_inputs -no_clocks]
   set_input_delay -clock [get_clocks scan_clk] -min [expr {-$::env(ECO_INPUT_MARGIN)}] $tester_inputs

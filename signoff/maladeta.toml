@@ -128,9 +128,11 @@ max = 877200
 figure = "power_mw"
 max = 39.6
 
+# the die of releases 2.0 and 2.1, kept by the respin
 [[goal]]
 figure = "die_area_um2"
-max = 6586674
+min = 6523776
+max = 6523776
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
