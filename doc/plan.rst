@@ -1529,3 +1529,46 @@ slack at the pads is the sign-off's (run record Port timing in the
 router's sessions). The respin closes with a margin of at least 0.1 ns on
 the flow's own slow-corner reading, the gap between the router's session
 and sign-off that that record measured on the ports.
+
+Clock plan and repair rule of the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin keeps release 2.0's trunk, taps and levelling, and changes three
+things in the flow. Each is made by the flow's own scripts, so that every
+layout of the respin gets it.
+
+History capture registers. Each history bank captures its SRAM's 64 output
+bits in 64 registers behind one clock gate. After global placement, the
+median place of a bank's capture registers is taken, and every capture
+register more than 150 um from it is moved there, with the bank's gate. The
+detailed placement then legalizes them. In release 2.0, bank 2's gate stood
+690 um from its SRAM and five of its registers 565 um south of it, so its
+branch took seven stages below the gate and set the levelling target of the
+whole core.
+
+SRAM taps. Each SRAM clock pin must come at least the macro's internal
+latency ``L`` and at most ``L`` + 0.6 ns before the clock pin of every
+register that captures its outputs (section SRAM reads at 138.24 MHz). The
+capture registers of a tap's macros are found through the outputs' fanout.
+After levelling, the tap is delayed until its pin comes ``L`` + 0.3 ns
+before the middle of its capture leaves' spread, which meets both sides as
+long as that spread stays under 0.6 ns. The clock report by SRAM type fails
+any SRAM whose pin lies outside the window at any corner.
+
+Fanout repair. A net over the fanout limit of 8 whose driver has unit drive
+gets no buffer tree below that driver. Before the repair, the driver is
+sized up to the next cell of its family (``_2``, else ``_4``), and a
+combinational cell whose family has no stronger cell is copied, each copy
+taking at most 8 of the loads that lie nearest together. The copies share
+the inputs, so any tree goes above them. Flip-flops are sized, never
+copied. The buffers that remain above the least count are reported by
+cause.
+
+The flow repairs at the fast grade's periods (7.233 ns core), since every
+path that meets them meets the standard grade's. Setup repair keeps
+0.1 ns of margin at every stage (``SETUP_SLACK_MARGIN``), which covers the
+gap between the router's sessions and sign-off at the ports, except at
+``tdo``, which keeps over 1 ns at sign-off. The hold repair on the routed
+database reads the port nets with their pins alone, as sign-off does, and
+keeps 0.05 ns more at the tester inputs, whose hold reads up to 0.046 ns
+better in the router's extraction than at sign-off.
