@@ -7,6 +7,9 @@ set hold_limit 0.0
 # shift mode: every domain's registers within this of the core's, at the
 # fast corner
 set domain_limit 0.15
+# each SRAM's capture leaves must come L to L + tap_window after its clock
+# pin, L being its internal latency at the corner
+set tap_window 0.6
 
 # clock and data slew at which an SRAM's internal latency is read
 set sram_slew 0.107
@@ -248,32 +251,79 @@ proc path_groups {side} {
   return $rows
 }
 
-# Sinks by clock and by cell type. A sink clocked on the falling edge of its
-# clock sees its rising edge after its falling one, and half a period is
-# taken off its arrival.
+# A sink clocked on the falling edge of its clock sees its rising edge after
+# its falling one, and half a period is taken off its arrival.
+proc leaf_arrival {pin clock} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  if {$rise > $fall} {
+    return [expr {$rise - [get_property $clock period] / 2.0}]
+  }
+  return $rise
+}
+
+# sinks by clock and by cell type
 proc clock_sinks {latency} {
   set groups {}
   foreach pin [all_registers -clock_pins] {
     set type [get_property [get_cells -of_objects $pin] ref_name]
     foreach clock [get_property $pin clocks] {
-      set name [get_property $clock full_name]
-      set rise [get_property $pin arrival_max_rise]
-      set fall [get_property $pin arrival_max_fall]
-      if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-        error "no clock arrival at [get_full_name $pin]"
-      }
-      set arrival $rise
-      if {$rise > $fall} {
-        set arrival [expr {$rise - [get_property $clock period] / 2.0}]
-      }
       set group [expr {[dict exists $latency $type] ? $type : "flip-flops"}]
-      dict lappend groups $name $group $arrival
+      dict lappend groups [get_property $clock full_name] $group [leaf_arrival $pin $clock]
     }
   }
   if {![dict exists $groups core_clk]} {
     error "no sink of core_clk"
   }
   return $groups
+}
+
+# The capture registers of an SRAM are the flip-flops that its outputs reach
+# through logic alone. The trace stops at the mode's constants, so a path
+# that only test_mode or scan_en opens does not count. An instance without
+# capture registers gets no arrivals and fails.
+proc sram_taps {latency} {
+  global sram_cells
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set leaves [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+
+  set rows {}
+  dict for {type cells} $sram_cells {
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      set pin [dict get $leaves $name]
+      set clocks [get_property $pin clocks]
+      if {![llength $clocks]} {
+        error "no clock at [get_full_name $pin]"
+      }
+      set arrival [leaf_arrival $pin [lindex $clocks 0]]
+
+      set arrivals {}
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $outputs]} {
+        foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+          set register [get_cells -of_objects $end]
+          set register_name [get_full_name $register]
+          if {![dict exists $leaves $register_name] || [dict exists $latency [get_property $register ref_name]]} {
+            continue
+          }
+          set leaf [dict get $leaves $register_name]
+          set clocks [get_property $leaf clocks]
+          if {![llength $clocks]} {
+            error "no clock at [get_full_name $leaf], which captures $name"
+          }
+          dict set arrivals $register_name [leaf_arrival $leaf [lindex $clocks 0]]
+        }
+      }
+      lappend rows [list $name [short_name $type] $arrival [dict get $latency $type] [dict values $arrivals]]
+    }
+  }
+  lsort -index 0 $rows
 }
 
 # functional clock of each register clock pin, SRAMs left out
@@ -353,7 +403,7 @@ proc print_paths {title rows} {
 }
 
 proc check {} {
-  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops domain_limit
+  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops domain_limit tap_window
   foreach name {CORNER SDC_FILE SHIFT_SDC_FILE EXTRACTED_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not given"
@@ -425,6 +475,7 @@ proc check {} {
   # the constraints set for on-chip variation are taken off.
   unset_timing_derate
   set groups [clock_sinks $latency]
+  set taps [sram_taps $latency]
   set domains [pin_domains $latency]
   set forwarded [forwarded_clocks]
 
@@ -483,6 +534,30 @@ proc check {} {
   }
   puts "the rows of clocks other than core_clk are for information"
 
+  # one-sided SRAM taps
+  puts ""
+  puts "SRAM taps against the clock pins of the flip-flops that capture each macro's outputs, without derates;"
+  puts [format "the leaves must come L to L + %.1f ns after the macro's clock pin, L being its internal latency above (ns):" $tap_window]
+  puts [format "%-38s %-7s %9s %9s %9s %9s %9s %9s %9s" instance type registers pin "pin + L" "first" "last" "early" "late"]
+  set tap_worst ""
+  set uncaptured 0
+  foreach row $taps {
+    lassign $row name type pin internal arrivals
+    set tap [expr {$pin + $internal}]
+    if {![llength $arrivals]} {
+      puts [format "%-38s %-7s %9d %9.3f %9.3f  no capture register found" $name $type 0 $pin $tap]
+      incr uncaptured
+      continue
+    }
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    set early [expr {$first - $tap}]
+    set late [expr {$tap + $tap_window - $last}]
+    puts [format "%-38s %-7s %9d %9.3f %9.3f %9.3f %9.3f %+9.3f %+9.3f" $name $type [llength $arrivals] $pin $tap $first $last $early $late]
+    set tap_worst [expr {$tap_worst eq "" ? min($early, $late) : min($tap_worst, $early, $late)}]
+  }
+  puts "the early margin is the first leaf less pin + L, the late one pin + L + $tap_window less the last leaf"
+
   # each domain against the core's flip-flops in the shift mode
   puts ""
   puts "shift mode, register clock arrival from the clk pad by functional domain, without derates:"
@@ -510,12 +585,21 @@ proc check {} {
   if {$corner eq "fast" && $domain_worst > $domain_limit} {
     lappend failed "shift-mode domains"
   }
+  if {$uncaptured || ($tap_worst ne "" && $tap_worst < 0.0)} {
+    lappend failed sram-tap
+  }
   set summary [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over flip-flops and SRAM clock pins" \
     $all_max $insertion_limit $skew $skew_limit]
 
   append summary [format ", shift-mode domains within %.3f ns of the core's registers" $domain_worst]
   if {$corner eq "fast"} {
     append summary [format " (limit %.2f)" $domain_limit]
+  }
+  if {$tap_worst ne ""} {
+    append summary [format ", SRAM tap margin %.3f ns (limit 0.0) to L and L + %.1f ns ahead of the capture leaves" $tap_worst $tap_window]
+  }
+  if {$uncaptured} {
+    append summary ", $uncaptured SRAM instances without capture registers"
   }
 
   if {$side ne ""} {
