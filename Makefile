@@ -610,9 +610,10 @@ clock-corner:
 	  EXTRACTED_SPEF=$(SCRIPTS_OUT)/$(LAYOUT_NAME)_$(CORNER).spef,clock_$(LAYOUT_NAME)_$(CORNER))
 
 # the bad tree must fail insertion and skew at the slow corner, and hold at
-# the fast one
+# the fast one; the bad taps must fail the SRAM tap check alone
 CLOCK_BAD := LAYOUT_DEF=tests/cases/clock_bad.def CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_SHIFT_SDC=tests/cases/clock_bad.sdc \
   LAYOUT_SPEF= CLOCK_SPEF_DIR= SRAM_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_TAP_BAD := $(CLOCK_BAD) LAYOUT_DEF=tests/cases/sram_tap_bad.def
 
 clock-report-bad:
 	for corner in slow fast; do \
@@ -623,7 +624,16 @@ clock-report-bad:
 	  { echo "the clock report failed the bad tree at the slow corner, but not on insertion and skew"; exit 1; }
 	grep -q '^FAIL clock report fast: .*failed: .*hold' $(SCRIPTS_OUT)/clock_clock_bad_fast.log || \
 	  { echo "the clock report failed the bad tree at the fast corner, but not on hold"; exit 1; }
-	@echo "the clock report failed on tests/cases/clock_bad.def, on insertion and skew at the slow corner and on hold at the fast one, as it must"
+	if $(MAKE) --no-print-directory clock-corner CORNER=slow $(SRAM_TAP_BAD); then \
+	  echo "the clock report passed the bad SRAM taps"; exit 1; fi
+	grep -q '^FAIL clock report slow: .*failed: sram-tap$$' $(SCRIPTS_OUT)/clock_sram_tap_bad_slow.log || \
+	  { echo "the clock report failed the bad SRAM taps, but not on the SRAM tap check alone"; exit 1; }
+	grep -q '^memory .* -0\.[0-9]* *+[0-9.]*$$' $(SCRIPTS_OUT)/clock_sram_tap_bad_slow.log || \
+	  { echo "the clock report did not find the early side of memory's tap short"; exit 1; }
+	grep -q '^idle .*no capture register found$$' $(SCRIPTS_OUT)/clock_sram_tap_bad_slow.log || \
+	  { echo "the clock report did not flag idle, whose outputs reach no register"; exit 1; }
+	@echo "the clock report failed on tests/cases/clock_bad.def, on insertion and skew at the slow corner and on hold at the fast one," \
+	  "and on tests/cases/sram_tap_bad.def, on the SRAM taps alone, as it must"
 
 # clock tree, repair and hold cells of the final layout by cause, and the
 # stage at which each came in

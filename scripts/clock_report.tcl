@@ -599,7 +599,7 @@ proc check {} {
     append summary [format ", SRAM tap margin %.3f ns (limit 0.0) to L and L + %.1f ns ahead of the capture leaves" $tap_worst $tap_window]
   }
   if {$uncaptured} {
-    append summary ", $uncaptured SRAM instances without capture registers"
+    append summary ", no capture registers found for $uncaptured of [llength $taps] SRAM instances"
   }
 
   if {$side ne ""} {
