@@ -745,13 +745,15 @@ sign-off configuration (run record Fast grade gap).
        most ``L`` + 0.6 ns before the leaves that capture its outputs,
        which leaves +0.22 ns after clock OCV at the 512x16 type's worst
        entry. The logic in front of the macros gets 3.82 to 4.13 ns after
-       clock OCV. The respin's clock report must fail any SRAM tap outside
-       the bound, and that check is not built here.
+       clock OCV. The clock report fails any SRAM tap outside the bound.
      - run 62, release 2.0 timed at the fast grade (run record Fast grade
        gap): reads +0.943, +0.403 and +0.171 ns and inputs +0.380, +2.598
        and +2.018 ns for the 256x32, 512x16 and 512x64 types, with release
-       2.0's early taps. The tap bound in the clock report is not covered
-       yet.
+       2.0's early taps. The clock report's ``sram-tap`` check, which
+       ``make clock-report-bad`` must see fail on
+       ``tests/cases/sram_tap_bad.def``. On release 2.0 it fails at every
+       corner on the early side, by up to 0.088 ns at the slow corner
+       (delay line RAM 2), so the respin must move those taps.
    * - F2
      - The encoder text said that a sequence ends 1.2 times sooner in the
        fast grade, which holds only for the same settings in samples,
@@ -848,8 +850,8 @@ sign-off configuration (run record Fast grade gap).
 
 Open after this review:
 
-* the respin's clock report check that fails an SRAM tap outside ``L`` to
-  ``L`` + 0.6 ns before its capturing leaves (F1)
+* release 2.0's SRAM taps that come less than ``L`` before their first
+  capturing leaf, three at each corner (F1)
 * a bench run at the fast periods with ``W`` scaled, stepping just inside
   and outside the limit (F2). The bench runs at either grade now, but has
   no such run.

@@ -1322,9 +1322,11 @@ Taken both ways, the skew leaves the 512x16 type's worst entry with
 and -0.38 ns after clock OCV. The fast grade therefore bounds the SRAM taps
 on one side. Each macro's clock pin must arrive at least ``L`` and at most
 ``L`` + 0.6 ns before the leaves of the flip-flops that capture its outputs,
-so the skew only lengthens the read. The respin's clock report must fail any
-SRAM tap outside this bound. Release 2.0's report checks the 0.6 ns both
-ways.
+so the skew only lengthens the read. The clock report fails any SRAM tap
+outside this bound at every corner (check ``sram-tap``), with ``L`` read
+from that corner's Liberty as for the skew. The capture leaves are the
+clock pins of the flip-flops that the macro's outputs reach through logic
+alone, with the functional mode's constants applied.
 
 ===========  ===============  =======  ===================  ===================
 Type         Read x 1.05      ``L``    Read left, skew      Read left,
