@@ -859,3 +859,165 @@ Open after this review:
   (F4)
 * the fast corner's minimum of the ``fire`` and ``law`` port paths (F5)
 * a bench run that loads the complete law table through the TAP (F6)
+
+Release 3.0 is a respin for the fast grade. Its plan (Maladeta-UFD chip
+plan, section Fast grade, subsections Respin fixes and Clock plan and repair
+rule of the respin) was reviewed once, against the requirements and the
+plan only, by working concrete cases. Rows P1 to P18 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 35 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The tap rule only adds delay, so it fails wherever a pin comes too
+       late already. The plan also said that run 62's reads lay above the
+       one-sided figures, but the 256x32 and 512x64 reads (+0.943 and
+       +0.171 ns) lie below theirs (+1.57 and +0.36 ns).
+     - high
+     - The SRAM taps hang on the trunk's buffers with no tree of their
+       own, so their pins come early. The flow's log gives each tap 0.39 to
+       1.02 ns ahead of its aim before any delay cell. The claim on run
+       62's reads is corrected.
+     - the tree stage's log of each respin layout (FLW-0847), and the clock
+       report's ``sram-tap`` check at every corner
+   * - P2
+     - The skew limit counts each SRAM pin with ``L`` added among the
+       registers. Aimed ``L`` + 0.3 ns before the middle of its capture
+       leaves, a macro comes 0.3 ns ahead of them, and a core spread of
+       0.4 ns gives 0.65 ns of skew. The ``A_MEN`` budget also assumes the
+       launching registers within ``L`` + 0.6 ns of the pin.
+     - high
+     - Each pin is aimed ``L`` + 0.1 ns before its earliest capture leaf.
+       The trial with the middle aim gave 0.620 ns of skew at the tree
+       stage, and the new aim 0.374 ns. The input paths are sign-off's
+       setup checks.
+     - the clock report's skew over registers and SRAM pins at every
+       corner, and sign-off's setup of the SRAM input paths
+   * - P3
+     - A register stage at history's input can lose, repeat or reorder an
+       indication, depending on how ready and accept are registered.
+     - high
+     - The run table holds the indication until ``ind_taken``, so the stage
+       registers only the fields that history's read and mark logic use,
+       and its valid falls with ``ind_taken``. The record bytes go out from
+       the run table's own register. No ready is registered.
+     - the locked bench and the extra benches at both grades, which check
+       every indication record against the model
+   * - P4
+     - The plan did not say in which cycle the registered merge select is
+       formed and used, and a one-hot select cannot name two hits.
+     - medium
+     - The select of the next merge step is formed one cycle ahead, from
+       the entries left after the current step, in four equal copies.
+       Merges run one entry at a time, lowest first, as before.
+     - the locked bench, the extra benches, coverage and mutants on
+       ``run_table``
+   * - P5
+     - The 150 um rule measures from the median of the registers, not from
+       the macro's pins, and a bank far from its macro but compact is not
+       moved. Moved registers lengthen the paths to their loads.
+     - medium
+     - On the first respin layout each bank's median lay just west of its
+       macro (x of 682 to 736 um, the macros start at 777 um), where the
+       placer had put most of its registers. The paths from the moved
+       registers are timed by every repair after placement and at sign-off.
+     - sign-off's setup at both grades on the respin layout
+   * - P6
+     - Two macros on one tap whose capture leaves spread over more than
+       the window cannot both be met, and the aim holds only at the corner
+       where it is set.
+     - medium
+     - The flow warns (FLW-0868) above 0.5 ns of spread. The capture
+       leaves of each tap spread over 0.07 ns or less at the tree stage.
+       The check runs at every corner.
+     - the clock report's ``sram-tap`` check at the slow, typical and fast
+       corners
+   * - P7
+     - A lower levelling target drops the floor that keeps the shift-mode
+       domains within 0.15 ns of the core.
+     - medium
+     - The target stays the higher of the core's own branches and the
+       latest AFE domain less 0.15 ns. On the first respin layout the floor
+       set it, at 2.891 ns.
+     - the clock report's shift-mode domains at the fast corner
+   * - P8
+     - Copying a unit-drive gate adds loads on its input nets, and a later
+       repair can still build a tree below a unit-drive driver.
+     - medium
+     - Copies are made once, at placement, only of combinational cells, and
+       clock nets and don't-touch nets are left out. The trees that remain
+       are counted by cause.
+     - the buffer split by cause on the respin layout. No check fails a
+       later repair's tree below a unit-drive driver yet.
+   * - P9
+     - The 0.1 ns setup margin rests on the ports' gap, which the cleared
+       port nets remove, and internal paths have no measured gap. The
+       0.05 ns input hold margin clears the measured 0.046 ns by 4 ps.
+     - medium
+     - The gap of the internal ends is measured on the respin layout, by
+       the router's final report against sign-off's slack.
+     - not covered yet
+   * - P10
+     - An early tap takes from the hold of the read path at the fast
+       corner, and the plan gives no minimum ``A_DOUT`` delay there.
+     - medium
+     - Sign-off's hold check at the fast corner times every read path.
+     - sign-off's hold at the fast corner
+   * - P11
+     - The indication stage can move an indication one cycle behind a
+       firing record, changing their order at the pins.
+     - medium
+     - Whether the order of an indication and a firing record closing in
+       neighbouring cycles moves was not traced.
+     - not covered yet
+   * - P12
+     - Each select copy still drives about 15 loads, so a buffer level
+       remains below it.
+     - low
+     - The gain is taken from the respin layout's path, not from run 62's.
+     - sign-off's setup of the run table's bus at the fast grade
+   * - P13
+     - The ``ind_word`` stage may span over 1,000 um rather than 659 um.
+     - low
+     - The stage sits at history's input, so the wire is crossed between
+       two registers with a whole period.
+     - sign-off's setup at the fast grade
+   * - P14
+     - Some of the respin's checks could pass a fault: a macro without
+       capture registers, select copies merged by synthesis.
+     - low
+     - The ``sram-tap`` check fails an instance with no capture register,
+       and the flow stops (FLW-0866). The copies are ``keep`` registers.
+     - ``make clock-report-bad``
+   * - P15
+     - The respin adds about 13,300 um2 of cells, and the core width was
+       not derived again.
+     - low
+     - The utilization check holds 53% (52 to 54 accepted) on the final
+       layout.
+     - the utilization project check
+   * - P16
+     - Levelling to within 0.1 ns can leave up to 0.1 ns of the 0.29 ns
+       latency gain.
+     - low
+     - The gain is 0.19 to 0.29 ns.
+     - the plan's text
+   * - P17
+     - The extra ``tvg`` stage delays the last point of an A-scan past the
+       gap in which a configuration is applied, and the standard grade's
+       A-scan moves from 18 to 19 cycles.
+     - low
+     - The last-point flag travels with the data through the stage. The
+       interface gives the latency as a limit of 24 cycles.
+     - the locked bench and the extra benches' configuration runs
+   * - P18
+     - The bench's latency figure comes from one AFE phase.
+     - low
+     - None in this release.
+     - not covered

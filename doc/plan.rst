@@ -1466,9 +1466,12 @@ Run 62 timed release 2.0's final layout under ``maladeta_fast`` (run record
 Fast grade gap). Only functional setup at the slow corner fails, by
 0.300 ns at worst and 1.861 ns in all over 15 ends. Hold is unchanged to
 the ps, and every port meets its budget. No SRAM path fails. The reads
-leave +0.943, +0.403 and +0.171 ns for the 256x32, 512x16 and 512x64 types,
-above the one-sided figures of section SRAM reads at 138.24 MHz, because
-release 2.0's SRAM taps come early and its read paths are short.
+leave +0.943, +0.403 and +0.171 ns for the 256x32, 512x16 and 512x64 types.
+Only the 512x16 read lies above its one-sided figure of section SRAM reads
+at 138.24 MHz (+0.22 ns after clock OCV). The other two lie below theirs
+(+1.57 and +0.36 ns), because release 2.0's capture leaves come less than
+``L`` after some of its SRAM pins (the clock report's ``sram-tap`` check
+fails it by up to 0.088 ns).
 
 The 15 ends fall into three groups, and each group also pays about 0.29 ns
 of clock latency, net of the reconvergence credit, because its launch
@@ -1552,10 +1555,14 @@ SRAM taps. Each SRAM clock pin must come at least the macro's internal
 latency ``L`` and at most ``L`` + 0.6 ns before the clock pin of every
 register that captures its outputs (section SRAM reads at 138.24 MHz). The
 capture registers of a tap's macros are found through the outputs' fanout.
-After levelling, the tap is delayed until its pin comes ``L`` + 0.3 ns
-before the middle of its capture leaves' spread, which meets both sides as
-long as that spread stays under 0.6 ns. The clock report by SRAM type fails
-any SRAM whose pin lies outside the window at any corner.
+The SRAM taps hang on the trunk's buffers with no tree of their own, so
+their pins come early. After levelling, each tap is delayed until its pin
+comes ``L`` + 0.1 ns before its earliest capture leaf, which meets the late
+side as long as the capture leaves spread over less than 0.5 ns. The pin is
+not aimed any earlier, because the skew limit counts each macro's pin with
+``L`` added among the registers: aimed at the middle of the window, the
+256x32 pins came 0.62 ns ahead of the latest register. The clock report by
+SRAM type fails any SRAM whose pin lies outside the window at any corner.
 
 Fanout repair. A net over the fanout limit of 8 whose driver has unit drive
 gets no buffer tree below that driver. Before the repair, the driver is

@@ -357,8 +357,10 @@ foreach share {0.8 1.0} {
 # Each SRAM clock pin must come at least its internal latency L and at most
 # L + 0.6 ns before the leaves of the registers that capture its outputs,
 # so that the skew only lengthens the read at the fast grade. The pin is
-# aimed at the middle of that window, over the earliest and latest capture
-# leaf of the macros on its tap.
+# aimed 0.1 ns beyond L ahead of the earliest capture leaf of the macros on
+# its tap. Any earlier, and the macro, which counts with L added, would
+# stretch the core's skew past 0.6 ns: aimed at the middle of the window,
+# the 256x32 pins came 0.62 ns ahead of the latest register.
 proc capture_leaves {macro} {
   set cell [get_cells [string map {[ \\[ ] \\]} [$macro getName]]]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -386,8 +388,11 @@ foreach tap $::sram_taps {
   }
   set low [tcl::mathfunc::min {*}$latencies]
   set high [tcl::mathfunc::max {*}$latencies]
-  dict set windows [dict get $tap name] [expr {($low + $high) / 2.0 - [dict get $::sram_latency [dict get $tap type]] - 0.3}]
+  dict set windows [dict get $tap name] [expr {$low - [dict get $::sram_latency [dict get $tap type]] - 0.1}]
   utl::info FLW 867 "[dict get $tap name]: [llength $latencies] capture leaves at [format %.3f $low] to [format %.3f $high] ns"
+  if {$high - $low > 0.5} {
+    utl::warn FLW 868 "[dict get $tap name]: capture leaves spread over [format %.3f [expr {$high - $low}]] ns, more than the window leaves"
+  }
 }
 
 foreach share {0.7 1.0} {
