@@ -597,7 +597,7 @@ endef
 
 .PHONY: buffer-causes buffer-causes-bad clock-report clock-report-bad clock-corner hold-area hold-area-bad utilization utilization-bad \
   scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad signal-layers signal-layers-bad latency latency-bad \
-  port-budgets port-budgets-bad project-checks project-checks-bad
+  port-budgets port-budgets-bad output-bounds output-bounds-bad project-checks project-checks-bad
 
 # each corner in an OpenROAD session of its own
 clock-report:
@@ -729,6 +729,37 @@ port-budgets-bad:
 	  echo "the port budget table passed a sign-off without the falling capture of afe1"; exit 1; fi
 	grep -q '^FAIL port budgets: no slack row for the setup of .*afe1_data.*falling capture' $(SCRIPTS_OUT)/port_budgets_bad.log
 	@echo "the port budget table failed on tests/cases/port_budgets_bad, as it must"
+
+# fire, law and alarm from their registers' clock pins to the pins, shortest
+# at the fast corner and longest at the slow one, against the interface's
+# bounds at the pins, at the core period of each grade
+OUTPUT_BOUNDS_OUT = $(SCRIPTS_OUT)/output_bounds
+OUTPUT_BOUNDS_NETLIST = $(SIGNOFF_OUT)/layout/final.v
+OUTPUT_BOUNDS_CORNERS := fast_1p32V_m40C slow_1p08V_125C
+GRADES := standard fast
+
+output-bounds:
+	@rm -rf $(OUTPUT_BOUNDS_OUT) && mkdir -p $(OUTPUT_BOUNDS_OUT)
+	@$(foreach grade,$(GRADES),$(foreach corner,$(OUTPUT_BOUNDS_CORNERS),\
+	  GRADE=$(grade) CORNER=$(corner) LIB_FILES="$(call handoff_libs,$(corner))" NETLIST=$(OUTPUT_BOUNDS_NETLIST) TOP=$(TOP) \
+	  SDC_FILE=constraints/func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef OUTPUT=$(OUTPUT_BOUNDS_OUT)/$(grade)_$(corner).tsv \
+	  sta -no_splash -exit scripts/output_bounds.tcl > $(OUTPUT_BOUNDS_OUT)/$(grade)_$(corner).log 2>&1 || \
+	  grep -h '^Error' $(OUTPUT_BOUNDS_OUT)/$(grade)_$(corner).log || true;))
+	scripts/output_bounds.py $(OUTPUT_BOUNDS_OUT) | tee $(OUTPUT_BOUNDS_OUT)/summary.txt
+
+# law[1] behind 16 delay cells takes longer than a core period at the slow
+# corner, which must fail law-to-fire and the longest path in both grades
+output-bounds-bad:
+	@mkdir -p $(SCRIPTS_OUT)
+	tests/cases/output_chain.py $(OUTPUT_BOUNDS_NETLIST) $(SCRIPTS_OUT)/output_chain.v 'law[1]' 16
+	if $(MAKE) --no-print-directory output-bounds OUTPUT_BOUNDS_NETLIST=$(SCRIPTS_OUT)/output_chain.v \
+	  OUTPUT_BOUNDS_OUT=$(SCRIPTS_OUT)/output_bounds_bad; then \
+	  echo "the output bounds passed law[1] behind a delay chain"; exit 1; fi
+	for verdict in law-to-fire output-path; do for grade in $(GRADES); do \
+	  grep -q "^FAIL $$verdict $$grade: " $(SCRIPTS_OUT)/output_bounds_bad/summary.txt || \
+	    { echo "the output bounds did not fail $$verdict in the $$grade grade"; exit 1; }; \
+	done; done
+	@echo "the output bounds failed on law[1] behind tests/cases/output_chain.py's delay chain, as they must"
 
 # surviving mutants that no bench can tell from the RTL, proved equal to it
 MUTANT_PROOFS := build/mutant_proofs
