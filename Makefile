@@ -555,10 +555,10 @@ clean:
 FORCE:
 
 # project checks beside the sign-off command: clock report, hold buffer area,
-# utilization, scan shift, four-state reset, signal layers and latency, each
-# with one PASS or FAIL line, and the proofs of the mutants that no bench
-# can catch; the port budget table and the split of the buffers by cause
-# are reports; every one fails when an input is missing
+# utilization, scan shift, four-state reset, signal layers, latency and the
+# output bounds, each with its PASS or FAIL lines, and the proofs of the
+# mutants that no bench can catch; the port budget table and the split of
+# the buffers by cause are reports; every one fails when an input is missing
 SCRIPTS_OUT := build/scripts
 CHECK_TIMEOUT := 1800
 
@@ -777,8 +777,8 @@ mutant-proofs-bad:
 	@echo "the mutant proofs failed on tests/cases/mutants_bad.tsv, as they must"
 
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets buffer-causes mutant-proofs \
-  gating-report floorplan-final equivalence-final
+PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets output-bounds buffer-causes \
+  mutant-proofs gating-report floorplan-final equivalence-final
 
 project-checks:
 	@failed=; for check in $(PROJECT_CHECKS); do \
