@@ -805,10 +805,18 @@ sign-off configuration (run record Fast grade gap).
        grade), from the 4 cycles guaranteed at the registers. The RTL
        changes ``law`` 17 core cycles before ``fire`` rises. The ``fire``
        pulse at its pin lasts 7 to 9 core cycles.
-     - run 62, release 2.0 timed at the fast grade (run record Fast grade
-       gap): ``fire``, ``law`` and ``alarm`` keep +1.692 ns of their
-       one-period bound at the slow corner. The fast corner's minimum is
-       not covered yet.
+     - ``make output-bounds``, a project check of both grades' sign-off,
+       which ``make output-bounds-bad`` must see fail with ``law[1]``
+       behind 16 delay cells. It times each output from its register's
+       clock pin, shortest at the fast corner and longest at the slow one,
+       and takes one register's late clock arrival less the other's early
+       one at each corner. It judges the settling of ``law`` from 4 cycles
+       at the registers, the pulse and each path at each grade's period.
+       On release 2.0's sign-off data of run 63, ``law`` settles 24.794 ns
+       before ``fire`` rises in the fast grade (30.582 ns in the standard
+       grade), the pulse lasts 54.212 to 60.785 ns (65.788 to 72.361 ns),
+       the longest path takes 5.541 ns (``law[1]``) and the clocks differ
+       by 0.574 ns.
    * - F6
      - The interface gave about 1.7 ms for a law-table load, and the plan
        512 x 30 x 100 ns = 1.54 ms.
@@ -857,7 +865,6 @@ Open after this review:
   no such run.
 * a bench or check for carrying standard-grade laws over to the fast grade
   (F4)
-* the fast corner's minimum of the ``fire`` and ``law`` port paths (F5)
 * a bench run that loads the complete law table through the TAP (F6)
 
 Release 3.0 is a respin for the fast grade. Its plan (Maladeta-UFD chip
