@@ -535,26 +535,24 @@ rtl-equivalence: $(NETLIST)
 # Each landing: the sign-off's quick checks of each grade, and the flow
 # through global placement with its equivalence, early sign-off and
 # floorplan check. Most of a bench build is one compile on one core, of the
-# bench's initial block. The two grades' benches differ only in a plusarg,
-# so their C++ is the same, and the fast grade's build runs after the
-# standard one's to take its objects from the compiler cache. Coverage,
-# mutants and the flow run beside them.
-CI_CACHE := $(abspath $(BUILD))/ccache
-CI_CACHE_ENV := $(if $(shell command -v ccache),OBJCACHE=ccache CCACHE_DIR=$(CI_CACHE) CCACHE_BASEDIR=$(CURDIR) CCACHE_NOHASHDIR=1)
-
-.PHONY: ci-bench ci-tests ci-fast ci-flow
+# bench's initial block, and one sign-off run builds its benches one after
+# another (about 16 minutes each on a loaded machine), so a run of bench,
+# coverage and mutants took six builds in a row. Each check is therefore a
+# part of its own, and the parts run side by side.
+.PHONY: ci-bench ci-coverage ci-mutants ci-fast ci-flow
 ci:
-	@$(if $(CI_CACHE_ENV),,echo "no compiler cache: the fast grade's bench is built again")
-	$(CI_CACHE_ENV) $(MAKE) --no-print-directory -j 3 --output-sync=target ci-fast ci-tests ci-flow
-	$(if $(CI_CACHE_ENV),$(CI_CACHE_ENV) ccache --show-stats)
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench ci-coverage ci-mutants ci-fast ci-flow
 
 ci-bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
 
-ci-tests:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only coverage,mutants --out $(BUILD)/signoff-ci-tests
+ci-coverage:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only coverage --out $(BUILD)/signoff-ci-coverage
 
-ci-fast: ci-bench
+ci-mutants:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only mutants --out $(BUILD)/signoff-ci-mutants
+
+ci-fast:
 	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-fast
 
 ci-flow:
