@@ -40,6 +40,10 @@ module run_table #(
   localparam FIRST_LSB = 65;
   localparam WORD = 81;
 
+  // a merge rewrites the bits from MIN_LSB up, and x and z hold
+  localparam MERGED = WORD - MIN_LSB;
+  localparam QUARTER = (MERGED + 3) / 4;
+
   wire [7:0] tol_x = cfg_global[36:29];
   wire [7:0] tol_z = cfg_global[44:37];
 
@@ -53,6 +57,8 @@ module run_table #(
   reg                bus_echo;
   reg                merge_read;
   reg                merge_active;
+  (* keep *) reg [4*ENTRIES-1:0] merge_pick;
+  (* keep *) reg [3:0] merge_step;
   reg                close_pending;
   reg  [15:0]        slot_step0;
   reg  [15:0]        slot_step1;
@@ -208,12 +214,14 @@ module run_table #(
   // read port, shared by the merge and the indication register
   wire [ENTRIES-1:0] merge_select = lowest(merge_set);
   wire [ENTRIES-1:0] closed_select = lowest(closed_state);
-  wire [ENTRIES-1:0] read_select = merge_read ? merge_target : merge_active ? merge_select : closed_select;
+  wire [ENTRIES-1:0] port_select = merge_read ? merge_target : merge_active ? {ENTRIES{1'b0}} : closed_select;
   reg  [WORD-1:0]    read_word;
+  reg  [3:0]         quarter_select;
   reg                read_generation;
   reg  [5:0]         read_entry;
   reg  [5:0]         index;
   integer k;
+  integer q;
 
   always @* begin
     read_word = {WORD{1'b0}};
@@ -221,9 +229,12 @@ module run_table #(
     read_entry = 6'd0;
     for (k = 0; k < ENTRIES; k = k + 1) begin
       index = k[5:0];
-      read_word = read_word | (entry_word[WORD*k +: WORD] & {WORD{read_select[k]}});
-      read_generation = read_generation | (generation[k] & read_select[k]);
-      read_entry = read_entry | (index & {6{read_select[k]}});
+      for (q = 0; q < 4; q = q + 1)
+        quarter_select[q] = merge_pick[ENTRIES*q + k] | port_select[k];
+      read_word = read_word | (entry_word[WORD*k +: WORD] & {{MERGED - 3*QUARTER{quarter_select[3]}},
+        {QUARTER{quarter_select[2]}}, {QUARTER{quarter_select[1]}}, {QUARTER{quarter_select[0]}}, {MIN_LSB{port_select[k]}}});
+      read_generation = read_generation | (generation[k] & port_select[k]);
+      read_entry = read_entry | (index & {6{port_select[k]}});
     end
   end
 
@@ -255,6 +266,8 @@ module run_table #(
   wire [8:0]  z_low = {1'b0, echo_z} - {1'b0, tol_z};
   wire [8:0]  z_high = {1'b0, echo_z} + {1'b0, tol_z};
 
+  integer b;
+
   always @(posedge clk) begin
     if (echo_take) begin
       bus <= {step, step, echo_point, echo_law, echo_amp, echo_law, echo_law, echo_z, echo_x};
@@ -265,8 +278,29 @@ module run_table #(
       match_z_high <= z_high[8] ? 8'd255 : z_high[7:0];
     end else if (merge_read) begin
       bus <= read_word;
-    end else if (merge_active && !merge_write) begin
-      bus <= merged;
+    end else begin
+      for (b = MIN_LSB; b < WORD; b = b + 1)
+        if (merge_step[(b - MIN_LSB)/QUARTER])
+          bus[b] <= merged[b];
+    end
+  end
+
+  // The merge select is registered a cycle ahead, one copy for each quarter
+  // of the merged bits, so that no single gate drives the bus through a
+  // tree. merge_step is high exactly while merge_active is and entries
+  // remain.
+  wire               merge_next = merge_read || (merge_active && !merge_write);
+  wire [ENTRIES-1:0] merge_rest = merge_read ? merge_set : merge_set & ~merge_select;
+  wire [ENTRIES-1:0] pick_next = merge_next ? lowest(merge_rest) : {ENTRIES{1'b0}};
+  wire               step_next = merge_next && merge_rest != {ENTRIES{1'b0}};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_pick <= {4*ENTRIES{1'b0}};
+      merge_step <= 4'd0;
+    end else begin
+      merge_pick <= {4{pick_next}};
+      merge_step <= {4{step_next}};
     end
   end
 
