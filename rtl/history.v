@@ -36,6 +36,31 @@ module history (
   reg        read_capture;
   reg  [1:0] read_bank;
 
+  // The fields that the window, SRAM read and mark logic use are registered
+  // here, because the wire from the run table crosses the die. The record
+  // bytes go out unstaged, as the run table holds them until ind_taken. The
+  // stage's valid drops with ind_taken, or the indication just sent would be
+  // taken again.
+  reg        staged_valid;
+  reg [2:0]  staged_law;
+  reg [7:0]  staged_point;
+  reg [7:0]  staged_close_step;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      staged_valid <= 1'b0;
+    else
+      staged_valid <= ind_valid && !ind_taken;
+  end
+
+  always @(posedge clk) begin
+    if (ind_valid && !staged_valid) begin
+      staged_law <= ind_law;
+      staged_point <= ind_point;
+      staged_close_step <= ind_close_step[7:0];
+    end
+  end
+
   wire [255:0] bank_data;
   wire [255:0] captured_data;
   wire [3:0]   bank_enable;
@@ -122,11 +147,11 @@ module history (
       end else if (read_request) begin
         request_enable <= 1'b1;
         request_write <= 1'b0;
-        request_bank <= ind_law[2:1];
+        request_bank <= staged_law[2:1];
         request_address <= read_address;
         request_lanes <= 8'd0;
         read_issued <= 1'b1;
-        read_bank <= ind_law[2:1];
+        read_bank <= staged_law[2:1];
       end else begin
         request_enable <= 1'b0;
         request_write <= 1'b0;
@@ -183,22 +208,22 @@ module history (
   reg        word_ready;
   reg        read_wait;
 
-  wire [7:0] peak_low = ind_point < 8'd8 ? 8'd0 : ind_point - 8'd8;
+  wire [7:0] peak_low = staged_point < 8'd8 ? 8'd0 : staged_point - 8'd8;
   wire [7:0] window_start = peak_low > 8'd240 ? 8'd240 : peak_low;
   wire [7:0] read_point = window_first + {4'd0, point};
-  assign read_address = {ind_law[0], read_point};
+  assign read_address = {staged_law[0], read_point};
 
   wire [3:0] header_lane = index - 4'd3;
-  wire [5:0] tag_select = {ind_law, header_lane[2:0]};
+  wire [5:0] tag_select = {staged_law, header_lane[2:0]};
   wire [7:0] tag_value = tags[8*tag_select +: 8];
-  wire [7:0] tag_age = tag_value - ind_close_step[7:0];
+  wire [7:0] tag_age = tag_value - staged_close_step;
   wire       tag_mark = !written[tag_select] || !tag_age[7];
 
   // lanes of the indication law rewritten after the marks were taken
-  wire       lane_new = lane_done && write_law == ind_law;
+  wire       lane_new = lane_done && write_law == staged_law;
 
   // the lane in progress is new below the write pointer
-  wire       point_new = writing && write_law == ind_law && {1'b0, read_point} < write_next;
+  wire       point_new = writing && write_law == staged_law && {1'b0, read_point} < write_next;
   wire [7:0] new_lanes = point_new ? 8'd1 << write_lane : 8'd0;
 
   wire       take = ind_rec_valid && ind_rec_ready;
@@ -240,7 +265,7 @@ module history (
       case (state)
         IDLE: begin
           index <= 4'd0;
-          if (ind_valid && !ind_taken) begin
+          if (staged_valid && !ind_taken) begin
             state <= RECORD;
             window_first <= window_start;
             lane_marks <= 8'd0;
@@ -265,7 +290,7 @@ module history (
             if (index == 4'd0)
               ind_rec_byte <= 8'h30;
             else if (index == 4'd1)
-              ind_rec_byte <= {5'd0, ind_law};
+              ind_rec_byte <= {5'd0, staged_law};
             else if (index == 4'd2)
               ind_rec_byte <= window_first;
             else
