@@ -126,29 +126,47 @@ module tvg (
     last2 <= last1;
   end
 
-  // gain multiply
+  // Gain multiply, one partial product for each byte of the gain. Their sum,
+  // the product's final carry, is taken in the next stage. The low product's
+  // bits below 8 meet only zeros, so they carry nothing into the level.
   reg        valid3;
   reg        first3;
   reg        last3;
-  reg [11:0] level3;
+  reg [22:0] upper3;
+  reg [14:0] lower3;
 
-  wire [30:0] amplified = magnitude2 * gain2;
+  wire [22:0] upper = magnitude2 * gain2[15:8];
+  wire [22:0] lower = magnitude2 * gain2[7:0];
 
   always @(posedge clk) begin
-    level3 <= amplified[30:19];
+    upper3 <= upper;
+    lower3 <= lower[22:8];
     first3 <= first2;
     last3 <= last2;
+  end
+
+  reg        valid4;
+  reg        first4;
+  reg        last4;
+  reg [11:0] level4;
+
+  wire [22:0] amplified = upper3 + {8'd0, lower3};
+
+  always @(posedge clk) begin
+    level4 <= amplified[22:11];
+    first4 <= first3;
+    last4 <= last3;
   end
 
   // limit and peak hold
   reg  [7:0] peak;
 
-  wire [7:0] level = level3 > 12'd255 ? 8'd255 : level3[7:0];
+  wire [7:0] level = level4 > 12'd255 ? 8'd255 : level4[7:0];
   wire [7:0] highest = level > peak ? level : peak;
 
   always @(posedge clk) begin
-    if (valid3) begin
-      peak <= first3 ? level : highest;
+    if (valid4) begin
+      peak <= first4 ? level : highest;
     end
   end
 
@@ -157,14 +175,14 @@ module tvg (
 
   clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (fire_start | (valid3 & last3)),
+    .enable      (fire_start | (valid4 & last4)),
     .test_enable (cg_test),
     .gated_clk   (index_clk)
   );
 
   clock_gate u_value_gate (
     .clk         (clk),
-    .enable      (!fire_start & valid3 & last3),
+    .enable      (!fire_start & valid4 & last4),
     .test_enable (cg_test),
     .gated_clk   (value_clk)
   );
@@ -174,13 +192,15 @@ module tvg (
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      valid4 <= 1'b0;
       pt_valid <= 1'b0;
       acq_done <= 1'b0;
     end else begin
       valid1 <= take & in_window;
       valid2 <= valid1;
       valid3 <= valid2;
-      pt_valid <= valid3 & last3;
+      valid4 <= valid3;
+      pt_valid <= valid4 & last4;
       acq_done <= pt_valid & (pt_index == 8'd255);
     end
   end
