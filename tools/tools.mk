@@ -15,6 +15,8 @@ EQUIV_JOB_TEMPLATE := tools/equivalence.yaml
 EQUIV_FILES := $(EQUIV) $(EQUIV_JOB_TEMPLATE) tools/pad_models.v tools/pad_boxes.v
 # passes on the exit code and log of a run that disproved equivalence
 EQUIV_DISPROVED := tools/equivalence_disproved.sh
+# each module of a unit in a netlist against another copy of the RTL
+UNIT_EQUIV := tools/unit_equivalence.sh
 
 # simulation
 SIM := poppy sim
