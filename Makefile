@@ -517,20 +517,59 @@ equivalence-final-bad:
 	  { echo "the equivalence of the final netlist did not disprove tests/cases/equivalence_bad_gate.sed"; exit 1; }
 	@echo "the equivalence of the final netlist failed on tests/cases/equivalence_bad.sed and disproved tests/cases/equivalence_bad_gate.sed, as it must"
 
-# release 1.2's RTL, that of commit 5ac5315 with ECO 1's patch applied,
-# against the synthesized netlist of this RTL, and the two RTLs file by file
-RELEASE_1_2 := 5ac5315
-RTL_1_2_DIR := $(BUILD)/release_1_2
+# Every unit that the fast grade's respin leaves as it was, in the
+# synthesized netlist of this RTL, against release 2.1's RTL (commit ec4231b,
+# with ECO 2 folded in), one unit at a time. The RTL files of the other units
+# and of the core must equal release 2.1's.
+RELEASE_2_1 := ec4231b
+RTL_2_1_DIR := $(BUILD)/release_2_1
+EQUIV_RTL_DIR := $(BUILD)/equivalence_rtl
+RESPIN_UNITS := run_table history tvg
+KEPT_UNITS := $(filter-out $(RESPIN_UNITS),$(UNITS))
+KEPT_RTL := $(filter-out $(patsubst %,rtl/%.v,$(RESPIN_UNITS)),$(RTL))
 
-.PHONY: rtl-equivalence
+# clocks of a unit, clk where none is listed, and its inputs held
+unit_clocks = $(or $(UNIT_CLOCKS_$(1)),clk)
+UNIT_CLOCKS_clock_reset := clk afe0_clk_pin afe1_clk_pin tck_pin
+UNIT_CLOCKS_afe_rx := afe_clk clk
+UNIT_CLOCKS_tap := tck
+UNIT_CLOCKS_config_ring := tck clk
+UNIT_CONSTANTS_clock_reset := test_mode=0 scan_en=0
+
+# the check of unit $(1) in netlist $(2), in folder $(3)
+unit_equivalence = EQUIV_DIR=$(3) UNIT=$(1) NETLIST=$(2) RTL="$(addprefix $(RTL_2_1_DIR)/,$(RTL))" LIBS="$(CELL_LIBS)" \
+  CLOCKS="$(call unit_clocks,$(1))" CONSTANTS="$(UNIT_CONSTANTS_$(1))" THREADS=$(THREADS) $(UNIT_EQUIV)
+
+define release_2_1_rtl
+rm -rf $(RTL_2_1_DIR) && mkdir -p $(RTL_2_1_DIR)
+git archive $(RELEASE_2_1) rtl | tar -x -C $(RTL_2_1_DIR)
+endef
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence: $(NETLIST)
-	rm -rf $(RTL_1_2_DIR) $(BUILD)/equivalence_rtl && mkdir -p $(RTL_1_2_DIR) $(BUILD)/equivalence_rtl/in
-	git archive $(RELEASE_1_2) rtl eco/eco1_rtl.patch | tar -x -C $(RTL_1_2_DIR)
-	patch -d $(RTL_1_2_DIR) -p1 --no-backup-if-mismatch < $(RTL_1_2_DIR)/eco/eco1_rtl.patch
-	$(foreach file,$(RTL),cmp $(file) $(RTL_1_2_DIR)/$(file) &&) echo "every RTL file equals release 1.2's"
-	EQUIV_DIR=$(BUILD)/equivalence_rtl TOP=$(TOP) RTL="$(addprefix $(RTL_1_2_DIR)/,$(RTL)) $(SYNTH_OUT)/sized.sv" \
-	LIBS="$(CELL_LIBS)" NETLIST=$(NETLIST) CONFIG=sized THREADS=$(THREADS) JOB_TEMPLATE=$(EQUIV_JOB_TEMPLATE) \
-	$(EQUIV) 2>&1 | tee $(BUILD)/equivalence_rtl/run.log
+	$(release_2_1_rtl)
+	rm -rf $(EQUIV_RTL_DIR) && mkdir -p $(EQUIV_RTL_DIR)
+	$(foreach file,$(KEPT_RTL),cmp $(file) $(RTL_2_1_DIR)/$(file) &&) echo "every RTL file but those of $(RESPIN_UNITS) equals release 2.1's"
+	@failed=; \
+	$(foreach unit,$(KEPT_UNITS),$(call unit_equivalence,$(unit),$(NETLIST),$(EQUIV_RTL_DIR)/$(unit)) 2>&1 \
+	  | tee -a $(EQUIV_RTL_DIR)/run.log || failed="$$failed $(unit)";) \
+	if [ -n "$$failed" ]; then echo "FAIL equivalence with release 2.1's RTL:$$failed"; exit 1; fi; \
+	echo "PASS equivalence with release 2.1's RTL: $(KEPT_UNITS)"
+
+# out_port with one NAND2 turned into a NOR2 must be disproved with a
+# counterexample
+EQUIV_RTL_BAD := $(EQUIV_RTL_DIR)_bad
+
+rtl-equivalence-bad: $(NETLIST)
+	$(release_2_1_rtl)
+	rm -rf $(EQUIV_RTL_BAD) && mkdir -p $(EQUIV_RTL_BAD)
+	sed -f tests/cases/rtl_equivalence_bad.sed $(NETLIST) > $(EQUIV_RTL_BAD)/netlist.v
+	! cmp -s $(NETLIST) $(EQUIV_RTL_BAD)/netlist.v
+	status=0; $(call unit_equivalence,out_port,$(EQUIV_RTL_BAD)/netlist.v,$(EQUIV_RTL_BAD)/check) > $(EQUIV_RTL_BAD)/run.log 2>&1 \
+	  || status=$$?; \
+	$(EQUIV_DISPROVED) $$status $(EQUIV_RTL_BAD)/check/out_port/run.log || \
+	  { echo "the equivalence with release 2.1's RTL did not disprove tests/cases/rtl_equivalence_bad.sed"; exit 1; }
+	@echo "the equivalence with release 2.1's RTL disproved tests/cases/rtl_equivalence_bad.sed, as it must"
 
 # Each landing: the sign-off's quick checks of each grade, and the flow
 # through global placement with its equivalence, early sign-off and

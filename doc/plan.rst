@@ -960,9 +960,9 @@ The extra bench of release 1.1, which specifies and checks the delay RAMs'
 enables and the law loads, changed no RTL line.
 
 Release 2.0 folds ECO 1's patch into ``rtl/gate_tracker.v`` and changes no
-other line. ``make rtl-equivalence`` finds every RTL file equal to release
-1.2's patched copy and proves the synthesized netlist against it (run
-record Release 2.0). The recovery count's saturation at 255 stays, because
+other line. Every RTL file was found equal to release 1.2's patched copy,
+and the synthesized netlist was proved against it (run record Release
+2.0). The recovery count's saturation at 255 stays, because
 the specification asks for it, though no test reaches it.
 
 Functional ECO 1
