@@ -219,15 +219,17 @@ starts the point's last beam sample.
 Stage                                                         Cycles
 ============================================================  ======
 ``beamformer``, read slots to the sum of eight                10
-``tvg``, gain multiply                                        3
+``tvg``, gain multiply                                        4
 ``tvg``, rectification and peak hold                          1
 ``out_port``, queue, wait for a byte slot, output register    4
-total                                                         18
+total                                                         19
 limit                                                         24
 ============================================================  ======
 
 The beamformer's 10 cycles hold the four read slots with their output
-registers, the interpolation, the weighting and the sum of eight. In
+registers, the interpolation, the weighting and the sum of eight. The gain
+multiply's fourth cycle adds its two partial products, one for each byte of
+the gain. In
 ``out_port`` a point spends one cycle in the queue register, up to two
 waiting for the next byte slot on the ``out_clk`` phase (behind at most one
 event byte), and one in the output register.

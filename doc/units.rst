@@ -282,3 +282,8 @@ byte 0 in bits [7:0]), ``ind_law[2:0]``, ``ind_point[7:0]`` and
 ``ind_close_step[15:0]`` from ``run_table``, held until ``ind_taken`` from
 ``history``, which sends the indication record and then the window record as
 the source ``ind_rec`` and pulses ``ind_taken`` after the window's last byte.
+``history`` registers ``ind_law``, ``ind_point`` and the low byte of
+``ind_close_step`` at the first edge at which ``ind_valid`` is high, and
+starts the record from these registers one cycle later. The valid of that
+stage falls with ``ind_taken``, and ``ind_valid`` stays low for at least one
+cycle before the next indication, so no indication is taken twice.
