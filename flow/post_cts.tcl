@@ -395,7 +395,7 @@ foreach tap $::sram_taps {
   }
 }
 
-foreach share {0.7 1.0} {
+foreach share {0.7 1.0 1.0} {
   foreach tap $::sram_taps {
     set pin [lindex [loads_of [dict get $tap net]] 0]
     set missing [expr {[dict get $windows [dict get $tap name]] - [latency_of $pin $::core_half]}]
