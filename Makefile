@@ -757,6 +757,26 @@ signal-layers-bad:
 	  echo "the signal layer check passed a wire on TopMetal1"; exit 1; fi
 	@echo "the signal layer check failed on tests/cases/layers_bad.def, as it must"
 
+# the launch and capture clocks of run 62's three groups of paths, at the
+# slow corner from the sign-off's netlist and parasitics
+GROUP_LIMIT := 0.1
+group_clocks = LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" NETLIST=$(SIGNOFF_OUT)/layout/final.v TOP=$(TOP) \
+  SDC_FILE=constraints/func.sdc SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef REPORT=$(SCRIPTS_OUT)/group_clocks$(1).txt \
+  GROUP_LIMIT=$(2) sta -no_splash -threads $(THREADS) -exit scripts/group_clocks.tcl 2>&1 | grep -v '^Warning'
+
+.PHONY: group-clocks group-clocks-bad
+group-clocks:
+	@mkdir -p $(SCRIPTS_OUT)
+	test -s $(SIGNOFF_OUT)/layout/final.v
+	$(call group_clocks,,$(GROUP_LIMIT))
+
+group-clocks-bad:
+	@mkdir -p $(SCRIPTS_OUT)
+	if $(call group_clocks,_bad,0.001) | tee $(SCRIPTS_OUT)/group_clocks_bad.log; then \
+	  echo "the group clock check passed branches 1 ps apart"; exit 1; fi
+	grep -q '^FAIL group clocks: .* outside 0.001 ns' $(SCRIPTS_OUT)/group_clocks_bad.log
+	@echo "the group clock check failed with a limit of 1 ps, as it must"
+
 latency:
 	scripts/latency.py $(SIGNOFF_REPORT)
 
@@ -825,7 +845,7 @@ mutant-proofs-bad:
 	@echo "the mutant proofs failed on tests/cases/mutants_bad.tsv, as they must"
 
 # every check runs, and the target fails if any failed
-PROJECT_CHECKS := clock-report hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets output-bounds buffer-causes \
+PROJECT_CHECKS := clock-report group-clocks hold-area utilization scan-shift reset-xcheck signal-layers latency port-budgets output-bounds buffer-causes \
   mutant-proofs gating-report floorplan-final equivalence-final
 
 project-checks:
