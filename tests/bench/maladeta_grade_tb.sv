@@ -1,0 +1,907 @@
+`timescale 1ns/1ps
+
+module maladeta_grade_tb;
+  import ufd_model::*;
+
+  maladeta_tb bench ();
+
+  string run_name;
+  bit fast_grade;
+
+  // event records at the host port
+
+  class host_record;
+    byte unsigned data[$];
+    real first_at;
+    real last_at;
+  endclass
+
+  host_record host_records[$];
+  host_record host_building;
+  int host_length = 0;
+
+  always @(posedge bench.out_clk) begin
+    if (!bench.rst_n) begin
+      host_building = null;
+    end else if (bench.power_good && bench.out_valid === 1'b1 && bench.out_frame === 1'b0) begin
+      if (host_building == null) begin
+        host_building = new();
+        host_building.first_at = $realtime;
+        host_length = bench.event_size(bench.out_data);
+      end
+      host_building.data.push_back(bench.out_data);
+      if (host_building.data.size() >= host_length) begin
+        host_building.last_at = $realtime;
+        host_records.push_back(host_building);
+        host_building = null;
+      end
+    end
+  end
+
+  function automatic bit is_firing(host_record r);
+    return r.data[0][7:3] == 5'b00010;
+  endfunction
+
+  function automatic bit is_status(host_record r);
+    return r.data[0] == 8'h40;
+  endfunction
+
+  // the laws and alarm bits of the firing records from index first on
+  function automatic string record_bits(int first);
+    string bits;
+    bits = "";
+    for (int i = first; i < host_records.size(); i++)
+      if (is_firing(host_records[i]))
+        bits = {bits, bits == "" ? "" : " ", $sformatf("%0d:%0d", host_records[i].data[0] - 8'h10, host_records[i].data[6][4])};
+    return bits;
+  endfunction
+
+  function automatic int status_after(int first);
+    for (int i = first; i < host_records.size(); i++)
+      if (is_status(host_records[i])) return i;
+    return -1;
+  endfunction
+
+  // fires at the pin
+
+  real fire_at[$];
+
+  always @(posedge bench.fire) if (bench.power_good) fire_at.push_back($realtime);
+
+  // the TAP is held by this top; a bench task that locks it is called
+  // between an unlock and a lock in zero time, so the bench's own parked
+  // script line cannot take it in between
+
+  task automatic held_write_config(config_t c);
+    bench.tap_unlock();
+    bench.write_config(c);
+    bench.tap_lock();
+  endtask
+
+  task automatic held_read_status(output logic [63:0] value);
+    bench.tap_unlock();
+    bench.read_status(value);
+    bench.tap_lock();
+  endtask
+
+  task automatic held_send_law(int law_index, int window_start, bit dec4, int window_end = -1);
+    bench.tap_unlock();
+    bench.send_law(law_index, window_start, dec4, window_end);
+    bench.tap_lock();
+  endtask
+
+  task automatic held_law_capture(output logic [25:0] captured);
+    bench.tap_unlock();
+    bench.read_law_capture(captured);
+    bench.tap_lock();
+  endtask
+
+  task automatic held_law_counts(string where);
+    bench.tap_unlock();
+    bench.check_law_counts(where);
+    bench.tap_lock();
+  endtask
+
+  // sequence length at the interface's lower bound, in core cycles
+  function automatic int sequence_cycles(int laws, int spread, int dec);
+    return 24 + laws * (32 + 6 * (spread + 256 * dec));
+  endfunction
+
+  // encoder_limit
+
+  real step_at[$];
+
+  task automatic step_at_time(real t);
+    if (t > $realtime) #(t - $realtime);
+    step_at.push_back($realtime);
+    bench.encoder_step(1);
+  endtask
+
+  task automatic run_encoder_limit();
+    config_t c;
+    int spread;
+    int smallest;
+    int cycles;
+    real bound_ns;
+    real inside_ns;
+    real outside_ns;
+    real start;
+    real longest;
+    real latest;
+    int first_record;
+    int first_fire;
+    int first_step;
+    int steps;
+    int sequences;
+    int first_overrun;
+    int latest_overrun;
+    int index;
+    logic [63:0] status;
+    host_record r;
+
+    spread = fast_grade ? 240 : 200;
+    cycles = sequence_cycles(8, spread, 2);
+    $display("encoder_limit: %s grade, %0.3f ns; eight laws, dec 2, W - m %0d: S %0d core cycles, %0.2f us, %0.2f kHz",
+             fast_grade ? "fast" : "standard", bench.period, spread, cycles, cycles * bench.period / 1000.0,
+             1.0e6 / (cycles * bench.period));
+
+    // law 0 alone, its window start moved to m + spread while it is disabled
+    c = bench.cfg_now;
+    c.law[0].enable = 0;
+    c.global.coupling_steps = 0;
+    held_write_config(c);
+    #(2000.0);
+    smallest = 254;
+    for (int e = 0; e < 8; e++)
+      if (int'(bench.law_word[e][11:4]) < smallest) smallest = int'(bench.law_word[e][11:4]);
+    c.law[0].window_start = smallest + spread;
+    held_send_law(0, c.law[0].window_start, 0);
+    c.law[0].enable = 1;
+    held_write_config(c);
+    #(2000.0);
+
+    cycles = sequence_cycles(1, spread, 2);
+    bound_ns = cycles * bench.period;
+    inside_ns = bound_ns * 1.02;
+    outside_ns = bound_ns / 1.04;
+    $display("encoder_limit: law 0 alone, W - m %0d: S %0d core cycles, %0.3f us; steps every %0.3f us inside (%0.2f kHz), %0.3f us outside (%0.2f kHz)",
+             spread, cycles, bound_ns / 1000.0, inside_ns / 1000.0, 1.0e6 / inside_ns, outside_ns / 1000.0, 1.0e6 / outside_ns);
+
+    // inside the limit
+    first_record = host_records.size();
+    first_fire = fire_at.size();
+    first_step = step_at.size();
+    start = $realtime;
+    steps = 8;
+    for (int i = 0; i < steps; i++) step_at_time(start + i * inside_ns);
+    bench.wait_idle(400.0);
+    sequences = 0;
+    longest = 0.0;
+    for (int i = first_record; i < host_records.size(); i++) begin
+      r = host_records[i];
+      if (!is_status(r)) continue;
+      index = first_step + sequences;
+      if (index < step_at.size() && r.first_at - step_at[index] > longest) longest = r.first_at - step_at[index];
+      sequences++;
+      bench.check(r.data[8] == 0 && r.data[5][2] == 0, $sformatf("encoder_limit: inside: status record step %0d overrun count %0d, encoder_overrun %b, expected 0 and 0",
+                                                                 {r.data[2], r.data[1]}, r.data[8], r.data[5][2]));
+    end
+    bench.check(sequences == steps, $sformatf("encoder_limit: inside: %0d sequences for %0d steps", sequences, steps));
+    latest = 0.0;
+    for (int i = 0; i < steps && first_fire + i < fire_at.size(); i++)
+      if (fire_at[first_fire+i] - step_at[first_step+i] > latest) latest = fire_at[first_fire+i] - step_at[first_step+i];
+    bench.check(latest < 300.0 * bench.period, $sformatf("encoder_limit: inside: a fire %0.0f core cycles after its step", latest / bench.period));
+    held_read_status(status);
+    bench.check(status[31:24] == 0 && status[2] == 0, $sformatf("encoder_limit: inside: USER_STATUS overrun count %0d, encoder_overrun %b, expected 0 and 0",
+                                                                status[31:24], status[2]));
+    $display("encoder_limit: inside: %0d steps, %0d sequences, step to status record at most %0.0f core cycles, step to fire at most %0.0f",
+             steps, sequences, longest / bench.period, latest / bench.period);
+
+    // Outside the limit, until the bench's model counts an overrun and
+    // three steps more. A sequence takes at least S, so the lag grows by
+    // S - T or more at every step, and a step finds one pending by step
+    // S / (S - T) + 2 at the latest.
+    first_record = host_records.size();
+    first_step = step_at.size();
+    start = $realtime;
+    first_overrun = -1;
+    steps = 0;
+    latest_overrun = $rtoi(bound_ns / (bound_ns - outside_ns)) + 2;
+    while (steps < latest_overrun + 3 && (first_overrun < 0 || steps < first_overrun + 3)) begin
+      step_at_time(start + steps * outside_ns);
+      steps++;
+      if (first_overrun < 0 && bench.overrun_events.size() > 0) first_overrun = steps;
+    end
+    bench.wait_idle(400.0);
+    sequences = 0;
+    for (int i = first_record; i < host_records.size(); i++)
+      if (is_status(host_records[i])) sequences++;
+    held_read_status(status);
+    r = host_records[host_records.size() - 1];
+    for (int i = host_records.size() - 1; i >= first_record && !is_status(r); i--) r = host_records[i];
+    $display("encoder_limit: outside: %0d steps, %0d sequences, first overrun at step %0d; USER_STATUS overrun count %0d, encoder_overrun %b; last status record %0d and %b",
+             steps, sequences, first_overrun, status[31:24], status[2], r.data[8], r.data[5][2]);
+    bench.check(first_overrun > 0 && first_overrun <= latest_overrun,
+                $sformatf("encoder_limit: outside: no overrun within %0d steps", latest_overrun));
+    bench.check(status[31:24] > 0 && int'(status[31:24]) == bench.overrun_events.size() && status[2] == 1,
+                $sformatf("encoder_limit: outside: USER_STATUS overrun count %0d, encoder_overrun %b, expected %0d and 1",
+                          status[31:24], status[2], bench.overrun_events.size()));
+    bench.check(is_status(r) && r.data[8] == status[31:24] && r.data[5][2] == 1,
+                $sformatf("encoder_limit: outside: last status record overrun count %0d, encoder_overrun %b, expected %0d and 1",
+                          r.data[8], r.data[5][2], status[31:24]));
+    bench.check(sequences + int'(status[31:24]) == steps,
+                $sformatf("encoder_limit: outside: %0d sequences and %0d overruns for %0d steps", sequences, status[31:24], steps));
+    bench.check(int'(status[63:48]) == bench.position, $sformatf("encoder_limit: outside: USER_STATUS position %0d, expected %0d",
+                                                                 status[63:48], bench.position));
+
+    // sticky bits cleared for the end of the run
+    c.global.irq_clear = 8'h1f;
+    held_write_config(c);
+    #(2000.0);
+  endtask
+
+  // law7_last
+
+  real alarm_changed_at = -1.0;
+
+  always @(bench.alarm) if (bench.power_good && bench.rst_n) alarm_changed_at = $realtime;
+
+  function automatic void expect_bits(string where, int first, string expected);
+    string bits;
+    bits = record_bits(first);
+    bench.check(bits == expected, $sformatf("%s: firing records (law:alarm bit) %s, expected %s", where, bits, expected));
+    $display("%s: firing records (law:alarm bit) %s", where, bits);
+  endfunction
+
+  task automatic plain_sequence(string where, int last, byte first_scene, byte last_scene, string expected);
+    int first;
+    first = host_records.size();
+    bench.coupling_plan[0].push_back(first_scene);
+    bench.coupling_plan[last].push_back(last_scene);
+    bench.encoder_step(1);
+    bench.wait_idle(400.0);
+    expect_bits(where, first, expected);
+  endtask
+
+  // A USER_CFG update shifted in beforehand and parked in Pause-DR, so
+  // that its Update-DR lands at a moment picked from the pins; the
+  // bench's books are kept as write_config keeps them.
+  logic [CONFIG_BITS-1:0] parked_bits;
+  logic [CONFIG_BITS-1:0] parked_capture;
+  config_t parked;
+
+  task automatic park_config(config_t c);
+    bit bit_out;
+    logic [CONFIG_BITS-1:0] data;
+    parked = c;
+    parked_bits = pack_config(c);
+    data = bench.with_reserved(parked_bits);
+    bench.select_ir(4'b1000);
+    bench.tap_clock(1, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    for (int i = 0; i < CONFIG_BITS; i++) begin
+      bench.tap_clock(i == CONFIG_BITS - 1, data[i], bit_out);
+      parked_capture[i] = bit_out;
+    end
+    // Exit1-DR to Pause-DR
+    bench.tap_clock(0, 0, bit_out);
+  endtask
+
+  task automatic update_parked(output real update_at);
+    bit bit_out;
+    bench.tap_clock(1, 0, bit_out);
+    bench.tap_clock(1, 0, bit_out);
+    update_at = $realtime;
+    -> bench.tap_update;
+    bench.tap_clock(0, 0, bit_out);
+    bench.check(parked_capture == bench.cfg_capture(), "USER_CFG capture differs from the last accepted update");
+    bench.log_config(parked_bits);
+    bench.irq_clear_event(parked.global.irq_clear);
+  endtask
+
+  // One sequence of law 0 and law last, with an update of coupling_steps
+  // whose Update-DR lands in the A-scan of law last. The bench's model
+  // takes a change of the global fields at the next A-scan header, so the
+  // run gives it the change where the specification applies it: after law
+  // last's record when a law slot follows, after the status record when
+  // law 7 fired last.
+  task automatic last_update(string where, int last, byte first_scene, byte last_scene, config_t c, string expected,
+                             int loss, bit lost, bit alarm_after);
+    real update_at;
+    int first;
+    int seen;
+    int status_index;
+    host_record status;
+    park_config(c);
+    first = host_records.size();
+    bench.coupling_plan[0].push_back(first_scene);
+    bench.coupling_plan[last].push_back(last_scene);
+    bench.encoder_step(1);
+    do @(posedge bench.fire); while (bench.law !== 3'(last));
+    #(bench.core_ns(5000.0));
+    bench.check(bench.acquiring != null && bench.acquiring.law_index == last,
+                $sformatf("%s: bench timing, Update-DR not inside the A-scan of law %0d", where, last));
+    seen = bench.firing_records_seen;
+    update_parked(update_at);
+    $display("%s: Update-DR %0.2f us into the A-scan of law %0d, at its point %0d", where, (update_at - bench.fire_rose_at) / 1000.0,
+             last, bench.acquiring != null ? bench.acquiring.points : -1);
+    wait (bench.firing_records_seen > seen);
+    if (last != 7) bench.alarm_decide(c.global.coupling_steps, $realtime);
+    wait (status_after(first) >= 0);
+    status_index = status_after(first);
+    status = host_records[status_index];
+    if (last == 7) bench.alarm_decide(c.global.coupling_steps, $realtime);
+    bench.check(status.data[5][0] == lost, $sformatf("%s: status record step %0d coupling_lost %b, expected %b", where,
+                                                     {status.data[2], status.data[1]}, status.data[5][0], lost));
+    bench.check(int'(status.data[10]) == loss, $sformatf("%s: status record loss-of-coupling count %0d, expected %0d", where,
+                                                         status.data[10], loss));
+    bench.check(bench.alarm === alarm_after, $sformatf("%s: alarm %b as the status record reached the host, expected %b", where,
+                                                       bench.alarm, alarm_after));
+    $display("%s: status record coupling_lost %b, loss count %0d; alarm %b, last changed %0.2f us after Update-DR, %0.0f core cycles from the status record's first byte",
+             where, status.data[5][0], status.data[10], bench.alarm, (alarm_changed_at - update_at) / 1000.0,
+             (alarm_changed_at - status.first_at) / bench.period);
+    bench.wait_idle(400.0);
+    expect_bits(where, first, expected);
+  endtask
+
+  task automatic expect_user_lost(string where, bit lost);
+    logic [63:0] value;
+    #(5000.0);
+    held_read_status(value);
+    bench.check(value[0] == lost, $sformatf("%s: USER_STATUS coupling_lost %b, expected %b", where, value[0], lost));
+  endtask
+
+  task automatic run_law7_last();
+    config_t c;
+    c = bench.cfg_now;
+    bench.make_law(7, 2, 3, 7);
+    held_send_law(7, c.law[7].window_start, 0);
+
+    // Law 7 fires last. irq_mask is 0, because the bench checks irq against
+    // coupling_lost at every record, and irq rises before the status record
+    // that shows coupling_lost 0 has reached the host.
+    c.law[7].enable = 1;
+    c.global.coupling_law = 7;
+    c.global.coupling_steps = 0;
+    c.global.coupling_threshold = 50;
+    c.global.irq_mask = 0;
+    held_write_config(c);
+    #(2000.0);
+    plain_sequence("law7_last: bad A-scan 1 of law 7", 7, "G", "B", "0:0 7:0");
+    plain_sequence("law7_last: bad A-scan 2 of law 7", 7, "G", "B", "0:0 7:0");
+    c.global.coupling_steps = 3;
+    last_update("law7_last: coupling_steps 0 to 3 in law 7's A-scan, bad A-scan 3", 7, "G", "B", c, "0:0 7:0", 3, 0, 1);
+    expect_user_lost("law7_last: after the status record", 1);
+    c.global.irq_clear = 8'h01;
+    held_write_config(c);
+    c.global.irq_clear = 0;
+    #(2000.0);
+    plain_sequence("law7_last: the next sequence", 7, "G", "G", "0:1 7:1");
+
+    c.global.coupling_steps = 0;
+    last_update("law7_last: coupling_steps 3 to 0 in law 7's A-scan, good A-scan 2 of the recovery", 7, "G", "G", c, "0:1 7:1",
+                0, 0, 0);
+    plain_sequence("law7_last: the next sequence", 7, "G", "B", "0:0 7:0");
+
+    c.global.irq_clear = 8'h01;
+    held_write_config(c);
+    #(2000.0);
+  endtask
+
+  // law6_last: law 6 fires last, and the gap of slot 7 applies the update
+  // before the status record's snapshot
+  task automatic run_law6_last();
+    config_t c;
+    c = bench.cfg_now;
+    bench.make_law(6, 3, 3, 6);
+    held_send_law(6, c.law[6].window_start, 0);
+    c.law[6].enable = 1;
+    c.global.coupling_law = 6;
+    c.global.coupling_steps = 0;
+    c.global.coupling_threshold = 50;
+    held_write_config(c);
+    #(2000.0);
+    plain_sequence("law6_last: bad A-scan 1 of law 6", 6, "G", "B", "0:0 6:0");
+    plain_sequence("law6_last: bad A-scan 2 of law 6", 6, "G", "B", "0:0 6:0");
+    c.global.coupling_steps = 3;
+    last_update("law6_last: coupling_steps 0 to 3 in law 6's A-scan, bad A-scan 3", 6, "G", "B", c, "0:0 6:0", 3, 1, 1);
+    plain_sequence("law6_last: the next sequence", 6, "G", "G", "0:1 6:1");
+
+    c.global.coupling_steps = 0;
+    c.global.irq_clear = 8'h01;
+    held_write_config(c);
+    #(2000.0);
+  endtask
+
+  // law_table_full
+
+  class shot;
+    int law_index;
+    real fire_time;
+    ascan_record record;
+    law_load_t loaded;
+    int base;
+  endclass
+
+  shot shots[$];
+  bit collecting = 0;
+
+  always @(posedge bench.fire) if (collecting) begin
+    shot s;
+    s = new();
+    s.law_index = int'(bench.law);
+    s.fire_time = $realtime;
+    s.record = bench.history.records[bench.history.records.size() - 1];
+    shots.push_back(s);
+  end
+
+  function automatic law_load_t load_from(logic [15:0] words[512], int law_index, int window_start);
+    logic [15:0] own[64];
+    bit known[64];
+    for (int i = 0; i < 64; i++) begin
+      own[i] = words[64*law_index+i];
+      known[i] = 1;
+    end
+    return load_law(own, known, window_start, 0);
+  endfunction
+
+  // points of a shot that differ from the model of a law load, with
+  // sample 0 at pair base, over points first to last
+  function automatic int differing(shot s, law_load_t loaded, int base, int first, int last);
+    beam_model beamformer;
+    int count;
+    beamformer = new();
+    beamformer.loaded = loaded;
+    bench.fill_samples(beamformer, base, point_newest(loaded, 255) + 2);
+    count = 0;
+    if (first < 0) first = 0;
+    if (last > 255) last = 255;
+    for (int p = first; p <= last; p++)
+      if (beamformer.point(p) != int'(s.record.value[p])) count++;
+    return count;
+  endfunction
+
+  // one USER_LAW word every 30 tck cycles: from Update-DR straight to
+  // Select-DR-Scan, without Run-Test/Idle
+  task automatic load_table(logic [15:0] words[512], output real first_edge, output real last_update);
+    bit bit_out;
+    logic [25:0] data;
+    bench.select_ir(4'b1001);
+    bench.tap_clock(1, 0, bit_out);
+    first_edge = $realtime;
+    for (int i = 0; i < 512; i++) begin
+      data = {1'b1, 9'(i), words[i]};
+      bench.tap_clock(0, 0, bit_out);
+      bench.tap_clock(0, 0, bit_out);
+      for (int b = 0; b < 26; b++) bench.tap_clock(b == 25, data[b], bit_out);
+      bench.tap_clock(1, 0, bit_out);
+      -> bench.tap_update;
+      bench.tap_clock(i < 511, 0, bit_out);
+      last_update = $realtime;
+      bench.law_word[i] = words[i];
+      bench.law_known[i] = 1;
+      bench.law_written++;
+    end
+  endtask
+
+  task automatic run_law_table_full();
+    config_t c;
+    logic [15:0] words[512];
+    logic [25:0] capture_first;
+    logic [25:0] capture_last;
+    real first_edge;
+    real last_update;
+    real load_ns;
+    int starts[3] = '{0, 512, 1023};
+    int shifts[3] = '{0, -1, 1};
+    int skipped;
+    int count;
+    int first;
+    int last;
+    int fewest[3];
+    int fewest_word[3];
+    int base;
+    int c_pair;
+    bit matched;
+    logic [15:0] altered[512];
+    law_load_t loaded;
+
+    // every law disabled, so that no word is refused
+    c = bench.cfg_now;
+    for (int l = 0; l < 8; l++) c.law[l].enable = 0;
+    c.global.coupling_steps = 0;
+    c.global.echo_threshold = 255;
+    held_write_config(c);
+    #(2000.0);
+
+    // Every word differs from every other. Delays lie between 0 and 30 with
+    // junk in the ignored bits 15:12, weights between 200 and 620 with junk
+    // in bits 15:10, gains between 20000 and 59999.
+    for (int l = 0; l < 8; l++) begin
+      for (int e = 0; e < 8; e++) begin
+        words[64*l+e] = delay_word((7 * e + 3 * l) % 31, (5 * e + 3 * l + 1) % 16, (e + l) % 16);
+        words[64*l+8+e] = weight_word(200 + 37 * e + 23 * l, (3 * e + l) % 64);
+      end
+      for (int i = 0; i < 48; i++) words[64*l+16+i] = 16'(20000 + ((48 * l + i) * 6007) % 40000);
+    end
+
+    held_law_capture(capture_first);
+    load_table(words, first_edge, last_update);
+    load_ns = last_update - first_edge;
+    $display("law_table_full: 512 words through USER_LAW, %0.0f tck cycles from the first Select-DR-Scan to the last Update-DR, %0.3f ms; the interface gives at least 512 x 30 x 100 ns = 1.536 ms",
+             load_ns / (2.0 * bench.TCK_HALF), load_ns / 1.0e6);
+    bench.check(load_ns > 512 * 30 * 2.0 * bench.TCK_HALF - 0.01, $sformatf("law_table_full: load took %0.3f ms", load_ns / 1.0e6));
+    // the written count follows each word's acknowledge
+    bench.tap_idle(4);
+    held_law_capture(capture_last);
+    bench.check(capture_last[15:0] == capture_first[15:0] + 16'd512 && capture_last[23:16] == capture_first[23:16] && capture_last[25:24] == 2'b00,
+                $sformatf("law_table_full: USER_LAW written count %0d to %0d, refused %0d to %0d, pending %b, in reset %b",
+                          capture_first[15:0], capture_last[15:0], capture_first[23:16], capture_last[23:16], capture_last[25], capture_last[24]));
+    held_law_counts("law_table_full");
+
+    // Every law fires from window starts 0, 512 and 1023, which between them
+    // read gain points 0 to 47; strong noise makes every point depend on its
+    // delays, weights and gain.
+    bench.afe_noise = 400;
+    skipped = bench.points_skipped;
+    collecting = 1;
+    foreach (starts[k]) begin
+      for (int l = 0; l < 8; l++) begin
+        c.law[l].enable = 1;
+        c.law[l].window_start = starts[k];
+      end
+      held_write_config(c);
+      #(2000.0);
+      bench.encoder_step(1);
+      bench.wait_idle(1500.0);
+    end
+    collecting = 0;
+    bench.check(shots.size() == 24, $sformatf("law_table_full: %0d firings, expected 24", shots.size()));
+    bench.check(bench.points_skipped == skipped, $sformatf("law_table_full: %0d points left unchecked", bench.points_skipped - skipped));
+
+    // sample 0 of each firing, as the bench aligned it
+    foreach (shots[i]) begin
+      shots[i].loaded = load_from(words, shots[i].law_index, starts[i / 8]);
+      c_pair = bench.first_pair_after(shots[i].fire_time - bench.crossing_ns);
+      matched = 0;
+      foreach (shifts[k]) begin
+        base = c_pair + shifts[k];
+        if (!matched && differing(shots[i], shots[i].loaded, base, 0, 255) == 0) begin
+          matched = 1;
+          shots[i].base = base;
+        end
+      end
+      bench.check(matched, $sformatf("law_table_full: law %0d from window start %0d matches the model at no alignment",
+                                     shots[i].law_index, starts[i / 8]));
+    end
+
+    // Each word is checked: its delay one sample longer, its weight's bit 9
+    // or its gain's bit 15 flipped changes points of the A-scans that the
+    // bench matched against the written table.
+    foreach (fewest[k]) begin
+      fewest[k] = 1 << 30;
+      fewest_word[k] = -1;
+    end
+    for (int w = 0; w < 512; w++) begin
+      altered = words;
+      if (w % 64 < 8) altered[w][11:4] = words[w][11:4] == 8'd254 ? 8'd253 : words[w][11:4] + 8'd1;
+      else if (w % 64 < 16) altered[w][9] = ~words[w][9];
+      else altered[w][15] = ~words[w][15];
+      count = 0;
+      foreach (shots[i]) begin
+        if (shots[i].law_index != w / 64) continue;
+        loaded = load_from(altered, shots[i].law_index, starts[i / 8]);
+        first = 0;
+        last = 255;
+        if (w % 64 >= 16) begin
+          first = (32 * (w % 64 - 17) - loaded.window) / loaded.dec - 1;
+          last = (32 * (w % 64 - 15) - loaded.window) / loaded.dec + 1;
+        end
+        if (last >= 0 && first <= 255) count += differing(shots[i], loaded, shots[i].base, first, last);
+      end
+      if (count < fewest[w % 64 < 8 ? 0 : (w % 64 < 16 ? 1 : 2)]) begin
+        fewest[w % 64 < 8 ? 0 : (w % 64 < 16 ? 1 : 2)] = count;
+        fewest_word[w % 64 < 8 ? 0 : (w % 64 < 16 ? 1 : 2)] = w;
+      end
+      bench.check(count > 0, $sformatf("law_table_full: word %0d (law %0d offset %0d) altered changes no point", w, w / 64, w % 64));
+    end
+    $display("law_table_full: an altered word changes at least %0d points (delays, word %0d), %0d (weights, word %0d), %0d (gains, word %0d)",
+             fewest[0], fewest_word[0], fewest[1], fewest_word[1], fewest[2], fewest_word[2]);
+
+    bench.afe_noise = 60;
+  endtask
+
+  // law_carry
+
+  // Standard-grade laws 2 and 3 in 1/16 sample. Each delay is a multiple
+  // of 5, so that 1.2 times it is exact. Law 2 reaches 211.25 samples, law
+  // 3 has one element at 212.5, whose 255.0 in the fast grade is taken as
+  // 254.
+  int carry_delay[2][8] = '{'{3380, 3375, 3370, 3365, 3360, 3355, 3350, 3345},
+                            '{3400, 3380, 3370, 3365, 3360, 3355, 3350, 3345}};
+  int carry_start[2] = '{852, 851};
+
+  typedef struct {
+    int first;
+    int last;
+    int amp;
+  } plateau_t;
+
+  // echoes in standard-grade sample indices after sample 0, the same on
+  // every element: surface, one between the gates (law 2 alone), foot
+  plateau_t carry_echoes[3] = '{'{680, 686, 600}, '{840, 852, 500}, '{1050, 1062, 450}};
+  bit carry_scene = 0;
+  bit carry_between = 0;
+
+  // 1.2 times, to the nearest
+  function automatic int carried(int value);
+    return (6 * value + 2) / 5;
+  endfunction
+
+  function automatic int grade_value(int value, bit fast);
+    return fast ? carried(value) : value;
+  endfunction
+
+  function automatic void carry_words(int law_index, bit fast, ref logic [15:0] words[64]);
+    int delay;
+    for (int e = 0; e < 8; e++) begin
+      delay = grade_value(carry_delay[law_index-2][e], fast);
+      words[e] = delay_word(delay >> 4, delay & 15, 0);
+      words[8+e] = weight_word(150 + 5 * e, 0);
+    end
+    for (int i = 0; i < 48; i++) words[16+i] = 16'd40000;
+  endfunction
+
+  function automatic law_config_t carry_settings(int law_index, bit fast);
+    law_config_t settings;
+    settings.enable = 1;
+    settings.window_start = grade_value(carry_start[law_index-2], fast);
+    settings.proj = fast ? 40 : 48;
+    settings.depth = fast ? 200 : 240;
+    settings.surface_center = grade_value(20, fast);
+    settings.surface_half = grade_value(5, fast);
+    settings.surface_threshold = 80;
+    settings.foot_center = grade_value(212, fast);
+    settings.foot_half = grade_value(10, fast);
+    settings.foot_threshold = 80;
+    return settings;
+  endfunction
+
+  // The scene of this run's grade, at each fire of law 2 or 3. The bench
+  // numbers a scene's frames from the first one whose word 0 comes after
+  // fire, which is sample 2 at the phases of this run, so every echo is
+  // set two frames early; the A-scans are checked against the model of
+  // the scene as meant.
+  localparam int SCENE_LEAD = 2;
+
+  always @(posedge bench.fire) if (carry_scene && (bench.law == 3'd2 || bench.law == 3'd3)) begin
+    bench.scene_lo.delete();
+    bench.scene_hi.delete();
+    bench.scene_amp.delete();
+    foreach (carry_echoes[i])
+      if (i != 1 || (carry_between && bench.law == 3'd2)) begin
+        bench.scene_lo.push_back(grade_value(carry_echoes[i].first, fast_grade) - SCENE_LEAD);
+        bench.scene_hi.push_back(grade_value(carry_echoes[i].last, fast_grade) - SCENE_LEAD);
+        bench.scene_amp.push_back(carry_echoes[i].amp);
+      end
+  end
+
+  class carry_result;
+    byte unsigned ascan[256];
+    gate_result_t surface;
+    gate_result_t foot;
+    echo_t echoes[$];
+  endclass
+
+  // a law of either grade on the scene with every echo, with noise 0;
+  // unclamped keeps an integer delay of 255
+  function automatic carry_result carry_model(int law_index, bit fast, bit unclamped, int pos);
+    carry_result result;
+    beam_model beamformer;
+    logic [15:0] words[64];
+    bit known[64];
+    law_config_t settings;
+    int value;
+    carry_words(law_index, fast, words);
+    foreach (known[i]) known[i] = 1;
+    settings = carry_settings(law_index, fast);
+    beamformer = new();
+    beamformer.loaded = load_law(words, known, settings.window_start, 0);
+    if (unclamped) begin
+      for (int e = 0; e < 8; e++)
+        if (words[e][11:4] == 8'd255) beamformer.loaded.delay[e] = 255;
+      for (int e = 0; e < 8; e++) begin
+        beamformer.loaded.shifted[e] = beamformer.loaded.delay[e] - beamformer.loaded.smallest;
+        if (beamformer.loaded.shifted[e] > beamformer.loaded.max_shift) beamformer.loaded.max_shift = beamformer.loaded.shifted[e];
+      end
+    end
+    for (int n = 0; n < point_newest(beamformer.loaded, 255) + 2; n++)
+      for (int e = 0; e < 8; e++) begin
+        value = 0;
+        foreach (carry_echoes[i])
+          if ((i != 1 || law_index == 2) && n >= grade_value(carry_echoes[i].first, fast) && n <= grade_value(carry_echoes[i].last, fast))
+            value += carry_echoes[i].amp + 7 * (e % 4) - 11 * (e / 4);
+        beamformer.sample.push_back(value);
+      end
+    result = new();
+    for (int p = 0; p < 256; p++) result.ascan[p] = 8'(beamformer.point(p));
+    result.surface = gate_eval(result.ascan, settings.surface_center, settings.surface_half, settings.surface_threshold);
+    result.foot = gate_eval(result.ascan, settings.foot_center, settings.foot_half, settings.foot_threshold);
+    find_echoes(result.ascan, settings.surface_center + settings.surface_half + 1, settings.foot_center - settings.foot_half - 1,
+                bench.cfg_now.global.echo_threshold, pos, settings.proj, settings.depth, result.echoes);
+    return result;
+  endfunction
+
+  // a point of the other grade in this grade's points
+  function automatic int this_point(int point);
+    return fast_grade ? point * 6 / 5 : point * 5 / 6;
+  endfunction
+
+  function automatic host_record find_record(int first, byte unsigned kind, int law_index);
+    for (int i = first; i < host_records.size(); i++)
+      if (host_records[i].data[0] == kind && (kind != 8'h20 || host_records[i].data[5][2:0] == 3'(law_index)))
+        return host_records[i];
+    return null;
+  endfunction
+
+  task automatic run_law_carry();
+    config_t c;
+    logic [15:0] words[64];
+    int first;
+    int step;
+    int pos;
+    int x;
+    bit matched;
+    carry_result here;
+    carry_result other;
+    carry_result taken;
+    carry_result ideal;
+    carry_result standard;
+    host_record record;
+
+    $display("law_carry: %s grade; standard-grade laws carried by 1.2, the fast grade's values in brackets", fast_grade ? "fast" : "standard");
+    for (int l = 2; l < 4; l++) begin
+      $display("law_carry: law %0d: delays %0.4f to %0.4f samples (%0.4f to %0.4f), window start %0d (%0d)", l,
+               carry_delay[l-2][7] / 16.0, carry_delay[l-2][0] / 16.0, carried(carry_delay[l-2][7]) / 16.0,
+               carried(carry_delay[l-2][0]) / 16.0, carry_start[l-2], carried(carry_start[l-2]));
+    end
+    $display("law_carry: gates at 20 and 212 points, half widths 5 and 10 (%0d, %0d, %0d, %0d); proj 48 (40), depth 240 (200)",
+             carried(20), carried(212), carried(5), carried(10));
+
+    // laws 2 and 3 written while disabled
+    c = bench.cfg_now;
+    for (int l = 0; l < 8; l++) c.law[l].enable = 0;
+    c.global.coupling_steps = 0;
+    held_write_config(c);
+    #(2000.0);
+    for (int l = 2; l < 4; l++) begin
+      carry_words(l, fast_grade, words);
+      for (int i = 0; i < 64; i++) bench.law_word[64*l+i] = words[i];
+      c.law[l] = carry_settings(l, fast_grade);
+      held_send_law(l, c.law[l].window_start, 0);
+    end
+    held_write_config(c);
+    #(2000.0);
+
+    // the echo between the gates opens an entry, which closes at the start
+    // of the third sequence
+    bench.afe_noise = 0;
+    carry_scene = 1;
+    carry_between = 1;
+    first = host_records.size();
+    step = bench.sequence_next_step;
+    bench.encoder_step(1);
+    pos = bench.position;
+    bench.wait_idle(600.0);
+    carry_between = 0;
+    repeat (2) begin
+      bench.encoder_step(1);
+      bench.wait_idle(600.0);
+    end
+    carry_scene = 0;
+    bench.afe_noise = 60;
+
+    // the first sequence's A-scans as meant
+    for (int l = 2; l < 4; l++) begin
+      here = carry_model(l, fast_grade, 0, pos);
+      matched = 0;
+      foreach (bench.history.records[i])
+        if (bench.history.records[i].law == l && bench.history.records[i].step == step) begin
+          matched = 1;
+          for (int p = 0; p < 256; p++)
+            if (here.ascan[p] != bench.history.records[i].value[p]) begin
+              bench.fail($sformatf("law_carry: bench timing, law %0d A-scan point %0d is %0d, the scene as meant gives %0d", l, p,
+                                   bench.history.records[i].value[p], here.ascan[p]));
+              break;
+            end
+        end
+      bench.check(matched, $sformatf("law_carry: no A-scan of law %0d in step %0d", l, step));
+    end
+
+    here = carry_model(2, fast_grade, 0, pos);
+    other = carry_model(2, !fast_grade, 0, pos);
+    standard = fast_grade ? other : here;
+
+    // law 2 at the limits: this grade's firing record and indication
+    // against the other grade's model
+    record = find_record(first, 8'h12, 2);
+    bench.check(record != null, "law_carry: no firing record of law 2");
+    if (record != null) begin
+      $display("law_carry: law 2: surface a_max %0d, foot a_max %0d at point %0d; the other grade %0d, %0d at %0d",
+               record.data[3], record.data[5], record.data[7], other.surface.amax, other.foot.amax, other.foot.pmax);
+      bench.check(int'(record.data[3]) == other.surface.amax && int'(record.data[5]) == other.foot.amax &&
+                  int'(record.data[7]) == this_point(other.foot.pmax) && record.data[6][1:0] == 2'b11,
+                  $sformatf("law_carry: law 2 firing record surface a_max %0d, foot a_max %0d at %0d, found %b; the other grade gives %0d, %0d at %0d",
+                            record.data[3], record.data[5], record.data[7], record.data[6][1:0], other.surface.amax,
+                            other.foot.amax, this_point(other.foot.pmax)));
+    end
+    bench.check(other.echoes.size() == 1 && here.echoes.size() == 1,
+                $sformatf("law_carry: %0d echoes of law 2 in this grade's model, %0d in the other's, expected 1", here.echoes.size(),
+                          other.echoes.size()));
+    record = find_record(first, 8'h20, 2);
+    bench.check(record != null, "law_carry: no indication");
+    if (record != null && other.echoes.size() == 1) begin
+      x = int'({record.data[2], record.data[1]});
+      $display("law_carry: indication: x %0d, z %0d, amp %0d, peak law %0d point %0d; the other grade x %0d, z %0d, amp %0d, point %0d",
+               x, record.data[3], record.data[4], record.data[5][2:0], record.data[6], other.echoes[0].x, other.echoes[0].z,
+               other.echoes[0].amp, other.echoes[0].point);
+      bench.check(x == other.echoes[0].x && int'(record.data[3]) == other.echoes[0].z && int'(record.data[4]) == other.echoes[0].amp &&
+                  record.data[5][2:0] == 3'd2 && int'(record.data[6]) == this_point(other.echoes[0].point),
+                  $sformatf("law_carry: indication x %0d, z %0d, amp %0d, law %0d, point %0d; the other grade gives x %0d, z %0d, amp %0d, point %0d",
+                            x, record.data[3], record.data[4], record.data[5][2:0], record.data[6], other.echoes[0].x,
+                            other.echoes[0].z, other.echoes[0].amp, this_point(other.echoes[0].point)));
+    end
+
+    // law 3: 212.5 samples needs 255.0, which is written and taken as 254,
+    // so the foot echo's peak moves one point early in the fast grade
+    standard = carry_model(3, 0, 0, pos);
+    taken = carry_model(3, 1, 0, pos);
+    ideal = carry_model(3, 1, 1, pos);
+    here = fast_grade ? taken : standard;
+    $display("law_carry: law 3: foot peak at point %0d in the standard grade (%0.1f carried), %0d in the fast grade with 255 taken as 254, %0d if 255 were kept",
+             standard.foot.pmax, 1.2 * standard.foot.pmax, taken.foot.pmax, ideal.foot.pmax);
+    bench.check(ideal.foot.pmax == $rtoi(1.2 * standard.foot.pmax) && taken.foot.pmax == ideal.foot.pmax - 1,
+                $sformatf("law_carry: law 3 model: foot peak %0d in the standard grade, %0d and %0d in the fast grade", standard.foot.pmax,
+                          taken.foot.pmax, ideal.foot.pmax));
+    record = find_record(first, 8'h13, 3);
+    bench.check(record != null, "law_carry: no firing record of law 3");
+    if (record != null) begin
+      $display("law_carry: law 3: firing record foot a_max %0d at point %0d", record.data[5], record.data[7]);
+      bench.check(int'(record.data[5]) == here.foot.amax && int'(record.data[7]) == here.foot.pmax,
+                  $sformatf("law_carry: law 3 firing record foot a_max %0d at point %0d, expected %0d at %0d", record.data[5],
+                            record.data[7], here.foot.amax, here.foot.pmax));
+    end
+  endtask
+
+  // runs
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) run_name = "encoder_limit";
+    // before the bench reads its test name
+    #0.001;
+    fast_grade = bench.period < 8.0;
+    bench.test_name = "coupling";
+    bench.coupling_script = '{"case bring-up", "sticky 0"};
+    wait (bench.coupling_case != "");
+    bench.tap_lock();
+    bench.coupling_case = run_name;
+    case (run_name)
+      "encoder_limit": run_encoder_limit();
+      "law7_last": run_law7_last();
+      "law6_last": run_law6_last();
+      "law_table_full": run_law_table_full();
+      "law_carry": run_law_carry();
+      default: bench.fail($sformatf("unknown run %s", run_name));
+    endcase
+    bench.tap_unlock();
+  end
+
+  final begin
+    if (bench.errors == 0 && bench.bench_done)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d bench errors", run_name, bench.errors);
+  end
+
+endmodule
