@@ -811,7 +811,7 @@ module maladeta_grade_tb;
           matched = 1;
           for (int p = 0; p < 256; p++)
             if (here.ascan[p] != bench.history.records[i].value[p]) begin
-              bench.fail($sformatf("law_carry: bench timing, law %0d A-scan point %0d is %0d, the scene as meant gives %0d", l, p,
+              bench.fail($sformatf("law_carry: law %0d A-scan of the first sequence: point %0d is %0d, the model of the scene as meant %0d", l, p,
                                    bench.history.records[i].value[p], here.ascan[p]));
               break;
             end
