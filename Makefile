@@ -861,6 +861,7 @@ project-checks-bad:
 # clock gating report and the extra bench's own runs
 include scripts/gating.mk
 include tests/bench/bench.mk
+include tests/bench/grade.mk
 include scripts/gds.mk
 include eco/eco.mk
 

@@ -1,0 +1,76 @@
+# the grade bench, every run at the standard and the fast core period
+GRADE_OUT := build/grade_bench
+GRADE_TOP := maladeta_grade_tb
+GRADE_FILES := tb/ufd_model.sv tb/maladeta_tb.sv tests/bench/maladeta_grade_tb.sv
+GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last
+GRADE_PERIODS := $(BENCH_PERIOD_STANDARD) $(BENCH_PERIOD_FAST)
+GRADE_SIM = $(call GATE_SIM,$(GRADE_TOP)) $(GATE_MODELS)
+comma := ,
+
+# Runs that fail on the current RTL, each with its row in signoff/pending.
+# Such a run is reported and does not stop the target, but one that passes
+# while it is listed here does, so that the list is kept true.
+GRADE_OPEN := law6_last
+
+.PHONY: grade-bench grade-bench-bad
+
+grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	@mkdir -p $(GRADE_OUT)
+	@failed=; for period in $(GRADE_PERIODS); do for test in $(GRADE_TESTS); do \
+	  log=$(GRADE_OUT)/$$test-$$period.log; \
+	  status=0; $(GRADE_SIM) $(RTL) $(GRADE_FILES) +test=$$test +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -c1-10); \
+	  case " $(GRADE_OPEN) " in *" $$test "*) open=1;; *) open=;; esac; \
+	  if [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    if [ -n "$$open" ]; then echo "$$test $$period: pass, but it is listed as open"; failed="$$failed $$test@$$period"; \
+	    else echo "$$test $$period: pass"; fi; \
+	  elif [ -n "$$open" ]; then \
+	    echo "$$test $$period: FAIL, open (signoff/pending)"; \
+	  else \
+	    echo "$$test $$period: FAIL (see $$log)"; failed="$$failed $$test@$$period"; \
+	  fi; \
+	  grep -E "^($$test: |BENCH FAIL at )" $$log | sed 's/^/  /' || true; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "grade bench failed:$$failed"; exit 1; fi
+
+# One fault for each run, in copies of the RTL, run at the fast grade:
+# the sticky encoder_overrun never set (overrun_never, for encoder_limit),
+# an integer delay of 255 taken as 255 (clamp_lost, for law_carry, whose law
+# 3 writes 255 in the fast grade alone), bit 15 of a USER_LAW word dropped
+# on its way into the core (law_top_bit, for law_table_full), and the
+# holding configuration applied once the last slot's acquisition has ended,
+# before its record and the status record's snapshot (apply_before_status,
+# for law7_last). law6_last fails on the RTL as it is and has no copy. Each
+# run must end in BENCH FAIL with the lines quoted.
+GRADE_BAD := $(GRADE_OUT)/bad
+GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status
+
+# copy, run, a line that the log must hold
+define grade_bad_run
+	$(GRADE_SIM) $(addprefix $(GRADE_BAD)/$(1)/,$(notdir $(RTL))) $(GRADE_FILES) +test=$(2) \
+	  +period_ns=$(BENCH_PERIOD_FAST) > $(GRADE_BAD)/$(1).log 2>&1 || true
+	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(GRADE_BAD)/$(1).log | tail -1 | cut -c1-10)" != "BENCH FAIL" ]; then \
+	  echo "the grade bench passed $(2) on the faulty copy $(1)"; exit 1; fi
+	grep -m 1 -E "$(3)" $(GRADE_BAD)/$(1).log
+	grep -E '^BENCH (PASS|FAIL)' $(GRADE_BAD)/$(1).log | tail -1
+
+endef
+
+grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
+	rm -rf $(GRADE_BAD)
+	mkdir -p $(addprefix $(GRADE_BAD)/,$(GRADE_BAD_COPIES))
+	for copy in $(GRADE_BAD_COPIES); do cp $(RTL) $(GRADE_BAD)/$$copy/; done
+	sed -i "s/pair_drop, overrun, echo_lost,/pair_drop, 1'b0, echo_lost,/" $(GRADE_BAD)/overrun_never/sequencer.v
+	[ "$$(grep -cF "pair_drop, 1'b0, echo_lost," $(GRADE_BAD)/overrun_never/sequencer.v)" = 1 ]
+	sed -i "s/read_data\[11:4\] == 8'd255 ? 8'd254 :/read_data[11:4] == 8'd255 ? 8'd255 :/" $(GRADE_BAD)/clamp_lost/law_table.v
+	[ "$$(grep -cF "read_data[11:4] == 8'd255 ? 8'd255 :" $(GRADE_BAD)/clamp_lost/law_table.v)" = 1 ]
+	sed -i "s/law_data <= shift_low\[15:0\];/law_data <= {1'b0, shift_low[14:0]};/" $(GRADE_BAD)/law_top_bit/config_ring.v
+	[ "$$(grep -cF "law_data <= {1'b0, shift_low[14:0]};" $(GRADE_BAD)/law_top_bit/config_ring.v)" = 1 ]
+	sed -i "/^        ACQUIRE: begin$$/a\          if (last_slot \& acq_seen) cfg_apply <= 1'b1;" $(GRADE_BAD)/apply_before_status/sequencer.v
+	[ "$$(grep -cx "          if (last_slot & acq_seen) cfg_apply <= 1'b1;" $(GRADE_BAD)/apply_before_status/sequencer.v)" = 1 ]
+
+	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
+	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 firing record foot a_max [0-9]+ at point 247$(comma) expected [0-9]+ at 246)
+	$(call grade_bad_run,law_top_bit,law_table_full,law_table_full: law [0-7] from window start [0-9]+ matches the model at no alignment)
+	$(call grade_bad_run,apply_before_status,law7_last,law7_last: coupling_steps 0 to 3 .*: status record step [0-9]+ coupling_lost 1$(comma) expected 0)
+	@echo "the grade bench failed on all four faulty copies of the RTL, as it must"
