@@ -517,13 +517,13 @@ module maladeta_grade_tb;
 
     // Every word differs from every other. Delays lie between 0 and 30 with
     // junk in the ignored bits 15:12, weights between 200 and 620 with junk
-    // in bits 15:10, gains between 20000 and 59999.
+    // in bits 15:10, gains between 20001 and 60000.
     for (int l = 0; l < 8; l++) begin
       for (int e = 0; e < 8; e++) begin
         words[64*l+e] = delay_word((7 * e + 3 * l) % 31, (5 * e + 3 * l + 1) % 16, (e + l) % 16);
         words[64*l+8+e] = weight_word(200 + 37 * e + 23 * l, (3 * e + l) % 64);
       end
-      for (int i = 0; i < 48; i++) words[64*l+16+i] = 16'(20000 + ((48 * l + i) * 6007) % 40000);
+      for (int i = 0; i < 48; i++) words[64*l+16+i] = 16'(20001 + ((48 * l + i) * 6007) % 40000);
     end
 
     held_law_capture(capture_first);
