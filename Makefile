@@ -266,10 +266,21 @@ signoff-fast:
 	exit $$status
 
 # picture of the final layout
+FINAL_IMAGE ?= runs/final.png
+
 final-image: $(FINAL)/$(TOP).def flow/image.tcl
 	PLACED_DEF=$< IMAGE=$(FINAL)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
-	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:runs/final.png
+	convert $(FINAL)/layout.png -resize 480x -colors 32 PNG8:$(FINAL_IMAGE)
+
+# the clock wires of the final layout
+CLOCK_IMAGE ?= runs/clock_final.png
+
+.PHONY: clock-image
+clock-image: $(FINAL)/$(TOP).def flow/clock_image.tcl
+	LAYOUT_DEF=$< IMAGE=$(FINAL)/clock.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/clock_image.tcl
+	convert $(FINAL)/clock.png -resize 480x -colors 32 PNG8:$(CLOCK_IMAGE)
 
 # the spare islands on the final layout, all of them and one close up
 SPARE_ISLAND ?= spare_10

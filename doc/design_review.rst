@@ -930,10 +930,13 @@ plan only, by working concrete cases. Rows P1 to P18 are its findings.
        the macro's pins, and a bank far from its macro but compact is not
        moved. Moved registers lengthen the paths to their loads.
      - medium
-     - On the first respin layout each bank's median lay just west of its
-       macro (x of 682 to 736 um, the macros start at 777 um), where the
-       placer had put most of its registers. The paths from the moved
-       registers are timed by every repair after placement and at sign-off.
+     - In run 64 each bank's median lay just west of its macro (x of 682
+       to 736 um, the macros start at 777 um). In run 65 bank 0's lay under
+       its macro, at x = 1,142 um, and 57 of its registers were moved up to
+       about 400 um. The paths from the moved registers are timed by every
+       repair after placement and at sign-off, and the history reads kept
+       +0.233 ns at the fast grade in run 65 (run 62: +0.171 ns). Measuring
+       from the macro's pins was not tried.
      - sign-off's setup at both grades on the respin layout
    * - P6
      - Two macros on one tap whose capture leaves spread over more than
@@ -950,8 +953,8 @@ plan only, by working concrete cases. Rows P1 to P18 are its findings.
        domains within 0.15 ns of the core.
      - medium
      - The target stays the higher of the core's own branches and the
-       latest AFE domain less 0.15 ns. On the first respin layout the floor
-       set it, at 2.891 ns.
+       latest AFE domain less 0.15 ns. In runs 64 and 65 the floor set it,
+       at 2.891 and 2.730 ns.
      - the clock report's shift-mode domains at the fast corner
    * - P8
      - Copying a unit-drive gate adds loads on its input nets, and a later

@@ -1,0 +1,140 @@
+Release 3.0
+===========
+
+Release 3.0 is the respin for the fast grade: one die, with release 2.1's
+function, repaired at 7.233 ns and signed off under both ``maladeta`` and
+``maladeta_fast``. ECO 2 is folded into the RTL and the bench, and the RTL
+takes the three changes of the plan's section Respin fixes. Runs 64 and 65
+are layouts judged by the sign-off's timing group at both grades. Run 66 is
+the whole sign-off of run 65's layout under both configurations, with the
+project checks.
+
+Run 64
+------
+
+Run 64 is the first layout of the respin, with the RTL of release 2.1
+(ECO 2 folded in) and none of the three RTL changes. The flow repairs at
+the fast grade's periods (``FLOW_GRADE``), moves the history banks' capture
+registers beside their banks, sizes or copies unit-drive fanout drivers,
+and aims the SRAM taps inside their one-sided window (plan, section Clock
+plan and repair rule of the respin).
+
+With each SRAM pin aimed ``L`` + 0.3 ns before the middle of its capture
+leaves, the tree stage read 0.620 ns of skew at the slow corner: the 256x32
+pins, with ``L`` added, came 0.62 ns ahead of the latest register. Aimed
+``L`` + 0.1 ns before the earliest capture leaf, the skew fell to 0.374 ns
+(review row P2). The flow's log of the tree stage:
+
+.. code-block:: text
+
+   [INFO FLW-0864] history bank 2: 64 capture registers about (710, 2711) um, 8 moved there, gate moved 317 um
+   [INFO FLW-0865] unit-drive fanout drivers: 358 sized up, 10 copied into 43 more cells
+   [INFO FLW-0845] core_clk at 2.891 ns, 96 delay cells for 100%
+   [INFO FLW-0867] clock_sram_channel1: 128 capture leaves at 2.868 to 2.874 ns
+
+The levelling target fell from release 2.0's 2.994 ns to 2.891 ns, which is
+the floor of the shift-mode AFE domains (2.891 = 3.041 - 0.15). Bank 2's
+branch no longer sets it.
+
+The sign-off's timing group (``--only timing``) passed at both grades:
+
+============================================  ===========  ===========
+Figure (run 64)                               115.2 MHz    138.24 MHz
+============================================  ===========  ===========
+setup, functional, slow corner (ns)           +1.350       +0.343
+setup, shift mode, slow corner (ns)           +3.618       +3.618
+hold, functional, fast corner (ns)            +0.053       +0.053
+hold, shift mode, fast corner (ns)            +0.053       +0.053
+============================================  ===========  ===========
+
+So the repair at 7.233 ns closes the fast grade even without the RTL
+changes, at +0.343 ns. The clock report read 3.000 ns of insertion and
+0.520 ns of skew at the slow corner, with every SRAM tap inside its window
+(early margins +0.138 to +0.261 ns). The SRAM taps came up to 0.26 ns
+earlier than their aim, because the delay cells give less than their
+nominal delay, so run 65 adds a third round on the taps.
+
+Run 65
+------
+
+Run 65 takes the three RTL changes: the merge select in four registered
+one-hot copies, the indication's fields registered at history's input, and
+the gain product's final sum in a fourth stage. Synthesis gives 33,312
+cells, 8,418 of them registers, against 32,886 and 8,245 for run 64's RTL
+and 32,659 cells for release 2.0 (173 registers and 426 cells more).
+
+.. image:: release_3_0_run65.png
+
+.. code-block:: text
+
+   [INFO FLW-0864] history bank 0: 64 capture registers about (1142, 2213) um, 57 moved there, gate moved 396 um
+   [INFO FLW-0864] history bank 2: 64 capture registers about (704, 2714) um, 9 moved there, gate moved 1324 um
+   [INFO FLW-0865] unit-drive fanout drivers: 414 sized up, 8 copied into 30 more cells
+   [INFO FLW-0845] core_clk at 2.730 ns, 100 delay cells for 100%
+   [INFO FLW-0848] core_clk last drivers: 367 delay cells
+
+Bank 0's median lies in the channel under its macro, so 57 of its 64
+registers were moved there, up to about 400 um from where global placement
+had put them (review row P5). The capture gates stood 396 to 1,427 um from
+their registers before the move.
+
+============================================  ================  ================
+Figure (run 65)                               115.2 MHz         138.24 MHz
+============================================  ================  ================
+setup, functional, slow corner (ns)           +0.861            +0.231
+setup, functional, typical / fast (ns)        +2.435 / +3.036   +1.712 / +2.312
+setup, shift mode, slow corner (ns)           +3.783            +3.783
+hold, functional, fast corner (ns)            +0.056            +0.056
+hold, shift mode, fast corner (ns)            +0.056            +0.056
+============================================  ================  ================
+
+The worst paths at 138.24 MHz, from ``make fast-gap`` on the sign-off's
+netlist and parasitics:
+
+.. code-block:: text
+
+   worst setup 0.2308 ns, total 0.000 ns
+   sram RM_IHPSG13_1P_256x32_c2_bm_bist: 4 macros, read 1.140 ns at u_core/u_delay_line/u_ram2.u_ram/A_DOUT[19]
+   sram RM_IHPSG13_1P_512x64_c2_bm_bist: 4 macros, read 0.233 ns at u_core/u_history/bank[2].u_sram.u_ram/A_DOUT[52]
+   sram RM_IHPSG13_1P_512x16_c2_bm_bist: 1 macros, read 0.484 ns at u_core/u_law_table/u_ram.u_ram/A_DOUT[8]
+   run_table:u_core/u_run_table/merge_read -> run_table:u_core/u_run_table/bus[*]
+             1        0  +0.231  +0.000  -0.070  6.300  1.531      18       387    no  1.307 sg13g2_a22oi_1 u_core/u_run_table/_18934_
+
+Run 62's three groups now keep +0.966 ns (merge select to ``bus``),
++0.764 ns (history's marks) and +0.694 ns (gain), against -0.300, -0.219
+and -0.114 ns. The SRAM reads gain 0.20, 0.08 and 0.06 ns over run 62. The
+worst path left starts at ``merge_read``, whose select drives the bus
+through an ``a22oi_1`` that takes 1.307 ns, a unit-drive cell that the
+repair rule does not see because its net stays within the fanout limit.
+
+The clock report at the slow corner read 2.858 ns of insertion (release
+2.0: 3.164 ns) and 0.538 ns of skew, every SRAM tap inside its window with
+at least 0.082 ns, and the shift-mode domains within 0.185 ns of the core
+(the 0.15 ns limit holds at the fast corner).
+
+.. image:: release_3_0_clock_run65.png
+
+The group clock check, which holds the launch and capture clocks of run
+62's groups within 0.1 ns on every path into them, fails:
+
+.. code-block:: text
+
+   indication    27 ends, worst slack +0.764 ns, launch less capture clock at most +0.167 ns
+   gain          50 ends, worst slack +0.694 ns, launch less capture clock at most -0.005 ns
+   FAIL group clocks: merge_bus, indication outside 0.1 ns
+
+The merge group's worst gap, 0.154 ns, lies on paths from ``merge_pick[3]``
+with 1.9 ns of slack, and the indication's 0.167 ns on the paths from the
+run table into history's new stage, with 4.6 ns. The paths that set each
+group's worst slack lie within 0.02 ns. The flow levels every tap and leaf
+to one target and does not level these pairs of branches on their own.
+This is the first attempt, and it is open.
+
+Open
+----
+
+* The launch and capture branches of the merge and indication groups are
+  0.154 and 0.167 ns apart on paths with over 1.9 ns of slack, over the
+  0.1 ns of the group clock check.
+* The unit-drive rule sees only nets over the fanout limit. The worst path
+  at 138.24 MHz goes through an ``a22oi_1`` of 1.307 ns on a net within it.
