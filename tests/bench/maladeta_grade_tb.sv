@@ -328,7 +328,8 @@ module maladeta_grade_tb;
              last, bench.acquiring != null ? bench.acquiring.points : -1);
     wait (bench.firing_records_seen > seen);
     if (last != 7) bench.alarm_decide(c.global.coupling_steps, $realtime);
-    wait (status_after(first) >= 0);
+    // a wait on the function's value does not build in Verilator
+    while (status_after(first) < 0) @(posedge bench.out_clk);
     status_index = status_after(first);
     status = host_records[status_index];
     if (last == 7) bench.alarm_decide(c.global.coupling_steps, $realtime);
