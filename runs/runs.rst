@@ -78,6 +78,8 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 61   27       1,221.60   ECO 2, release  +1.10     0.00      +0.084               0    53.0%  861,223      ``release_2_1.rst``
 62   27       1,221.60   fast grade      -0.30     -1.86     +0.084                    53.0%  861,223      ``fast_grade.rst``
 63   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``fast_grade.rst``
+64   27       1,221.60   GDS, fast       +0.34     0.00      +0.053                                         ``release_3_0.rst``
+65   27       1,221.60   GDS, fast       +0.23     0.00      +0.056                                         ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -140,3 +142,7 @@ of df7ef43, with the bench for either grade. It rebuilt release 2.0 equal
 to run 55, signed off both releases again (``SIGNOFF PASS maladeta: 29
 passed``, ``SIGNOFF PASS maladeta_eco2: 30 passed``, goals 13 of 13), and
 its figures equal run 60's.
+Runs 64 on are the respin, release 3.0, one layout repaired at the fast
+grade's periods and signed off at both. Their timing in the table is at
+7.233 ns, from the sign-off's timing group; the record gives both grades.
+Run 64 has release 2.1's RTL and run 65 the three RTL changes of the plan.
