@@ -138,3 +138,24 @@ Open
   0.1 ns of the group clock check.
 * The unit-drive rule sees only nets over the fanout limit. The worst path
   at 138.24 MHz goes through an ``a22oi_1`` of 1.307 ns on a net within it.
+* Two survivors of the sign-off's mutant check on the RTL of run 65 have no
+  killing test yet: ``merge_step[3]`` inverted in ``run_table`` (a merge of
+  runs whose first steps lie 16 or more steps apart), and ``stat_rec_valid``
+  held at 0 in the sequencer's ``status_done``. The mutant figures were 96.7%
+  of all and 85% of the control draw (release 2.1: 100 and 90%), with lines
+  and branches covered at 99.1 and 94.5%.
+* ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
+  an update applied in the gaps after it comes one or two core cycles before
+  the status record's snapshot, and ``coupling_lost`` is set two cycles after
+  the apply, so the record shows 0 where the interface gives 1. The run
+  stays in the bench and in ``make grade-bench``, out of the sign-off's
+  lists, with its row in ``signoff/pending``. Neither the RTL nor the
+  interface was changed for it.
+* The unit benches ``gate_echo_tb`` and ``tap_tb`` in ``tests/unit`` still
+  expect release 2.0's firing record and IDCODE, and fail since ECO 2 was
+  folded in. No target runs them.
+* In a timing of the synthesized netlist without wires at 7.233 ns, the run
+  table's path from ``closed_state`` to ``bus`` is its longest (+1.74 ns).
+  It is not used by a merge, so it is false in function, but no exception
+  is written for it. The gain multiply gained about 0.34 ns from
+  ``gain2`` and 0.75 ns from ``magnitude2``, short of the plan's 1.5 ns.
