@@ -2,7 +2,7 @@
 GRADE_OUT := build/grade_bench
 GRADE_TOP := maladeta_grade_tb
 GRADE_FILES := tb/ufd_model.sv tb/maladeta_tb.sv tests/bench/maladeta_grade_tb.sv
-GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last
+GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last merge_far status_done
 GRADE_PERIODS := $(BENCH_PERIOD_STANDARD) $(BENCH_PERIOD_FAST)
 GRADE_SIM = $(call GATE_SIM,$(GRADE_TOP)) $(GATE_MODELS)
 comma := ,
@@ -40,10 +40,14 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 # on its way into the core (law_top_bit, for law_table_full), and the
 # holding configuration applied once the last slot's acquisition has ended,
 # before its record and the status record's snapshot (apply_before_status,
-# for law7_last). law6_last fails on the RTL as it is and has no copy. Each
-# run must end in BENCH FAIL with the lines quoted.
+# for law7_last), bit 3 of merge_step inverted where it selects the merged
+# first step's upper bits onto the write bus (merge_far_step, for
+# merge_far), and stat_rec_valid read as 0 where the sequence waits for the
+# previous status record to leave (status_unheld, for status_done).
+# law6_last fails on the RTL as it is and has no copy. Each run must end in
+# BENCH FAIL with the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
-GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status
+GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step status_unheld
 
 # copy, run, a line that the log must hold
 define grade_bad_run
@@ -68,9 +72,15 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cF "law_data <= {1'b0, shift_low[14:0]};" $(GRADE_BAD)/law_top_bit/config_ring.v)" = 1 ]
 	sed -i "/^        ACQUIRE: begin$$/a\          if (last_slot \& acq_seen) cfg_apply <= 1'b1;" $(GRADE_BAD)/apply_before_status/sequencer.v
 	[ "$$(grep -cx "          if (last_slot & acq_seen) cfg_apply <= 1'b1;" $(GRADE_BAD)/apply_before_status/sequencer.v)" = 1 ]
+	sed -i "s/^        if (merge_step\[(b - MIN_LSB)\/QUARTER\])$$/        if ((b - MIN_LSB)\/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)\/QUARTER])/" $(GRADE_BAD)/merge_far_step/run_table.v
+	[ "$$(grep -cF "if ((b - MIN_LSB)/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_far_step/run_table.v)" = 1 ]
+	sed -i "s/^  wire status_done   = (state == STATUS) & ~stat_rec_valid;$$/  wire status_done   = (state == STATUS) \& ~1'b0;/" $(GRADE_BAD)/status_unheld/sequencer.v
+	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0;" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
 
 	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
 	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 firing record foot a_max [0-9]+ at point 247$(comma) expected [0-9]+ at 246)
 	$(call grade_bad_run,law_top_bit,law_table_full,law_table_full: law [0-7] from window start [0-9]+ matches the model at no alignment)
 	$(call grade_bad_run,apply_before_status,law7_last,law7_last: coupling_steps 0 to 3 .*: status record step [0-9]+ coupling_lost 1$(comma) expected 0)
-	@echo "the grade bench failed on all four faulty copies of the RTL, as it must"
+	$(call grade_bad_run,merge_far_step,merge_far,merge_far: indication of entry 0 closed at step [0-9]+: first step [0-9]+$(comma) expected [0-9]+)
+	$(call grade_bad_run,status_unheld,status_done,status_done: status records \(step:position\) .*$(comma) expected .*)
+	@echo "the grade bench failed on all six faulty copies of the RTL, as it must"

@@ -875,6 +875,217 @@ module maladeta_grade_tb;
     end
   endtask
 
+  // merge_far
+
+  // Law 0 sees one-point echoes at steps r counted from the run's first.
+  // The echo near 100 opens entry 1 at r = 0, behind one near 60 that takes
+  // entry 0 and leaves, and is hit up to r = 16. At r = 16 an echo near 94,
+  // whose z is 5 away, opens entry 0 again. The echo near 97 of r = 17 lies
+  // within tol_z of both, so entry 1 (first step 0) merges into entry 0
+  // (first step 16), which closes at r = 19.
+  int far_first = -1;
+
+  always @(posedge bench.fire) if (far_first >= 0 && bench.law == 3'd0 && bench.latest != null) begin : far_scene
+    int r;
+    int offset;
+    law_load_t loaded;
+    r = bench.latest.step - far_first;
+    if (r == 0) bench.add_pulse(60, 60, 900);
+    if (r <= 16) bench.add_pulse(100, 100, r == 5 ? 1200 : 900);
+    if (r == 16) bench.add_pulse(94, 94, 900);
+    if (r == 17) bench.add_pulse(97, 97, 900);
+
+    // scene_prepare again, with the added pulses
+    loaded = bench.latest.loaded;
+    offset = loaded.window - loaded.smallest;
+    bench.scene_lo.delete();
+    bench.scene_hi.delete();
+    bench.scene_amp.delete();
+    foreach (bench.scene_pulses[i]) begin
+      bench.scene_lo.push_back(offset + bench.scene_pulses[i].first * loaded.dec - loaded.max_shift - 1);
+      bench.scene_hi.push_back(offset + bench.scene_pulses[i].last * loaded.dec + loaded.dec - 1);
+      bench.scene_amp.push_back(bench.scene_pulses[i].amp);
+      if (bench.scene_pulses[i].first == bench.scene_pulses[i].last) begin
+        bench.scene_lo.push_back(offset + bench.scene_pulses[i].first * loaded.dec - 1);
+        bench.scene_hi.push_back(offset + bench.scene_pulses[i].first * loaded.dec + loaded.dec - 2);
+        bench.scene_amp.push_back(bench.scene_pulses[i].amp);
+      end
+    end
+  end
+
+  // echoes of law 0's A-scan of a step as the host received it, between
+  // the gates of this run
+  function automatic void far_echoes(config_t c, int step, ref echo_t echoes[$]);
+    echoes.delete();
+    foreach (bench.history.records[i])
+      if (bench.history.records[i].law == 0 && bench.history.records[i].step == step)
+        find_echoes(bench.history.records[i].value, 30, 200, c.global.echo_threshold, bench.sequence_pos_of[step],
+                    c.law[0].proj, c.law[0].depth, echoes);
+  endfunction
+
+  task automatic run_merge_far();
+    config_t c;
+    int first;
+    int last;
+    int found;
+    int counts[20] = '{2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 1, 0, 0};
+    int peak_step[2];
+    int step;
+    echo_t peak[2];
+    echo_t echoes[$];
+    echo_t latest;
+    byte unsigned expected[16];
+    host_record r;
+    host_record merged;
+
+    c = bench.cfg_now;
+    first = host_records.size();
+    far_first = bench.sequence_next_step;
+    last = far_first + 19;
+    for (int i = 0; i < 20; i++) begin
+      bench.encoder_step(1);
+      bench.wait_idle(400.0);
+    end
+
+    // Peaks of the two entries, first one on ties. Entry 1 holds the
+    // last echo of r = 0 to 16, entry 0 the first of r = 16 and the one of
+    // r = 17.
+    peak[0].amp = -1;
+    peak[1].amp = -1;
+    for (int i = 0; i < 20; i++) begin
+      step = far_first + i;
+      far_echoes(c, step, echoes);
+      bench.check(echoes.size() == counts[i], $sformatf("merge_far: %0d echoes in law 0's A-scan of step %0d, the scene has %0d",
+                                                        echoes.size(), step, counts[i]));
+      if (echoes.size() != counts[i] || counts[i] == 0) continue;
+      if (i <= 16 && echoes[$].amp > peak[1].amp) begin
+        peak[1] = echoes[$];
+        peak_step[1] = step;
+      end
+      if (i >= 16 && i <= 17 && echoes[0].amp > peak[0].amp) begin
+        peak[0] = echoes[0];
+        peak_step[0] = step;
+      end
+      if (i == 17) latest = echoes[0];
+    end
+    far_first = -1;
+    if (peak[1].amp > peak[0].amp) begin
+      peak[0] = peak[1];
+      peak_step[0] = peak_step[1];
+    end
+
+    // the merged entry's indication
+    expected[0] = 8'h20;
+    expected[1] = 8'(latest.x);
+    expected[2] = 8'(latest.x >> 8);
+    expected[3] = 8'(latest.z);
+    expected[4] = 8'(peak[0].amp);
+    expected[5] = 8'h00;
+    expected[6] = 8'(peak[0].point);
+    expected[7] = 8'(peak_step[0]);
+    expected[8] = 8'(peak_step[0] >> 8);
+    expected[9] = 8'(last - 19);
+    expected[10] = 8'((last - 19) >> 8);
+    expected[11] = 8'(last);
+    expected[12] = 8'(last >> 8);
+    expected[13] = 8'h00;
+    expected[14] = 8'h00;
+    expected[15] = 8'h5A;
+
+    found = 0;
+    merged = null;
+    for (int i = first; i < host_records.size(); i++) begin
+      r = host_records[i];
+      if (r.data[0] != 8'h20) continue;
+      found++;
+      if (int'({r.data[12], r.data[11]}) == (last & 16'hffff)) merged = r;
+    end
+    bench.check(found == 2, $sformatf("merge_far: %0d indications, expected 2 (entry 0 closed at steps %0d and %0d)", found,
+                                      last - 17, last));
+    bench.check(merged != null, $sformatf("merge_far: no indication closed at step %0d", last));
+    if (merged != null) begin
+      $display("merge_far: merged indication: entry %0d, x %0d, z %0d, amp %0d, laws %0d to %0d, peak point %0d step %0d, first step %0d, closed at %0d",
+               merged.data[14], {merged.data[2], merged.data[1]}, merged.data[3], merged.data[4], merged.data[5][5:3],
+               merged.data[13], merged.data[6], {merged.data[8], merged.data[7]}, {merged.data[10], merged.data[9]},
+               {merged.data[12], merged.data[11]});
+      bench.check({merged.data[10], merged.data[9]} == {expected[10], expected[9]},
+                  $sformatf("merge_far: indication of entry %0d closed at step %0d: first step %0d, expected %0d", merged.data[14], last,
+                            {merged.data[10], merged.data[9]}, {expected[10], expected[9]}));
+      for (int i = 0; i < 16; i++)
+        if (merged.data[i] != expected[i]) begin
+          bench.fail($sformatf("merge_far: indication closed at step %0d byte %0d is %02x, expected %02x", last, i, merged.data[i],
+                               expected[i]));
+          break;
+        end
+    end
+  endtask
+
+  // status_done
+
+  // Entries opened by law 0 close at the start of a sequence with every law
+  // disabled, so its status record waits behind the first indication and
+  // its window. The next step comes while it waits, and its sequence must
+  // take its snapshot only after that record has left.
+  task automatic run_status_done();
+    config_t c;
+    int first;
+    int step;
+    int positions[4];
+    real pending_at;
+    string steps;
+    string expected;
+    host_record r;
+    host_record held;
+    logic [63:0] status;
+
+    c = bench.cfg_now;
+    first = host_records.size();
+    step = bench.sequence_next_step;
+
+    // the echo train opens entries in the first sequence
+    bench.coupling_plan[0].push_back("E");
+    bench.encoder_step(1);
+    positions[0] = bench.position;
+    bench.wait_idle(400.0);
+    c.law[0].enable = 0;
+    held_write_config(c);
+    #(2000.0);
+    bench.encoder_step(1);
+    positions[1] = bench.position;
+    bench.wait_idle(400.0);
+
+    // the third sequence closes them, the fourth comes 1 us later
+    bench.encoder_step(1);
+    positions[2] = bench.position;
+    #(1000.0);
+    pending_at = $realtime;
+    bench.encoder_step(1);
+    positions[3] = bench.position;
+    bench.wait_idle(600.0);
+
+    steps = "";
+    expected = "";
+    held = null;
+    for (int i = 0; i < 4; i++) expected = {expected, i == 0 ? "" : " ", $sformatf("%0d:%0d", step + i, positions[i])};
+    for (int i = first; i < host_records.size(); i++) begin
+      r = host_records[i];
+      if (!is_status(r)) continue;
+      steps = {steps, steps == "" ? "" : " ", $sformatf("%0d:%0d", {r.data[2], r.data[1]}, {r.data[4], r.data[3]})};
+      if (int'({r.data[2], r.data[1]}) == step + 2) held = r;
+    end
+    $display("status_done: status records (step:position) %s", steps);
+    bench.check(steps == expected, $sformatf("status_done: status records (step:position) %s, expected %s", steps, expected));
+    if (held != null) begin
+      $display("status_done: status record of step %0d reached the host %0.0f core cycles after the next step", step + 2,
+               (held.first_at - pending_at) / bench.period);
+      bench.check(held.first_at > pending_at + 100.0 * bench.period,
+                  $sformatf("status_done: bench timing, status record of step %0d sent %0.0f core cycles after the next step", step + 2,
+                            (held.first_at - pending_at) / bench.period));
+    end
+    held_read_status(status);
+    bench.check(status[31:24] == 0, $sformatf("status_done: USER_STATUS overrun count %0d, expected 0", status[31:24]));
+  endtask
+
   // runs
 
   initial begin
@@ -893,6 +1104,8 @@ module maladeta_grade_tb;
       "law6_last": run_law6_last();
       "law_table_full": run_law_table_full();
       "law_carry": run_law_carry();
+      "merge_far": run_merge_far();
+      "status_done": run_status_done();
       default: bench.fail($sformatf("unknown run %s", run_name));
     endcase
     bench.tap_unlock();
