@@ -138,12 +138,21 @@ Open
   0.1 ns of the group clock check.
 * The unit-drive rule sees only nets over the fanout limit. The worst path
   at 138.24 MHz goes through an ``a22oi_1`` of 1.307 ns on a net within it.
-* Two survivors of the sign-off's mutant check on the RTL of run 65 have no
-  killing test yet: ``merge_step[3]`` inverted in ``run_table`` (a merge of
-  runs whose first steps lie 16 or more steps apart), and ``stat_rec_valid``
-  held at 0 in the sequencer's ``status_done``. The mutant figures were 96.7%
-  of all and 85% of the control draw (release 2.1: 100 and 90%), with lines
-  and branches covered at 99.1 and 94.5%.
+* Two survivors of the sign-off's mutant check on the RTL of run 65:
+  ``merge_step[3]`` inverted in ``run_table`` (a merge of runs whose first
+  steps lie 16 or more steps apart), and ``stat_rec_valid`` held at 0 in the
+  sequencer's ``status_done`` (a status record overwritten while the one
+  before still waits). The mutant figures were 96.7% of all and 85% of the
+  control draw (release 2.1: 100 and 90%), with lines and branches covered
+  at 99.1 and 94.5%. The grade bench's new runs ``merge_far`` and
+  ``status_done`` pass on the RTL at both periods and fail on a copy of the
+  RTL with each mutation (``merge_far: indication of entry 0 closed at step
+  19: first step 16, expected 0``, ``status_done: status records
+  (step:position) 0:1 1:2 3:4, expected 0:1 1:2 2:3 3:4``). The sign-off's
+  mutant check has not yet been run with them.
+* ``make grade-bench-bad`` stops at its ``clamp_lost`` copy, which ends in
+  BENCH FAIL as it must, but on a foot peak at point 246 where the target
+  quotes 247. The two new copies above were run by hand.
 * ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
   an update applied in the gaps after it comes one or two core cycles before
   the status record's snapshot, and ``coupling_lost`` is set two cycles after
