@@ -770,8 +770,9 @@ sign-off configuration (run record Fast grade gap).
        bound. The step limits follow from each grade's own settings and are
        stated as ceilings (Maladeta-UFD interface, Differences between the
        grades).
-     - a bench run at the fast periods with ``W`` scaled, stepping just
-       inside and outside the limit: not covered yet
+     - the grade bench's ``encoder_limit`` at both periods: stepping 2%
+       slower than the limit of one law takes every step with no overrun,
+       and 4% faster raises the overrun count and ``encoder_overrun``
    * - F3
      - The host-port budget had no row for clock OCV. ``irq``'s leaf is the
        farthest from the divider's, so their clock paths part early and
@@ -794,7 +795,9 @@ sign-off configuration (run record Fast grade gap).
        says that gate centers, half widths, ``proj`` and ``depth`` count
        A-scan points, which scale the same way, and that centers and half
        widths above 212 points do not fit once multiplied.
-     - not covered yet
+     - the grade bench's ``law_carry``: laws at the stated limits, scaled
+       by 1.2, give the other grade's records and indication at 7.233 ns,
+       and a delay of 212.5 samples becomes 255, taken as 254
    * - F5
      - The delay of ``fire`` and ``law`` to their pins was given only by
        citing the plan, whose bound leaves out the clock insertion (up to
@@ -823,9 +826,9 @@ sign-off configuration (run record Fast grade gap).
      - low
      - One figure, at least 1.54 ms from 30 ``tck`` cycles a word, in
        section USER_LAW and in the differences between the grades.
-     - not covered yet. The bench loads its laws through the TAP at 31
-       ``tck`` cycles a word, but only the words that its windows need,
-       never the complete table.
+     - the grade bench's ``law_table_full``: all 512 words through
+       ``USER_LAW`` in 1.536 ms, each then used by a firing checked against
+       the model
    * - F7
      - 1000 / 138.24 = 7.2338 ns, 1 / 46.08 MHz = 21.701 ns and
        1 / 69.12 MHz = 14.468 ns, while the tables pair these rates with
@@ -860,12 +863,8 @@ Open after this review:
 
 * release 2.0's SRAM taps that come less than ``L`` before their first
   capturing leaf, three at each corner (F1)
-* a bench run at the fast periods with ``W`` scaled, stepping just inside
-  and outside the limit (F2). The bench runs at either grade now, but has
-  no such run.
-* a bench or check for carrying standard-grade laws over to the fast grade
-  (F4)
-* a bench run that loads the complete law table through the TAP (F6)
+* the bench runs for F2, F4 and F6 run in the sign-off's coverage and
+  mutant checks, not in its bench check, which runs the main bench alone
 
 Release 3.0 is a respin for the fast grade. Its plan (Maladeta-UFD chip
 plan, section Fast grade, subsections Respin fixes and Clock plan and repair
