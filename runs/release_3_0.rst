@@ -130,6 +130,111 @@ group's worst slack lie within 0.02 ns. The flow levels every tap and leaf
 to one target and does not level these pairs of branches on their own.
 This is the first attempt, and it is open.
 
+Run 66
+------
+
+Run 66 is ``make signoff`` on run 65's layout, from the working checkout
+(d1275f6 and earlier, with the grade bench not yet in the configurations),
+at 8 threads. Under ``maladeta`` every check passed but ``record``, which
+compares with ``runs/signoff.csv``, still release 2.0's record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9139 s
+   PASS  goals        8 of 8 items passed, 0 s
+   FAIL  record       16 of 20 items passed, 0 s
+           fail setup_slack_ns: 0.86112, recorded as 1.1 (within 0.174)
+   SIGNOFF FAIL maladeta (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed but the group clock check (above). The run was
+stopped when the project checks had ended and ``maladeta_fast``'s sign-off
+had just begun, so the fast grade has only the timing group of run 65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 115.2 MHz
+     - Release 2.1
+     - Run 66
+     - Target
+   * - setup, functional / shift, slow (ns)
+     - +1.100 / +3.858
+     - +0.861 / +3.783
+     - not negative
+   * - hold, functional / shift, fast (ns)
+     - +0.084 / +0.063
+     - +0.056 / +0.056
+     - shift at least +0.05
+   * - shift-mode domains, fast corner (ns)
+     - 0.045
+     - 0.021
+     - within 0.15
+   * - insertion, slow / typical / fast (ns)
+     - 3.164 / 2.000 / 1.383
+     - 2.858 / 1.894 / 1.328
+     - at most 3.5
+   * - skew, slow / typical / fast (ns)
+     - 0.488 / 0.321 / 0.262
+     - 0.538 / 0.450 / 0.371
+     - at most 0.6
+   * - SRAM tap margin, slow / typical / fast (ns)
+     - -0.088 / -0.019 / -0.008
+     - +0.082 / +0.101 / +0.097
+     - not negative
+   * - hold cells (um2)
+     - 8,524
+     - 6,202
+     - at most 16,000
+   * - function's cell area (um2)
+     - 848,276
+     - 857,912
+     - at most 860,000
+   * - spare cells (um2)
+     - 12,948 (1.53%)
+     - 12,962 (1.51%)
+     - at most 2%
+   * - utilization (%)
+     - 53.0
+     - 53.3
+     - 53
+   * - power on the workload (mW)
+     - 37.69
+     - 38.31
+     - at most 39.6
+   * - IR drop (%)
+     - 0.339
+     - 0.336
+     - at most 3
+   * - A-scan latency, worst (core cycles)
+     - 20.06
+     - 22.06
+     - at most 24
+   * - coverage, lines / branches (%)
+     - 99.3 / 95.8
+     - 99.1 / 94.5
+     - at least 90
+   * - mutants, all / control (%)
+     - 100 / 90
+     - 96.7 / 85
+     - survivors get tests
+   * - die area (um2)
+     - 6,523,776
+     - 6,523,776
+     - 6,523,776
+
+The coverage and mutant figures of run 66 are those of the RTL's sign-off
+run on the same RTL, which the layout's sign-off repeated. The fire, law
+and alarm bounds at the pins passed in both grades (law settled 31.142 and
+25.354 ns before fire rises, against 25.440 and 21.099 ns).
+
+The levelling took 868 cells, against release 2.0's 1,150: 479 at taps and
+gates, 367 at last drivers, 17 on the SRAM and shift taps and 5 for taps
+over 8 loads. The latest tap is now set by the floor of the shift-mode AFE
+domains, 2.730 ns at the tree stage. Fanout repair put in 4,805 buffers,
+where the fanout limit alone needs 3,715, so 1,090 remain above the least
+count, against 1,070 in release 2.0. The excess was not split further by
+cause.
+
 Open
 ----
 

@@ -80,6 +80,7 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 63   27       1,221.60   ECO 2, GDS      +1.10     0.00      +0.084               0    53.0%  861,223      ``fast_grade.rst``
 64   27       1,221.60   GDS, fast       +0.34     0.00      +0.053                                         ``release_3_0.rst``
 65   27       1,221.60   GDS, fast       +0.23     0.00      +0.056                                         ``release_3_0.rst``
+66   27       1,221.60   sign-off        +0.23     0.00      +0.056                    53.3%  870,874      ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -146,3 +147,5 @@ Runs 64 on are the respin, release 3.0, one layout repaired at the fast
 grade's periods and signed off at both. Their timing in the table is at
 7.233 ns, from the sign-off's timing group; the record gives both grades.
 Run 64 has release 2.1's RTL and run 65 the three RTL changes of the plan.
+Run 66 is the whole sign-off of run 65's layout under ``maladeta``, with
+the project checks.
