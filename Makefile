@@ -277,9 +277,9 @@ final-image: $(FINAL)/$(TOP).def flow/image.tcl
 CLOCK_IMAGE ?= runs/clock_final.png
 
 .PHONY: clock-image
-clock-image: $(FINAL)/$(TOP).def flow/clock_image.tcl
-	LAYOUT_DEF=$< IMAGE=$(FINAL)/clock.png PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/clock_image.tcl
+clock-image: $(FINAL)/$(TOP).def flow/image.tcl
+	PLACED_DEF=$< IMAGE=$(FINAL)/clock.png CLOCK_ONLY=1 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 	convert $(FINAL)/clock.png -resize 480x -colors 32 PNG8:$(CLOCK_IMAGE)
 
 # the spare islands on the final layout, all of them and one close up
