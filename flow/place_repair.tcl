@@ -249,6 +249,7 @@ foreach item $fanout_drivers {
   incr copied
 }
 utl::info FLW 865 "unit-drive fanout drivers: $sized sized up, $copied copied into $copies more cells"
+global_connect
 estimate_parasitics -placement
 
 repair_design
