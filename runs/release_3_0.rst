@@ -273,3 +273,8 @@ Open
   It is not used by a merge, so it is false in function, but no exception
   is written for it. The gain multiply gained about 0.34 ns from
   ``gain2`` and 0.75 ns from ``magnitude2``, short of the plan's 1.5 ns.
+* Runs 64 to 66 were built before the unit-drive copies joined the supply
+  nets at placement. The floorplan check on the placed layout then finds 60
+  supply pins without a net, though the final layout's check passed in run
+  66. The flow now connects them at once, and no layout has been built with
+  that yet.
