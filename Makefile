@@ -585,10 +585,8 @@ rtl-equivalence-bad: $(NETLIST)
 # Each landing: the sign-off's quick checks of each grade, and the flow
 # through global placement with its equivalence, early sign-off and
 # floorplan check. Most of a bench build is one compile on one core, of the
-# bench's initial block, and one sign-off run builds its benches one after
-# another (about 16 minutes each on a loaded machine), so a run of bench,
-# coverage and mutants took six builds in a row. Each check is therefore a
-# part of its own, and the parts run side by side.
+# locked bench's initial block, about 20 minutes each. Each check is a part
+# of its own, so that the builds of every check run side by side.
 .PHONY: ci-bench ci-coverage ci-mutants ci-fast ci-flow
 ci:
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench ci-coverage ci-mutants ci-fast ci-flow
