@@ -78,7 +78,7 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0;" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
 
 	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
-	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 firing record foot a_max [0-9]+ at point 247$(comma) expected [0-9]+ at 246)
+	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 A-scan of the first sequence: point [0-9]+ is [0-9]+$(comma) the model of the scene as meant [0-9]+$(comma) and no alignment within one sample matches)
 	$(call grade_bad_run,law_top_bit,law_table_full,law_table_full: law [0-7] from window start [0-9]+ matches the model at no alignment)
 	$(call grade_bad_run,apply_before_status,law7_last,law7_last: coupling_steps 0 to 3 .*: status record step [0-9]+ coupling_lost 1$(comma) expected 0)
 	$(call grade_bad_run,merge_far_step,merge_far,merge_far: indication of entry 0 closed at step [0-9]+: first step [0-9]+$(comma) expected [0-9]+)

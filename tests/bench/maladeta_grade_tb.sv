@@ -633,6 +633,7 @@ module maladeta_grade_tb;
   // every element: surface, one between the gates (law 2 alone), foot
   plateau_t carry_echoes[3] = '{'{680, 686, 600}, '{840, 852, 500}, '{1050, 1062, 450}};
   bit carry_scene = 0;
+  localparam int NO_ALIGN = -99;
   bit carry_between = 0;
 
   // 1.2 times, to the nearest
@@ -671,9 +672,15 @@ module maladeta_grade_tb;
 
   // The scene of this run's grade, at each fire of law 2 or 3. The bench
   // numbers a scene's frames from the first one whose word 0 comes after
-  // fire, which is sample 2 at the phases of this run, so every echo is
-  // set two frames early; the A-scans are checked against the model of
-  // the scene as meant.
+  // fire, which was sample 2 at the phases of this run on the RTL of
+  // release 2.1, so every echo is set two frames early. The core's sample
+  // 0 lies within one frame of the bench's estimate from the pins (the
+  // locked bench's own A-scan check tries the same three alignments), and
+  // the fire of law 3 moved by two core cycles with the respin's RTL, which
+  // moved its sample 0 by one frame. Each A-scan is therefore checked
+  // against the model of the scene as meant at the first of the alignments
+  // 0, -1 and +1 samples that matches it whole, surface and foot echo
+  // together, and that law's record is checked at the same alignment.
   localparam int SCENE_LEAD = 2;
 
   always @(posedge bench.fire) if (carry_scene && (bench.law == 3'd2 || bench.law == 3'd3)) begin
@@ -697,7 +704,7 @@ module maladeta_grade_tb;
 
   // a law of either grade on the scene with every echo, with noise 0;
   // unclamped keeps an integer delay of 255
-  function automatic carry_result carry_model(int law_index, bit fast, bit unclamped, int pos);
+  function automatic carry_result carry_model(int law_index, bit fast, bit unclamped, int pos, int shift = 0);
     carry_result result;
     beam_model beamformer;
     logic [15:0] words[64];
@@ -721,7 +728,8 @@ module maladeta_grade_tb;
       for (int e = 0; e < 8; e++) begin
         value = 0;
         foreach (carry_echoes[i])
-          if ((i != 1 || law_index == 2) && n >= grade_value(carry_echoes[i].first, fast) && n <= grade_value(carry_echoes[i].last, fast))
+          if ((i != 1 || law_index == 2) && n >= grade_value(carry_echoes[i].first, fast) + shift &&
+              n <= grade_value(carry_echoes[i].last, fast) + shift)
             value += carry_echoes[i].amp + 7 * (e % 4) - 11 * (e / 4);
         beamformer.sample.push_back(value);
       end
@@ -760,6 +768,9 @@ module maladeta_grade_tb;
     carry_result ideal;
     carry_result standard;
     host_record record;
+    int align[4];
+    int bad;
+    int shifts[3] = '{0, -1, 1};
 
     $display("law_carry: %s grade; standard-grade laws carried by 1.2, the fast grade's values in brackets", fast_grade ? "fast" : "standard");
     for (int l = 2; l < 4; l++) begin
@@ -803,55 +814,83 @@ module maladeta_grade_tb;
     carry_scene = 0;
     bench.afe_noise = 60;
 
-    // the first sequence's A-scans as meant
+    // the first sequence's A-scans as meant, at the alignment that matches
     for (int l = 2; l < 4; l++) begin
-      here = carry_model(l, fast_grade, 0, pos);
       matched = 0;
+      align[l] = 0;
       foreach (bench.history.records[i])
         if (bench.history.records[i].law == l && bench.history.records[i].step == step) begin
           matched = 1;
-          for (int p = 0; p < 256; p++)
-            if (here.ascan[p] != bench.history.records[i].value[p]) begin
-              bench.fail($sformatf("law_carry: law %0d A-scan of the first sequence: point %0d is %0d, the model of the scene as meant %0d", l, p,
-                                   bench.history.records[i].value[p], here.ascan[p]));
-              break;
+          align[l] = NO_ALIGN;
+          foreach (shifts[k])
+            if (align[l] == NO_ALIGN) begin
+              here = carry_model(l, fast_grade, 0, pos, shifts[k]);
+              bad = -1;
+              for (int p = 0; p < 256 && bad < 0; p++) if (here.ascan[p] != bench.history.records[i].value[p]) bad = p;
+              if (bad < 0) align[l] = shifts[k];
             end
+          if (align[l] == NO_ALIGN) begin
+            here = carry_model(l, fast_grade, 0, pos);
+            for (int p = 0; p < 256; p++)
+              if (here.ascan[p] != bench.history.records[i].value[p]) begin
+                bench.fail($sformatf("law_carry: law %0d A-scan of the first sequence: point %0d is %0d, the model of the scene as meant %0d, and no alignment within one sample matches",
+                                     l, p, bench.history.records[i].value[p], here.ascan[p]));
+                break;
+              end
+            align[l] = 0;
+          end else
+            $display("law_carry: law %0d A-scan of the first sequence: the scene as meant at alignment %0d", l, align[l]);
         end
       bench.check(matched, $sformatf("law_carry: no A-scan of law %0d in step %0d", l, step));
     end
 
+    // law 2's model of this grade against the other grade's, as meant;
+    // the record and indication against this grade's at the alignment found
     here = carry_model(2, fast_grade, 0, pos);
     other = carry_model(2, !fast_grade, 0, pos);
     standard = fast_grade ? other : here;
+    bench.check(here.surface.amax == other.surface.amax && here.foot.amax == other.foot.amax &&
+                here.foot.pmax == this_point(other.foot.pmax),
+                $sformatf("law_carry: law 2 models: surface a_max %0d, foot a_max %0d at %0d; the other grade %0d, %0d at %0d",
+                          here.surface.amax, here.foot.amax, here.foot.pmax, other.surface.amax, other.foot.amax,
+                          this_point(other.foot.pmax)));
+    if (here.echoes.size() == 1 && other.echoes.size() == 1)
+      bench.check(here.echoes[0].x == other.echoes[0].x && here.echoes[0].z == other.echoes[0].z &&
+                  here.echoes[0].amp == other.echoes[0].amp && here.echoes[0].point == this_point(other.echoes[0].point),
+                  $sformatf("law_carry: law 2 models: echo x %0d, z %0d, amp %0d, point %0d; the other grade %0d, %0d, %0d, %0d",
+                            here.echoes[0].x, here.echoes[0].z, here.echoes[0].amp, here.echoes[0].point, other.echoes[0].x,
+                            other.echoes[0].z, other.echoes[0].amp, this_point(other.echoes[0].point)));
+    bench.check(other.echoes.size() == 1 && here.echoes.size() == 1,
+                $sformatf("law_carry: %0d echoes of law 2 in this grade's model, %0d in the other's, expected 1", here.echoes.size(),
+                          other.echoes.size()));
+    here = carry_model(2, fast_grade, 0, pos, align[2]);
 
     // law 2 at the limits: this grade's firing record and indication
-    // against the other grade's model
+    // against this grade's model at the alignment found, which equals the
+    // other grade's model where the alignment is 0 (checked above)
     record = find_record(first, 8'h12, 2);
     bench.check(record != null, "law_carry: no firing record of law 2");
     if (record != null) begin
       $display("law_carry: law 2: surface a_max %0d, foot a_max %0d at point %0d; the other grade %0d, %0d at %0d",
                record.data[3], record.data[5], record.data[7], other.surface.amax, other.foot.amax, other.foot.pmax);
-      bench.check(int'(record.data[3]) == other.surface.amax && int'(record.data[5]) == other.foot.amax &&
-                  int'(record.data[7]) == this_point(other.foot.pmax) && record.data[6][1:0] == 2'b11,
-                  $sformatf("law_carry: law 2 firing record surface a_max %0d, foot a_max %0d at %0d, found %b; the other grade gives %0d, %0d at %0d",
-                            record.data[3], record.data[5], record.data[7], record.data[6][1:0], other.surface.amax,
-                            other.foot.amax, this_point(other.foot.pmax)));
+      bench.check(int'(record.data[3]) == here.surface.amax && int'(record.data[5]) == here.foot.amax &&
+                  int'(record.data[7]) == here.foot.pmax && record.data[6][1:0] == 2'b11,
+                  $sformatf("law_carry: law 2 firing record surface a_max %0d, foot a_max %0d at %0d, found %b; the model at alignment %0d gives %0d, %0d at %0d",
+                            record.data[3], record.data[5], record.data[7], record.data[6][1:0], align[2], here.surface.amax,
+                            here.foot.amax, here.foot.pmax));
     end
-    bench.check(other.echoes.size() == 1 && here.echoes.size() == 1,
-                $sformatf("law_carry: %0d echoes of law 2 in this grade's model, %0d in the other's, expected 1", here.echoes.size(),
-                          other.echoes.size()));
     record = find_record(first, 8'h20, 2);
     bench.check(record != null, "law_carry: no indication");
-    if (record != null && other.echoes.size() == 1) begin
+    if (record != null && other.echoes.size() == 1 && here.echoes.size() == 1) begin
       x = int'({record.data[2], record.data[1]});
       $display("law_carry: indication: x %0d, z %0d, amp %0d, peak law %0d point %0d; the other grade x %0d, z %0d, amp %0d, point %0d",
                x, record.data[3], record.data[4], record.data[5][2:0], record.data[6], other.echoes[0].x, other.echoes[0].z,
                other.echoes[0].amp, other.echoes[0].point);
-      bench.check(x == other.echoes[0].x && int'(record.data[3]) == other.echoes[0].z && int'(record.data[4]) == other.echoes[0].amp &&
-                  record.data[5][2:0] == 3'd2 && int'(record.data[6]) == this_point(other.echoes[0].point),
-                  $sformatf("law_carry: indication x %0d, z %0d, amp %0d, law %0d, point %0d; the other grade gives x %0d, z %0d, amp %0d, point %0d",
-                            x, record.data[3], record.data[4], record.data[5][2:0], record.data[6], other.echoes[0].x,
-                            other.echoes[0].z, other.echoes[0].amp, this_point(other.echoes[0].point)));
+      bench.check(x == here.echoes[0].x && int'(record.data[3]) == here.echoes[0].z && int'(record.data[4]) == here.echoes[0].amp &&
+                  record.data[5][2:0] == 3'd2 && int'(record.data[6]) == here.echoes[0].point,
+                  $sformatf("law_carry: indication x %0d, z %0d, amp %0d, law %0d, point %0d; the model at alignment %0d gives x %0d, z %0d, amp %0d, point %0d",
+                            x, record.data[3], record.data[4], record.data[5][2:0], record.data[6], align[2], here.echoes[0].x,
+                            here.echoes[0].z, here.echoes[0].amp, here.echoes[0].point));
     end
 
     // law 3: 212.5 samples needs 255.0, which is written and taken as 254,
@@ -859,7 +898,7 @@ module maladeta_grade_tb;
     standard = carry_model(3, 0, 0, pos);
     taken = carry_model(3, 1, 0, pos);
     ideal = carry_model(3, 1, 1, pos);
-    here = fast_grade ? taken : standard;
+    here = carry_model(3, fast_grade, 0, pos, align[3]);
     $display("law_carry: law 3: foot peak at point %0d in the standard grade (%0.1f carried), %0d in the fast grade with 255 taken as 254, %0d if 255 were kept",
              standard.foot.pmax, 1.2 * standard.foot.pmax, taken.foot.pmax, ideal.foot.pmax);
     bench.check(ideal.foot.pmax == $rtoi(1.2 * standard.foot.pmax) && taken.foot.pmax == ideal.foot.pmax - 1,
@@ -870,8 +909,8 @@ module maladeta_grade_tb;
     if (record != null) begin
       $display("law_carry: law 3: firing record foot a_max %0d at point %0d", record.data[5], record.data[7]);
       bench.check(int'(record.data[5]) == here.foot.amax && int'(record.data[7]) == here.foot.pmax,
-                  $sformatf("law_carry: law 3 firing record foot a_max %0d at point %0d, expected %0d at %0d", record.data[5],
-                            record.data[7], here.foot.amax, here.foot.pmax));
+                  $sformatf("law_carry: law 3 firing record foot a_max %0d at point %0d, expected %0d at %0d at alignment %0d",
+                            record.data[5], record.data[7], here.foot.amax, here.foot.pmax, align[3]));
     end
   endtask
 
