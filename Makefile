@@ -582,26 +582,28 @@ rtl-equivalence-bad: $(NETLIST)
 	  { echo "the equivalence with release 2.1's RTL did not disprove tests/cases/rtl_equivalence_bad.sed"; exit 1; }
 	@echo "the equivalence with release 2.1's RTL disproved tests/cases/rtl_equivalence_bad.sed, as it must"
 
-# Each landing: the sign-off's quick checks of each grade, and the flow
-# through global placement with its equivalence, early sign-off and
-# floorplan check. Most of a bench build is one compile on one core, of the
-# locked bench's initial block, about 20 minutes each. Each check is a part
-# of its own, so that the builds of every check run side by side.
-.PHONY: ci-bench ci-coverage ci-mutants ci-fast ci-flow
+# Each landing: the sign-off's quick checks of each grade, the extra
+# benches in the simulator at both grades, and the flow through global
+# placement with its equivalence, early sign-off and floorplan check. Most
+# of a sign-off bench build is one compile on one core, of the locked
+# bench's initial block, about 18 minutes; each extra bench that wraps the
+# locked bench is another such build. The bench check builds the main bench
+# alone, while the coverage and mutant checks build every bench, twice over
+# in all, and took 37 and 38 minutes in CI's run of 6d20246 with twelve such
+# builds side by side. They run in make signoff, not here; the extra
+# benches' runs, which they also hold, run here in the simulator.
+.PHONY: ci-bench ci-fast ci-extra ci-flow
 ci:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-bench ci-coverage ci-mutants ci-fast ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-fast ci-extra ci-flow
 
 ci-bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
 
-ci-coverage:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only coverage --out $(BUILD)/signoff-ci-coverage
-
-ci-mutants:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only mutants --out $(BUILD)/signoff-ci-mutants
-
 ci-fast:
 	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci-fast
+
+ci-extra:
+	$(MAKE) --no-print-directory -j 1 extra-bench grade-bench grade-bench-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory -j 1 place equivalence early check-floorplan check-floorplan-bad
