@@ -897,3 +897,41 @@ fast-gap: scripts/fast_gap.tcl scripts/fast_gap.py
 	  sta -no_splash -threads $(THREADS) -exit scripts/fast_gap.tcl 2>&1 | grep -v '^Warning' | tee $(FAST_GAP)/sta.log
 	grep -q '^sram ' $(FAST_GAP)/sta.log
 	scripts/fast_gap.py $(FAST_GAP)/setup.rpt $(FINAL)/$(TOP).def | tee $(FAST_GAP)/groups.txt
+
+# Setup slack of the worst register ends in the router's own timing of the
+# final routed database, at the slow corner in the functional mode, against
+# sign-off's slack of the same ends from its netlist and parasitics. The
+# target fails where an end reads more than GAP_LIMIT worse at sign-off.
+SLACK_GAP := $(BUILD)/slack_gap
+SLACK_GAP_DB ?= $(ECO_RESULTS)/5_route.odb
+SLACK_GAP_SIGNOFF ?= $(SIGNOFF_FAST_OUT)
+SLACK_GAP_ENDS := 300
+GAP_LIMIT := 0.1
+
+.PHONY: slack-gap slack-gap-bad
+slack-gap: flow/slack_gap.tcl scripts/slack_gap.tcl scripts/slack_gap.py
+	@rm -rf $(SLACK_GAP) && mkdir -p $(SLACK_GAP)
+	test -s $(SLACK_GAP_DB)
+	test -s $(SLACK_GAP_SIGNOFF)/layout/final.v
+	test -s $(SLACK_GAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+	GRADE=$(FLOW_GRADE) LIB_FILES="$(SLOW_LIBS)" ROUTED_DB=$(SLACK_GAP_DB) SDC_FILE=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_TCL=$(PNR_EXTRACT_TCL) PORTS_SPEF=$(CURDIR)/$(SLACK_GAP)/ports.spef \
+	ENDS=$(SLACK_GAP)/flow.tsv END_COUNT=$(SLACK_GAP_ENDS) \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/slack_gap.tcl > $(SLACK_GAP)/flow.log 2>&1 || { tail -20 $(SLACK_GAP)/flow.log; exit 1; }
+	grep -E '^(slack gap|worst slack)' $(SLACK_GAP)/flow.log
+	GRADE=$(FLOW_GRADE) LIB_FILES="$(call handoff_libs,slow_1p08V_125C)" NETLIST=$(SLACK_GAP_SIGNOFF)/layout/final.v TOP=$(TOP) \
+	SDC_FILE=constraints/func.sdc SPEF=$(SLACK_GAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef ENDS=$(SLACK_GAP)/flow.tsv \
+	SLACKS=$(SLACK_GAP)/signoff.tsv sta -no_splash -threads $(THREADS) -exit scripts/slack_gap.tcl > $(SLACK_GAP)/signoff.log 2>&1 || \
+	  { tail -20 $(SLACK_GAP)/signoff.log; exit 1; }
+	scripts/slack_gap.py $(SLACK_GAP)/flow.tsv $(SLACK_GAP)/signoff.tsv $(GAP_LIMIT) | tee $(SLACK_GAP)/summary.txt
+
+# an end that sign-off did not time and one 2 ps worse there, with a limit
+# of 1 ps
+slack-gap-bad:
+	@mkdir -p $(SLACK_GAP)
+	if scripts/slack_gap.py tests/cases/slack_gap_flow.tsv tests/cases/slack_gap_signoff.tsv 0.001 > $(SLACK_GAP)/bad.txt; then \
+	  cat $(SLACK_GAP)/bad.txt; echo "the slack gap comparison passed a missing end and a gap over its limit"; exit 1; fi
+	cat $(SLACK_GAP)/bad.txt
+	grep -q '^FAIL slack gap: no sign-off slack for 1 of ' $(SLACK_GAP)/bad.txt
+	grep -q '^FAIL slack gap: 1 ends more than 0.001 ns worse at sign-off' $(SLACK_GAP)/bad.txt
+	@echo "the slack gap comparison failed on tests/cases/slack_gap_signoff.tsv, as it must"
