@@ -694,8 +694,9 @@ clock-report-bad:
 	@echo "the clock report failed on tests/cases/clock_bad.def, on insertion and skew at the slow corner and on hold at the fast one," \
 	  "and on tests/cases/sram_tap_bad.def, on the SRAM taps alone, as it must"
 
-# clock tree, repair and hold cells of the final layout by cause, and the
-# stage at which each came in
+# clock tree, repair and hold cells of the final layout by cause, the stage
+# at which each came in, and the fanout trees' buffers over the least count
+# by cause
 buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $(CHECK_FINAL)/$(TOP).def
 	@mkdir -p $(SCRIPTS_OUT)
 	scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_FINAL)/$(TOP).def \

@@ -9,6 +9,10 @@ inverters are then grouped into the trees that they form between one
 original driver and its original loads, and each tree is put down to the
 fanout limit, to a long net or to setup repair. Earlier stages, given as
 NAME=DEF in flow order, tell in which stage each cell came in.
+
+The buffers of each fanout tree above the least count that the fanout limit
+needs are then put down to the first cause in EXCESS_CAUSES that the tree's
+cells show, as many as that cause's cells and the excess left allow.
 """
 import re
 import sys
@@ -29,6 +33,22 @@ CLOCK_GROUPS = [
 ]
 HOLD = re.compile(r"hold\d")
 REPAIR = re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|buffer|place|input|output)\d")
+COPY = re.compile(r"(.*)_copy\d+$")
+TIMING_BUFFER = re.compile(r"rebuffer\d")
+WIRE_BUFFER = re.compile(r"(load_slew|max_cap|max_length|wire)\d")
+PACKED_BUFFER = re.compile(r"split\d")
+RESET_PIN = re.compile(r"SET_B$")
+EXCESS_CAUSES = [
+    "copies of unit-drive drivers",
+    "timing repair (rebuffer)",
+    "re-split in a later stage",
+    f"loads' spread over {LONG_NET_UM:.0f} um (slew, load)",
+    "packed tree split again at placement",
+    "into reset or SRAM pins, not packed",
+    "repair's own tree from placement, not packed",
+    "tree built after placement, not packed",
+    "unexplained",
+]
 BUFFER_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)|IOPad|RM_IHP|bondpad|sealring|Filler|Corner")
 
@@ -159,6 +179,7 @@ def main():
     # repair trees: from each repair cell up to its original driver
     driver = {}
     loads = defaultdict(list)
+    load_pins = defaultdict(list)
     for net, terminals in nets.items():
         for instance, pin in terminals:
             if instance == "PIN":
@@ -167,6 +188,7 @@ def main():
                 driver[net] = instance
             else:
                 loads[net].append(instance)
+                load_pins[net].append((instance, pin))
     output_net = {}
     input_net = {}
     for net, instance in driver.items():
@@ -191,20 +213,66 @@ def main():
         if group == "repair":
             trees[root_of(name)].append(name)
 
-    def original_loads(root):
+    def original_pins(root):
         found = []
         queue = [output_net.get(root)]
         while queue:
             net = queue.pop()
-            for instance in loads.get(net, []):
+            for instance, pin in load_pins.get(net, []):
                 if group_of.get(instance) == "repair":
                     queue.append(output_net.get(instance))
                 else:
-                    found.append(instance)
+                    found.append((instance, pin))
         return found
+
+    def original_loads(root):
+        return [instance for instance, _ in original_pins(root)]
+
+    stage_order = [stage for stage, _ in stages]
+
+    def stage_rank(name):
+        stage = first_stage(name)
+        return stage_order.index(stage) if stage in stage_order else len(stage_order)
+
+    copied = {COPY.match(leaf(name)).group(1) for name in cells if COPY.match(leaf(name))}
+
+    # The excess of one fanout tree over the least count, by cause. Packing
+    # at placement drops a tree's repair buffers and builds it again from
+    # split buffers alone, so any other buffer of a packed tree from the
+    # same stage came in after the packing.
+    def excess_causes(root, members, excess, span):
+        sinks = original_pins(root)
+        shorts = {name: leaf(name) for name in members}
+        first = min(stage_rank(name) for name in members)
+        far = span > LONG_NET_UM
+        packed = any(PACKED_BUFFER.match(short) for short in shorts.values())
+        evidence = [
+            len(members) if COPY.match(leaf(root)) or leaf(root) in copied else 0,
+            sum(bool(TIMING_BUFFER.match(short)) for short in shorts.values()),
+            sum(stage_rank(name) > first and not TIMING_BUFFER.match(short) for name, short in shorts.items()),
+            sum(stage_rank(name) == first and bool(WIRE_BUFFER.match(short)) for name, short in shorts.items()) if far else 0,
+            sum(stage_rank(name) == first and not PACKED_BUFFER.match(short) and not TIMING_BUFFER.match(short)
+                and not (far and WIRE_BUFFER.match(short)) for name, short in shorts.items()) if packed else 0,
+            excess if any("RM_IHP" in cells.get(instance, "") or RESET_PIN.search(pin) for instance, pin in sinks) else 0,
+            excess if not packed and first == 0 else 0,
+            excess if not packed and first > 0 else 0,
+            excess,
+        ]
+        split = {}
+        for cause, count in zip(EXCESS_CAUSES, evidence):
+            taken = min(excess, count)
+            if taken:
+                split[cause] = taken
+                excess -= taken
+        return split
 
     cause_of = {}
     fanout_needed = 0
+    excess_by_cause = defaultdict(lambda: [0, 0])
+    excess_trees = 0
+    below_least = 0
+    copy_loads = 0
+    copy_trees = 0
     for root, members in trees.items():
         sinks = original_loads(root)
         points = [places[name] for name in [root] + sinks if name in places]
@@ -215,7 +283,19 @@ def main():
             span = max(xs) - min(xs) + max(ys) - min(ys)
         if len(sinks) > FANOUT_LIMIT:
             cause = f"repair: fanout over {FANOUT_LIMIT}"
-            fanout_needed += -(-(len(sinks) - FANOUT_LIMIT) // (FANOUT_LIMIT - 1))
+            least = -(-(len(sinks) - FANOUT_LIMIT) // (FANOUT_LIMIT - 1))
+            fanout_needed += least
+            copies = sum(bool(COPY.match(leaf(name))) for name in sinks)
+            if copies:
+                copy_trees += 1
+                copy_loads += copies
+            if len(members) < least:
+                below_least += least - len(members)
+            elif len(members) > least:
+                excess_trees += 1
+                for excess_cause, count in excess_causes(root, members, len(members) - least, span).items():
+                    excess_by_cause[excess_cause][0] += 1
+                    excess_by_cause[excess_cause][1] += count
         elif span > LONG_NET_UM:
             cause = f"repair: net over {LONG_NET_UM:.0f} um (slew, capacitance)"
         else:
@@ -255,6 +335,17 @@ def main():
             print(f"{kind + ', ' + stage:<48} {count:>7} {stage_area:>11.0f}")
     print()
     print(f"the fanout limit alone needs {fanout_needed} buffers for the same trees")
+    excess_total = sum(count for _, count in excess_by_cause.values())
+    print()
+    print(f"{'excess over the least count, by cause':<48} {'trees':>7} {'buffers':>11}")
+    for excess_cause in EXCESS_CAUSES:
+        trees_of_cause, count = excess_by_cause.get(excess_cause, (0, 0))
+        print(f"{excess_cause:<48} {trees_of_cause:>7} {count:>11}")
+    if below_least:
+        print(f"{'trees below the least count':<48} {'':>7} {-below_least:>11}")
+    print(f"{'excess total':<48} {excess_trees:>7} {excess_total - below_least:>11}")
+    print(f"unit-drive copies: {copy_loads} among the loads of {copy_trees} fanout trees, inside the least count")
+    print()
     print(f"standard cell area {logic:.0f} um2, of which clock, repair and hold {sum(v[1] for v in totals.values()):.0f} um2")
     print(spare_cells.summary(spares))
 
