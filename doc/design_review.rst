@@ -970,8 +970,13 @@ plan only, by working concrete cases. Rows P1 to P18 are its findings.
        0.05 ns input hold margin clears the measured 0.046 ns by 4 ps.
      - medium
      - The gap of the internal ends is measured on the respin layout, by
-       the router's final report against sign-off's slack.
-     - not covered yet
+       the router's final report against sign-off's slack. On run 67 the
+       worst 300 register ends read up to 0.426 ns worse at sign-off, with
+       a median of 0.106 ns, and 157 of them more than 0.1 ns worse, so the
+       margin does not cover internal paths (run record Release 3.0,
+       section Run 67 measurements).
+     - ``make slack-gap``, which fails on an end more than 0.1 ns worse at
+       sign-off
    * - P10
      - An early tap takes from the hold of the read path at the fast
        corner, and the plan gives no minimum ``A_DOUT`` delay there.

@@ -232,8 +232,94 @@ gates, 367 at last drivers, 17 on the SRAM and shift taps and 5 for taps
 over 8 loads. The latest tap is now set by the floor of the shift-mode AFE
 domains, 2.730 ns at the tree stage. Fanout repair put in 4,805 buffers,
 where the fanout limit alone needs 3,715, so 1,090 remain above the least
-count, against 1,070 in release 2.0. The excess was not split further by
-cause.
+count, against 1,070 in release 2.0. Run 67's layout gives the same two
+counts, and its excess is split by cause in Run 67 measurements.
+
+Run 67 measurements
+-------------------
+
+Two measurements were taken on run 67's finished layout, from copies of its
+stage DEFs, the router's database after the last ECO round and the
+sign-off's timing of the layout under ``maladeta_fast``. Neither the flow
+nor the sign-off was run again.
+
+``make buffer-causes`` now splits the fanout repair's excess over the least
+count by cause. A fanout tree is a driver, its repair buffers and its
+loads, and its least count is the number of buffers that the fanout limit
+of 8 needs. Each tree's excess is put down to the first cause in the table
+that its cells show, by name and by the stage in which each came in, so a
+buffer counts once. Rebuffered trees are counted as timing repair before
+anything else. The spread row takes the slew and load buffers of the
+tree's first stage in trees whose loads span more than 400 um. A packed
+tree is rebuilt from split buffers alone, so its other buffers of the same
+stage came from the repair after the packing.
+
+.. code-block:: text
+
+   the fanout limit alone needs 3715 buffers for the same trees
+
+   excess over the least count, by cause              trees     buffers
+   copies of unit-drive drivers                           0           0
+   timing repair (rebuffer)                             204         480
+   re-split in a later stage                             44         145
+   loads' spread over 400 um (slew, load)                55         323
+   packed tree split again at placement                  92          97
+   into reset or SRAM pins, not packed                    0           0
+   repair's own tree from placement, not packed          41          45
+   tree built after placement, not packed                 0           0
+   unexplained                                            0           0
+   excess total                                         381        1090
+   unit-drive copies: 63 among the loads of 9 fanout trees, inside the least count
+
+Setup repair's rebuffering is the largest cause, and 292 of its 480
+buffers lie in the run table. The reset trees of ``clock_reset`` and the
+``rst_n`` pad, whose loads span 0.7 to 3.2 mm, hold 289 of the excess: 198
+for spread and 91 added at the tree and routing stages. The 92 packed trees
+split again mostly hold a single ``fanout`` buffer over the least count. No
+tree is rooted at a unit-drive copy, and the copies only add loads to the
+trees above them. Nothing is left unexplained, but the order of the causes
+decides the split where a tree shows several. The rule that sends reset and
+SRAM nets to the repair explains none, as their trees' excess is all taken
+by spread and later stages first.
+
+``make slack-gap`` measures the gap of review row P9. The router's session
+loads the final routed database at the slow corner in the functional mode,
+at the fast grade's period, with the via resistances, the extraction and
+the cleared port nets of the ECO rounds. It writes the worst 300 register
+ends, and the SRAM ends that come among them. ``sta`` then times the same
+ends on the sign-off's netlist and slow-corner SPEF, with the sign-off's
+check settings. Its slack matched the sign-off's own list of end slacks
+to within 0.05 ps on all 580 ends.
+
+.. code-block:: text
+
+   worst slack max 0.32
+   slack gap: 300 register ends and 280 SRAM ends written, 1 port ends passed over before them
+   ends compared 580, router slack +0.317 to +1.425 ns, sign-off +0.019 to +1.418 ns
+   gap (sign-off less router): worst -0.426 ns, median -0.031 ns, best +0.060 ns
+   FAIL slack gap: 161 ends more than 0.1 ns worse at sign-off, worst -0.426 ns
+
+=================================  ======  ========  =========  =====================
+Ends (run 67)                      Count   Worst     Median     Over 0.1 ns worse
+=================================  ======  ========  =========  =====================
+register to register               300     -0.426    -0.106     157
+SRAM read                          279     -0.122    -0.015     3
+SRAM write                         1       -0.158    -0.158     1
+=================================  ======  ========  =========  =====================
+
+The 0.1 ns setup margin does not cover internal paths. Half of the worst
+300 register ends read more than 0.1 ns worse at sign-off, 132 of those 157
+in the run table. The worst is ``bus[37]`` from ``merge_read``, at
++0.445 ns in the router and +0.019 ns at sign-off, which is the sign-off's
+worst setup at the slow corner. Along that path the sign-off's SPEF gives
+the long nets about 10% more capacitance (0.136 against 0.121 pF at the
+``a22oi_1`` that drives the bus, 0.062 against 0.056 pF at a ``nand4_1``),
+and the data path takes 0.416 ns longer. The router's extraction reported
+``Extract 42915 nets, 706330 pieces of metal, 0 ccs``, the sign-off's
+439,167 coupling capacitors. Whether the router drops or scales the
+coupling capacitance was not checked, nor were the typical and fast
+corners, the shift mode, or ends with over 1.42 ns of slack. The SRAM reads
+keep within 0.122 ns.
 
 Open
 ----
@@ -241,6 +327,9 @@ Open
 * The launch and capture branches of the merge and indication groups are
   0.154 and 0.167 ns apart on paths with over 1.9 ns of slack, over the
   0.1 ns of the group clock check.
+* The router's own timing reads internal setup up to 0.426 ns better than
+  sign-off on run 67 (Run 67 measurements), so the 0.1 ns margin of the
+  flow settings does not hold there, and ``make slack-gap`` fails.
 * The unit-drive rule sees only nets over the fanout limit. The worst path
   at 138.24 MHz goes through an ``a22oi_1`` of 1.307 ns on a net within it.
 * Two survivors of the sign-off's mutant check on the RTL of run 65:
