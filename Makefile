@@ -181,7 +181,7 @@ ECO_INPUT_MARGIN := 0.05
 ECO_PAD_NETS := cleared
 export ECO_PAD_NETS
 
-$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/routed_rc.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_PAD_NETS))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/$(ECO_VARIANT)
@@ -910,7 +910,7 @@ SLACK_GAP_ENDS := 300
 GAP_LIMIT := 0.1
 
 .PHONY: slack-gap slack-gap-bad
-slack-gap: flow/slack_gap.tcl scripts/slack_gap.tcl scripts/slack_gap.py
+slack-gap: flow/slack_gap.tcl flow/routed_rc.tcl flow/port_timing.tcl scripts/slack_gap.tcl scripts/slack_gap.py
 	@rm -rf $(SLACK_GAP) && mkdir -p $(SLACK_GAP)
 	test -s $(SLACK_GAP_DB)
 	test -s $(SLACK_GAP_SIGNOFF)/layout/final.v

@@ -14,17 +14,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-
-if {[info exists ::env(EXTRACT_TCL)] && $::env(EXTRACT_TCL) ne ""} {
-  source $::env(EXTRACT_TCL)
-} else {
-  proc extract_for_timing {rules} {
-    extract_parasitics -ext_model_file $rules
-  }
-}
+source [file join [file dirname [info script]] routed_rc.tcl]
 source [file join [file dirname [info script]] port_timing.tcl]
 
 # extraction, port nets cleared as in the ECO rounds
