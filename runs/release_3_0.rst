@@ -315,8 +315,7 @@ worst setup at the slow corner. Along that path the sign-off's SPEF gives
 the long nets about 10% more capacitance (0.136 against 0.121 pF at the
 ``a22oi_1`` that drives the bus, 0.062 against 0.056 pF at a ``nand4_1``),
 and the data path takes 0.416 ns longer. The router's extraction reported
-``Extract 42915 nets, 706330 pieces of metal, 0 ccs``, the sign-off's
-439,167 coupling capacitors. Whether the router drops or scales the
+no coupling capacitors, and the sign-off's 439,167. Whether the router drops or scales the
 coupling capacitance was not checked, nor were the typical and fast
 corners, the shift mode, or ends with over 1.42 ns of slack. The SRAM reads
 keep within 0.122 ns.
