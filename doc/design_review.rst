@@ -1033,5 +1033,9 @@ plan only, by working concrete cases. Rows P1 to P18 are its findings.
    * - P18
      - The bench's latency figure comes from one AFE phase.
      - low
-     - None in this release.
-     - not covered
+     - None needed. Over eight phases the latency lies between 17.15 and
+       18.90 core cycles in both grades.
+     - the grade bench's ``latency_phases`` at both periods: the A-scan
+       latency at eight phases of the AFE frames, 0.75 core cycles apart
+       over one frame, each at most 24 core cycles, with one beam sample
+       every 6 cycles

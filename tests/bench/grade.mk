@@ -2,7 +2,7 @@
 GRADE_OUT := build/grade_bench
 GRADE_TOP := maladeta_grade_tb
 GRADE_FILES := tb/ufd_model.sv tb/maladeta_tb.sv tests/bench/maladeta_grade_tb.sv
-GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last merge_far status_done
+GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last merge_far status_done latency_phases
 GRADE_PERIODS := $(BENCH_PERIOD_STANDARD) $(BENCH_PERIOD_FAST)
 GRADE_SIM = $(call GATE_SIM,$(GRADE_TOP)) $(GATE_MODELS)
 comma := ,
@@ -42,12 +42,16 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 # before its record and the status record's snapshot (apply_before_status,
 # for law7_last), bit 3 of merge_step inverted where it selects the merged
 # first step's upper bits onto the write bus (merge_far_step, for
-# merge_far), and stat_rec_valid read as 0 where the sequence waits for the
-# previous status record to leave (status_unheld, for status_done).
-# law6_last fails on the RTL as it is and has no copy. Each run must end in
-# BENCH FAIL with the lines quoted.
+# merge_far), stat_rec_valid read as 0 where the sequence waits for the
+# previous status record to leave (status_unheld, for status_done), a pair
+# formed only once both FIFOs hold two frames, one sample period late
+# (pair_late, for latency_phases), and pairs spaced seven core cycles apart
+# (pair_spaced_7, for latency_phases' beam sample interval). law6_last fails
+# on the RTL as it is and has no copy. Each run must end in BENCH FAIL with
+# the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
-GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step status_unheld
+GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step status_unheld pair_late \
+  pair_spaced_7
 
 # copy, run, a line that the log must hold
 define grade_bad_run
@@ -76,6 +80,10 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cF "if ((b - MIN_LSB)/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_far_step/run_table.v)" = 1 ]
 	sed -i "s/^  wire status_done   = (state == STATUS) & ~stat_rec_valid;$$/  wire status_done   = (state == STATUS) \& ~1'b0;/" $(GRADE_BAD)/status_unheld/sequencer.v
 	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0;" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
+	sed -i "s/^  wire       both = head0_valid & head1_valid;$$/  wire       both = (fill0 >= 3'd2) \& (fill1 >= 3'd2);/" $(GRADE_BAD)/pair_late/delay_line.v
+	[ "$$(grep -cxF "  wire       both = (fill0 >= 3'd2) & (fill1 >= 3'd2);" $(GRADE_BAD)/pair_late/delay_line.v)" = 1 ]
+	sed -i "s/^  wire       spaced = slot >= 3'd5;$$/  wire       spaced = slot >= 3'd6;/" $(GRADE_BAD)/pair_spaced_7/delay_line.v
+	[ "$$(grep -cxF "  wire       spaced = slot >= 3'd6;" $(GRADE_BAD)/pair_spaced_7/delay_line.v)" = 1 ]
 
 	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
 	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 A-scan of the first sequence: point [0-9]+ is [0-9]+$(comma) the model of the scene as meant [0-9]+$(comma) and no alignment within one sample matches)
@@ -83,4 +91,6 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	$(call grade_bad_run,apply_before_status,law7_last,law7_last: coupling_steps 0 to 3 .*: status record step [0-9]+ coupling_lost 1$(comma) expected 0)
 	$(call grade_bad_run,merge_far_step,merge_far,merge_far: indication of entry 0 closed at step [0-9]+: first step [0-9]+$(comma) expected [0-9]+)
 	$(call grade_bad_run,status_unheld,status_done,status_done: status records \(step:position\) .*$(comma) expected .*)
-	@echo "the grade bench failed on all six faulty copies of the RTL, as it must"
+	$(call grade_bad_run,pair_late,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: A-scan latency [0-9.]+ core cycles$(comma) above the limit of 24)
+	$(call grade_bad_run,pair_spaced_7,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: one beam sample every [0-9.]+ core cycles$(comma) not 6)
+	@echo "the grade bench failed on all eight faulty copies of the RTL, as it must"

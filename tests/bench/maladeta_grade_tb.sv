@@ -1125,6 +1125,66 @@ module maladeta_grade_tb;
     bench.check(status[31:24] == 0, $sformatf("status_done: USER_STATUS overrun count %0d, expected 0", status[31:24]));
   endtask
 
+  // latency_phases
+
+  // Both AFEs are moved together in the gap before each step, so that
+  // their frames keep their pairing. Every phase lies at least 0.1 core
+  // cycle from the core's rising edges, where the FIFO's write pointer
+  // would change in the same time step as the core samples it.
+  localparam int LATENCY_PHASES = 8;
+  localparam real LATENCY_FIRST = 0.1;
+  localparam real LATENCY_SPACING = 0.75;
+  localparam real LATENCY_LIMIT = 24.0;
+
+  task automatic shift_afes(real cycles);
+    @(posedge bench.afe0_clk);
+    #(1.0);
+    bench.afe_shift[0] = cycles * bench.period;
+    bench.afe_shift[1] = cycles * bench.period;
+    #(2.0 * 6.0 * bench.period);
+    bench.check(bench.afe_shift[0] == 0.0 && bench.afe_shift[1] == 0.0, "latency_phases: bench timing, an AFE shift not taken");
+  endtask
+
+  task automatic run_latency_phases();
+    real phase;
+    real latency;
+    real worst;
+    real interval;
+    real sum_before;
+    int count_before;
+    int checked_before;
+    int scans;
+    worst = bench.worst_latency;
+    phase = 0.0;
+    for (int k = 0; k < LATENCY_PHASES; k++) begin
+      shift_afes(k == 0 ? LATENCY_FIRST : LATENCY_SPACING);
+      phase += k == 0 ? LATENCY_FIRST : LATENCY_SPACING;
+      bench.worst_latency = -1.0e9;
+      sum_before = bench.beam_cycles_sum;
+      count_before = bench.beam_cycles_count;
+      checked_before = bench.ascans_checked;
+      bench.encoder_step(1);
+      bench.wait_idle(400.0);
+      latency = bench.worst_latency;
+      scans = bench.ascans_checked - checked_before;
+      interval = bench.beam_cycles_count > count_before ?
+                 (bench.beam_cycles_sum - sum_before) / (bench.beam_cycles_count - count_before) : 0.0;
+      if (latency > worst) worst = latency;
+      if (scans == 0)
+        bench.fail($sformatf("latency_phases: AFE frames %0.2f core cycles later: no A-scan checked, so no latency figure", phase));
+      else
+        $display("latency_phases: AFE frames %0.2f core cycles later: A-scan latency %0.2f core cycles over %0d A-scans, one beam sample every %0.2f core cycles",
+                 phase, latency, scans, interval);
+      bench.check(scans == 0 || latency <= LATENCY_LIMIT,
+                  $sformatf("latency_phases: AFE frames %0.2f core cycles later: A-scan latency %0.2f core cycles, above the limit of %0.0f",
+                            phase, latency, LATENCY_LIMIT));
+      bench.check(interval > 5.99 && interval < 6.01,
+                  $sformatf("latency_phases: AFE frames %0.2f core cycles later: one beam sample every %0.2f core cycles, not 6",
+                            phase, interval));
+    end
+    bench.worst_latency = worst;
+  endtask
+
   // runs
 
   initial begin
@@ -1145,6 +1205,7 @@ module maladeta_grade_tb;
       "law_carry": run_law_carry();
       "merge_far": run_merge_far();
       "status_done": run_status_done();
+      "latency_phases": run_latency_phases();
       default: bench.fail($sformatf("unknown run %s", run_name));
     endcase
     bench.tap_unlock();
