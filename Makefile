@@ -174,19 +174,25 @@ eco: $(ECO_RESULTS)/5_route.odb
 # by up to 0.18 ns. The 0.1 ns setup margin of the flow settings covers that
 # except at tdo, which reads 0.148 ns better here than at sign-off and keeps
 # over 1 ns there; irq reads 0.179 ns worse here, on the safe side.
-ECO = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl EXTRACT_TCL=$(PNR_EXTRACT_TCL)
+ECO_RUN = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) EXTRACT_TCL=$(PNR_EXTRACT_TCL)
+ECO = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_CORNER=fast
+# Before them, the clocks of run 62's three groups of paths are levelled on
+# the routed wires at the slow corner (flow/eco_groups.tcl).
+ECO_GROUPS = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_groups.tcl ECO_CORNER=slow
 ECO_SHIFT_MARGIN := 0.07
 ECO_FUNC_MARGIN := 0.02
 ECO_INPUT_MARGIN := 0.05
 ECO_PAD_NETS := cleared
 export ECO_PAD_NETS
 
-$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/routed_rc.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+$(STAMPS)/$(ECO_VARIANT): $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_common.tcl flow/eco_groups.tcl flow/groups.tcl flow/routed_rc.tcl flow/port_timing.tcl $(PNR_EXTRACT_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,$(PNR_VERSION) $(THREADS) $(ECO_SHIFT_MARGIN) $(ECO_FUNC_MARGIN) $(ECO_INPUT_MARGIN) $(ECO_PAD_NETS))
 
 $(ECO_RESULTS)/5_route.odb: $(STAMPS)/$(ECO_VARIANT)
 	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	$(ECO) ECO_STEP=repair ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
+	$(ECO_GROUPS) ECO_INPUT=$(RESULTS)/5_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_OUTPUT=$(ECO_RESULTS)/5_3_eco_groups.odb RUN_LOG_NAME_STEM=5_3_eco_groups run
+	$(ECO) ECO_STEP=repair ECO_INPUT=$(ECO_RESULTS)/5_3_eco_groups.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco_shift.odb RUN_LOG_NAME_STEM=5_4_eco_shift run
 	$(ECO) ECO_STEP=repair ECO_INPUT=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
 	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_OUTPUT=$(ECO_RESULTS)/5_5_eco_func.odb RUN_LOG_NAME_STEM=5_5_eco_func run
