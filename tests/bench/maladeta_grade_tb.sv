@@ -1185,6 +1185,190 @@ module maladeta_grade_tb;
     bench.worst_latency = worst;
   endtask
 
+  // indication_order
+
+  // one step at a whole number of core cycles after an AFE frame starts,
+  // with law 0's echo train (E) or without it (G)
+  task automatic order_step(int offset, bit echoes);
+    @(posedge bench.afe0_frame);
+    #((offset + 0.3) * bench.period);
+    bench.coupling_plan[0].push_back(echoes ? "E" : "G");
+    bench.encoder_step(1);
+    bench.wait_idle(600.0);
+  endtask
+
+  function automatic host_record nth_record(int first, byte unsigned kind, int n);
+    int seen;
+    seen = 0;
+    for (int i = first; i < host_records.size(); i++)
+      if (kind == 8'h10 ? is_firing(host_records[i]) : host_records[i].data[0] == kind) begin
+        if (seen == n) return host_records[i];
+        seen++;
+      end
+    return null;
+  endfunction
+
+  // Law 0's echo train opens 14 entries at every other step, which close
+  // two steps later and leave while law 0 fires, so that one of their
+  // windows ends near the end of its A-scan. The host sees every record
+  // whole, so the indication after that window is the one that can meet
+  // the firing record.
+  //
+  // How close they came is read at the host. The history unit presents the
+  // next indication 4 core cycles after the host samples the last byte of a
+  // window, later if the run table's read port is busy. The firing record
+  // waits from 1 or 2 core cycles before the host samples the last point,
+  // as the point's phase against out_clk, which the pins do not show,
+  // allows. A window that ends d core cycles from the last point therefore
+  // makes its indication wait d + 5 or d + 6 cycles after the firing record
+  // at the earliest. The run searches law 0's window start and the step's
+  // phase against the AFE frames until d is -4, where the indication waits
+  // 1 or 2 cycles after and must follow the firing record in the next slot,
+  // and until d is -8, where it waits 2 or 3 cycles before and must begin
+  // ahead of the last point. Other distances are only reported.
+  localparam int ORDER_AFTER = -4;
+  localparam int ORDER_BEFORE = -8;
+
+  function automatic int core_cycles(real span);
+    return $rtoi($floor(span / bench.period + 0.5));
+  endfunction
+
+  task automatic run_indication_order();
+    config_t c;
+    int window_starts[7] = '{7, 6, 8, 5, 9, 4, 10};
+    int original_start;
+    int first;
+    int first_scan;
+    int fires;
+    int trials;
+    int distance;
+    int lead;
+    int reached[int];
+    int window_index;
+    int next_index;
+    bit searching;
+    string window_side;
+    string side;
+    string leader;
+    string reached_list;
+    host_record fire_record;
+    host_record indication;
+    host_record r;
+    ascan_record scan;
+    real last_point;
+
+    // window starts up to 10 read the gain words that bring-up wrote
+    c = bench.cfg_now;
+    original_start = c.law[0].window_start;
+    first = host_records.size();
+    first_scan = bench.history.records.size();
+    order_step(0, 1);
+    order_step(0, 0);
+    trials = 0;
+    searching = 1;
+    foreach (window_starts[w]) for (int offset = 0; offset < 6 && searching; offset++) begin
+      c.law[0].window_start = window_starts[w];
+      held_write_config(c);
+      #(2000.0);
+      fires = 0;
+      for (int i = first; i < host_records.size(); i++) if (is_firing(host_records[i])) fires++;
+      order_step(offset, 1);
+      trials++;
+
+      // law 0's A-scan and firing record of this step
+      scan = bench.history.records[bench.history.records.size() - 1];
+      fire_record = nth_record(first, 8'h10, fires);
+      if (scan.law != 0 || fire_record == null) begin
+        bench.fail($sformatf("indication_order: trial %0d left no A-scan or no firing record of law 0", trials));
+        order_step(0, 0);
+        continue;
+      end
+      last_point = scan.at[255];
+
+      // the window that began before the last point and ended last
+      window_index = -1;
+      for (int i = first; i < host_records.size(); i++)
+        if (host_records[i].data[0] == 8'h30 && host_records[i].first_at < last_point &&
+            (window_index < 0 || host_records[i].last_at > host_records[window_index].last_at))
+          window_index = i;
+      next_index = -1;
+      for (int i = window_index + 1; window_index >= 0 && i < host_records.size() && next_index < 0; i++)
+        if (host_records[i].data[0] == 8'h20) next_index = i;
+      if (window_index < 0 || next_index < 0) begin
+        bench.fail($sformatf("indication_order: step %0d: no window and indication around law 0's last point", scan.step));
+        order_step(0, 0);
+        continue;
+      end
+      indication = host_records[next_index];
+      distance = core_cycles(host_records[window_index].last_at - last_point);
+      lead = core_cycles(indication.first_at - fire_record.first_at);
+      // set apart, as the sign-off's build pads a conditional of two
+      // literals to the longer one
+      window_side = "before";
+      if (distance >= 0) window_side = "after";
+      side = "before";
+      if (lead >= 0) side = "after";
+      $display("indication_order: ws %0d, step %0d core cycles after an AFE frame: a window ended %0d core cycles %s law 0's last point; entry %0d's indication began %0d core cycles %s the firing record",
+               window_starts[w], offset, distance < 0 ? -distance : distance, window_side, indication.data[14], lead < 0 ? -lead : lead,
+               side);
+
+      // the cases sought, each seen at the pins as meant
+      if (distance == ORDER_AFTER) begin
+        bench.check(fire_record.first_at < indication.first_at && indication.first_at - fire_record.last_at < 2.5 * bench.period,
+                    $sformatf("indication_order: step %0d: a window ended 4 core cycles before the last point, and entry %0d's indication began %0d core cycles %s the firing record's first byte, not in the slot after its last byte",
+                              scan.step, indication.data[14], lead < 0 ? -lead : lead, side));
+      end
+      if (distance == ORDER_BEFORE) begin
+        bench.check(indication.first_at < last_point && indication.first_at < fire_record.first_at,
+                    $sformatf("indication_order: step %0d: a window ended 8 core cycles before the last point, and entry %0d's indication began %0d core cycles after it, not ahead of it",
+                              scan.step, indication.data[14], core_cycles(indication.first_at - last_point)));
+      end
+      if (distance >= -12 && distance <= 12) reached[distance] = 1;
+      searching = !(reached.exists(ORDER_AFTER) && reached.exists(ORDER_BEFORE));
+      order_step(0, 0);
+    end
+
+    // the echo train of the last step closes and leaves
+    order_step(0, 0);
+    order_step(0, 0);
+    c.law[0].window_start = original_start;
+    held_write_config(c);
+    #(2000.0);
+
+    reached_list = "";
+    foreach (reached[d]) reached_list = {reached_list, reached_list == "" ? "" : " ", $sformatf("%0d", d)};
+    $display("indication_order: %0d trials; windows ending at these core cycles from law 0's last point: %s", trials, reached_list);
+    bench.check(reached.exists(ORDER_AFTER),
+                "indication_order: bench timing, no window ended 4 core cycles before law 0's last point, so no indication waited just after a firing record");
+    bench.check(reached.exists(ORDER_BEFORE),
+                "indication_order: bench timing, no window ended 8 core cycles before law 0's last point, so no indication waited just before a firing record");
+    if (!reached.exists(-6))
+      $display("indication_order: no window ended 6 core cycles before law 0's last point in %0d trials", trials);
+
+    // at the pins: nothing but the waiting firing record begins between the
+    // last point of an A-scan and that record
+    for (int k = 0; first_scan + k < bench.history.records.size(); k++) begin
+      scan = bench.history.records[first_scan + k];
+      last_point = scan.at[255];
+      fire_record = nth_record(first, 8'h10, k);
+      if (fire_record == null) begin
+        bench.fail($sformatf("indication_order: no firing record for the A-scan of law %0d step %0d", scan.law, scan.step));
+        continue;
+      end
+      bench.check(fire_record.data[0] == 8'h10 + 8'(scan.law) && fire_record.data[1] == 8'(scan.step),
+                  $sformatf("indication_order: firing record %02x %02x where law %0d step %0d was expected", fire_record.data[0],
+                            fire_record.data[1], scan.law, scan.step));
+      for (int i = first; i < host_records.size(); i++) begin
+        r = host_records[i];
+        if ((r.data[0] == 8'h20 || is_status(r)) && r.first_at > last_point && r.first_at < fire_record.first_at) begin
+          leader = is_status(r) ? "a status record" : $sformatf("the indication of entry %0d", r.data[14]);
+          bench.fail($sformatf("indication_order: step %0d: %s began %0.0f core cycles after the last point of law %0d's A-scan, ahead of its waiting firing record",
+                               scan.step, leader, (r.first_at - last_point) / bench.period, scan.law));
+        end
+      end
+    end
+  endtask
+
   // runs
 
   initial begin
@@ -1206,6 +1390,7 @@ module maladeta_grade_tb;
       "merge_far": run_merge_far();
       "status_done": run_status_done();
       "latency_phases": run_latency_phases();
+      "indication_order": run_indication_order();
       default: bench.fail($sformatf("unknown run %s", run_name));
     endcase
     bench.tap_unlock();
