@@ -46,13 +46,14 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 # merge_far), stat_rec_valid read as 0 where the sequence waits for the
 # previous status record to leave (status_unheld, for status_done), a pair
 # formed only once both FIFOs hold two frames, one sample period late
-# (pair_late, for latency_phases), and pairs spaced seven core cycles apart
-# (pair_spaced_7, for latency_phases' beam sample interval). law6_last fails
-# on the RTL as it is and has no copy. Each run must end in BENCH FAIL with
-# the lines quoted.
+# (pair_late, for latency_phases), pairs spaced seven core cycles apart
+# (pair_spaced_7, for latency_phases' beam sample interval), and the host
+# port taking a waiting indication ahead of a waiting firing record
+# (indication_first, for indication_order). law6_last fails on the RTL as it
+# is and has no copy. Each run must end in BENCH FAIL with the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
 GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step status_unheld pair_late \
-  pair_spaced_7
+  pair_spaced_7 indication_first
 
 # copy, run, a line that the log must hold
 define grade_bad_run
@@ -85,6 +86,8 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cxF "  wire       both = (fill0 >= 3'd2) & (fill1 >= 3'd2);" $(GRADE_BAD)/pair_late/delay_line.v)" = 1 ]
 	sed -i "s/^  wire       spaced = slot >= 3'd5;$$/  wire       spaced = slot >= 3'd6;/" $(GRADE_BAD)/pair_spaced_7/delay_line.v
 	[ "$$(grep -cxF "  wire       spaced = slot >= 3'd6;" $(GRADE_BAD)/pair_spaced_7/delay_line.v)" = 1 ]
+	sed -i "s/locked ? owner : fire_rec_valid ? FIRE : stat_rec_valid ? STATUS : INDICATION;/locked ? owner : ind_rec_valid ? INDICATION : fire_rec_valid ? FIRE : stat_rec_valid ? STATUS : INDICATION;/" $(GRADE_BAD)/indication_first/out_port.v
+	[ "$$(grep -cF "locked ? owner : ind_rec_valid ? INDICATION : fire_rec_valid ? FIRE :" $(GRADE_BAD)/indication_first/out_port.v)" = 1 ]
 
 	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
 	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 A-scan of the first sequence: point [0-9]+ is [0-9]+$(comma) the model of the scene as meant [0-9]+$(comma) and no alignment within one sample matches)
@@ -94,4 +97,5 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	$(call grade_bad_run,status_unheld,status_done,status_done: status records \(step:position\) .*$(comma) expected .*)
 	$(call grade_bad_run,pair_late,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: A-scan latency [0-9.]+ core cycles$(comma) above the limit of 24)
 	$(call grade_bad_run,pair_spaced_7,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: one beam sample every [0-9.]+ core cycles$(comma) not 6)
-	@echo "the grade bench failed on all eight faulty copies of the RTL, as it must"
+	$(call grade_bad_run,indication_first,indication_order,indication_order: step [0-9]+: the indication of entry [0-9]+ began [0-9]+ core cycles after the last point of law 0's A-scan$(comma) ahead of its waiting firing record)
+	@echo "the grade bench failed on all nine faulty copies of the RTL, as it must"
