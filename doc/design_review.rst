@@ -987,9 +987,19 @@ plan only, by working concrete cases. Rows P1 to P18 are its findings.
      - The indication stage can move an indication one cycle behind a
        firing record, changing their order at the pins.
      - medium
-     - Whether the order of an indication and a firing record closing in
-       neighbouring cycles moves was not traced.
-     - not covered yet
+     - None needed. A firing record waits from the third core cycle after
+       the last point of its A-scan is complete, and that point's byte takes
+       the host port's slot just before. An indication that waits in the
+       cycle before or after the firing record therefore finds it waiting at
+       the next free slot and leaves after it, as the interface requires
+       when several event records wait. The cycle before is traced in the
+       RTL only, as no run has reached it.
+     - the grade bench's ``indication_order`` at both periods, from the
+       pins: an indication that waits 1 or 2 core cycles after law 0's
+       firing record leaves in the slot after that record, and one that
+       waits 2 or 3 cycles before leaves ahead of the last point. No
+       indication or status record begins between the last point of an
+       A-scan and its firing record
    * - P12
      - Each select copy still drives about 15 loads, so a buffer level
        remains below it.
