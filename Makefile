@@ -595,7 +595,7 @@ rtl-equivalence-bad: $(NETLIST)
 # bench's initial block, about 18 minutes; each extra bench that wraps the
 # locked bench is another such build. The bench check builds the main bench
 # alone, while the coverage and mutant checks build every bench, twice over
-# in all, and took 37 and 38 minutes in CI's run of 6d20246 with twelve such
+# in all, and took 38 and 37 minutes in CI's run of 6d20246 with twelve such
 # builds side by side. They run in make signoff, not here; the extra
 # benches' runs, which they also hold, run here in the simulator.
 .PHONY: ci-bench ci-fast ci-extra ci-flow

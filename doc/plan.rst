@@ -1540,7 +1540,7 @@ and sign-off that that record measured on the ports.
 Clock plan and repair rule of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The respin keeps release 2.0's trunk, taps and levelling, and changes three
+The respin keeps release 2.0's trunk, taps and levelling, and changes four
 things in the flow. Each is made by the flow's own scripts, so that every
 layout of the respin gets it.
 
@@ -1574,6 +1574,18 @@ taking at most 8 of the loads that lie nearest together. The copies share
 the inputs, so any tree goes above them. Flip-flops are sized, never
 copied. The buffers that remain above the least count are reported by
 cause.
+
+Group clocks. The launch and capture branches of the three groups of run
+62 must lie within 0.1 ns of each other on the worst path to each of their
+ends. The taps are levelled on estimated wires, and the routed clock wires
+left two sets of capture registers 0.16 and 0.17 ns early (run 67). A step
+on the routed database, before the hold rounds, times the groups at the
+slow corner and puts a delay cell ahead of the clock pin of each register
+on a path more than 0.05 ns off, counting every path into an end within
+0.3 ns of its worst. A register whose other paths in the groups would
+leave that aim takes the far ends of those paths along, and the cluster
+moves as one. The router's extraction reads these gaps at about two
+thirds of sign-off's, hence the aim of 0.05 ns.
 
 The flow repairs at the fast grade's periods (7.233 ns core), since every
 path that meets them meets the standard grade's. Setup repair keeps

@@ -6,8 +6,11 @@ function, repaired at 7.233 ns and signed off under both ``maladeta`` and
 ``maladeta_fast``. ECO 2 is folded into the RTL and the bench, and the RTL
 takes the three changes of the plan's section Respin fixes. Runs 64 and 65
 are layouts judged by the sign-off's timing group at both grades. Run 66 is
-the whole sign-off of run 65's layout under both configurations, with the
-project checks.
+the whole sign-off of run 65's layout under ``maladeta``, with the project
+checks. Run 67 is the layout rebuilt with the supply fix at placement, and
+run 68 its whole sign-off under ``maladeta_fast``. Run 69 is CI's timing
+after the cut of ``make ci``. Run 70 adds the ECO step that levels the
+groups' clocks, and is the candidate layout of the release.
 
 Run 64
 ------
@@ -235,6 +238,34 @@ where the fanout limit alone needs 3,715, so 1,090 remain above the least
 count, against 1,070 in release 2.0. Run 67's layout gives the same two
 counts, and its excess is split by cause in Run 67 measurements.
 
+Run 67
+------
+
+Run 67 is ``make layout`` from 6d20246 at 8 threads, with the unit-drive
+copies joined to the supply nets at placement (6e42d8a), and the sign-off's
+timing group under each configuration, each with its own ``--out``. The
+floorplan and placement are as in run 65, but the placement moved, and the
+fast grade lost 0.212 ns of setup against run 65 at the run table's bus:
+
+.. code-block:: text
+
+   0.0190 u_core/u_run_table/merge_read$_DFF_PN0_ u_core/u_run_table/bus[37]$_DFFE_PP_
+     1  135.9234  1.7701  1.3799  8.4644 ^ u_core/u_run_table/_18934_/Y (sg13g2_a22oi_1)
+   figures: period_ns=7.233 setup_slack_ns=0.018986 hold_slack_ns=0.052916
+
+The path is the one that the unit-drive rule misses (below): an
+``a22oi_1`` drives 136 fF of wire to a single load with a 1.77 ns edge.
+The group clock check failed as in run 66, at +0.159 ns (``merge_pick[16]``
+to ``bus[24]``) and +0.169 ns (``ind_word[41]`` to ``staged_point[0]``).
+
+================================  ===========  ===========
+Figure (ns)                       Run 65       Run 67
+================================  ===========  ===========
+setup, slow, 115.2 MHz            +0.861       +0.947
+setup, slow, 138.24 MHz           +0.231       +0.019
+hold, fast, func / shift          +0.056       +0.053 / +0.053
+================================  ===========  ===========
+
 Run 67 measurements
 -------------------
 
@@ -320,32 +351,220 @@ coupling capacitance was not checked, nor were the typical and fast
 corners, the shift mode, or ends with over 1.42 ns of slack. The SRAM reads
 keep within 0.122 ns.
 
+Run 68
+------
+
+Run 68 is ``make signoff-fast`` on run 67's layout from d11ac24's working
+checkout, at 8 threads: the first whole sign-off under ``maladeta_fast``,
+with the grade bench's first six runs in its configuration. Every check
+passed but the record, which has no row for the fast grade yet:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5970 s
+   PASS  mutants      2 of 2 items passed, 7783 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL maladeta_fast (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed under ``GRADE=fast`` but the group clock check,
+which run 70 takes up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 138.24 MHz
+     - Run 68
+     - Target
+   * - setup, functional / shift, slow (ns)
+     - +0.019 / +3.784
+     - not negative
+   * - hold, functional / shift, fast (ns)
+     - +0.053 / +0.053
+     - shift at least +0.05
+   * - shift-mode domains, fast corner (ns)
+     - 0.004
+     - within 0.15
+   * - insertion, slow / typical / fast (ns)
+     - 2.881 / 1.913 / 1.349
+     - at most 3.5
+   * - skew, slow / typical / fast (ns)
+     - 0.532 / 0.440 / 0.365
+     - at most 0.6
+   * - SRAM tap margin, slow / typical / fast (ns)
+     - +0.090 / +0.105 / +0.086
+     - not negative
+   * - hold cells (um2)
+     - 6,242
+     - at most 16,000
+   * - function's cell area (um2)
+     - 857,952
+     - at most 860,000
+   * - spare cells (um2)
+     - 12,962 (1.51%)
+     - at most 2%
+   * - utilization (%)
+     - 53.3
+     - 53
+   * - power on the workload (mW)
+     - 45.94
+     - at most 47.5
+   * - IR drop (%)
+     - 0.402
+     - at most 3
+   * - A-scan latency, worst (core cycles)
+     - 20.03
+     - at most 24
+   * - coverage, lines / branches (%)
+     - 99.2 / 95.7
+     - at least 90
+   * - mutants, all / control (%)
+     - 100 / 85
+     - survivors get tests
+
+``status_done`` caught run 66's survivor in the sequencer
+(``stat_rec_valid`` stuck at 0, mutant 29). The control draw left three
+survivors: ``merge_step[3]`` inverted as the condition of the merged bus bits,
+which ``merge_far`` passes with the mutant on although it fails the copy
+that inverts the whole quarter, and two in ``echo_detector`` (a law load
+that no longer closes an open run, and the product registers loaded when
+no run ends). By the design's own bench alone the figures are 93.3 and 85%.
+
+Run 69
+------
+
+CI of the stop after run 66 failed after 2,301 s. Its coverage and mutant
+parts stopped at ``law_carry`` of the grade bench, which failed on the
+respin's RTL at both periods, in the simulator as in the sign-off's
+Verilator build:
+
+.. code-block:: text
+
+   BENCH FAIL at 1012.950 us: law_carry: law 3 A-scan of the first sequence: point 18 is 30, the model of the scene as meant 0
+
+The run had been written on release 2.1's RTL, whose law 3 fires two core
+cycles earlier. Its scene was set two frames ahead of the first frame after
+fire, a lead that holds at one phase of fire against the frames. The core's
+sample 0 lies within one frame of the bench's estimate from the pins, and
+the locked bench's own A-scan check tries the three alignments. The run now
+takes the first of the alignments 0, -1 and +1 sample at which the whole
+A-scan matches the model of the scene, and checks that law's record at the
+same alignment (d11ac24). Law 3 matches at -1 on the respin's RTL and at 0
+on release 2.1's. ``clamp_lost`` in ``make grade-bench-bad`` now fails on
+the A-scan line that the target quotes.
+
+Each coverage and mutant build compiles the locked bench's initial block,
+one C++ file of 12.5 MB, for about 18 minutes at -O1 on one core
+(16 minutes at -Og, and 98 s at -O0, where the runs take ten times as
+long). The coverage and mutant checks build every bench, each extra bench
+wrapping the locked one, and ran 38 and 37 minutes in CI. They left
+``make ci``, which now runs the lock, design and bench checks of each
+configuration, the extra benches' runs in the simulator and the flow to
+placement (ce474c7). Run 69 is ``.ci/run`` on a clean clone of ce474c7
+with an empty HOME, beside the other runs of this session:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 1173 s
+   CI wall 1175.66 s
+   rc 0
+
+The grade bench took two runs more: ``latency_phases`` (review row P18),
+the A-scan latency at eight phases of the AFE frames, 17.15 to 18.90 core
+cycles at both periods, and ``indication_order`` (review row P11), which
+checks from the pins that an indication waiting just after or just before
+a firing record leaves in the order of the interface's section Host port.
+Both pass at both periods in the simulator and in Verilator, and each has
+a faulty copy in ``make grade-bench-bad``. A first ``indication_order``
+read signals inside the design to steer its search, which a sign-off bench
+may not, and the flattened design of the mutant check does not hold; it
+was rewritten to use the pins alone before it landed.
+
+Run 70
+------
+
+Run 70 levels the clocks of run 62's three groups by an ECO step on the
+routed database (070436d). The taps are levelled at placement on estimated
+wires, and a trial that levelled the groups there found them within
+0.029 ns and added nothing, so the gap of run 67 comes from the routed
+clock wires. The new step times the routed database at the slow corner
+and puts a delay cell ahead of the clock pin of each register on a path
+more than 0.05 ns off. A register whose other paths would leave the aim
+takes the far ends of those paths along, and the cluster moves as one.
+The router read these gaps at about two thirds of sign-off's reading,
+hence the aim. Three trials on run 67's route, each timed by the
+sign-off's timing group under ``maladeta_fast`` and the group clock check:
+
+========================================================  ==========  ==========  ======
+Trial                                                     merge_bus   indication  cells
+========================================================  ==========  ==========  ======
+run 67, no step                                           +0.159      +0.169      0
+each end's worst path, aim 0.06 ns                        +0.044      +0.169      7
+paths within 0.3 ns of each end's worst, clusters         +0.044      +0.056      34
+========================================================  ==========  ==========  ======
+
+The second trial missed ``staged_point[0]``, whose worst path in the
+router's timing started at the history unit's own ``staged_valid``, where
+sign-off's started at ``ind_word[41]``. Those paths have over 4 ns of
+slack, so either can be the worst. In the third, the history unit's input
+stage of 28 registers takes one ``buf_1`` each, and ``bus[24]`` to
+``bus[29]`` one each. The hold rounds after the step added no cell. Run 70
+is ``make layout`` from 070436d, whose final DEF equals the third trial's,
+timed by the sign-off's timing, bench, power and IR checks under each
+configuration, each with its own ``--out``, and followed by every project
+check under each grade. Every check run passed, the group clock check
+included:
+
+.. code-block:: text
+
+   merge_bus     57 ends, worst slack +0.768 ns, launch less capture clock at most +0.044 ns
+   indication    27 ends, worst slack +0.836 ns, launch less capture clock at most +0.056 ns
+   gain          50 ends, worst slack +0.519 ns, launch less capture clock at most -0.007 ns
+   PASS group clocks: launch and capture branches of every group within 0.1 ns
+
+=============================================  ========================  ===================
+Figure                                         115.2 MHz                 138.24 MHz
+=============================================  ========================  ===================
+setup, functional / shift, slow (ns)           +0.947 / +3.784           +0.019 / +3.784
+hold, functional / shift, fast (ns)            +0.058 / +0.058           +0.058 / +0.058
+insertion / skew, slow corner (ns)             2.881 / 0.532             same
+SRAM tap margin, slow / typical / fast (ns)    +0.090 / +0.105 / +0.086  same
+power on the workload (mW)                     38.36                     46.01
+IR drop (%)                                    0.336                     0.402
+A-scan latency, worst (core cycles)            22.06                     20.03
+hold cells / function's cell area (um2)        6,256 / 858,213           same
+=============================================  ========================  ===================
+
+.. image:: release_3_0_run70.png
+
+.. image:: release_3_0_clock_run70.png
+
+The worst path at 138.24 MHz is run 67's, from ``merge_read`` to
+``bus[37]`` through the ``a22oi_1`` that drives 136 fF (+0.019 ns). The
+DRC, LVS, antenna, coverage, mutant and gate-level checks were not run
+on run 70. Its layout differs from run 67's, which run 68 signed off under
+``maladeta_fast`` with all of them, by the 34 cells and their routes.
+
 Open
 ----
 
-* The launch and capture branches of the merge and indication groups are
-  0.154 and 0.167 ns apart on paths with over 1.9 ns of slack, over the
-  0.1 ns of the group clock check.
+* Run 70 has not had the whole sign-off. The release needs ``make signoff
+  SIGNOFF_FLAGS=--record`` from a clean checkout under both configurations
+  (``runs/signoff.csv`` has no row for ``maladeta_fast`` yet), the release
+  run of each with its own ``--out``, and ``make handoff``.
 * The router's own timing reads internal setup up to 0.426 ns better than
   sign-off on run 67 (Run 67 measurements), so the 0.1 ns margin of the
-  flow settings does not hold there, and ``make slack-gap`` fails.
+  flow settings does not hold there, and ``make slack-gap`` fails. On the
+  worst path the sign-off's capacitance is 1.12 times the router's, the
+  scale that sign-off puts on the extraction at the slow corner, while the
+  flow repairs on nominal wires. The fast grade keeps +0.019 ns at
+  sign-off. Repairing on wires scaled as sign-off scales them was not
+  tried.
 * The unit-drive rule sees only nets over the fanout limit. The worst path
-  at 138.24 MHz goes through an ``a22oi_1`` of 1.307 ns on a net within it.
-* Two survivors of the sign-off's mutant check on the RTL of run 65:
-  ``merge_step[3]`` inverted in ``run_table`` (a merge of runs whose first
-  steps lie 16 or more steps apart), and ``stat_rec_valid`` held at 0 in the
-  sequencer's ``status_done`` (a status record overwritten while the one
-  before still waits). The mutant figures were 96.7% of all and 85% of the
-  control draw (release 2.1: 100 and 90%), with lines and branches covered
-  at 99.1 and 94.5%. The grade bench's new runs ``merge_far`` and
-  ``status_done`` pass on the RTL at both periods and fail on a copy of the
-  RTL with each mutation (``merge_far: indication of entry 0 closed at step
-  19: first step 16, expected 0``, ``status_done: status records
-  (step:position) 0:1 1:2 3:4, expected 0:1 1:2 2:3 3:4``). The sign-off's
-  mutant check has not yet been run with them.
-* ``make grade-bench-bad`` stops at its ``clamp_lost`` copy, which ends in
-  BENCH FAIL as it must, but on a foot peak at point 246 where the target
-  quotes 247. The two new copies above were run by hand.
+  at 138.24 MHz goes through an ``a22oi_1`` that drives 136 fF to one load
+  with a 1.77 ns edge, on a net within it.
+* The mutant check of run 68 left three survivors in its control draw
+  (Run 68), which need better tests.
 * ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
   an update applied in the gaps after it comes one or two core cycles before
   the status record's snapshot, and ``coupling_lost`` is set two cycles after
@@ -353,6 +572,16 @@ Open
   stays in the bench and in ``make grade-bench``, out of the sign-off's
   lists, with its row in ``signoff/pending``. Neither the RTL nor the
   interface was changed for it.
+* ``indication_order`` reaches an indication waiting one or two core cycles
+  after a firing record and two or three before it, known from the pins to
+  within one cycle. One waiting a single cycle before was not reached, and
+  rests on the RTL's reading alone. Status records against indications
+  were not traced.
+* ``latency_phases`` fails its faulty copy ``pair_late`` at four of its
+  eight phases only, so one phase alone can miss a latency fault.
+* The extra benches run in the sign-off's coverage and mutant checks, which
+  left CI, and in CI only through the simulator, not through the sign-off's
+  Verilator build.
 * The unit benches ``gate_echo_tb`` and ``tap_tb`` in ``tests/unit`` still
   expect release 2.0's firing record and IDCODE, and fail since ECO 2 was
   folded in. No target runs them.
@@ -361,8 +590,3 @@ Open
   It is not used by a merge, so it is false in function, but no exception
   is written for it. The gain multiply gained about 0.34 ns from
   ``gain2`` and 0.75 ns from ``magnitude2``, short of the plan's 1.5 ns.
-* Runs 64 to 66 were built before the unit-drive copies joined the supply
-  nets at placement. The floorplan check on the placed layout then finds 60
-  supply pins without a net, though the final layout's check passed in run
-  66. The flow now connects them at once, and no layout has been built with
-  that yet.

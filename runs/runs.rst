@@ -81,6 +81,10 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 64   27       1,221.60   GDS, fast       +0.34     0.00      +0.053                                         ``release_3_0.rst``
 65   27       1,221.60   GDS, fast       +0.23     0.00      +0.056                                         ``release_3_0.rst``
 66   27       1,221.60   sign-off        +0.23     0.00      +0.056                    53.3%  870,874      ``release_3_0.rst``
+67   27       1,221.60   GDS, fast       +0.02     0.00      +0.053                                         ``release_3_0.rst``
+68   27       1,221.60   sign-off, fast  +0.02     0.00      +0.053                    53.3%  870,914      ``release_3_0.rst``
+69                       CI                                                                               ``release_3_0.rst``
+70   27       1,221.60   GDS, fast       +0.02     0.00      +0.058                    53.3%  871,175      ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -149,3 +153,9 @@ grade's periods and signed off at both. Their timing in the table is at
 Run 64 has release 2.1's RTL and run 65 the three RTL changes of the plan.
 Run 66 is the whole sign-off of run 65's layout under ``maladeta``, with
 the project checks.
+Run 67 is run 65's flow with the unit-drive copies joined to the supply nets
+at placement, and run 68 its whole sign-off under ``maladeta_fast``. Run 69
+is CI's timing on a clean clone after ``make ci`` was cut to four parts, not
+a layout run. Run 70 adds the ECO step that levels the clocks of run 62's
+groups to run 67's route, timed by the sign-off's timing, bench, power and
+IR checks and the project checks under each grade.
