@@ -921,7 +921,9 @@ module maladeta_grade_tb;
   // entry 0 and leaves, and is hit up to r = 16. At r = 16 an echo near 94,
   // whose z is 5 away, opens entry 0 again. The echo near 97 of r = 17 lies
   // within tol_z of both, so entry 1 (first step 0) merges into entry 0
-  // (first step 16), which closes at r = 19.
+  // (first step 16), which closes at r = 19. merge_far_128 runs the same
+  // scene from step 112 after empty sequences, so that the two first steps
+  // (112 and 128) differ in bits 4 to 7 and not in bit 4 alone.
   int far_first = -1;
 
   always @(posedge bench.fire) if (far_first >= 0 && bench.law == 3'd0 && bench.latest != null) begin : far_scene
@@ -962,8 +964,9 @@ module maladeta_grade_tb;
                     c.law[0].proj, c.law[0].depth, echoes);
   endfunction
 
-  task automatic run_merge_far();
+  task automatic run_merge_far(string name, int base);
     config_t c;
+    config_t empty;
     int first;
     int last;
     int found;
@@ -978,6 +981,23 @@ module maladeta_grade_tb;
     host_record merged;
 
     c = bench.cfg_now;
+
+    // empty sequences up to the base step
+    if (base > 0) begin
+      bench.check(bench.sequence_next_step <= base, $sformatf("%s: next step %0d is past the base step %0d", name,
+                                                              bench.sequence_next_step, base));
+      empty = c;
+      for (int l = 0; l < 8; l++) empty.law[l].enable = 0;
+      held_write_config(empty);
+      #(2000.0);
+      while (bench.sequence_next_step < base) begin
+        bench.encoder_step(1);
+        bench.wait_idle(400.0);
+      end
+      held_write_config(c);
+      #(2000.0);
+    end
+
     first = host_records.size();
     far_first = bench.sequence_next_step;
     last = far_first + 19;
@@ -994,7 +1014,7 @@ module maladeta_grade_tb;
     for (int i = 0; i < 20; i++) begin
       step = far_first + i;
       far_echoes(c, step, echoes);
-      bench.check(echoes.size() == counts[i], $sformatf("merge_far: %0d echoes in law 0's A-scan of step %0d, the scene has %0d",
+      bench.check(echoes.size() == counts[i], $sformatf("%s: %0d echoes in law 0's A-scan of step %0d, the scene has %0d", name,
                                                         echoes.size(), step, counts[i]));
       if (echoes.size() != counts[i] || counts[i] == 0) continue;
       if (i <= 16 && echoes[$].amp > peak[1].amp) begin
@@ -1039,20 +1059,20 @@ module maladeta_grade_tb;
       found++;
       if (int'({r.data[12], r.data[11]}) == (last & 16'hffff)) merged = r;
     end
-    bench.check(found == 2, $sformatf("merge_far: %0d indications, expected 2 (entry 0 closed at steps %0d and %0d)", found,
+    bench.check(found == 2, $sformatf("%s: %0d indications, expected 2 (entry 0 closed at steps %0d and %0d)", name, found,
                                       last - 17, last));
-    bench.check(merged != null, $sformatf("merge_far: no indication closed at step %0d", last));
+    bench.check(merged != null, $sformatf("%s: no indication closed at step %0d", name, last));
     if (merged != null) begin
-      $display("merge_far: merged indication: entry %0d, x %0d, z %0d, amp %0d, laws %0d to %0d, peak point %0d step %0d, first step %0d, closed at %0d",
+      $display("%s: merged indication: entry %0d, x %0d, z %0d, amp %0d, laws %0d to %0d, peak point %0d step %0d, first step %0d, closed at %0d", name,
                merged.data[14], {merged.data[2], merged.data[1]}, merged.data[3], merged.data[4], merged.data[5][5:3],
                merged.data[13], merged.data[6], {merged.data[8], merged.data[7]}, {merged.data[10], merged.data[9]},
                {merged.data[12], merged.data[11]});
       bench.check({merged.data[10], merged.data[9]} == {expected[10], expected[9]},
-                  $sformatf("merge_far: indication of entry %0d closed at step %0d: first step %0d, expected %0d", merged.data[14], last,
+                  $sformatf("%s: indication of entry %0d closed at step %0d: first step %0d, expected %0d", name, merged.data[14], last,
                             {merged.data[10], merged.data[9]}, {expected[10], expected[9]}));
       for (int i = 0; i < 16; i++)
         if (merged.data[i] != expected[i]) begin
-          bench.fail($sformatf("merge_far: indication closed at step %0d byte %0d is %02x, expected %02x", last, i, merged.data[i],
+          bench.fail($sformatf("%s: indication closed at step %0d byte %0d is %02x, expected %02x", name, last, i, merged.data[i],
                                expected[i]));
           break;
         end
@@ -1387,7 +1407,8 @@ module maladeta_grade_tb;
       "law6_last": run_law6_last();
       "law_table_full": run_law_table_full();
       "law_carry": run_law_carry();
-      "merge_far": run_merge_far();
+      "merge_far": run_merge_far(run_name, 0);
+      "merge_far_128": run_merge_far(run_name, 112);
       "status_done": run_status_done();
       "latency_phases": run_latency_phases();
       "indication_order": run_indication_order();
