@@ -34,26 +34,27 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	done; done; \
 	if [ -n "$$failed" ]; then echo "grade bench failed:$$failed"; exit 1; fi
 
-# One fault for each run, in copies of the RTL, run at the fast grade:
-# the sticky encoder_overrun never set (overrun_never, for encoder_limit),
-# an integer delay of 255 taken as 255 (clamp_lost, for law_carry, whose law
-# 3 writes 255 in the fast grade alone), bit 15 of a USER_LAW word dropped
-# on its way into the core (law_top_bit, for law_table_full), and the
-# holding configuration applied once the last slot's acquisition has ended,
-# before its record and the status record's snapshot (apply_before_status,
-# for law7_last), bit 3 of merge_step inverted where it selects the merged
-# first step's upper bits onto the write bus (merge_far_step, for
-# merge_far), stat_rec_valid read as 0 where the sequence waits for the
+# One fault for each run, in copies of the RTL, run at the fast grade: the
+# sticky encoder_overrun never set (overrun_never, for encoder_limit), an
+# integer delay of 255 taken as 255 (clamp_lost, for law_carry, whose law 3
+# writes 255 in the fast grade alone), bit 15 of a USER_LAW word dropped on
+# its way into the core (law_top_bit, for law_table_full), and the holding
+# configuration applied once the last slot's acquisition has ended, before its
+# record and the status record's snapshot (apply_before_status, for
+# law7_last), bit 3 of merge_step inverted where it selects the merged first
+# step's upper bits onto the write bus (merge_far_step, for merge_far), the
+# same inversion for bit 7 of the first step alone (merge_first_bit7, for
+# merge_far_128), stat_rec_valid read as 0 where the sequence waits for the
 # previous status record to leave (status_unheld, for status_done), a pair
 # formed only once both FIFOs hold two frames, one sample period late
 # (pair_late, for latency_phases), pairs spaced seven core cycles apart
-# (pair_spaced_7, for latency_phases' beam sample interval), and the host
-# port taking a waiting indication ahead of a waiting firing record
+# (pair_spaced_7, for latency_phases' beam sample interval), and the host port
+# taking a waiting indication ahead of a waiting firing record
 # (indication_first, for indication_order). law6_last fails on the RTL as it
 # is and has no copy. Each run must end in BENCH FAIL with the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
-GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step status_unheld pair_late \
-  pair_spaced_7 indication_first
+GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step merge_first_bit7 status_unheld \
+  pair_late pair_spaced_7 indication_first
 
 # copy, run, a line that the log must hold
 define grade_bad_run
@@ -80,6 +81,8 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cx "          if (last_slot & acq_seen) cfg_apply <= 1'b1;" $(GRADE_BAD)/apply_before_status/sequencer.v)" = 1 ]
 	sed -i "s/^        if (merge_step\[(b - MIN_LSB)\/QUARTER\])$$/        if ((b - MIN_LSB)\/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)\/QUARTER])/" $(GRADE_BAD)/merge_far_step/run_table.v
 	[ "$$(grep -cF "if ((b - MIN_LSB)/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_far_step/run_table.v)" = 1 ]
+	sed -i "s/^        if (merge_step\[(b - MIN_LSB)\/QUARTER\])$$/        if (b == FIRST_LSB + 7 ? !merge_step[3] : merge_step[(b - MIN_LSB)\/QUARTER])/" $(GRADE_BAD)/merge_first_bit7/run_table.v
+	[ "$$(grep -cF "if (b == FIRST_LSB + 7 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_first_bit7/run_table.v)" = 1 ]
 	sed -i "s/^  wire status_done   = (state == STATUS) & ~stat_rec_valid;$$/  wire status_done   = (state == STATUS) \& ~1'b0;/" $(GRADE_BAD)/status_unheld/sequencer.v
 	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0;" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
 	sed -i "s/^  wire       both = head0_valid & head1_valid;$$/  wire       both = (fill0 >= 3'd2) \& (fill1 >= 3'd2);/" $(GRADE_BAD)/pair_late/delay_line.v
@@ -94,8 +97,9 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	$(call grade_bad_run,law_top_bit,law_table_full,law_table_full: law [0-7] from window start [0-9]+ matches the model at no alignment)
 	$(call grade_bad_run,apply_before_status,law7_last,law7_last: coupling_steps 0 to 3 .*: status record step [0-9]+ coupling_lost 1$(comma) expected 0)
 	$(call grade_bad_run,merge_far_step,merge_far,merge_far: indication of entry 0 closed at step [0-9]+: first step [0-9]+$(comma) expected [0-9]+)
+	$(call grade_bad_run,merge_first_bit7,merge_far_128,merge_far_128: indication of entry 0 closed at step [0-9]+: first step [0-9]+$(comma) expected [0-9]+)
 	$(call grade_bad_run,status_unheld,status_done,status_done: status records \(step:position\) .*$(comma) expected .*)
 	$(call grade_bad_run,pair_late,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: A-scan latency [0-9.]+ core cycles$(comma) above the limit of 24)
 	$(call grade_bad_run,pair_spaced_7,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: one beam sample every [0-9.]+ core cycles$(comma) not 6)
 	$(call grade_bad_run,indication_first,indication_order,indication_order: step [0-9]+: the indication of entry [0-9]+ began [0-9]+ core cycles after the last point of law 0's A-scan$(comma) ahead of its waiting firing record)
-	@echo "the grade bench failed on all nine faulty copies of the RTL, as it must"
+	@echo "the grade bench failed on all ten faulty copies of the RTL, as it must"
