@@ -117,16 +117,16 @@ files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_checks_tb
 plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+test=afe", "+test=tables", "+test=entries", "+test=test_mode", "+test=coupling_midseq", "+test=coupling_clear", "+test=coupling_held", "+test=coupling_last"]
 
 # Step rate, carried laws, the whole law table, an update after the last
-# firing, a merge of entries whose first steps lie 16 apart, a status record
-# held behind a window, the A-scan latency at eight phases of the AFE frames
-# and an indication that waits just after or just before a firing record, at
-# the grade of the run's period. law6_last is left out while it fails on the
-# RTL (signoff/pending), as a failing run stops the coverage and mutant
-# checks; make grade-bench runs it.
+# firing, a merge of entries whose first steps lie 16 apart (steps 0 and 16,
+# and 112 and 128), a status record held behind a window, the A-scan latency
+# at eight phases of the AFE frames and an indication that waits just after or
+# just before a firing record, at the grade of the run's period. law6_last is
+# left out while it fails on the RTL (signoff/pending), as a failing run stops
+# the coverage and mutant checks; make grade-bench runs it.
 [[extra_bench]]
 top = "maladeta_grade_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_grade_tb.sv"]
-plusargs = ["+test=encoder_limit", "+test=law_carry", "+test=law_table_full", "+test=law7_last", "+test=merge_far", "+test=status_done", "+test=latency_phases", "+test=indication_order"]
+plusargs = ["+test=encoder_limit", "+test=law_carry", "+test=law_table_full", "+test=law7_last", "+test=merge_far", "+test=merge_far_128", "+test=status_done", "+test=latency_phases", "+test=indication_order"]
 
 # release 1.1: cells, workload power, outline and shift-mode hold. The
 # sign-off's cell area holds the spare cells, which may take 2% of the
