@@ -430,6 +430,65 @@ that inverts the whole quarter, and two in ``echo_detector`` (a law load
 that no longer closes an open run, and the product registers loaded when
 no run ends). By the design's own bench alone the figures are 93.3 and 85%.
 
+Run 68 survivors
+----------------
+
+Run 68's mutant check at the fast grade left three survivors among the 20
+mutants of its control draw. Each was run again in the sign-off's own
+mutant model of run 68, rebuilt with the grade bench and its new run
+``merge_far_128``, at 7.233 and 8.68 ns.
+
+Mutant 93 inverts ``merge_step[3]`` where ``run_table`` selects a merged
+bit onto the write bus (``bus[b] <= merged[b]``). In the mutant model the
+inversion reaches a single bit, bit 7 of the first step (``bus[72]``),
+while the faulty copy ``merge_far_step`` inverts the twelve bits of the
+upper quarter. The first steps of ``merge_far`` (0 and 16) agree in bit 7,
+so the mutant passed it. The new grade-bench run ``merge_far_128`` plays
+the same scene from step 112, after 112 sequences with every law disabled,
+so that the first steps 112 and 128 differ in bits 4 to 7. It passes on the
+RTL at both periods and fails on mutant 93 at both. At 7.233 ns:
+
+.. code-block:: text
+
+   BENCH FAIL at 984.744 us: indication entry 0 byte 9 is f0, model 70
+   BENCH FAIL at 1008.050 us: merge_far_128: indication of entry 0 closed at step 131: first step 240, expected 112
+
+The faulty copy ``merge_first_bit7`` of ``make grade-bench-bad`` inverts
+the condition for that bit alone, and ``merge_far_128`` fails on it with
+the same second line.
+
+Mutant 97 keeps ``law_load`` from closing a run in ``echo_detector``
+(``in_run <= 1'b0``), and it changes no output. Every A-scan ends with
+point 255, which clears ``in_run`` because the run flag takes
+``pt_index != 8'd255``, and the TVG stops collecting after it. The
+sequencer raises ``law_load`` only at the start of a sequence or after the
+previous law's ``acq_done``, which follows point 255, so ``in_run`` is low
+whenever ``law_load`` is high.
+
+Mutant 101 loads the product registers of ``echo_detector`` in every cycle
+without ``run_end`` and holds them in the cycle with it. It changes no
+output either. The echo region ends at point 254 at the latest, so the
+point that raises ``run_end`` is below threshold and leaves ``run_amp`` and
+``run_point`` as they were. ``proj`` and ``depth`` change only in the cycle
+after ``law_load``, when no run is open. The values loaded one cycle early
+are therefore the ones that the RTL loads.
+
+As a check of both arguments, though not a proof, a copy of
+``echo_detector`` with a probe was run in the simulator on the 10 runs of
+the grade bench and the 12 of the checks bench at 7.233 ns. It saw 333 law
+loads, none with a run open, and 495 echoes, none of whose products
+differed from the mutant's. The probe was not kept.
+
+=======  ==============================  ==================  ===================
+Mutant   Change                          Run 68              Now
+=======  ==============================  ==================  ===================
+93       ``merge_step[3]`` inverted      survived            ``merge_far_128``
+97       ``law_load`` stuck at 0         survived            survives, no output
+101      ``run_end`` inverted            survived            survives, no output
+=======  ==============================  ==================  ===================
+
+The sign-off has not been run with ``merge_far_128``.
+
 Run 69
 ------
 
@@ -563,8 +622,11 @@ Open
 * The unit-drive rule sees only nets over the fanout limit. The worst path
   at 138.24 MHz goes through an ``a22oi_1`` that drives 136 fF to one load
   with a 1.77 ns edge, on a net within it.
-* The mutant check of run 68 left three survivors in its control draw
-  (Run 68), which need better tests.
+* Mutants 97 and 101 of run 68 survive and change no output by the
+  reasoning of Run 68 survivors, which a probe in the simulator supports
+  but does not prove. Scan mode was not considered. The sign-off's mutant
+  check has not been run with ``merge_far_128``, which kills mutant 93 in
+  run 68's mutant model.
 * ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
   an update applied in the gaps after it comes one or two core cycles before
   the status record's snapshot, and ``coupling_lost`` is set two cycles after
