@@ -709,9 +709,13 @@ buffer-causes: $(PLACED_DEF) $(BUILD)/cts/$(TOP).def $(BUILD)/route/$(TOP).def $
 	  place=$(PLACED_DEF) cts=$(BUILD)/cts/$(TOP).def route=$(BUILD)/route/$(TOP).def | tee $(SCRIPTS_OUT)/buffer_causes.txt
 
 buffer-causes-bad:
+	@mkdir -p $(SCRIPTS_OUT)
 	if scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/layers_bad.def; then \
 	  echo "the buffer split passed a layout without cells"; exit 1; fi
-	@echo "the buffer split failed on tests/cases/layers_bad.def, as it must"
+	if scripts/buffer_causes.py $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/level_unknown.def > $(SCRIPTS_OUT)/buffer_causes_bad.txt; then \
+	  echo "the buffer split passed a levelling cell of no known kind"; exit 1; fi
+	grep -q '^FAIL buffer causes: levelling cell clock_level_other_2 of no known kind' $(SCRIPTS_OUT)/buffer_causes_bad.txt
+	@echo "the buffer split failed on tests/cases/layers_bad.def and tests/cases/level_unknown.def, as it must"
 
 hold-area:
 	$(call layout_check,scripts/hold_area.tcl,,hold_area_$(LAYOUT_NAME))

@@ -598,6 +598,12 @@ hold cells / function's cell area (um2)        6,256 / 858,213           same
 
 .. image:: release_3_0_clock_run70.png
 
+The buffer split of run 70's project checks left the 34 cells out, as it
+knew no cell named ``clock_level_group_``. It now counts them as their own
+cause (34 cells, 247 um2, 2,642 clock cells in all) and fails on a
+levelling cell of any kind it does not know (``make buffer-causes-bad``).
+The levelling takes 902 cells, against release 2.0's 1,150.
+
 The worst path at 138.24 MHz is run 67's, from ``merge_read`` to
 ``bus[37]`` through the ``a22oi_1`` that drives 136 fF (+0.019 ns). The
 DRC, LVS, antenna, coverage, mutant and gate-level checks were not run

@@ -29,6 +29,7 @@ CLOCK_GROUPS = [
     ("clock: levelling at taps and gates", re.compile(r"clock_level_(tap|gate)_")),
     ("clock: levelling at last drivers", re.compile(r"clock_level_leaf_")),
     ("clock: levelling of SRAM and shift taps", re.compile(r"clock_level_(sram|shift)_")),
+    ("clock: levelling of the groups' registers", re.compile(r"clock_level_group_")),
     ("clock: taps over 8 loads", re.compile(r"clock_split_")),
 ]
 HOLD = re.compile(r"hold\d")
@@ -171,6 +172,8 @@ def main():
                 group_of[name] = group
                 break
         else:
+            if short.startswith("clock_level_"):
+                fail(f"levelling cell {name} of no known kind")
             if HOLD.match(short) and BUFFER_CELL.match(master):
                 group_of[name] = "hold"
             elif REPAIR.match(short) and BUFFER_CELL.match(master):
