@@ -610,13 +610,43 @@ DRC, LVS, antenna, coverage, mutant and gate-level checks were not run
 on run 70. Its layout differs from run 67's, which run 68 signed off under
 ``maladeta_fast`` with all of them, by the 34 cells and their routes.
 
+Run 71
+------
+
+Run 71 is ``make signoff-fast`` on run 70's layout, in a clone at 563846f
+with run 70's build, at 8 threads, with the grade bench's eight runs of
+that commit (before ``merge_far_128``). It was stopped at the session's
+end with every check passed but ``drc``, which was still running:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 4128 s
+   PASS  coverage     3 of 3 items passed, 5945 s
+   PASS  gatesim      16 of 16 items passed, 6802 s
+   PASS  mutants      2 of 2 items passed, 7171 s
+   PASS  lvs          27 of 27 items passed, 7211 s
+
+Its mutant check left the three survivors of run 68 (93, 97 and 101), as
+``merge_far_128`` was not yet in its configuration. Run 70's project checks
+under both grades stand for its own, since the layout is the same. Run 68
+passed ``drc`` on run 67's layout, which differs from run 70's by the 34
+cells of the group step and their routes.
+
+Run 72 is the sign-off's coverage and mutant checks alone under
+``maladeta``, from 76eb7c4, with the grade bench's nine runs. Coverage
+passed; the mutant check was still running at the session's end.
+
 Open
 ----
 
-* Run 70 has not had the whole sign-off. The release needs ``make signoff
-  SIGNOFF_FLAGS=--record`` from a clean checkout under both configurations
-  (``runs/signoff.csv`` has no row for ``maladeta_fast`` yet), the release
-  run of each with its own ``--out``, and ``make handoff``.
+* Run 70's whole sign-off under ``maladeta_fast`` (run 71) passed every
+  check it finished, and its ``drc`` was stopped. None has run under
+  ``maladeta``. The release needs ``make signoff SIGNOFF_FLAGS=--record``
+  from a clean checkout under both configurations (``runs/signoff.csv``
+  has no row for ``maladeta_fast`` yet), the release run of each with its
+  own ``--out``, and ``make handoff``.
+* The sign-off's mutant check has not yet finished with ``merge_far_128``
+  (run 72).
 * The router's own timing reads internal setup up to 0.426 ns better than
   sign-off on run 67 (Run 67 measurements), so the 0.1 ns margin of the
   flow settings does not hold there, and ``make slack-gap`` fails. On the
@@ -630,9 +660,8 @@ Open
   with a 1.77 ns edge, on a net within it.
 * Mutants 97 and 101 of run 68 survive and change no output by the
   reasoning of Run 68 survivors, which a probe in the simulator supports
-  but does not prove. Scan mode was not considered. The sign-off's mutant
-  check has not been run with ``merge_far_128``, which kills mutant 93 in
-  run 68's mutant model.
+  but does not prove. Scan mode was not considered. ``merge_far_128``
+  kills mutant 93 in run 68's mutant model.
 * ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
   an update applied in the gaps after it comes one or two core cycles before
   the status record's snapshot, and ``coupling_lost`` is set two cycles after

@@ -83,8 +83,9 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 66   27       1,221.60   sign-off        +0.23     0.00      +0.056                    53.3%  870,874      ``release_3_0.rst``
 67   27       1,221.60   GDS, fast       +0.02     0.00      +0.053                                         ``release_3_0.rst``
 68   27       1,221.60   sign-off, fast  +0.02     0.00      +0.053                    53.3%  870,914      ``release_3_0.rst``
-69                       CI                                                                               ``release_3_0.rst``
+69                       CI                                                                                ``release_3_0.rst``
 70   27       1,221.60   GDS, fast       +0.02     0.00      +0.058                    53.3%  871,175      ``release_3_0.rst``
+71   27       1,221.60   sign-off, fast  +0.02     0.00      +0.058                    53.3%  871,175      ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -159,3 +160,6 @@ is CI's timing on a clean clone after ``make ci`` was cut to four parts, not
 a layout run. Run 70 adds the ECO step that levels the clocks of run 62's
 groups to run 67's route, timed by the sign-off's timing, bench, power and
 IR checks and the project checks under each grade.
+Run 71 is the whole sign-off of run 70's layout under ``maladeta_fast``,
+stopped with its ``drc`` check still running, and run 72 the sign-off's
+coverage and mutant checks alone under ``maladeta``, not a layout run.
