@@ -633,8 +633,15 @@ passed ``drc`` on run 67's layout, which differs from run 70's by the 34
 cells of the group step and their routes.
 
 Run 72 is the sign-off's coverage and mutant checks alone under
-``maladeta``, from 76eb7c4, with the grade bench's nine runs. Coverage
-passed; the mutant check was still running at the session's end.
+``maladeta``, from 76eb7c4, with the grade bench's nine runs. Both passed.
+Lines and branches are covered at 99.2 and 95.3%, and the mutant figures
+are 100% of all and 90% of the control draw. ``merge_far_128`` caught
+mutant 93, and 97 and 101 survived:
+
+.. code-block:: text
+
+   93,control,caught,maladeta_grade_tb.test=merge_far_128,"rtl/run_table.v:284: u_core.u_run_table.merge_step[3] inverted ..."
+   SIGNOFF PARTIAL maladeta (not signed off): 2 passed; not run: lock, design, bench, gatesim, ...
 
 Open
 ----
@@ -645,8 +652,6 @@ Open
   from a clean checkout under both configurations (``runs/signoff.csv``
   has no row for ``maladeta_fast`` yet), the release run of each with its
   own ``--out``, and ``make handoff``.
-* The sign-off's mutant check has not yet finished with ``merge_far_128``
-  (run 72).
 * The router's own timing reads internal setup up to 0.426 ns better than
   sign-off on run 67 (Run 67 measurements), so the 0.1 ns margin of the
   flow settings does not hold there, and ``make slack-gap`` fails. On the
