@@ -55,6 +55,12 @@ rounded down, and the AFE clocks are exactly three core periods and
 bounds it. The nominal periods are 8.6806, 26.042 and 17.361 ns in the
 standard grade and 7.2338, 21.701 and 14.468 ns in the fast grade.
 
+The AFE clocks are asynchronous to ``clk``, and each must be within 100 ppm
+of three core periods. The A-scan latency limit and the rule for sample 0
+(section Pairing) hold within that tolerance. The pair register takes at most
+one pair every six core cycles, so frames of a faster AFE clock queue in the
+FIFO during a firing, and the latency grows with the length of the firing.
+
 The sample rate is one sixth of the core clock, 19.2 MSPS per element in
 the standard grade and 23.04 MSPS in the fast grade. A sample period is six
 core cycles.
@@ -200,8 +206,12 @@ core cycles. Each law takes at least 16 core cycles from its load to
 rising to the end of its window (section Law load), and 16 for its 8-byte
 firing record at two core cycles a byte. The 12-byte status record ends the
 sequence. An indication and its window record that are being sent hold a
-firing or status record back by up to 342 core cycles (171 bytes), so ``S``
-is a lower bound and the step rates derived from it are ceilings.
+firing or status record back by up to 342 core cycles (171 bytes), and by
+two core cycles more for each A-scan byte sent meanwhile. Such bytes are
+sent when a pending step starts the next sequence at once, because its
+A-scan header and points take byte slots while the indication is sent
+(section Host port). ``S`` is therefore a lower bound, and the step rates
+derived from it are ceilings.
 
 ``S`` follows the settings used in each grade. When the host scales the
 window start by 1.2 for the fast grade, ``W`` - ``m`` grows by the same
@@ -356,11 +366,13 @@ period. Data and frame change 1.5 to 5.0 ns after each edge.
 A word with ``afeN_frame`` high starts a frame. A frame bit on a word launched
 by a falling edge, or a frame bit before word 3 of the current frame, is a
 framing error: the partial frame is discarded, the error is counted once, and
-the receiver waits for the next frame bit on a rising-edge word. The word
-that carried the wrong frame bit does not start a frame. A frame is complete
-when its word 3 arrives. While the core is in reset the receivers accept no
-frame and count nothing. Complete frames enter a four-frame asynchronous FIFO into
-the core domain. A complete frame that finds the FIFO full is dropped and
+the receiver waits for the next frame bit on a rising-edge word. The word that
+carried the wrong frame bit does not start a frame. A frame is complete when
+its word 3 arrives, and it enters the FIFO at the next rising edge of
+``afeN_clk``. A frame whose clock stops before that edge waits in the receiver
+until the clock runs again. While the core is in reset the receivers accept no
+frame and count nothing. Complete frames enter a four-frame asynchronous FIFO
+into the core domain. A complete frame that finds the FIFO full is dropped and
 counted as a pair drop.
 
 Pairing
@@ -374,8 +386,15 @@ pair is written to the pair register, which is the input of the delay line,
 no sooner than six core cycles after the previous pair.
 
 The pairing accepts an AFE-to-AFE skew of up to 2 core cycles between
-the launch of the two frames' word 3 at the pins. Beyond 3 cycles frames are
-dropped, and between the two the outcome depends on the synchronizer phase.
+the launch of the two frames' word 3 at the pins, and the board must keep
+the skew within that limit. Beyond 3 cycles the first frame is dropped and
+counted. After that drop each frame pairs with the other AFE's frame of the
+neighbouring sample period, so elements 4 to 7 are one sample off. Between 2
+and 3 cycles the outcome depends on the synchronizer phase.
+
+Each receiver leaves reset on its own clock, so after ``rst_n`` ends the
+first frame of one AFE can lack a partner. That frame is dropped and
+counted.
 
 When a firing starts (``fire`` rises), every head that is visible in that
 cycle is discarded without a count, so that sample 0 of a firing is always a
@@ -477,7 +496,8 @@ points ``max(c - h, 0)`` to ``min(c + h, 255)``, finds the largest value
 ``a_max`` and its first point ``p_max``. If ``a_max >= thr`` the gate has found
 its echo and ``c`` becomes ``p_max`` for the law's next A-scan; otherwise ``c``
 is kept. When a law's enable is applied as 1 after being 0, and after
-``rst_n``, both centers take their configured initial values.
+``rst_n``, both centers take the initial values in force at the law's next
+load.
 
 Loss of coupling
 ^^^^^^^^^^^^^^^^
@@ -613,10 +633,12 @@ difference is the exact difference of the two 8-bit values.
 At the start of each firing sequence (a step boundary), every open entry whose
 hit bit is clear becomes closed, and every hit bit is cleared. Closed entries
 leave, lowest-numbered first, each as an indication record followed by its
-window record, and then become free. A closed entry cannot match. Entries of
+window record. An entry becomes free when the last byte of its window record
+is passed to the host port. A closed entry cannot match. Entries of
 at most two step boundaries can wait to leave at once: when entries of two
 boundaries are still waiting, the closing at a third boundary, and so the
-sequence, waits until the older ones have left.
+sequence, waits until the older ones have left. A boundary that closes no
+entry does not wait.
 
 History and windows
 ~~~~~~~~~~~~~~~~~~~
@@ -835,17 +857,20 @@ Step, encoder and firing sequence
 ``enc_a`` and ``enc_b`` are synchronized and decoded as a quadrature pair. Each
 valid transition counts one step into a signed 16-bit encoder position, up
 when ``enc_a`` leads ``enc_b`` and down otherwise. A transition in which both
-inputs change is ignored. The position counts every step, also during a
-sequence. Steps in the first core cycles after ``rst_n`` ends are handled as
-given in section Resets.
+inputs change is ignored, and the decoder goes on from the new state. Encoder
+transitions must be at least two core cycles apart, so that the synchronizers
+cannot present two of them in one cycle. The position counts every step, also
+during a sequence. Steps in the first core cycles after ``rst_n`` ends are
+handled as given in section Resets.
 
 With ``run`` set, a step in either direction starts one firing sequence when
 none is running. A step during a sequence is held as pending, and the next
 sequence starts as soon as the current one ends. Further steps while one is
 pending are counted as encoder overruns and set the sticky status bit
-``encoder_overrun``. Each sequence gets the next step number (16 bits, from 0
-after ``rst_n``) and latches the encoder position at its start. All records
-of the sequence carry both.
+``encoder_overrun``. The first sequence after ``rst_n`` is step 0, and each
+later one gets the next step number (16 bits). A sequence latches the encoder
+position at its start, and the latched position includes the step that
+starts the sequence. All records of the sequence carry both.
 
 A sequence:
 
@@ -898,18 +923,27 @@ Sticky status bits and interrupt
      - a framing error on either AFE
    * - 5 to 7
      - reserved
-     - read as 0
+     - not set, 0 in the status record
 
 ``irq`` is high while any sticky bit is set whose ``irq_mask`` bit is set. A
 sticky bit is cleared by writing 1 to its ``irq_clear`` bit through the
 configuration ring. ``irq_clear`` acts when the core copies the update, not at
 the next gap, and does not stay set in the holding register.
 
+The refusal flags ``cfg_refused`` and ``law_refused``, which USER_STATUS
+shows in bits 5 and 6 of its sticky byte, are not sticky status bits. They
+are kept in the TAP domain, do not drive ``irq`` whatever bits 5 to 7 of
+``irq_mask`` hold, and are 0 in the status record.
+
 Configuration and TAP
 ---------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads ``0001``. After ``trst_n`` or Test-Logic-Reset the instruction is
+The TAP controller, the 4-bit instruction register, BYPASS and IDCODE follow
+IEEE 1149.1. The chip has no boundary scan. It has no boundary-scan register
+and no EXTEST, SAMPLE or PRELOAD instruction, code ``0000`` selects BYPASS,
+and the manufacturer field of the IDCODE is 0, so a board test tool must not
+take the chip for a compliant boundary-scan device. Capture-IR loads
+``0001``. After ``trst_n`` or Test-Logic-Reset the instruction is
 IDCODE. TDO changes on the falling edge of ``tck``. ``trst_n`` is released
 through a synchronizer on ``tck``, so ``tms`` must stay high for the first two
 rising edges of ``tck`` after ``trst_n`` rises.
@@ -1072,8 +1106,13 @@ takes at least 512 x 30 x 100 ns = 1.54 ms at 10 MHz.
 USER_STATUS
 ~~~~~~~~~~~
 
-Capture-DR loads a snapshot that the core refreshes continuously; it may be a
-few microseconds old.
+Capture-DR loads a snapshot of the core's status, which crosses into the
+``tck`` domain by a handshake clocked on ``tck``. The snapshot is refreshed
+once every three rising edges of ``tck`` and only while ``tck`` runs, so it
+is less than six ``tck`` periods old. When ``tck`` is stopped and started
+again, a Capture-DR up to the sixth rising edge after the restart can return
+the snapshot from before the stop. After a stop the host clocks at least four
+cycles in Run-Test/Idle before it scans USER_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -1089,7 +1128,7 @@ few microseconds old.
    * - 31:24
      - encoder overrun count
    * - 47:32
-     - step number
+     - step number of the last sequence started
    * - 63:48
      - encoder position
 
@@ -1113,7 +1152,8 @@ Resets
        contents
    * - ``trst_n`` low
      - TAP controller (Test-Logic-Reset), instruction register (IDCODE),
-       TAP-domain refusal flags and counts
+       TAP-domain refusal flags, refused USER_CFG and USER_LAW counts,
+       USER_LAW written-word count
      - configuration, core state
    * - both low
      - all of the above and the configuration update stages (all 0)
@@ -1147,11 +1187,11 @@ A step counted at edge 4 or 5 is part of the position that the next sequence
 latches.
 
 For USER_LAW the core stays in reset until the applied configuration has
-crossed into the ``tck`` domain. A word is taken only if the ``tck`` edge that
-acts on its Update-DR is the third rising edge of ``tck`` after edge 8, or a
-later one. An earlier word, such as one updated in the first core cycle after
-``rst_n`` ends, is refused. The refused-word count goes up by one and
-``law_refused`` is set, while the written count and the law table are
+crossed into the ``tck`` domain. A word is taken only if the rising edge of
+``tck`` that leaves its Update-DR is the third rising edge of ``tck`` after
+edge 8, or a later one. An earlier word, such as one updated in the first core
+cycle after ``rst_n`` ends, is refused. The refused-word count goes up by one
+and ``law_refused`` is set, while the written count and the law table are
 unchanged. Captured bit 24 of USER_LAW reads 1 until a word would be taken.
 At 10 MHz on ``tck`` this lasts less than 400 ns after ``rst_n`` rises.
 

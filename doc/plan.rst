@@ -441,12 +441,15 @@ coverage and mutants are run again. The interface is unchanged.
 Configuration and test
 ----------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, BYPASS,
-IDCODE and three USER instructions (Maladeta-UFD interface, Configuration and
-TAP). The configuration ring (USER_CFG, 704 bits) and the law-table access
-segment (USER_LAW, 26 bits) are separate data registers, so a law-table
-word shifts without the rest of the ring. Their shift and update stages are in
-the ``tck`` domain.
+The TAP controller, the 4-bit instruction register, BYPASS and IDCODE
+follow IEEE 1149.1, and three USER instructions are added (Maladeta-UFD
+interface, Configuration and TAP). The chip has no boundary scan, with no
+boundary-scan register and no EXTEST, SAMPLE or PRELOAD instruction. Code
+``0000`` selects BYPASS and the IDCODE's manufacturer field is 0, so the chip
+is not a compliant 1149.1 device for a board test tool. The configuration ring
+(USER_CFG, 704 bits) and the law-table access segment (USER_LAW, 26 bits) are
+separate data registers, so a law-table word shifts without the rest of the
+ring. Their shift and update stages are in the ``tck`` domain.
 
 Each Update-DR starts a request and acknowledge handshake into ``core_clk``.
 The core copies the update stage into its holding register at once, and the
