@@ -130,10 +130,11 @@ module sequencer (
       position <= position_next;
   end
 
-  // sequence start
+  // sequence start, also on a step in the cycle that ends a sequence, which
+  // IDLE would miss
   wire idle_start    = (state == IDLE) & step_seen & run;
   wire status_done   = (state == STATUS) & ~stat_rec_valid;
-  wire pending_start = status_done & pending & run;
+  wire pending_start = status_done & (pending | step_seen) & run;
   wire start         = idle_start | pending_start;
   wire busy_step     = step_seen & run & (state != IDLE);
   wire overrun       = busy_step & pending & ~pending_start;
@@ -166,7 +167,7 @@ module sequencer (
       cfg_apply  <= 1'b0;
 
       if (pending_start)
-        pending <= busy_step;
+        pending <= pending & busy_step;
       else if (busy_step)
         pending <= 1'b1;
       else if (status_done)
