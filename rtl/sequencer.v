@@ -65,6 +65,7 @@ module sequencer (
   reg  [4:0]  load_count;
   reg         loaded;
   reg  [2:0]  fire_count;
+  reg  [1:0]  settle;
   reg         acq_seen;
   reg         record_seen;
 
@@ -133,7 +134,7 @@ module sequencer (
   // sequence start, also on a step in the cycle that ends a sequence, which
   // IDLE would miss
   wire idle_start    = (state == IDLE) & step_seen & run;
-  wire status_done   = (state == STATUS) & ~stat_rec_valid;
+  wire status_done   = (state == STATUS) & ~stat_rec_valid & (settle == 2'd0);
   wire pending_start = status_done & (pending | step_seen) & run;
   wire start         = idle_start | pending_start;
   wire busy_step     = step_seen & run & (state != IDLE);
@@ -158,6 +159,7 @@ module sequencer (
       fire        <= 1'b0;
       fire_start  <= 1'b0;
       fire_count  <= 3'd0;
+      settle      <= 2'd0;
       acq_seen    <= 1'b0;
       record_seen <= 1'b0;
     end else begin
@@ -165,6 +167,8 @@ module sequencer (
       law_load   <= 1'b0;
       fire_start <= 1'b0;
       cfg_apply  <= 1'b0;
+      if (settle != 2'd0)
+        settle <= settle - 2'd1;
 
       if (pending_start)
         pending <= pending & busy_step;
@@ -248,6 +252,9 @@ module sequencer (
               state     <= APPLY;
               cur_slot  <= cur_slot + 3'd1;
               cfg_apply <= 1'b1;
+              // the status snapshot waits until a rise of alarm from this
+              // apply has reached the sticky bits, three cycles on
+              settle    <= 2'd3;
             end
           end
         end

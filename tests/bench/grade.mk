@@ -11,7 +11,7 @@ comma := ,
 # Runs that fail on the current RTL, each with its row in signoff/pending.
 # Such a run is reported and does not stop the target, but one that passes
 # while it is listed here does, so that the list is kept true.
-GRADE_OPEN := law6_last
+GRADE_OPEN :=
 
 .PHONY: grade-bench grade-bench-bad
 
@@ -50,8 +50,8 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 # (pair_late, for latency_phases), pairs spaced seven core cycles apart
 # (pair_spaced_7, for latency_phases' beam sample interval), and the host port
 # taking a waiting indication ahead of a waiting firing record
-# (indication_first, for indication_order). law6_last fails on the RTL as it
-# is and has no copy. Each run must end in BENCH FAIL with the lines quoted.
+# (indication_first, for indication_order). law6_last has no copy. Each run
+# must end in BENCH FAIL with the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
 GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step merge_first_bit7 status_unheld \
   pair_late pair_spaced_7 indication_first
@@ -83,8 +83,8 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cF "if ((b - MIN_LSB)/QUARTER == 3 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_far_step/run_table.v)" = 1 ]
 	sed -i "s/^        if (merge_step\[(b - MIN_LSB)\/QUARTER\])$$/        if (b == FIRST_LSB + 7 ? !merge_step[3] : merge_step[(b - MIN_LSB)\/QUARTER])/" $(GRADE_BAD)/merge_first_bit7/run_table.v
 	[ "$$(grep -cF "if (b == FIRST_LSB + 7 ? !merge_step[3] : merge_step[(b - MIN_LSB)/QUARTER])" $(GRADE_BAD)/merge_first_bit7/run_table.v)" = 1 ]
-	sed -i "s/^  wire status_done   = (state == STATUS) & ~stat_rec_valid;$$/  wire status_done   = (state == STATUS) \& ~1'b0;/" $(GRADE_BAD)/status_unheld/sequencer.v
-	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0;" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
+	sed -i "s/^  wire status_done   = (state == STATUS) & ~stat_rec_valid & (settle == 2'd0);$$/  wire status_done   = (state == STATUS) \& ~1'b0 \& (settle == 2'd0);/" $(GRADE_BAD)/status_unheld/sequencer.v
+	[ "$$(grep -cxF "  wire status_done   = (state == STATUS) & ~1'b0 & (settle == 2'd0);" $(GRADE_BAD)/status_unheld/sequencer.v)" = 1 ]
 	sed -i "s/^  wire       both = head0_valid & head1_valid;$$/  wire       both = (fill0 >= 3'd2) \& (fill1 >= 3'd2);/" $(GRADE_BAD)/pair_late/delay_line.v
 	[ "$$(grep -cxF "  wire       both = (fill0 >= 3'd2) & (fill1 >= 3'd2);" $(GRADE_BAD)/pair_late/delay_line.v)" = 1 ]
 	sed -i "s/^  wire       spaced = slot >= 3'd5;$$/  wire       spaced = slot >= 3'd6;/" $(GRADE_BAD)/pair_spaced_7/delay_line.v
