@@ -32,8 +32,8 @@ module delay_line (
   // pairing by arrival age
   reg [2:0] slot;
   reg       firing;
-  reg [1:0] partner0_wait;
-  reg [1:0] partner1_wait;
+  reg [2:0] flush0;
+  reg [2:0] flush1;
 
   wire [6:0] age_difference = {1'b0, head0_age} - {1'b0, head1_age};
   wire       both = head0_valid & head1_valid;
@@ -41,28 +41,31 @@ module delay_line (
   wire       older0 = head0_age > head1_age;
   wire       backlog = !firing & (fill0 >= 3'd3) & (fill1 >= 3'd3);
   wire       spaced = slot >= 3'd5;
-  wire       partner0 = (partner0_wait != 2'd0) & head0_valid;
-  wire       partner1 = (partner1_wait != 2'd0) & head1_valid;
-  wire       settled = !fire_start & !partner0 & !partner1;
+  wire [2:0] left0 = fire_start ? fill0 : flush0;
+  wire [2:0] left1 = fire_start ? fill1 : flush1;
+  wire       settled = (left0 == 3'd0) & (left1 == 3'd0);
   wire       head_drop = settled & both & !close;
   wire       backlog_drop = settled & both & close & backlog;
   wire       pair_load = settled & both & close & !backlog & spaced;
   wire       pair_take = pair_load & firing;
 
-  assign pop0 = fire_start ? head0_valid : partner0 | (head_drop & older0) | backlog_drop | pair_load;
-  assign pop1 = fire_start ? head1_valid : partner1 | (head_drop & !older0) | backlog_drop | pair_load;
+  // every frame visible when fire rises is discarded without a count. the
+  // newest of each AFE waits at its head for the other AFE's next head and
+  // takes it along when the two would pair, so that sample 0 arrived after fire
+  wire       flush_pair = !settled & both & (left0 <= 3'd1) & (left1 <= 3'd1);
+  wire       flush0_pop = (left0 >= 3'd2) | (flush_pair & (close | older0));
+  wire       flush1_pop = (left1 >= 3'd2) | (flush_pair & (close | !older0));
 
-  // a frame that would have paired with a head discarded at fire_start is discarded too, without a count
+  assign pop0 = flush0_pop | (head_drop & older0) | backlog_drop | pair_load;
+  assign pop1 = flush1_pop | (head_drop & !older0) | backlog_drop | pair_load;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partner0_wait <= 2'd0;
-      partner1_wait <= 2'd0;
-    end else if (fire_start) begin
-      partner0_wait <= (head1_valid & !head0_valid & (head1_age < 6'd3)) ? 2'd3 - head1_age[1:0] : 2'd0;
-      partner1_wait <= (head0_valid & !head1_valid & (head0_age < 6'd3)) ? 2'd3 - head0_age[1:0] : 2'd0;
+      flush0 <= 3'd0;
+      flush1 <= 3'd0;
     end else begin
-      partner0_wait <= partner0 | (partner0_wait == 2'd0) ? 2'd0 : partner0_wait - 2'd1;
-      partner1_wait <= partner1 | (partner1_wait == 2'd0) ? 2'd0 : partner1_wait - 2'd1;
+      flush0 <= left0 - {2'd0, flush0_pop & (left0 != 3'd0)};
+      flush1 <= left1 - {2'd0, flush1_pop & (left1 != 3'd0)};
     end
   end
 
