@@ -80,9 +80,13 @@ module config_ring (
   wire law_refuse  = law_write & ~law_accept;
   wire law_arrival = (law_ack_sync != law_ack_seen);
 
+  // the captured handshake clears with the counts, one tck after the
+  // acknowledge arrives, so that a capture in between still shows the word
+  wire law_uncounted = (law_req != law_ack_seen);
+
   // capture values
   wire [63:0] cfg_capture    = {cfg_refused_count, update_global};
-  wire [63:0] law_capture    = {38'd0, law_pending, ~core_ready, law_refused_count, law_written_count};
+  wire [63:0] law_capture    = {38'd0, law_uncounted, ~core_ready, law_refused_count, law_written_count};
   wire [63:0] status_capture = {status_copy[63:7], law_refused, cfg_refused, status_copy[4:0]};
 
   wire [63:0] low_capture = select_cfg ? cfg_capture :
