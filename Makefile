@@ -536,14 +536,18 @@ equivalence-final-bad:
 
 # Every unit that the fast grade's respin leaves as it was, in the
 # synthesized netlist of this RTL, against release 2.1's RTL (commit ec4231b,
-# with ECO 2 folded in), one unit at a time. The RTL files of the other units
-# and of the core must equal release 2.1's.
+# with ECO 2 folded in), one unit at a time. The units mended after the
+# respin (MENDED_UNITS) differ from release 2.1 on purpose and are left out
+# too. The RTL files of the other units and of the core must equal release
+# 2.1's.
 RELEASE_2_1 := ec4231b
 RTL_2_1_DIR := $(BUILD)/release_2_1
 EQUIV_RTL_DIR := $(BUILD)/equivalence_rtl
 RESPIN_UNITS := run_table history tvg
-KEPT_UNITS := $(filter-out $(RESPIN_UNITS),$(UNITS))
-KEPT_RTL := $(filter-out $(patsubst %,rtl/%.v,$(RESPIN_UNITS)),$(RTL))
+MENDED_UNITS := sequencer delay_line config_ring
+CHANGED_UNITS := $(RESPIN_UNITS) $(MENDED_UNITS)
+KEPT_UNITS := $(filter-out $(CHANGED_UNITS),$(UNITS))
+KEPT_RTL := $(filter-out $(patsubst %,rtl/%.v,$(CHANGED_UNITS)),$(RTL))
 
 # clocks of a unit, clk where none is listed, and its inputs held
 unit_clocks = $(or $(UNIT_CLOCKS_$(1)),clk)
@@ -566,7 +570,7 @@ endef
 rtl-equivalence: $(NETLIST)
 	$(release_2_1_rtl)
 	rm -rf $(EQUIV_RTL_DIR) && mkdir -p $(EQUIV_RTL_DIR)
-	$(foreach file,$(KEPT_RTL),cmp $(file) $(RTL_2_1_DIR)/$(file) &&) echo "every RTL file but those of $(RESPIN_UNITS) equals release 2.1's"
+	$(foreach file,$(KEPT_RTL),cmp $(file) $(RTL_2_1_DIR)/$(file) &&) echo "every RTL file but those of $(CHANGED_UNITS) equals release 2.1's"
 	@failed=; \
 	$(foreach unit,$(KEPT_UNITS),$(call unit_equivalence,$(unit),$(NETLIST),$(EQUIV_RTL_DIR)/$(unit)) 2>&1 \
 	  | tee -a $(EQUIV_RTL_DIR)/run.log || failed="$$failed $(unit)";) \
