@@ -52,7 +52,15 @@ proc macros_of {pattern} {
       lappend found [list $inst {*}[box_of $inst]]
     }
   }
-  lmap item [lsort -real -index 1 [lsort -real -index 2 $found]] {lindex $item 0}
+  lmap item [lsort -real -index 2 [lsort -real -index 1 $found]] {lindex $item 0}
+}
+
+# macros of a list whose centre lies between two heights
+proc macros_within {macros bottom top} {
+  lmap macro $macros {
+    lassign [center_of $macro] - y
+    expr {$y > $bottom && $y < $top ? $macro : [continue]}
+  }
 }
 
 proc move_to {inst x y} {
@@ -114,7 +122,12 @@ if {[llength $delay_lines] != 4 || [llength $history] != 4 || $law_table eq ""} 
   utl::error FLW 842 "the clock plan needs 4 delay-line, 1 law-table and 4 history SRAMs"
 }
 lassign [box_of [lindex $delay_lines 0]] - row1_bottom - row1_top
-lassign [box_of [lindex $delay_lines 3]] - row0_bottom - row0_top
+lassign [box_of [lindex $delay_lines end]] - row0_bottom - row0_top
+set row1 [macros_within $delay_lines $row1_bottom $row1_top]
+set row0 [macros_within $delay_lines $row0_bottom $row0_top]
+if {[llength $row1] != 2 || [llength $row0] != 2} {
+  utl::error FLW 843 "delay-line rows of [llength $row1] and [llength $row0] SRAMs, expected two each"
+}
 lassign [box_of [lindex $history 0]] history_west north_band
 
 # trunk up the centerline: root at the south edge, repeater in the gap of
@@ -198,8 +211,8 @@ proc pin_x {macro} {
   set box [[[$macro getMaster] findMTerm A_CLK] getBBox]
   expr {[lindex [box_of $macro] 0] + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}
 }
-sram_tap clock_sram_row1 $trunk_south $centerline [expr {$row1_top + 24}] [lrange $delay_lines 0 1]
-sram_tap clock_sram_row0 $trunk_north $centerline [expr {$row0_bottom - 28}] [lrange $delay_lines 2 3]
+sram_tap clock_sram_row1 $trunk_south $centerline [expr {$row1_top + 24}] $row1
+sram_tap clock_sram_row0 $trunk_north $centerline [expr {$row0_bottom - 28}] $row0
 sram_tap clock_sram_law $trunk_north [pin_x $law_table] [expr {[lindex [box_of $law_table] 1] - 24}] [list $law_table]
 foreach pair {{0 1} {2 3}} k {0 1} {
   set lower [lindex $history [lindex $pair 0]]
