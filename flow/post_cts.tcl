@@ -356,11 +356,13 @@ foreach share {0.8 1.0} {
 
 # Each SRAM clock pin must come at least its internal latency L and at most
 # L + 0.6 ns before the leaves of the registers that capture its outputs,
-# so that the skew only lengthens the read at the fast grade. The pin is
-# aimed 0.1 ns beyond L ahead of the earliest capture leaf of the macros on
-# its tap. Any earlier, and the macro, which counts with L added, would
-# stretch the core's skew past 0.6 ns: aimed at the middle of the window,
-# the 256x32 pins came 0.62 ns ahead of the latest register.
+# so that the skew only lengthens the read at the fast grade. A tap's delay
+# moves all of its pins alike, so its latest pin is aimed 0.1 ns beyond L
+# ahead of the earliest capture leaf of the macros on the tap, and its
+# earliest pin must still lie within L + 0.6 ns of the last leaf. Any
+# earlier aim, and the macro, which counts with L added, would stretch the
+# core's skew past 0.6 ns: aimed at the middle of the window, the 256x32
+# pins came 0.62 ns ahead of the latest register.
 proc capture_leaves {macro} {
   set cell [get_cells [string map {[ \\[ ] \\]} [$macro getName]]]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -388,7 +390,8 @@ foreach tap $::sram_taps {
   }
   set low [tcl::mathfunc::min {*}$latencies]
   set high [tcl::mathfunc::max {*}$latencies]
-  dict set windows [dict get $tap name] [expr {$low - [dict get $::sram_latency [dict get $tap type]] - 0.1}]
+  set internal [dict get $::sram_latency [dict get $tap type]]
+  dict set windows [dict get $tap name] [list [expr {$low - $internal - 0.1}] [expr {$high - $internal - 0.6}]]
   utl::info FLW 867 "[dict get $tap name]: [llength $latencies] capture leaves at [format %.3f $low] to [format %.3f $high] ns"
   if {$high - $low > 0.5} {
     utl::warn FLW 868 "[dict get $tap name]: capture leaves spread over [format %.3f [expr {$high - $low}]] ns, more than the window leaves"
@@ -397,12 +400,22 @@ foreach tap $::sram_taps {
 
 foreach share {0.7 1.0 1.0} {
   foreach tap $::sram_taps {
-    set pin [lindex [loads_of [dict get $tap net]] 0]
-    set missing [expr {[dict get $windows [dict get $tap name]] - [latency_of $pin $::core_half]}]
+    set pins [lmap iterm [loads_of [dict get $tap net]] {latency_of $iterm $::core_half}]
+    set latest [tcl::mathfunc::max {*}$pins]
+    set missing [expr {[lindex [dict get $windows [dict get $tap name]] 0] - $latest}]
     set added [add_delay [dict create kind net net [get_nets [[dict get $tap net] getName]]] [expr {$share * $missing}] sram]
-    utl::info FLW 847 "[dict get $tap name] [format %.3f $missing] ns before its aim, $added delay cells"
+    utl::info FLW 847 "[dict get $tap name] [format %.3f $missing] ns before its aim, pins [format %.3f [expr {$latest - [tcl::mathfunc::min {*}$pins]}]] ns apart, $added delay cells"
   }
   estimate_parasitics -placement
+}
+foreach tap $::sram_taps {
+  lassign [dict get $windows [dict get $tap name]] aim earliest
+  foreach iterm [loads_of [dict get $tap net]] {
+    set latency [latency_of $iterm $::core_half]
+    if {$latency < $earliest} {
+      utl::warn FLW 869 "[[$iterm getInst] getName] on [dict get $tap name]: clock pin at [format %.3f $latency] ns, [format %.3f [expr {$earliest - $latency}]] ns before its window"
+    }
+  }
 }
 
 source [file join [file dirname [info script]] scan_order.tcl]
