@@ -679,10 +679,12 @@ clock-corner:
 	  EXTRACTED_SPEF=$(SCRIPTS_OUT)/$(LAYOUT_NAME)_$(CORNER).spef,clock_$(LAYOUT_NAME)_$(CORNER))
 
 # the bad tree must fail insertion and skew at the slow corner, and hold at
-# the fast one; the bad taps must fail the SRAM tap check alone
+# the fast one; the bad taps must fail the SRAM tap check alone, and the
+# delay-line tap over two rows the row check alone
 CLOCK_BAD := LAYOUT_DEF=tests/cases/clock_bad.def CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_SHIFT_SDC=tests/cases/clock_bad.sdc \
   LAYOUT_SPEF= CLOCK_SPEF_DIR= SRAM_MACROS=RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_TAP_BAD := $(CLOCK_BAD) LAYOUT_DEF=tests/cases/sram_tap_bad.def
+SRAM_ROW_BAD := $(CLOCK_BAD) LAYOUT_DEF=tests/cases/sram_row_bad.def
 
 clock-report-bad:
 	for corner in slow fast; do \
@@ -701,8 +703,14 @@ clock-report-bad:
 	  { echo "the clock report did not find the early side of memory's tap short"; exit 1; }
 	grep -q '^idle .*no capture register found$$' $(SCRIPTS_OUT)/clock_sram_tap_bad_slow.log || \
 	  { echo "the clock report did not flag idle, whose outputs reach no register"; exit 1; }
+	if $(MAKE) --no-print-directory clock-corner CORNER=slow $(SRAM_ROW_BAD); then \
+	  echo "the clock report passed a delay-line tap that serves two rows"; exit 1; fi
+	grep -q '^FAIL clock report slow: .*failed: sram-row$$' $(SCRIPTS_OUT)/clock_sram_row_bad_slow.log || \
+	  { echo "the clock report failed the tap over two rows, but not on the row check alone"; exit 1; }
+	grep -q '^sram_clock .* 2  north (300.0, 418.8), south (110.0, 228.8)$$' $(SCRIPTS_OUT)/clock_sram_row_bad_slow.log || \
+	  { echo "the clock report did not list both SRAMs of the bad tap in their rows"; exit 1; }
 	@echo "the clock report failed on tests/cases/clock_bad.def, on insertion and skew at the slow corner and on hold at the fast one," \
-	  "and on tests/cases/sram_tap_bad.def, on the SRAM taps alone, as it must"
+	  "on tests/cases/sram_tap_bad.def, on the SRAM taps alone, and on tests/cases/sram_row_bad.def, on the delay-line rows alone, as it must"
 
 # clock tree, repair and hold cells of the final layout by cause, the stage
 # at which each came in, and the fanout trees' buffers over the least count

@@ -11,6 +11,9 @@ set domain_limit 0.15
 # pin, L being its internal latency at the corner
 set tap_window 0.6
 
+# the delay-line type, whose every tap serves the two macros of one row
+set row_type 256x32
+
 # clock and data slew at which an SRAM's internal latency is read
 set sram_slew 0.107
 
@@ -326,6 +329,54 @@ proc sram_taps {latency} {
   lsort -index 0 $rows
 }
 
+# rows that macros take, as {name type bottom top}: macros whose boxes
+# overlap in y share a row
+proc row_count {macros} {
+  set count 0
+  set row_top ""
+  foreach macro [lsort -real -index 2 $macros] {
+    lassign $macro - - bottom top
+    if {$row_top eq "" || $bottom >= $row_top} {
+      incr count
+      set row_top $top
+    } else {
+      set row_top [expr {max($row_top, $top)}]
+    }
+  }
+  return $count
+}
+
+# SRAMs by the net on their clock pin, with the net's driver. The database
+# keeps the backslashes of escaped names, which are dropped here.
+proc sram_clock_taps {block} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::env(SRAM_MACROS)} {
+      continue
+    }
+    set net [[$inst findITerm A_CLK] getNet]
+    if {$net eq "NULL"} {
+      error "the clock pin of [$inst getName] is not connected"
+    }
+    set box [$inst getBBox]
+    dict lappend macros [$net getName] [list [string map {\\ {}} [$inst getName]] [short_name $master] \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+
+  set rows {}
+  foreach name [lsort [dict keys $macros]] {
+    set driver "a port"
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [string map {\\ {}} [[$iterm getInst] getName]]
+      }
+    }
+    lappend rows [list [string map {\\ {}} $name] $driver [lsort -index 0 [dict get $macros $name]]]
+  }
+  return $rows
+}
+
 # functional clock of each register clock pin, SRAMs left out
 proc pin_domains {latency} {
   set domains {}
@@ -403,7 +454,7 @@ proc print_paths {title rows} {
 }
 
 proc check {} {
-  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops domain_limit tap_window
+  global corner_libraries corner_paths sram_slew insertion_limit skew_limit hold_limit sram_cells flops domain_limit tap_window row_type
   foreach name {CORNER SDC_FILE SHIFT_SDC_FILE EXTRACTED_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       error "$name is not given"
@@ -558,6 +609,29 @@ proc check {} {
   }
   puts "the early margin is the first leaf less pin + L, the late one pin + L + $tap_window less the last leaf"
 
+  # the macros on each tap
+  puts ""
+  puts "SRAM taps, each the net on its macros' clock pins, and the rows that the macros take; a $row_type tap must serve one row:"
+  puts [format "%-32s %-28s %-7s %4s  %s" tap driver type rows "macros (y from, to um)"]
+  set row_taps 0
+  set split_taps 0
+  foreach row [sram_clock_taps $block] {
+    lassign $row net driver macros
+    set type [join [lsort -unique [lmap macro $macros {lindex $macro 1}]] ,]
+    set listed [join [lmap macro $macros {
+      lassign $macro name - bottom top
+      format "%s (%.1f, %.1f)" $name $bottom $top
+    }] ", "]
+    puts [format "%-32s %-28s %-7s %4d  %s" $net $driver $type [row_count $macros] $listed]
+    set delay_lines [lsearch -all -inline -index 1 -exact $macros $row_type]
+    if {[llength $delay_lines]} {
+      incr row_taps
+      if {[row_count $delay_lines] > 1} {
+        incr split_taps
+      }
+    }
+  }
+
   # each domain against the core's flip-flops in the shift mode
   puts ""
   puts "shift mode, register clock arrival from the clk pad by functional domain, without derates:"
@@ -588,6 +662,9 @@ proc check {} {
   if {$uncaptured || ($tap_worst ne "" && $tap_worst < 0.0)} {
     lappend failed sram-tap
   }
+  if {$split_taps} {
+    lappend failed sram-row
+  }
   set summary [format "core_clk insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over flip-flops and SRAM clock pins" \
     $all_max $insertion_limit $skew $skew_limit]
 
@@ -600,6 +677,9 @@ proc check {} {
   }
   if {$uncaptured} {
     append summary ", no capture registers found for $uncaptured of [llength $taps] SRAM instances"
+  }
+  if {$row_taps} {
+    append summary ", $row_type taps within one row [expr {$row_taps - $split_taps}] of $row_taps"
   }
 
   if {$side ne ""} {
