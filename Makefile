@@ -249,6 +249,8 @@ layout: cts route eco gds
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FAST_OUT := build/signoff/$(TOP)_fast
 SIGNOFF_FLAGS ?=
+# the sign-off's jobs, apart from the layout's pinned thread count
+SIGNOFF_THREADS ?= $(THREADS)
 FAST_CHECKS = GRADE=fast $(MAKE) --no-print-directory project-checks SIGNOFF_OUT=$(SIGNOFF_FAST_OUT) \
   SIGNOFF_REPORT=$(SIGNOFF_FAST_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_FAST_OUT)/parasitics SCRIPTS_OUT=build/scripts_fast
 
@@ -261,13 +263,13 @@ signoff: layout
 
 signoff-standard:
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory project-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 signoff-fast:
 	@status=0; \
-	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT) || status=1; \
+	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT) || status=1; \
 	$(FAST_CHECKS) || status=1; \
 	exit $$status
 
