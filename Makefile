@@ -161,9 +161,10 @@ eco: $(ECO_RESULTS)/5_route.odb
 # functional mode. Every round times the fast corner alone on the router's
 # extraction and puts sized delay cells ahead of the ends under its margin.
 # The margins are the targets, +0.05 ns in the shift mode and 0 in the
-# functional mode, plus the gap to sign-off measured in run 52: its last
-# round read the worst shift-mode hold at +0.110 ns, and sign-off at
-# +0.092 ns. The two mending rounds, after the routes are redone, catch the
+# functional mode, plus the gap to sign-off. Run 73's last round read the
+# worst shift-mode hold at +0.07 ns, and sign-off at +0.046 ns on a scan
+# path into the run table's bus (0.024 ns, against 0.018 in run 52), so the
+# shift margin is 0.09. The two mending rounds, after the routes are redone, catch the
 # ends that the new cells' wires left under the margins. The port nets are
 # read with their pins alone, as sign-off reads them. The tester inputs then
 # keep 0.05 ns more, because the extraction here stays at nominal
@@ -179,7 +180,7 @@ ECO = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_CORNER=fast
 # Before them, the clocks of run 62's three groups of paths are levelled on
 # the routed wires at the slow corner (flow/eco_groups.tcl).
 ECO_GROUPS = $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_groups.tcl ECO_CORNER=slow
-ECO_SHIFT_MARGIN := 0.07
+ECO_SHIFT_MARGIN := 0.09
 ECO_FUNC_MARGIN := 0.02
 ECO_INPUT_MARGIN := 0.05
 ECO_PAD_NETS := cleared
