@@ -3,7 +3,7 @@ GRADE_OUT := build/grade_bench
 GRADE_TOP := maladeta_grade_tb
 GRADE_FILES := tb/ufd_model.sv tb/maladeta_tb.sv tests/bench/maladeta_grade_tb.sv
 GRADE_TESTS := encoder_limit law_carry law_table_full law7_last law6_last merge_far merge_far_128 status_done latency_phases \
-  indication_order
+  indication_order step_last_cycle fire_backlog update_after_law law_capture_ack
 GRADE_PERIODS := $(BENCH_PERIOD_STANDARD) $(BENCH_PERIOD_FAST)
 GRADE_SIM = $(call GATE_SIM,$(GRADE_TOP)) $(GATE_MODELS)
 comma := ,

@@ -1389,6 +1389,533 @@ module maladeta_grade_tb;
     end
   endtask
 
+  // step_last_cycle
+
+  // A-scan records at the host: step, position and the time of each point
+  class host_scan;
+    int step;
+    int pos;
+    int points;
+    real point_at[256];
+  endclass
+
+  host_scan host_scans[$];
+  host_scan scan_building;
+  int scan_bytes = 0;
+
+  always @(posedge bench.out_clk) begin
+    if (!bench.rst_n) begin
+      scan_building = null;
+    end else if (bench.power_good && bench.out_valid === 1'b1 && bench.out_frame === 1'b1) begin
+      if (scan_building == null) begin
+        scan_building = new();
+        scan_building.points = 0;
+        scan_bytes = 0;
+        host_scans.push_back(scan_building);
+      end
+      case (scan_bytes)
+        0, 1: ;
+        2: scan_building.step = int'(bench.out_data);
+        3: scan_building.step += int'(bench.out_data) << 8;
+        4: scan_building.pos = int'(bench.out_data);
+        5: scan_building.pos += int'(bench.out_data) << 8;
+        default: begin
+          scan_building.point_at[scan_bytes-6] = $realtime;
+          scan_building.points++;
+        end
+      endcase
+      scan_bytes++;
+      if (scan_bytes == 262) scan_building = null;
+    end
+  end
+
+  function automatic host_scan scan_of_step(int step);
+    for (int i = host_scans.size() - 1; i >= 0; i--)
+      if (host_scans[i].step == step) return host_scans[i];
+    return null;
+  endfunction
+
+  // points of a step's A-scan that reached the host, -1 before its header
+  function automatic int scan_points(int step);
+    host_scan scan;
+    scan = scan_of_step(step);
+    if (scan == null) return -1;
+    return scan.points;
+  endfunction
+
+  function automatic string status_list(int first);
+    string text;
+    text = "";
+    for (int i = first; i < host_records.size(); i++)
+      if (is_status(host_records[i])) begin
+        if (text != "") text = {text, " "};
+        text = {text, $sformatf("%0d:%0d", {host_records[i].data[2], host_records[i].data[1]},
+                                {host_records[i].data[4], host_records[i].data[3]})};
+      end
+    if (text == "") text = "none";
+    return text;
+  endfunction
+
+  // half a core cycle after a rising edge of clk, so that the next edge takes a step
+  task automatic mid_cycle();
+    @(posedge bench.clk);
+    #(0.5 * bench.period);
+  endtask
+
+  // the overrun count of the last status record, 0 after rst_n
+  int overruns_seen = 0;
+
+  // A failed trial can leave the core holding a step that the bench's
+  // model does not expect, so rst_n clears both before the next part.
+  task automatic step_reset();
+    config_t c;
+    c = bench.cfg_now;
+    bench.coupling_line(c, "reset");
+    overruns_seen = 0;
+  endtask
+
+  // Step A half a core cycle after a rising edge of clk and step B whole
+  // core cycles later, with no law enabled: two sequences, each at the
+  // position of its own step, and no overrun.
+  task automatic step_pair(int offset, output bit passed);
+    int first;
+    int step;
+    int positions[2];
+    int overruns;
+    string expected;
+    string records;
+    host_record r;
+    first = host_records.size();
+    step = bench.sequence_next_step;
+    mid_cycle();
+    bench.encoder_step(1);
+    positions[0] = bench.position;
+    #(offset * bench.period);
+    bench.encoder_step(1);
+    positions[1] = bench.position;
+    #(400.0 * bench.period);
+
+    expected = $sformatf("%0d:%0d %0d:%0d", step, positions[0], (step + 1) & 16'hffff, positions[1]);
+    records = status_list(first);
+    overruns = 0;
+    r = null;
+    for (int i = first; i < host_records.size(); i++)
+      if (is_status(host_records[i])) r = host_records[i];
+    if (r != null) begin
+      overruns = int'(r.data[8]) - overruns_seen;
+      overruns_seen = r.data[8];
+    end
+    passed = records == expected && overruns == 0;
+    bench.check(passed, $sformatf("step_last_cycle: no law enabled, step B %0d core cycles after step A: status records (step:position) %s, %0d overruns; the interface gives a sequence for each step, %s, and no overrun",
+                                  offset, records, overruns, expected));
+  endtask
+
+  // Law 0 alone. A first sequence gives the time from the last point of
+  // its A-scan to its status record at the host. Then each step comes at
+  // the next offset from the last point of the sequence that the step
+  // before it started, which is predicted from point 240 since points
+  // follow each other every dec x 6 core cycles.
+  task automatic step_chain(int first_offset, output int trials, output int tail, output bit passed);
+    config_t c;
+    host_scan scan;
+    host_scan previous;
+    host_record status;
+    host_record r;
+    int first;
+    int step;
+    int step_pos[int];
+    int point_cycles;
+    int records;
+    int pos;
+    real last_point;
+    real limit;
+    string where;
+    first = host_records.size();
+    step = bench.sequence_next_step;
+    c = bench.cfg_now;
+    point_cycles = 6 * (c.global.dec4 ? 4 : 2);
+    trials = 0;
+    tail = 0;
+    passed = 1;
+    mid_cycle();
+    bench.encoder_step(1);
+    bench.wait_idle(400.0);
+    scan = scan_of_step(step);
+    status = null;
+    for (int i = first; i < host_records.size(); i++) if (is_status(host_records[i])) status = host_records[i];
+    if (scan_points(step) != 256 || status == null) begin
+      bench.fail($sformatf("step_last_cycle: law 0 alone: step %0d left no A-scan or no status record", step));
+      passed = 0;
+      return;
+    end
+    tail = $rtoi((status.first_at - scan.point_at[255]) / bench.period + 0.5);
+    overruns_seen = status.data[8];
+
+    first = host_records.size();
+    mid_cycle();
+    bench.encoder_step(1);
+    step = (step + 1) & 16'hffff;
+    step_pos[step] = bench.position;
+    where = "a step in no sequence";
+    previous = null;
+    for (int offset = first_offset; passed; offset++) begin
+      limit = $realtime + 2.0 * sequence_cycles(1, 0, 2) * bench.period;
+      while (scan_points(step) <= 240 && $realtime < limit) #(10.0 * bench.period);
+      scan = scan_of_step(step);
+      if (scan_points(step) <= 240) begin
+        bench.fail($sformatf("step_last_cycle: law 0 alone, %s: no A-scan of step %0d within %0d core cycles; the interface starts its sequence at once or when the current one ends",
+                             where, step, 2 * sequence_cycles(1, 0, 2)));
+        passed = 0;
+      end else begin
+        if (previous != null)
+          if (previous.point_at[255] - last_point > 0.01 || previous.point_at[255] - last_point < -0.01)
+            bench.fail($sformatf("step_last_cycle: bench timing, the last point of step %0d %0.2f core cycles from its prediction",
+                                 previous.step, (previous.point_at[255] - last_point) / bench.period));
+        if (scan.pos != step_pos[step])
+          bench.fail($sformatf("step_last_cycle: law 0 alone, %s: A-scan header of step %0d at position %0d, expected %0d", where, step,
+                               scan.pos, step_pos[step]));
+        if (offset > tail + 6) break;
+        last_point = scan.point_at[240] + 15 * point_cycles * bench.period;
+        #(last_point + offset * bench.period - $realtime);
+        bench.encoder_step(1);
+        trials++;
+        where = $sformatf("a step %0d core cycles after the last point of step %0d", offset, step);
+        previous = scan;
+        step = (step + 1) & 16'hffff;
+        step_pos[step] = bench.position;
+      end
+    end
+    if (!passed) return;
+    bench.wait_idle(400.0);
+
+    // every sequence's status record at the position of its own step
+    records = 0;
+    for (int i = first; i < host_records.size(); i++) begin
+      r = host_records[i];
+      if (!is_status(r)) continue;
+      records++;
+      step = int'({r.data[2], r.data[1]});
+      pos = int'({r.data[4], r.data[3]});
+      if (!step_pos.exists(step) || pos != step_pos[step] || r.data[8] != overruns_seen) begin
+        bench.fail($sformatf("step_last_cycle: law 0 alone: status record of step %0d at position %0d, overrun count %0d; expected position %0d and %0d",
+                             step, pos, r.data[8], step_pos.exists(step) ? step_pos[step] : -1, overruns_seen));
+        passed = 0;
+      end
+    end
+    if (records != step_pos.size()) begin
+      bench.fail($sformatf("step_last_cycle: law 0 alone: %0d status records for %0d steps", records, step_pos.size()));
+      passed = 0;
+    end
+  endtask
+
+  task automatic run_step_last_cycle();
+    config_t c;
+    int trials;
+    int tail;
+    int passes;
+    bit passed;
+
+    // no echoes, so that no indication holds a status record back
+    c = bench.cfg_now;
+    c.global.echo_threshold = 255;
+    for (int l = 0; l < 8; l++) c.law[l].enable = 0;
+    held_write_config(c);
+    #(2000.0);
+
+    // no law: B 2 to 40 core cycles after A, as encoder transitions must
+    // be two core cycles apart
+    passes = 0;
+    for (int offset = 2; offset <= 40; offset++) begin
+      step_pair(offset, passed);
+      if (!passed) break;
+      passes++;
+    end
+    $display("step_last_cycle: no law enabled, step B 2 to 40 core cycles after step A: %0d trials passed", passes);
+    if (!passed) step_reset();
+
+    // law 0 alone, a step at each core cycle around the end of its sequence
+    c.law[0].enable = 1;
+    held_write_config(c);
+    #(2000.0);
+    step_chain(-8, trials, tail, passed);
+    $display("step_last_cycle: law 0 alone: status record %0d core cycles after the last point of the A-scan; %0d steps from -8 to %0d core cycles after it, %0d failed",
+             tail, trials, tail + 6, !passed);
+    if (!passed) step_reset();
+  endtask
+
+  // fire_backlog
+
+  // Both AFEs run 100 ppm fast, the interface's limit. Pairs are taken at
+  // most one every six core cycles, in the gaps too, so after a firing has
+  // emptied the FIFOs their frames wait one core cycle longer about every
+  // 10,000 core cycles. Law 0's window starts at sample 0 (ws 0 is raised
+  // to m), and strong noise gives every frame data of its own, so that the
+  // A-scan matches the model at one alignment of sample 0 alone.
+  //
+  // Each step comes a set number of core cycles after the last fire and is
+  // timed from the AFE frames, so that fire rises at a set phase after the
+  // launch of a pair's word 3. About 2.2 cycles after it, with frames
+  // waiting some 9 to 10 cycles, the two pairs before it are both visible
+  // when fire rises. About 6 cycles after it, that pair itself may just be
+  // visible. Sample 0 must have arrived after fire rose: its later frame
+  // launched no more than the 6.5-cycle minimum crossing and one cycle of
+  // synchronizer phase before fire, and no more than one frame after the
+  // bench's estimate from the pins.
+  localparam real BACKLOG_PPM = 100.0;
+  localparam real BACKLOG_LEAD = 7.5;
+  localparam real BACKLOG_TOLERANCE = 0.25;
+  real backlog_phases[3] = '{2.45, 2.45, 6.2};
+  real backlog_gaps[3] = '{90000.0, 80000.0, 90000.0};
+
+  // a rising edge of clk that lies the given number of core cycles after
+  // the launch of word 3 of a pair's frames, within the tolerance, for the
+  // first such pair launched after t
+  function automatic real backlog_fire(real t, real phase, output real t3);
+    real frame;
+    real edge_at;
+    frame = 2.0 * (bench.afe_half[0] + bench.afe_half[0]);
+    t3 = bench.pairs[$].t;
+    while (t3 < t) t3 += frame;
+    repeat (20000) begin
+      edge_at = bench.clock_low +
+                $ceil((t3 + (phase - BACKLOG_TOLERANCE) * bench.period - bench.clock_low) / bench.period) * bench.period;
+      if (edge_at <= t3 + (phase + BACKLOG_TOLERANCE) * bench.period) return edge_at;
+      t3 += frame;
+    end
+    return -1.0;
+  endfunction
+
+  task automatic run_fire_backlog();
+    config_t c;
+    ascan_record record;
+    law_load_t loaded;
+    shot s;
+    int step;
+    int delay;
+    int estimate;
+    int found[$];
+    real previous;
+    real fire_wanted;
+    real fired;
+    real launched;
+    real lead;
+    string bases;
+
+    // law 0 from sample 0 at dec 4, no echoes
+    c = bench.cfg_now;
+    c.law[0].enable = 0;
+    held_write_config(c);
+    #(2000.0);
+    held_send_law(0, 0, 1);
+    c.law[0].enable = 1;
+    c.law[0].window_start = 0;
+    c.global.dec4 = 1;
+    c.global.echo_threshold = 255;
+    held_write_config(c);
+    #(2000.0);
+    bench.afe_noise = 400;
+
+    // Both AFEs fast from the same edge, so that their frames keep their
+    // pairing. The FIFOs drop a pair in the gaps now and then, which the
+    // bench's pair model does not know, so any drop count and pair_drop
+    // bit are taken from here on.
+    @(posedge bench.afe0_clk);
+    #(1.0);
+    bench.afe_half[0] = bench.afe_half_ns / (1.0 + 1.0e-6 * BACKLOG_PPM);
+    bench.afe_half[1] = bench.afe_half_ns / (1.0 + 1.0e-6 * BACKLOG_PPM);
+    bench.wild_from = $realtime;
+    bench.wild_to = 1.0e30;
+    bench.push_event(bench.drop_events, $realtime, 1'b0);
+
+    // the first sequence gives the delay from a step to fire
+    mid_cycle();
+    previous = $realtime;
+    bench.encoder_step(1);
+    @(posedge bench.fire);
+    delay = $rtoi(($realtime - previous) / bench.period);
+    bench.wait_idle(400.0);
+
+    foreach (backlog_phases[k]) begin
+      fire_wanted = backlog_fire(previous + (backlog_gaps[k] + delay) * bench.period, backlog_phases[k], launched);
+      if (fire_wanted < 0.0) begin
+        bench.fail($sformatf("fire_backlog: bench timing, no core clock edge %0.2f core cycles after a frame's word 3", backlog_phases[k]));
+        continue;
+      end
+      step = bench.sequence_next_step;
+      #(fire_wanted - (delay + 0.5) * bench.period - $realtime);
+      bench.encoder_step(1);
+      @(posedge bench.fire);
+      fired = $realtime;
+      previous = fired - (delay + 0.5) * bench.period;
+      record = bench.latest.record;
+      loaded = bench.latest.loaded;
+      bench.wait_idle(400.0);
+      if (fired - fire_wanted > 0.01 || fired - fire_wanted < -0.01)
+        bench.fail($sformatf("fire_backlog: bench timing, fire of step %0d %0.2f core cycles from the edge aimed at", step,
+                             (fired - fire_wanted) / bench.period));
+
+      // sample 0 where the A-scan matches the model at every point
+      s = new();
+      s.record = record;
+      estimate = bench.first_pair_after(fired - bench.crossing_ns);
+      found.delete();
+      bases = "";
+      for (int base = estimate - 3; base <= estimate + 3; base++)
+        if (differing(s, loaded, base, 0, 255) == 0) begin
+          found.push_back(base);
+          if (bases != "") bases = {bases, " "};
+          bases = {bases, $sformatf("%0.2f", (fired - bench.pairs[base].t) / bench.period)};
+        end
+      if (found.size() != 1) begin
+        if (bases == "") bases = "no number of";
+        bench.fail($sformatf("fire_backlog: step %0d: the A-scan matches the model with sample 0 launched %s core cycles before fire, not at one alignment",
+                             step, bases));
+        continue;
+      end
+      lead = (fired - bench.pairs[found[0]].t) / bench.period;
+      $display("fire_backlog: step %0d, AFEs %0.0f ppm fast: fire %0.2f core cycles after a frame's word 3; sample 0 launched %0.2f core cycles before fire",
+               step, BACKLOG_PPM, (fired - launched) / bench.period, lead);
+      bench.check(lead <= BACKLOG_LEAD,
+                  $sformatf("fire_backlog: step %0d, AFEs %0.0f ppm fast, fire %0.2f core cycles after a frame's word 3: sample 0 is the pair launched %0.2f core cycles before fire, which was visible when fire rose; the interface discards it and starts on a newly arrived pair, launched at most %0.1f core cycles before fire",
+                            step, BACKLOG_PPM, (fired - launched) / bench.period, lead, BACKLOG_LEAD));
+      bench.check(found[0] <= estimate + 1,
+                  $sformatf("fire_backlog: step %0d: sample 0 is the pair launched %0.2f core cycles before fire, %0d frames after the bench's estimate; the interface gives at most one",
+                            step, lead, found[0] - estimate));
+    end
+
+    bench.afe_half[0] = bench.afe_half_ns;
+    bench.afe_half[1] = bench.afe_half_ns;
+    bench.afe_noise = 60;
+  endtask
+
+  // update_after_law
+
+  // Law 0 and law last, coupling_law last: one bad A-scan of law last,
+  // then a sequence whose bad A-scan carries an update of coupling_steps
+  // from 0 to 1, which raises alarm where it is applied, then a good
+  // A-scan that ends the recovery. With a law slot after law last the rise
+  // shows in that sequence's status record. After law 7 it shows in the
+  // next one, and irq is masked so that it does not run ahead of the
+  // bench's coupling_lost model.
+  task automatic run_update_after_law();
+    config_t c;
+    int lasts[4] = '{4, 5, 6, 7};
+    int last;
+    c = bench.cfg_now;
+    foreach (lasts[i]) begin
+      bench.make_law(lasts[i], 3, 3, lasts[i]);
+      held_send_law(lasts[i], c.law[lasts[i]].window_start, 0);
+    end
+    c.global.coupling_threshold = 50;
+    foreach (lasts[i]) begin
+      last = lasts[i];
+      for (int l = 1; l < 8; l++) c.law[l].enable = l == last;
+      c.global.coupling_law = last;
+      c.global.coupling_steps = 0;
+      c.global.irq_mask = last == 7 ? 0 : 1;
+      c.global.irq_clear = 8'h01;
+      held_write_config(c);
+      c.global.irq_clear = 0;
+      #(2000.0);
+      plain_sequence($sformatf("update_after_law: law %0d last, bad A-scan 1", last), last, "G", "B", $sformatf("0:0 %0d:0", last));
+      c.global.coupling_steps = 1;
+      last_update($sformatf("update_after_law: law %0d last, coupling_steps 0 to 1 in its A-scan, bad A-scan 2", last), last, "G", "B", c,
+                  $sformatf("0:0 %0d:0", last), 2, last != 7, 1);
+      if (last == 7) begin
+        c.global.irq_clear = 8'h01;
+        held_write_config(c);
+        c.global.irq_clear = 0;
+        #(2000.0);
+      end
+      plain_sequence($sformatf("update_after_law: law %0d last, a good A-scan", last), last, "G", "G", $sformatf("0:1 %0d:0", last));
+    end
+    c.global.coupling_steps = 0;
+    c.global.irq_mask = 8'h01;
+    c.global.irq_clear = 8'h01;
+    held_write_config(c);
+    #(2000.0);
+  endtask
+
+  // law_capture_ack
+
+  // A USER_LAW word for law 3, which stays disabled, shifted from
+  // Run-Test/Idle; returns after the rising edge of tck that enters Update-DR
+  task automatic law_word_update(logic [8:0] address, logic [15:0] value);
+    bit bit_out;
+    logic [25:0] data;
+    data = {1'b1, address, value};
+    bench.tap_clock(1, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    bench.tap_clock(0, 0, bit_out);
+    for (int b = 0; b < 26; b++) bench.tap_clock(b == 25, data[b], bit_out);
+    bench.tap_clock(1, 0, bit_out);
+    -> bench.tap_update;
+    bench.law_word[address] = value;
+    bench.law_known[address] = 1;
+    bench.law_written++;
+  endtask
+
+  // From Update-DR, idle cycles in Run-Test/Idle, then a USER_LAW scan
+  // that writes nothing: Capture-DR acts on rising edge 3 + idle after the
+  // one that entered Update-DR. tck stops low after the first of them for
+  // stop_ns, a whole number of its periods, and resumes in phase. Some
+  // simulators hand a released variable back to its last procedural
+  // value, which is high here, so tck is set low again at once.
+  task automatic stopped_capture(int idle, real stop_ns, output logic [25:0] captured);
+    bit bit_out;
+    bit moves[$];
+    repeat (idle) moves.push_back(0);
+    moves.push_back(1);
+    moves.push_back(0);
+    moves.push_back(0);
+    bench.tap_clock(moves[0], 0, bit_out);
+    if (stop_ns > 0.0) begin
+      @(negedge bench.tck);
+      bench.tms = moves[1];
+      bench.tdi = 0;
+      force bench.tck = 1'b0;
+      #(stop_ns + 1.0);
+      release bench.tck;
+      bench.tck = 1'b0;
+      @(posedge bench.tck);
+    end else bench.tap_clock(moves[1], 0, bit_out);
+    for (int i = 2; i < moves.size(); i++) bench.tap_clock(moves[i], 0, bit_out);
+    for (int b = 0; b < 26; b++) begin
+      bench.tap_clock(b == 25, 0, bit_out);
+      captured[b] = bit_out;
+    end
+    bench.tap_clock(1, 0, bit_out);
+    -> bench.tap_update;
+    bench.tap_clock(0, 0, bit_out);
+  endtask
+
+  task automatic run_law_capture_ack();
+    real stops[6] = '{0.0, 100.0, 200.0, 500.0, 1000.0, 2000.0};
+    logic [25:0] earlier;
+    logic [25:0] later;
+    int trials;
+    int address;
+    logic [15:0] value;
+    trials = 0;
+    bench.select_ir(4'b1001);
+    foreach (stops[k]) for (int idle = 0; idle <= 3; idle++) begin
+      bench.tap_idle(4);
+      held_law_capture(earlier);
+      address = 64 * 3 + 16 + trials % 48;
+      value = 16'(16'h2b00 + 97 * trials);
+      trials++;
+      law_word_update(9'(address), value);
+      stopped_capture(idle, stops[k], later);
+      bench.check(later[24:16] == earlier[24:16] && later[15:0] == earlier[15:0] + 16'(!later[25]),
+                  $sformatf("law_capture_ack: tck stopped %0.1f us, Capture-DR at rising edge %0d of tck after the one that entered Update-DR: pending %b, written count %0d, refused count %0d (%0d and %0d before the word); the interface gives pending 1 or the written count %0d",
+                            stops[k] / 1000.0, 3 + idle, later[25], later[15:0], later[23:16], earlier[15:0], earlier[23:16],
+                            earlier[15:0] + 16'd1));
+    end
+    bench.tap_idle(4);
+    held_law_counts("law_capture_ack");
+    $display("law_capture_ack: %0d words, each captured at rising edge 3 to 6 of tck after its Update-DR, with tck stopped 0 to 2 us", trials);
+  endtask
+
   // runs
 
   initial begin
@@ -1412,6 +1939,10 @@ module maladeta_grade_tb;
       "status_done": run_status_done();
       "latency_phases": run_latency_phases();
       "indication_order": run_indication_order();
+      "step_last_cycle": run_step_last_cycle();
+      "fire_backlog": run_fire_backlog();
+      "update_after_law": run_update_after_law();
+      "law_capture_ack": run_law_capture_ack();
       default: bench.fail($sformatf("unknown run %s", run_name));
     endcase
     bench.tap_unlock();
