@@ -50,11 +50,17 @@ grade-bench: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 # (pair_late, for latency_phases), pairs spaced seven core cycles apart
 # (pair_spaced_7, for latency_phases' beam sample interval), and the host port
 # taking a waiting indication ahead of a waiting firing record
-# (indication_first, for indication_order). law6_last has no copy. Each run
-# must end in BENCH FAIL with the lines quoted.
+# (indication_first, for indication_order), a step in the cycle that ends a
+# sequence left pending until the next step (step_missed, for
+# step_last_cycle), one frame of each FIFO discarded when fire rises (pop_one,
+# for fire_backlog), the status snapshot taken without waiting for the apply
+# after the last firing (snapshot_early, for update_after_law), and USER_LAW
+# bit 25 cleared one tck edge ahead of the counts (capture_ahead, for
+# law_capture_ack). law6_last has no copy. Each run must end in BENCH FAIL
+# with the lines quoted.
 GRADE_BAD := $(GRADE_OUT)/bad
 GRADE_BAD_COPIES := overrun_never clamp_lost law_top_bit apply_before_status merge_far_step merge_first_bit7 status_unheld \
-  pair_late pair_spaced_7 indication_first
+  pair_late pair_spaced_7 indication_first step_missed pop_one snapshot_early capture_ahead
 
 # copy, run, a line that the log must hold
 define grade_bad_run
@@ -91,6 +97,14 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	[ "$$(grep -cxF "  wire       spaced = slot >= 3'd6;" $(GRADE_BAD)/pair_spaced_7/delay_line.v)" = 1 ]
 	sed -i "s/locked ? owner : fire_rec_valid ? FIRE : stat_rec_valid ? STATUS : INDICATION;/locked ? owner : ind_rec_valid ? INDICATION : fire_rec_valid ? FIRE : stat_rec_valid ? STATUS : INDICATION;/" $(GRADE_BAD)/indication_first/out_port.v
 	[ "$$(grep -cF "locked ? owner : ind_rec_valid ? INDICATION : fire_rec_valid ? FIRE :" $(GRADE_BAD)/indication_first/out_port.v)" = 1 ]
+	sed -i "s/^  wire pending_start = status_done & (pending | step_seen) & run;$$/  wire pending_start = status_done \& pending \& run;/" $(GRADE_BAD)/step_missed/sequencer.v
+	[ "$$(grep -cxF "  wire pending_start = status_done & pending & run;" $(GRADE_BAD)/step_missed/sequencer.v)" = 1 ]
+	sed -i "s/^  wire \[2:0\] left\([01]\) = fire_start ? fill[01] : flush\([01]\);$$/  wire [2:0] left\1 = fire_start ? {2'd0, head\1_valid} : flush\2;/" $(GRADE_BAD)/pop_one/delay_line.v
+	[ "$$(grep -cE "^  wire \[2:0\] left([01]) = fire_start \? \{2'd0, head\1_valid\} : flush\1;$$" $(GRADE_BAD)/pop_one/delay_line.v)" = 2 ]
+	sed -i "s/^              settle    <= 2'd3;$$/              settle    <= 2'd0;/" $(GRADE_BAD)/snapshot_early/sequencer.v
+	[ "$$(grep -cxF "              settle    <= 2'd0;" $(GRADE_BAD)/snapshot_early/sequencer.v)" = 1 ]
+	sed -i "s/{38'd0, law_uncounted, ~core_ready,/{38'd0, law_pending, ~core_ready,/" $(GRADE_BAD)/capture_ahead/config_ring.v
+	[ "$$(grep -cF "{38'd0, law_pending, ~core_ready," $(GRADE_BAD)/capture_ahead/config_ring.v)" = 1 ]
 
 	$(call grade_bad_run,overrun_never,encoder_limit,encoder_limit: outside: USER_STATUS overrun count [0-9]+$(comma) encoder_overrun 0)
 	$(call grade_bad_run,clamp_lost,law_carry,law_carry: law 3 A-scan of the first sequence: point [0-9]+ is [0-9]+$(comma) the model of the scene as meant [0-9]+$(comma) and no alignment within one sample matches)
@@ -102,4 +116,8 @@ grade-bench-bad: $(SCRIPTS_OUT)/sg13g2_stdcell.v
 	$(call grade_bad_run,pair_late,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: A-scan latency [0-9.]+ core cycles$(comma) above the limit of 24)
 	$(call grade_bad_run,pair_spaced_7,latency_phases,latency_phases: AFE frames [0-9.]+ core cycles later: one beam sample every [0-9.]+ core cycles$(comma) not 6)
 	$(call grade_bad_run,indication_first,indication_order,indication_order: step [0-9]+: the indication of entry [0-9]+ began [0-9]+ core cycles after the last point of law 0's A-scan$(comma) ahead of its waiting firing record)
-	@echo "the grade bench failed on all ten faulty copies of the RTL, as it must"
+	$(call grade_bad_run,step_missed,step_last_cycle,step_last_cycle: no law enabled$(comma) step B [0-9]+ core cycles after step A: status records \(step:position\) [0-9]+:[0-9]+$(comma) 0 overruns; the interface gives a sequence for each step$(comma) [0-9]+:[0-9]+ [0-9]+:[0-9]+$(comma) and no overrun)
+	$(call grade_bad_run,pop_one,fire_backlog,fire_backlog: step [0-9]+$(comma) AFEs 100 ppm fast$(comma) fire [0-9.]+ core cycles after a frame's word 3: sample 0 is the pair launched [0-9.]+ core cycles before fire$(comma) which was visible when fire rose)
+	$(call grade_bad_run,snapshot_early,update_after_law,update_after_law: law [56] last$(comma) coupling_steps 0 to 1 in its A-scan$(comma) bad A-scan 2: status record step [0-9]+ coupling_lost 0$(comma) expected 1)
+	$(call grade_bad_run,capture_ahead,law_capture_ack,law_capture_ack: tck stopped [0-9.]+ us$(comma) Capture-DR at rising edge 4 of tck after the one that entered Update-DR: pending 0$(comma) written count [0-9]+$(comma) refused count [0-9]+ \([0-9]+ and [0-9]+ before the word\); the interface gives pending 1 or the written count [0-9]+)
+	@echo "the grade bench failed on all fourteen faulty copies of the RTL, as it must"
