@@ -120,13 +120,14 @@ plusargs = ["+test=workload", "+test=dec4", "+test=resets", "+test=idcode", "+te
 # firing, a merge of entries whose first steps lie 16 apart (steps 0 and 16,
 # and 112 and 128), a status record held behind a window, the A-scan latency
 # at eight phases of the AFE frames and an indication that waits just after or
-# just before a firing record, at the grade of the run's period. law6_last is
-# left out while it fails on the RTL (signoff/pending), as a failing run stops
-# the coverage and mutant checks; make grade-bench runs it.
+# just before a firing record, an update after law 5 or 6, a step in the
+# last cycle of a sequence, frames waiting when fire rises, and a USER_LAW
+# capture just after the acknowledge, at the grade of the run's period.
 [[extra_bench]]
 top = "maladeta_grade_tb"
 files = ["tb/ufd_model.sv", "tb/maladeta_tb.sv", "tests/bench/maladeta_grade_tb.sv"]
-plusargs = ["+test=encoder_limit", "+test=law_carry", "+test=law_table_full", "+test=law7_last", "+test=merge_far", "+test=merge_far_128", "+test=status_done", "+test=latency_phases", "+test=indication_order"]
+plusargs = ["+test=encoder_limit", "+test=law_carry", "+test=law_table_full", "+test=law7_last", "+test=merge_far", "+test=merge_far_128", "+test=status_done", "+test=latency_phases", "+test=indication_order", "+test=law6_last",
+  "+test=update_after_law", "+test=step_last_cycle", "+test=fire_backlog", "+test=law_capture_ack"]
 
 # release 1.1: cells, workload power, outline and shift-mode hold. The
 # sign-off's cell area holds the spare cells, which may take 2% of the
