@@ -142,7 +142,7 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - Every head visible when ``fire`` rises is discarded, so sample 0 is a
        newly arrived pair (Maladeta-UFD interface, Pairing).
-     - ``+test=afe``
+     - ``+test=afe``, the grade bench's ``fire_backlog``
    * - C4
      - An encoder step that arrives during a firing sequence has no defined
        result.
@@ -151,7 +151,7 @@ Bench runs are named by their ``+test=`` argument.
        further ones are counted as overruns and flagged, and the position is
        latched for each sequence and used in all its records (Maladeta-UFD
        interface, Step, encoder and firing sequence).
-     - ``+test=tables``
+     - ``+test=tables``, the grade bench's ``step_last_cycle``
    * - C5
      - The run table has no rule for an echo that matches two entries, or for
        an echo that finds the table full.

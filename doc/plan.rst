@@ -348,10 +348,11 @@ Type    Latency, slow (ns)  Latency, fast (ns)
 ======  ==================  ==================
 
 Each SRAM clock pin is therefore fed from a tap that arrives earlier than the
-flip-flops' leaves by about its latency. The delay-line macros are tapped from
-the trunk in their row's gap, the law-table macro from the trunk in the logic
-band, and the history macros from the branch at the west end of their
-channel. The clock report lists insertion, skew and hold by macro type at the
+flip-flops' leaves by about its latency. Each row of delay-line macros has
+one tap on the trunk, on the centerline beside the row's clock pins, which
+drives the row's two macros. The law-table macro is tapped from the trunk in
+the logic band, and each pair of history macros from the branch in its
+channel, at the macros' clock pins. The clock report lists insertion, skew and hold by macro type at the
 slow and fast corners. Hold must be met at the fast corner with 5% OCV,
 with hold buffers under 8% of the cell area.
 
@@ -1327,9 +1328,12 @@ Taken both ways, the skew leaves the 512x16 type's worst entry with
 and -0.38 ns after clock OCV. The fast grade therefore bounds the SRAM taps
 on one side. Each macro's clock pin must arrive at least ``L`` and at most
 ``L`` + 0.6 ns before the leaves of the flip-flops that capture its outputs,
-so the skew only lengthens the read. The clock report fails any SRAM tap
+so the skew only lengthens the read. The flow aims each tap by the latest
+of its clock pins. The clock report fails any SRAM tap
 outside this bound at every corner (check ``sram-tap``), with ``L`` read
-from that corner's Liberty as for the skew. The capture leaves are the
+from that corner's Liberty as for the skew. It also lists every SRAM tap
+with the macros it drives, and fails a delay-line tap whose macros lie in
+two rows (check ``sram-row``). The capture leaves are the
 clock pins of the flip-flops that the macro's outputs reach through logic
 alone, with the functional mode's constants applied.
 
