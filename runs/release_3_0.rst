@@ -643,6 +643,122 @@ mutant 93, and 97 and 101 survived:
    93,control,caught,maladeta_grade_tb.test=merge_far_128,"rtl/run_table.v:284: u_core.u_run_table.merge_step[3] inverted ..."
    SIGNOFF PARTIAL maladeta (not signed off): 2 passed; not run: lock, design, bench, gatesim, ...
 
+Four RTL mends
+--------------
+
+Four defects against the interface were found at the pins after run 72,
+and each is mended in the RTL (6c99540, bcf7d1b, 9d280a5, c0821c8). Each
+has a run in the grade bench, which is listed in both sign-off
+configurations, and a faulty copy in ``make grade-bench-bad`` that puts the
+old line back. Each run failed on the RTL of 680aa1c at both periods and
+passes at 5284d36 and later:
+
+.. code-block:: text
+
+   step_last_cycle: no law enabled, step B 12 core cycles after step A: status records (step:position) 20:21, 0 overruns; the interface gives a sequence for each step, 20:21 21:22, and no overrun
+   fire_backlog: step 1, AFEs 100 ppm fast, fire 2.20 core cycles after a frame's word 3: sample 0 is the pair launched 8.20 core cycles before fire, which was visible when fire rose; the interface discards it and starts on a newly arrived pair, launched at most 7.5 core cycles before fire
+   update_after_law: law 5 last, coupling_steps 0 to 1 in its A-scan, bad A-scan 2: status record step 4 coupling_lost 0, expected 1
+   law_capture_ack: tck stopped 0.0 us, Capture-DR at rising edge 4 of tck after the one that entered Update-DR: pending 0, written count 69, refused count 0 (69 and 0 before the word); the interface gives pending 1 or the written count 70
+
+* A step in the cycle that ends a sequence (``STATUS`` with the status
+  record taken) set ``pending`` while the state went to ``IDLE``, which
+  starts only on a new step. The step now starts the next sequence in that
+  cycle, and its position includes it.
+* When ``fire`` rose, one frame of each FIFO was discarded, so a backlog left
+  from the gaps gave sample 0 from a frame that waited before the firing.
+  Every frame visible at ``fire`` is now discarded, older ones one a cycle,
+  and the newest of each AFE with its partner by the pairing rule.
+* With law 5 or 6 last, the gaps applied an update one or two cycles before
+  the status record's snapshot, ahead of ``alarm`` and ``coupling_lost``. The
+  snapshot now waits three cycles after the apply that follows a firing, so
+  such sequences are one or two cycles longer. ``law6_last`` passes, and its
+  row has left ``signoff/pending``.
+* The USER_LAW capture took bit 25 from the acknowledge one ``tck`` edge
+  before the counts took the word. Bit 25 is now the request against the
+  acknowledge seen, which changes with the counts.
+
+``make grade-bench`` passes 28 of 28 runs and ``make extra-bench`` 12 of
+12. The locked bench and ``maladeta_checks_tb`` pass at both periods through
+the sign-off's Verilator build (``tests/bench/grade_runs.py``), and the grade
+bench's five new runs in the sign-off's lists (``law6_last`` and the four
+above) pass in a build with the sign-off's Verilator options. The unit
+equivalence against release 2.1 now proves eight units, since the
+sequencer, the delay line and the configuration ring differ on purpose.
+Synthesis gives 33,401 cells against 33,312 before, 4 registers more, and
+643,541 um2 of core logic against 642,498.
+
+Run 75: the delay-line taps by row
+----------------------------------
+
+``flow/cts.tcl`` sorted the SRAMs with x as the outer key, so
+``clock_sram_row1`` drove ``u_ram2`` in the south row and ``u_ram0`` in the
+north row, about 700 um apart across the logic band, and ``clock_sram_row0``
+drove ``u_ram3`` and ``u_ram1``. ``flow/post_cts.tcl`` aimed each tap by its
+first load pin. Each row's tap now drives the two macros of its row, each
+tap is aimed by its latest pin, and the clock report lists every SRAM tap
+with its macros and fails a delay-line tap over two rows (check
+``sram-row``, seen to fail on ``tests/cases/sram_row_bad.def``). The other
+uses of the sorted list were right by chance: the history macros share one
+x, and the row bounds took the first and last entries.
+
+Run 75 laid out the RTL of 680aa1c twice at 8 threads, with the tree scripts
+before and after the change, and read the project's clock report on the
+router's extraction (no sign-off parasitics):
+
+.. code-block:: text
+
+   before  clock_sram_row1_clock  256x32  2  u_ram0 (1878.1, 1996.9), u_ram2 (1056.9, 1175.7)
+   after   clock_sram_row1_clock  256x32  1  u_ram2 (1056.9, 1175.7), u_ram3 (1056.9, 1175.7)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow / typical / fast (ns)
+     - Before
+     - After
+   * - insertion
+     - 2.797 / 1.913 / 1.404
+     - 2.763 / 1.883 / 1.368
+   * - skew
+     - 0.478 / 0.440 / 0.408
+     - 0.367 / 0.391 / 0.384
+   * - 256x32 tap margin
+     - +0.144 / +0.139 / +0.097
+     - +0.132 / +0.133 / +0.128
+
+Before the change, the far pin of a two-row tap (``u_ram3``) gave the delay
+lines' smallest margin at the fast corner, and at the tree stage it was
+0.044 ns outside its window there. The near pin (``u_ram1``) set the low end
+of the core's skew at the slow corner. The smallest SRAM margin of the whole
+report comes from history bank 3 and the law table in both layouts.
+
+Runs 73 and 74
+--------------
+
+Run 73 is ``make layout`` at 8 threads on 2394375, with the four mends and
+the row taps, timed by the sign-off's timing group under each
+configuration. Setup is +0.234 ns at 138.24 MHz and +1.294 ns at 115.2 MHz,
+but shift-mode hold at the fast corner is +0.046 ns, under the 0.05 ns
+goal, on a scan path into the run table's bus. The router's last hold round
+read +0.07 ns there, the shift margin, so sign-off read it 0.024 ns lower,
+where run 52 measured 0.018 ns.
+
+Run 74 raises the shift-mode margin of the routed ECO to 0.09 ns (7732aa3)
+and redoes the ECO and GDS stages from run 73's route. The ECO's first
+shift round adds 69 delay cells and the later rounds 103 more. The timing
+group reads:
+
+.. code-block:: text
+
+   figures: period_ns=7.233 setup_slack_ns=0.23431 hold_slack_ns=0.068777 timed_endpoints=39803 ...
+   SIGNOFF PARTIAL maladeta_fast (not signed off): 8 passed; ...
+
+.. image:: release_3_0_run74.png
+   :width: 240
+
+.. image:: release_3_0_clock_run74.png
+   :width: 240
+
 Open
 ----
 
@@ -667,13 +783,6 @@ Open
   reasoning of Run 68 survivors, which a probe in the simulator supports
   but does not prove. Scan mode was not considered. ``merge_far_128``
   kills mutant 93 in run 68's mutant model.
-* ``law6_last`` of the grade bench fails on the RTL: with law 5 or 6 last,
-  an update applied in the gaps after it comes one or two core cycles before
-  the status record's snapshot, and ``coupling_lost`` is set two cycles after
-  the apply, so the record shows 0 where the interface gives 1. The run
-  stays in the bench and in ``make grade-bench``, out of the sign-off's
-  lists, with its row in ``signoff/pending``. Neither the RTL nor the
-  interface was changed for it.
 * ``indication_order`` reaches an indication waiting one or two core cycles
   after a firing record and two or three before it, known from the pins to
   within one cycle. One waiting a single cycle before was not reached, and
@@ -684,6 +793,28 @@ Open
 * The extra benches run in the sign-off's coverage and mutant checks, which
   left CI, and in CI only through the simulator, not through the sign-off's
   Verilator build.
+* ``fire_backlog`` reads the interface's "give or take one frame" as at
+  most one core cycle of synchronizer phase, 0.7 cycle from what the old
+  RTL gave. It runs at 100 ppm alone, with both AFEs in phase, so the
+  partner rule at fire is not reached at the pins, and it opens the locked
+  bench's allowance for uncounted drops, which leaves the pair-drop count
+  unchecked in that run. At the issue's fire phase of 5.8 to 6.7 cycles the
+  old RTL's sample 0 looks at the pins like a new pair, so only the phase
+  of 2.2 cycles tells the two apart.
+* ``step_last_cycle`` steps forward with law 0 alone or no law, and has no
+  third step during the first two sequences, because the locked bench
+  counts a sequence as running until its status record reaches the host.
+* ``update_after_law`` tries one rising update at one point of law L's
+  A-scan. ``law_capture_ack`` runs with the core idle, so an acknowledge
+  delayed by a firing is not tried, and only the capture at edge 4 tells
+  the old RTL apart. ``law6_last`` has no faulty copy of its own.
+* The history taps hang on the branch at the macros' clock pins, about
+  390 um east of the west end of each channel, and the delay-line taps sit
+  on the centerline just outside their row, on the pin side. The plan
+  describes them so.
+* ``split_fanout`` in ``flow/post_cts.tcl`` groups a tap's loads with x as
+  the outer sort key, in upright strips. It was left unchanged with the
+  tree.
 * The unit benches ``gate_echo_tb`` and ``tap_tb`` in ``tests/unit`` still
   expect release 2.0's firing record and IDCODE, and fail since ECO 2 was
   folded in. No target runs them.
