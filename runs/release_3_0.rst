@@ -759,6 +759,13 @@ group reads:
 .. image:: release_3_0_clock_run74.png
    :width: 240
 
+Run 77
+------
+
+Run 77 is ``.ci/run`` on a clean clone of 3a40f02 with an empty ``HOME``,
+on the machine of runs 73 to 76: rc 0 after 645 s. The grade bench's 14
+runs passed at both periods and its 14 faulty copies failed as they must.
+
 Open
 ----
 
