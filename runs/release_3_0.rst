@@ -759,6 +759,132 @@ group reads:
 .. image:: release_3_0_clock_run74.png
    :width: 240
 
+Run 76
+------
+
+Run 76 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=14`` from a
+clean checkout of b041016 with an empty ``HOME``, 130 minutes in all. It
+rebuilt run 74's layout, whose final DEF has the same MD5 as run 74's,
+signed it off under both configurations and ran the project checks under
+each grade, all passing, with the record renewed in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2949 s
+   SIGNOFF PASS maladeta: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   project checks pass
+   PASS  drc          3 of 3 items passed, 3399 s
+   SIGNOFF PASS maladeta_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   project checks pass
+
+The clock report lists each SRAM tap with its macros, and each delay-line
+tap serves one row:
+
+.. code-block:: text
+
+   clock_sram_row0_clock   clock_level_sram_69554569  256x32  1  u_core/u_delay_line/u_ram0.u_ram (1878.1, 1996.9), u_core/u_delay_line/u_ram1.u_ram (1878.1, 1996.9)
+   clock_sram_row1_clock   clock_level_sram_68854562  256x32  1  u_core/u_delay_line/u_ram2.u_ram (1056.9, 1175.7), u_core/u_delay_line/u_ram3.u_ram (1056.9, 1175.7)
+   PASS clock report slow: core_clk insertion 2.895 ns (limit 3.5), skew 0.467 ns (limit 0.6) ..., SRAM tap margin 0.090 ns ..., 256x32 taps within one row 2 of 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 70, 115.2 / 138.24 MHz
+     - Run 76, 115.2 MHz
+     - Run 76, 138.24 MHz
+     - Target
+   * - setup, functional, slow corner (ns)
+     - +0.947 / +0.019
+     - +1.294
+     - +0.234
+     - not negative
+   * - setup, shift mode, slow corner (ns)
+     - +3.784
+     - +3.714
+     - +3.714
+     - not negative
+   * - hold, functional / shift, fast corner (ns)
+     - +0.058 / +0.058
+     - +0.069 / +0.069
+     - +0.069 / +0.069
+     - not negative / at least +0.05
+   * - insertion, slow / typical / fast (ns)
+     - 2.881 / 1.913 / 1.349
+     - 2.895 / 1.893 / 1.307
+     - same layout
+     - at most 3.5
+   * - skew, slow / typical / fast (ns)
+     - 0.532 / 0.440 / 0.365
+     - 0.467 / 0.393 / 0.329
+     - same layout
+     - at most 0.6
+   * - SRAM tap margin, slow / typical / fast (ns)
+     - +0.090 / +0.105 / +0.086
+     - +0.090 / +0.103 / +0.090
+     - same layout
+     - not negative
+   * - shift-mode domains, fast (ns)
+     - 0.004
+     - 0.066
+     - same layout
+     - within 0.15
+   * - hold cells (um2)
+     - 6,256
+     - 5,178
+     - same layout
+     - at most 16,000
+   * - function's cell area (um2)
+     - 858,213
+     - 853,831
+     - same layout
+     - at most 860,000
+   * - spares (% of the function)
+     - 1.51
+     - 1.52
+     - same layout
+     - at most 2
+   * - utilization (%)
+     - 53.3
+     - 53.1
+     - same layout
+     - 53
+   * - power on the workload (mW)
+     - 38.36 / 46.01
+     - 37.74
+     - 45.27
+     - at most 39.6 / 47.5
+   * - IR drop (%)
+     - 0.336 / 0.402
+     - 0.338
+     - 0.405
+     - at most 3
+   * - A-scan latency, worst (core cycles)
+     - 22.06 / 20.03
+     - 20.5
+     - 19.3
+     - at most 24
+   * - coverage, lines / branches (%)
+     - 99.2 / 95.7 (run 68)
+     - 99.2 / 95.7
+     - 99.2 / 95.8
+     - at least 90
+   * - mutants, all / control (%)
+     - 100 / 85 (run 68)
+     - 100 / 90
+     - 100 / 90
+     - survivors get better tests
+
+Synthesis gives 33,368 cells with 8,422 registers. The worst functional
+setup path at 138.24 MHz is now a history bank's read into its capture
+register, and at 115.2 MHz a path from ``out_clk``'s divider into
+``lane_marks``. Mutants 97 and 102 of this draw survive under both
+configurations. They are the changes of run 68's survivors 97 and 101 in
+``echo_detector`` (``law_load`` stuck at 0 where it closes a run, and
+``run_end`` inverted where the products load), which change no output by
+the reasoning of section Run 68 survivors. By the design's own bench alone
+the mutant figures are 96.7 and 80.0%.
+
 Run 77
 ------
 

@@ -86,6 +86,11 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 69                       CI                                                                                ``release_3_0.rst``
 70   27       1,221.60   GDS, fast       +0.02     0.00      +0.058                    53.3%  871,175      ``release_3_0.rst``
 71   27       1,221.60   sign-off, fast  +0.02     0.00      +0.058                    53.3%  871,175      ``release_3_0.rst``
+73   27       1,221.60   GDS, fast       +0.23     0.00      +0.046                                         ``release_3_0.rst``
+74   27       1,221.60   GDS, fast       +0.23     0.00      +0.069                                         ``release_3_0.rst``
+75   27       1,221.60   GDS, taps                                                                          ``release_3_0.rst``
+76   27       1,221.60   sign-off, both  +0.23     0.00      +0.069               0    53.1%  866,793      ``release_3_0.rst``
+77                       CI                                                                                ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -163,3 +168,10 @@ IR checks and the project checks under each grade.
 Run 71 is the whole sign-off of run 70's layout under ``maladeta_fast``,
 stopped with its ``drc`` check still running, and run 72 the sign-off's
 coverage and mutant checks alone under ``maladeta``, not a layout run.
+Runs 73 and 74 add the four RTL mends and the delay-line taps by row, run
+74 with the larger shift-mode hold margin. Run 75 is two layouts of the RTL
+of 680aa1c that compare the tree scripts before and after the taps' change,
+read by the project's clock report alone. Run 76 is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of b041016, which rebuilt run
+74's layout and signed it off under both configurations, and run 77 is CI
+on a clean clone.
