@@ -1231,9 +1231,8 @@ grade), so timing at these periods bounds the nominal rates.
 Every rule stated in core cycles holds as it is. So does every port budget
 in ns, with the uncertainty, the 5% OCV, the insertion, skew and hold-buffer
 limits, and the 3% IR drop, which is taken at the fast grade's own workload
-power. The grade is specified and not yet built. A respin will build it with
-ECO 2 folded into the RTL, and the one die will be signed off under both
-grades. The fast grade's sign-off configuration is ``maladeta_fast``, and its
+power. Release 3.0, a respin with ECO 2 folded into the RTL, builds it, and
+the one die is signed off under both grades. The fast grade's sign-off configuration is ``maladeta_fast``, and its
 modes, clocks and ports are those of ``maladeta``. It is kept in
 ``signoff/maladeta_fast.toml``, which includes its own locked limits from
 ``signoff/maladeta_fast.limits.toml`` and reads ``design_fast.json``. The

@@ -892,23 +892,49 @@ Run 77 is ``.ci/run`` on a clean clone of 3a40f02 with an empty ``HOME``,
 on the machine of runs 73 to 76: rc 0 after 645 s. The grade bench's 14
 runs passed at both periods and its 14 faulty copies failed as they must.
 
+Runs 78 to 81
+-------------
+
+Runs 78 and 79 are the release runs of the two configurations
+(``--release -j 14``, each with its own ``--out``) on run 76's build, with
+the record that run 76 wrote, which 148ca5b holds. Run 80 is ``make handoff
+HANDOFF_RUN="run 76"`` on the same build, and run 81 ``make slack-gap``
+there (section Open).
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS maladeta: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS maladeta_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   handoff read-back PASS
+   MANIFEST: 58 files
+
+In its release mode the sign-off's DRC left out the kit's extra rules
+(``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``), which run 76 ran. The hand-off read back all twelve slacks
+of the standard grade equal to the sign-off's, and its port models within
+their tolerances (``irq`` 0.149 ns off at the slow corner, against 0.347).
+
 Open
 ----
 
-* Run 70's whole sign-off under ``maladeta_fast`` (run 71) passed every
-  check it finished, and its ``drc`` was stopped. None has run under
-  ``maladeta``. The release needs ``make signoff SIGNOFF_FLAGS=--record``
-  from a clean checkout under both configurations (``runs/signoff.csv``
-  has no row for ``maladeta_fast`` yet), the release run of each with its
-  own ``--out``, and ``make handoff``.
+* ``make handoff`` writes the standard grade's views. The fast grade's SDC
+  is not among them, and its clock logs are the standard grade's, which
+  read the same layout.
+* In its release mode the sign-off's DRC leaves out the kit's extra rules
+  for a design of over 10,000 cells. Run 76 ran them under both
+  configurations, and they passed.
 * The router's own timing reads internal setup up to 0.426 ns better than
   sign-off on run 67 (Run 67 measurements), so the 0.1 ns margin of the
   flow settings does not hold there, and ``make slack-gap`` fails. On the
   worst path the sign-off's capacitance is 1.12 times the router's, the
   scale that sign-off puts on the extraction at the slow corner, while the
-  flow repairs on nominal wires. The fast grade keeps +0.019 ns at
-  sign-off. Repairing on wires scaled as sign-off scales them was not
-  tried.
+  flow repairs on nominal wires. On run 76's layout (run 81, ``make
+  slack-gap`` in the clean checkout) the worst register end reads 0.250 ns
+  worse at sign-off, and 197 of the 578 ends compared are more than 0.1 ns
+  worse, while the fast grade keeps +0.234 ns at sign-off. Repairing on
+  wires scaled as sign-off scales them was not tried.
 * The unit-drive rule sees only nets over the fanout limit. The worst path
   at 138.24 MHz goes through an ``a22oi_1`` that drives 136 fF to one load
   with a 1.77 ns edge, on a net within it.

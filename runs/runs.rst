@@ -91,6 +91,10 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 75   27       1,221.60   GDS, taps                                                                          ``release_3_0.rst``
 76   27       1,221.60   sign-off, both  +0.23     0.00      +0.069               0    53.1%  866,793      ``release_3_0.rst``
 77                       CI                                                                                ``release_3_0.rst``
+78                       release                                                                           ``release_3_0.rst``
+79                       release, fast                                                                     ``release_3_0.rst``
+80                       hand-off                                                                          ``release_3_0.rst``
+81                       slack gap                                                                         ``release_3_0.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -174,4 +178,6 @@ of 680aa1c that compare the tree scripts before and after the taps' change,
 read by the project's clock report alone. Run 76 is ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of b041016, which rebuilt run
 74's layout and signed it off under both configurations, and run 77 is CI
-on a clean clone.
+on a clean clone. Runs 78 and 79 are the release runs of the two
+configurations on run 76's build, run 80 its hand-off and run 81 its slack
+gap.
