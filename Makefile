@@ -68,6 +68,7 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
 CORE_WIDTH ?= $(shell sed -n 's/^CORE_WIDTH ?= *//p' flow/config.mk)
+DIE_HEIGHT := $(shell sed -n 's/^DIE_HEIGHT ?= *//p' flow/config.mk)
 FLOW = GRADE=$(FLOW_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) PROJECT_DIR=$(CURDIR) SYNTH_NETLIST=$(CURDIR)/$(NETLIST) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
@@ -229,7 +230,7 @@ define final_gds
 	cp $(1)/6_final.v $(3)/$(TOP).v
 	@# the seal ring's cell takes the die's height as its width
 	$(KLAYOUT_KIT) -r $(KLAYOUT_SCRIPTS)/sealring.py -rd input=$(1)/6_final.gds \
-	  -rd width=3360 -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(3)/sealed.gds 2>&1 | tee $(3)/sealring.log
+	  -rd width=$(DIE_HEIGHT) -rd height=$(shell echo "$(CORE_WIDTH) + 720" | bc) -rd output=$(3)/sealed.gds 2>&1 | tee $(3)/sealring.log
 	klayout -zz -r flow/fill_activ.py -rd input=$(3)/sealed.gds -rd output=$(3)/activ.gds 2>&1 | tee $(3)/fill_activ.log
 	test -s $(3)/activ.gds
 	$(call $(or $(4),metal_fill),$(3)/activ.gds,$(3)/metal.gds) 2>&1 | tee $(3)/fill_metal.log

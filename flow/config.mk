@@ -26,20 +26,22 @@ export DONT_BUFFER_PORTS = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# Die height: 34 west pads of 80 um, two 180 um corners and a 140 um bond pad
-# and seal ring inset on each side give 3360 um. The core keeps 40 um from the
-# pads' inner edge for the core ring and holds 697 rows, 2634.66 um. Its width
-# is set by 53% utilization of the final layout. The first full pass, in a
-# 1231.20 um core, ended with 868,403 um2 of cells and 843,673 um2 of SRAMs
-# at 52.8%, and the third, at 1224.00 um, with 887,784 um2 at 53.7% after
-# the shift-mode hold repair, so release 1.0 took 1240.32 um (2584 sites).
-# Release 1.1's clock gates, packed fanout trees and chains in clock-tree
-# order were estimated at 851,000 um2 of cells, which at 53% take
-# 3,197,000 um2, 1213.6 um wide, so 1216.32 um (2534 sites); run 36 ended
-# with 844,451 um2 at 52.7%.
+# Die height: 34 west pads of 80 um, the 11 one-micron fillers beside its six
+# supply pads, two 180 um corners and a 140 um bond pad and seal ring inset on
+# each side give 3371 um. The core keeps 40 um from the south pads' inner edge
+# and 51 um from the north ones for the core ring, and holds 697 rows, 2634.66
+# um. Its width is set by 53% utilization of the final layout. The first full
+# pass, in a 1231.20 um core, ended with 868,403 um2 of cells and 843,673 um2
+# of SRAMs at 52.8%, and the third, at 1224.00 um, with 887,784 um2 at 53.7%
+# after the shift-mode hold repair, so release 1.0 took 1240.32 um (2584
+# sites). Release 1.1's clock gates, packed fanout trees and chains in
+# clock-tree order were estimated at 851,000 um2 of cells, which at 53% take
+# 3,197,000 um2, 1213.6 um wide, so 1216.32 um (2534 sites); run 36 ended with
+# 844,451 um2 at 52.7%.
 CORE_WIDTH ?= 1221.60
 DIE_WIDTH = $(shell echo "$(CORE_WIDTH) + 720" | bc)
-export DIE_AREA = 0 0 $(DIE_WIDTH) 3360
+DIE_HEIGHT ?= 3371
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 360 360 $(shell echo "$(CORE_WIDTH) + 360" | bc) 3000
 
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl

@@ -76,10 +76,61 @@ make_fake_io_site -name IOLibSite -width 1 -height $::env(IO_LENGTH)
 make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $inset
 
-place_pads -row IO_WEST {*}[dict get $rows west]
-place_pads -row IO_EAST {*}[dict get $rows east]
-place_pads -row IO_NORTH {*}[dict get $rows north]
-place_pads -row IO_SOUTH {*}[dict get $rows south]
+# Some of the kit's supply pads break its contact and TopVia2 spacing where
+# they abut another pad or a corner, so each supply pad keeps one site, filled
+# by an I/O filler, on both sides. The rest of a row's length is spread evenly.
+set supply_cells [dict values $supply_masters]
+set site 1.0
+foreach {side row} {west IO_WEST east IO_EAST north IO_NORTH south IO_SOUTH} {
+  set pads [dict get $rows $side]
+  set count [llength $pads]
+  set box {}
+  foreach candidate [$block getRows] {
+    if {[$candidate getName] eq $row} {
+      set box [$candidate getBBox]
+    }
+  }
+  if {$box eq {}} {
+    utl::error FLW 808 "no pad row $row"
+  }
+  if {$side in {west east}} {
+    set start [ord::dbu_to_microns [$box yMin]]
+    set length [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
+  } else {
+    set start [ord::dbu_to_microns [$box xMin]]
+    set length [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]
+  }
+
+  set supply {}
+  set used 0.0
+  foreach name $pads {
+    set master [[$block findInst $name] getMaster]
+    lappend supply [expr {[$master getName] in $supply_cells}]
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]]}]
+  }
+  set required {}
+  for {set gap 0} {$gap <= $count} {incr gap} {
+    set before [expr {$gap > 0 && [lindex $supply [expr {$gap - 1}]]}]
+    set after [expr {$gap < $count && [lindex $supply $gap]}]
+    lappend required [expr {$before || $after ? $site : 0.0}]
+  }
+  set spare [expr {$length - $used - [tcl::mathop::+ {*}$required]}]
+  if {$spare < 0} {
+    utl::error FLW 806 "row $row is [format %.2f [expr {-$spare}]] um short for its pads and the fillers beside its supply pads"
+  }
+  set share [expr {$spare / ($count + 1)}]
+
+  set offset $start
+  set kept 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set name [lindex $pads $index]
+    set even [expr {$site * floor(($index + 1) * $share / $site)}]
+    set offset [expr {$offset + [lindex $required $index] + $even - $kept}]
+    set kept $even
+    place_pad -row $row -location $offset $name
+    set offset [expr {$offset + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]}]
+  }
+}
 
 place_corners sg13g2_Corner
 
@@ -88,6 +139,29 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$fillers
 }
 connect_by_abutment
+
+# no supply pad abuts a pad or a corner
+set ring {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "sg13g2_Corner"} {
+    lappend ring $inst
+  }
+}
+foreach inst $ring {
+  if {[[$inst getMaster] getName] ni $supply_cells} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $ring {
+    if {$other eq $inst} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near xMin] <= [$box xMax] && [$near xMax] >= [$box xMin] && [$near yMin] <= [$box yMax] && [$near yMax] >= [$box yMin]} {
+      utl::error FLW 807 "supply pad [$inst getName] abuts [$other getName]"
+    }
+  }
+}
 
 # bond pads over the pad pins, and the ports on them
 set pad_cells {}
