@@ -8,9 +8,11 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: ring joined to the supply pads, Metal1 rails, top metal mesh
+# core: ring joined to the supply pads, Metal1 rails, top metal mesh. The
+# kit asks 5 um between TopMetal2 lines over 5 um wide that run side by side
+# for more than 50 um, which the two rings do.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
