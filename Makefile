@@ -247,7 +247,8 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds
 layout: cts route eco gds
 
 # every stage, then for each grade the whole sign-off on the final layout
-# and the project's checks; all run, and the target fails if any failed
+# and the project's checks, then the ring DRC of the GDS; all run, and the
+# target fails if any failed
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_FAST_OUT := build/signoff/$(TOP)_fast
 SIGNOFF_FLAGS ?=
@@ -261,6 +262,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-standard || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory ring-drc || status=1; \
 	exit $$status
 
 signoff-standard:
