@@ -141,11 +141,12 @@ max = 877200
 figure = "power_mw"
 max = 39.6
 
-# the die of releases 2.0 and 2.1, kept by the respin
+# the die of releases 2.0 to 3.0, 11 um taller for the I/O fillers beside
+# the west supply pads: 1,941.60 by 3,371 um
 [[goal]]
 figure = "die_area_um2"
-min = 6523776
-max = 6523776
+min = 6545133
+max = 6545134
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
