@@ -35,6 +35,7 @@ parser.add_argument("--jobs", type=int, default=8, help="deck runs at a time")
 parser.add_argument("--threads", type=int, default=2, help="threads of each deck run")
 parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for each deck run")
 arguments = parser.parse_args()
+sys.stdout.reconfigure(line_buffering=True)
 
 
 def fail(message):
