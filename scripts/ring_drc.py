@@ -182,6 +182,23 @@ def corners(value):
     return points
 
 
+# A marker in a lower cell is placed in that cell alone, so it is judged if
+# any placement of the cell reaches the window. An SRAM in the margin then
+# brings no marker of its own cells.
+def reaches(window_cell, name, box):
+    if not layout.has_cell(name):
+        return True
+    iterator = db.RecursiveInstanceIterator(layout, layout.cell(window_cell))
+    iterator.targets = [layout.cell(name).cell_index()]
+    search = box.to_itype(layout.dbu)
+    while not iterator.at_end():
+        placed = iterator.inst_cell().bbox().transformed(iterator.trans() * iterator.inst_trans())
+        if placed.overlaps(search):
+            return True
+        iterator.next()
+    return False
+
+
 def run_window(side, cell_name, path, box, deck):
     stem = os.path.join(arguments.output, f"{side}.{deck}")
     error, _, markers = run_deck(deck, path, cell_name, stem)
@@ -189,14 +206,20 @@ def run_window(side, cell_name, path, box, deck):
         return side, deck, error, None, 0
     judged = []
     outside = 0
+    inside_cells = {}
     for rule, cell, value in markers:
         if cell == cell_name:
             points = corners(value)
             if not points:
                 return side, deck, f"a marker's place is unread: {value}", None, 0
-            if not any(box.contains(point) for point in points):
-                outside += 1
-                continue
+            inside = any(box.contains(point) for point in points)
+        else:
+            if cell not in inside_cells:
+                inside_cells[cell] = reaches(cell_name, cell, box)
+            inside = inside_cells[cell]
+        if not inside:
+            outside += 1
+            continue
         judged.append((rule, cell, value))
     return side, deck, None, judged, outside
 
