@@ -3,7 +3,8 @@ Maladeta-UFD integration notes
 
 Maladeta-UFD is handed over as a finished die for an 80-ball wire-bond BGA,
 one chip for each rail on the vehicle board. The die is 1,941.60 um by
-3,360 um in IHP SG13G2, with bond pads, seal ring and metal fill. It is one
+3,371 um in IHP SG13G2 (3,360 um up to release 3.0), with bond pads, seal
+ring and metal fill. It is one
 flat level, ``maladeta``, so every view below describes the whole chip.
 
 The views of release 2.1 are built by ``make eco2-handoff`` from the final

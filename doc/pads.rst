@@ -4,9 +4,12 @@ Pad list
 Maladeta-UFD is bonded into an 80-ball wire-bond BGA, one ball to a pad. The
 ring holds 56 signal pads and 24 supply pads of the IHP SG13G2 I/O library,
 each 80 um wide and 180 um deep, with a corner cell at each corner, I/O
-fillers in the gaps and a 70 um bond pad outside each pad. The west row of 34
-pads is full and sets the die height of 3,360 um. On the other sides the pads
-are spread evenly between the corners.
+fillers in the gaps and a 70 um bond pad outside each pad. Some of the kit's
+supply pads break its contact and TopVia2 spacing rules where they abut
+another pad or a corner, so each supply pad has at least a 1 um filler on
+both sides. The west row of 34 pads is full apart from those fillers, 11 of
+them, and sets the die height of 3,371 um. On the other sides the rest of
+the row is spread evenly between the pads.
 
 The order is the board's. AFE0 holds the upper half of the west side and
 AFE1 the lower half. The output port lies along the east side with

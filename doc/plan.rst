@@ -19,7 +19,7 @@ an open-run table. A run that ends becomes a defect indication, which is sent
 with a window of the last eight steps read from the history memory.
 
 The chip holds about 32,000 cells and nine single-port SRAMs. The die is
-pad-limited. Its height (3,360 um) is set by the west row of 34 pads and its
+pad-limited. Its height (3,371 um) is set by the west row of 34 pads and its
 width (1,960.32 um) by 53% utilization of the core. Data enters on the west,
 crosses the die through the delay lines and the beamformer, and leaves on the
 east. The core clock enters at the middle of the south side and climbs a
@@ -529,7 +529,9 @@ layers:
   (``VDDARRAY`` joins ``VDD``),
 * TopMetal1 vertical and TopMetal2 horizontal stripes over the whole core,
 * a core ring on TopMetal1 and TopMetal2 in the 40 um between pads and core,
-  joined to the six ``VDD`` and six ``VSS`` pads.
+  joined to the six ``VDD`` and six ``VSS`` pads. Its two rings are 10 um
+  wide and 5 um apart, the kit's spacing for TopMetal2 lines over 5 um wide
+  that run side by side for more than 50 um.
 
 ``IOVDD`` and ``IOVSS`` run through the pad ring by abutment. Static IR drop
 must stay within 3% of 1.2 V, 36 mV, on each of ``VDD`` and ``VSS``,
@@ -566,11 +568,15 @@ Die and core
 ~~~~~~~~~~~~
 
 A pad cell is 80 um wide and 180 um deep, and a corner cell is 180 um square.
-Outside the pads there are a 70 um bond pad and a 70 um seal-ring margin. The
-west row is full, so the die height is 34 x 80 + 2 x (180 + 70 + 70) =
-3,360 um. A 40 um space between the pads and the core holds the core ring,
-so the core starts 70 + 70 + 180 + 40 = 360 um inside each die edge and is
-3,360 - 720 = 2,640 um tall (698 rows of 3.78 um).
+Outside the pads there are a 70 um bond pad and a 70 um seal-ring margin.
+Some of the kit's supply pads break its contact and TopVia2 spacing rules
+where they abut another pad or a corner, so every supply pad has a 1 um I/O
+filler on each side. The west row holds 34 pads and the 11 fillers beside its
+six supply pads, so the die height is 34 x 80 + 11 + 2 x (180 + 70 + 70) =
+3,371 um. A 40 um space between the pads and the core holds the core ring,
+so the core starts 70 + 70 + 180 + 40 = 360 um inside the south, west and
+east die edges and is 2,640 um tall (698 rows of 3.78 um). The remaining
+11 um lie between the core and the north pads.
 
 The width follows from 53% utilization of cells and macros in the final
 layout, not in the first synthesis, because scan, the clock tree and repair
@@ -641,6 +647,10 @@ height. It is set at
 1,221.60 um (2,545 sites), and the die is 1,941.60 um by 3,360 um,
 6,523,776 um2. With the smaller mix of the review, run 55 ended with
 848,261 um2 of the function's cells and 12,962 um2 of spares at 53.0%.
+
+The core keeps that width and height since. The I/O fillers beside the west
+supply pads add 11 um to the die's height, so the die is 1,941.60 um by
+3,371 um, 6,545,134 um2.
 
 Bands
 ~~~~~
