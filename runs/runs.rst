@@ -95,6 +95,12 @@ Run  Entries  Core (um)  Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow
 79                       release, fast                                                                     ``release_3_0.rst``
 80                       hand-off                                                                          ``release_3_0.rst``
 81                       slack gap                                                                         ``release_3_0.rst``
+82                       ring DRC                                                                          ``pad_ring.rst``
+83   27       1,221.60   GDS, pad ring                                                                     ``pad_ring.rst``
+84                       floorplan                                                                         ``pad_ring.rst``
+85   27       1,221.60   sign-off, both  +0.32     0.00      +0.062               0    53.1%  866,323      ``pad_ring.rst``
+86                       ring DRC                                                                          ``pad_ring.rst``
+87                       CI                                                                                ``pad_ring.rst``
 ===  =======  =========  ==============  ========  ========  =========  ========  ===  =====  ===========  =======================
 
 Runs 7 to 9 are trials of the tree on the placement of run 6, timed on
@@ -181,3 +187,10 @@ SIGNOFF_FLAGS=--record`` from a clean checkout of b041016, which rebuilt run
 on a clean clone. Runs 78 and 79 are the release runs of the two
 configurations on run 76's build, run 80 its hand-off and run 81 its slack
 gap.
+Runs 82 to 87 mend the pad ring and the core ring after release 3.0. Run 82
+is the ring DRC on release 3.0's layout, run 83 the layout with the I/O
+fillers beside the supply pads and the wider core ring, and run 84 a
+floorplan with the fillers taken out, which stops as it must. Run 85 is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 747503c,
+which rebuilt run 83's layout and signed it off under both configurations,
+run 86 the ring DRC on its build and run 87 CI on a clean clone.
